@@ -1,0 +1,427 @@
+Sardine-AFD specification
+=========================
+
+Sardine-AFD is the format autodetector and sync acquisition engine of the
+eight-channel analog-HD DVR receiver. For each coax channel it decides whether
+the input is AHD, TVI or CVI at 720p or 1080p, or NTSC or PAL, and it tells the
+channel decoder when it may close its line loop and its burst loop. One engine
+is time-shared across the eight inputs. It is built as one flat hard block,
+``afd`` (top module ``afd_top``), in the sky130_fd_sc_hd library at 81 MHz,
+with eight SRAM macros.
+
+This document implements the Sardine-AFD block implementation specification.
+What is seen at the ports and registers is given in the interface description
+(``doc/interface.rst``). The findings of the design review and the tests that
+cover them are in ``doc/design_review.rst``.
+
+Data flow
+---------
+
+Eight 10-bit sample streams arrive at 27 MSPS on ``smp_clk`` and are written
+into eight asynchronous FIFOs. The channel scheduler binds ``CH_PAR`` lanes
+(2 in this build, 1 to 3 accepted) to a group of channels for a dwell, a
+programmed number of lines. Each lane holds a sync separator, a line-period
+unit, a burst correlator and a vertical-sync matcher. At the end of each dwell
+the lanes report to the hypothesis arbiter, which updates the channel's format
+code and lock enables.
+
+.. code-block:: text
+
+   smp_fifo x8 --> chan_sched --> lane 0..CH_PAR-1 --------------> hyp_arbiter --> dec_*
+                                   sync_sep   --level events--> hist_ctrl (level x2)
+                                   line_period --line events--> hist_ctrl (line x4)
+                                   vsync_match --slicer events-> hist_ctrl (event x2)
+                                   burst_corr
+   s_axi_* --> axi_slave ==req/ack==> csr --> registers, memory window via hist_ctrl
+
+Sample cadence
+--------------
+
+The sample cadence is an enable, not a clock. No register counts ``det_clk``
+cycles as time: every interval (edges, line periods, burst gate, dwell length)
+is counted in samples.
+
+In acquisition (``det_clk`` from ``pll_clk``, 81 MHz) a cadence counter runs
+0, 1, 2 and lane *k* may take one sample on phase *k*. Two lanes never take a
+sample, and so never raise a histogram event, in the same cycle. In monitor
+(``det_clk`` from ``xtal_clk``, 27 MHz) lane 0 alone runs, on the monitored
+channel, and may take a sample in every cycle.
+
+A lane takes a sample at its slot when its FIFO holds at least one entry as
+seen by the read side. An empty FIFO at a slot delays the sample, it loses
+nothing, because the lane counts samples and not slots. Every FIFO that is not
+bound to a lane is drained by one entry per cycle and the entries are
+discarded.
+
+Sample FIFOs and the slip rule
+------------------------------
+
+Each FIFO holds 16 entries of 12 bits: the sample and a 2-bit mark. The
+pointers are 5-bit Gray counts, synchronized through three stages into the
+other domain. The write side computes its fill level from its own pointer and
+the synchronized read pointer. That level can only overstate the true
+occupancy.
+
+Consumption never exceeds the arrival rate, so a backlog (from a source switch,
+or from a frequency offset of up to 200 ppm between ``smp_clk`` and the
+crystal) is removed on the write side:
+
+* If the write side sees more than 6 entries and did not skip the previous
+  sample, it skips this sample and marks the next written entry ``SKIPPED``.
+  The lane then advances its sample count by two for that entry, so every
+  interval stays exact.
+* If the FIFO is full (16 entries seen), the sample is lost and the next
+  written entry is marked ``LOST``. The lane then bins no interval that spans
+  it.
+* The entry written first after a reset of either side is marked ``LOST``.
+
+The read side always pops one entry per sample, so a slip never moves the read
+pointer by two.
+
+The slip level of 6 is derived from the worst case. In steady state the write
+side skips every second sample once it sees more than 6 entries, so the true
+occupancy stays at or below 7. A switch from ``pll_clk`` to ``xtal_clk`` holds
+``det_clk`` low for about 150 ns (4 samples) and the lane then runs at one
+sample in three crystal cycles for up to 3 crystal cycles until the leg enable
+is synchronized (2 more samples). With skips active, the occupancy rises by at
+most 4 in that time, to 11, which leaves 5 entries of the 16 for the
+synchronizer lag of the pointers (3 samples) and one spare. A FIFO standing at
+the slip level when a switch starts therefore never overflows.
+
+Every marked entry that is popped or drained counts in the channel's ``SLIPS``
+register, ``SKIPPED`` and ``LOST`` entries in separate fields.
+
+Sync separator
+--------------
+
+The sync separator of a lane receives the lane's samples and keeps the lane's
+sample count (24 bits, wrapping), which advances by one per sample and by two
+for a ``SKIPPED`` entry. A lane restart (dwell start) clears all state below.
+
+Level tracking:
+
+* Sync-tip level ``T`` starts at 1023. A sample below ``T`` sets ``T`` to it.
+  Otherwise ``T`` rises by one every 64th sample (sample count modulo 64 is 0),
+  up to 1023.
+* Blanking level ``B`` is unknown after a restart. The first sample taken 8
+  samples after an accepted trailing edge sets it, and each later such sample
+  ``x`` moves it by ``(x - B) >>> 3`` (arithmetic shift, truncating toward
+  minus infinity).
+* The slice level ``S`` is ``T + 96`` while ``B`` is unknown, and
+  ``T + ((B - T) >> 1)`` once it is known, with ``B - T`` taken as 0 when
+  negative.
+
+Slicer and edges. A sample below ``S`` is low. A leading edge is a low sample
+after a high one, a trailing edge a high sample after a low one. The edge time
+is given in sixteenths of a sample: for samples ``a`` (before) and ``b``
+(after) at counts ``n-1`` and ``n``, the fraction is
+``f = floor(16 * |a - S| / |a - b|)`` and the edge time is ``16*(n-1) + f``.
+The width of a pulse is the number of low samples. A pulse narrower than 8
+samples is ignored. A pulse is accepted at its trailing edge, and the sync
+separator then reports its leading-edge time, its width (saturating at 4095)
+and whether a ``LOST`` entry or a restart lies between this pulse and the
+previous accepted one.
+
+Level histogram. Every sample in acquisition, and every second sample in
+monitor, raises a level event for bin ``sample[9:4]`` (64 bins).
+
+Burst gate. After an accepted pulse of width below ``BROAD_MIN`` whose leading
+edge is at sample count ``L``, the samples at counts ``L + BURST_START`` to
+``L + BURST_START + 63`` (64 samples) are the burst gate. A gate never opens
+for a broad pulse, and a new leading edge closes an open gate without a
+result.
+
+Line-period unit
+----------------
+
+For each accepted pulse that is not the first after a restart or a loss, the
+interval is the difference of the leading-edge times, rounded to whole samples
+(``(delta + 8) >> 4``). Its bin is ``(interval - 720) >> 2``, limited to 0 and
+255. The unit raises one line event for that bin.
+
+Nominal bins of the formats (27 MSPS):
+
+========== ============== =====
+Class      Line (samples) Bin
+========== ============== =====
+1080p30    800            20
+1080p25    960            60
+720p30     1200           120
+720p25     1440           180
+NTSC       1716           249
+PAL        1728           252
+========== ============== =====
+
+At the end of a dwell the unit asks the line-histogram controller to scan the
+channel's 256 bins, reading and zeroing each. It keeps the bin with the largest
+count, the lowest bin on a tie, and reports the peak bin and its count.
+
+Burst correlator
+----------------
+
+Six numerically controlled oscillators run at the candidate subcarriers. For
+each gated sample ``x``, with ``v = x - B`` as an 11-bit signed value, and each
+candidate *k*:
+
+* ``I[k] += v * C(p[k])``, ``Q[k] += v * S(p[k])``, then ``p[k] += INC[k]``
+  (16 bits, wrapping). Phases start at 0 when the gate opens, accumulators at
+  0.
+* ``C`` and ``S`` are tables indexed by ``p[15:8]`` holding
+  ``round(127 * cos(2*pi*i/256))`` and ``round(127 * sin(2*pi*i/256))``.
+
+When the gate closes, each candidate adds ``(|I[k]| + |Q[k]|) >> 8`` to its
+dwell score, which saturates at 2^24 - 1. At the end of the dwell the
+correlator reports the candidate with the highest score (the lowest index on a
+tie) and that score.
+
+The twelve products of a sample are formed by four two-stage multipliers over
+the three cycles of the acquisition cadence. In monitor the correlators are
+clock-gated and report nothing.
+
+Default increments, chosen so that over a 64-sample gate any two candidates
+differ by a whole number of cycles and so do not respond to each other:
+
+========== ========== ======= ============
+Candidate  Format     INC     Frequency
+========== ========== ======= ============
+0          AHD 720p   0x2000  3.375 MHz
+1          AHD 1080p  0x2800  4.21875 MHz
+2          TVI 720p   0x3000  5.0625 MHz
+3          TVI 1080p  0x3800  5.90625 MHz
+4          CVI 720p   0x4000  6.75 MHz
+5          CVI 1080p  0x4800  7.59375 MHz
+========== ========== ======= ============
+
+Vertical-sync matcher
+---------------------
+
+An accepted pulse is broad when its width is at least ``BROAD_MIN`` samples.
+A run is a sequence of consecutive broad pulses, and it ends at the next
+accepted pulse that is not broad. The matcher keeps the length of the last
+complete run in the dwell (saturating at 7, 0 if none).
+
+Each accepted pulse writes one slicer event byte
+``{broad, min(width >> 3, 127)}`` into the event memory of its channel at the
+channel's event index. The index is set to 0 at a lane restart and at the
+first broad pulse of a run, and advances by one per event. Events past index
+255 are not written, so the memory holds one field of events from the start of
+the last vertical interval.
+
+Templates (expected run length by line class): HD classes 5, NTSC 6, PAL 5.
+
+Hypothesis arbiter
+------------------
+
+At the end of each acquisition dwell the arbiter forms the hypothesis ``H``
+for the channel:
+
+1. The line class is the class whose nominal bin lies within 1 of the peak
+   bin, if the peak count is at least ``DWELL_LINES / 2``. Otherwise ``H = 0``.
+2. For an HD class, the best candidate must have a score of at least
+   ``BURST_MIN`` and the resolution of the class (candidates 0, 2, 4 are 720p
+   and 1, 3, 5 are 1080p), and the run length must equal 5. ``H`` is then the
+   candidate's format code (candidate *k* gives code *k* + 1).
+3. For NTSC, ``H`` is 7 if the run length is 6. For PAL, ``H`` is 8 if the run
+   length is 5.
+4. In every other case ``H = 0``.
+
+At the end of a monitor dwell on channel ``MON_CH`` only the line class is
+measured: ``H`` is the current format if the class agrees with that format's
+resolution and family (720p, 1080p, NTSC or PAL), otherwise 0.
+
+Each channel keeps its format ``F``, a candidate ``C`` and a count ``N``
+(0 to 15). All are 0 after reset. With ``HYST`` from the ``DWELL`` register:
+
+* If ``H = C``, ``N`` rises by one (saturating at 15). Otherwise ``C = H`` and
+  ``N = 1``.
+* If ``N >= HYST``, ``F = C``.
+* The channel is locked when ``F != 0``, ``C = F`` and ``N >= HYST``.
+* ``dec_line_lock_en`` is the locked flag. ``dec_burst_lock_en`` is the locked
+  flag with ``N >= HYST + 1``, so the burst loop closes one dwell after the
+  line loop.
+
+A channel that no dwell visits keeps its outputs.
+
+Channel scheduler
+-----------------
+
+With ``CTRL.ENABLE`` set, the scheduler runs dwell groups in a fixed rotation.
+Group *g* holds the channels ``(g * CH_PAR + k) mod 8`` for lanes
+*k* = 0 .. ``CH_PAR`` - 1, and *g* runs 0, 1, 2, ... wrapping where the
+channel sequence wraps. With ``CH_PAR`` = 2 the groups are {0, 1}, {2, 3},
+{4, 5}, {6, 7}. A group never holds two channels of one line-histogram macro,
+nor more than two of one level-histogram macro.
+
+A dwell starts with a lane restart on every lane, once no dwell-end scan is
+running on a macro that the group uses. It ends when every lane has counted
+``DWELL_LINES * 1728`` samples. The results then go to the arbiter as soon as
+each lane's line-histogram scan has finished, and the level histograms of the
+group's channels are cleared by a scan of their own.
+
+When ``det_clk`` moves to the crystal (the synchronized leg enable shows the
+crystal leg), the engine enters monitor: every running dwell is aborted, its
+partial histograms are cleared by scans, and no result goes to the arbiter.
+Monitor dwells on ``MON_CH`` then run on lane 0 with the same length. On the
+return to ``pll_clk`` the monitor dwell is aborted the same way, and the
+rotation restarts with the group whose dwell was aborted.
+
+Histogram controllers
+---------------------
+
+One controller stands at each macro. A controller performs read-modify-write
+operations in a four-stage pipeline:
+
+======== ======== ===========================================================
+Edge     Stage    Action
+======== ======== ===========================================================
+e        lane     the event is registered in the lane
+e+1      S0       the request is registered at the controller (the one stage)
+e+2      S1       the macro captures the read address
+e+3      S2       the read data is registered, with no logic in front
+e+4      S3       the new value (forwarded, plus one or zero) is registered
+e+5      --       the macro captures the write
+======== ======== ===========================================================
+
+So every increment is written within 5 ``det_clk`` cycles of its event,
+counting from the edge that registers the event in the lane. A read of a
+word that has a write in flight (in S3, or written at one of the two edges
+before the read was captured) takes the newest such value instead of the read
+data, so the next event to the same bin sees every earlier one, including a
+read and a write of one address in one cycle.
+
+The level-histogram macros read on port 1 and write on port 0, so every
+operation gets its slots and one operation enters per cycle. The line and
+event macros use port 0 for both, and an operation that would read at the edge
+where an earlier one writes is held in S0. Increments never meet that case,
+because a lane's pulses are at least 8 samples apart and a dwell-end scan runs
+only on a macro that no dwelling lane uses.
+
+Requests meet in this order: increments, then the dwell-end scan (read and
+zero), then the register interface. A register-interface read that has waited
+4 cycles goes ahead of the scan, so it is issued within 8 ``det_clk`` cycles of
+reaching the controller.
+
+Clocking
+--------
+
+========= ================== ========= ===================================
+Clock     Source             MHz       Use
+========= ================== ========= ===================================
+pll_clk   video PLL          81        acquisition leg of the clock mux
+xtal_clk  crystal            27        monitor leg of the clock mux
+det_clk   clock mux output   81 or 27  engine, SRAMs, ``dec_*`` outputs
+smp_clk   front ends         27        FIFO write sides, ``smp_*`` inputs
+axi_clk   fabric             40.5      AXI4-Lite slave
+scan_clk  test pin           20        scan shift
+========= ================== ========= ===================================
+
+The glitch-free mux is built from standard cells. Each leg has an enable pair
+clocked on that leg's falling edge. ``clk_sel`` = 1 selects ``pll_clk``. A leg
+is switched off only while it is low, and the other leg is switched on only
+after the first is seen off. The legs are combined by NAND-NAND gates, whose
+rise and fall delays match, so the mux keeps the duty cycle. Test muxes, built
+from matched NAND stages, put ``scan_clk`` on each leg ahead of its enable
+pair, after the clock mux, and on ``smp_clk`` and ``axi_clk`` when
+``test_mode`` = 1.
+
+``det_rst_n`` clears both leg enables asynchronously, while every ``det_clk``
+register is in reset too, and each enable pair is released synchronously in
+its own leg. So ``det_clk`` starts from whichever leg ``clk_sel`` selects, even
+if the other leg has no clock.
+
+In acquisition and monitor the constraints define ``det_clk`` once, as a clock
+generated through the mux from ``pll_clk`` or ``xtal_clk``, and disable the
+other leg by case analysis on its enable. In shift, ``det_clk`` is
+``scan_clk``.
+
+Resets
+------
+
+======== ================ ========================================================
+Reset    Minimum length   Effect of this reset alone
+======== ================ ========================================================
+det_rst_n  2 cycles of 37.037 ns  Engine, clock-mux enables, CSRs, histogram controllers.
+                          The FIFO read sides and the write sides; the AXI slave
+                          answers an outstanding request with SLVERR.
+smp_rst_n  2 cycles of 37.037 ns  FIFO write sides at once; each read side stops popping
+                          and clears itself synchronously in ``det_clk``; the
+                          write side stays in reset until the read side has done so.
+axi_rst_n  2 cycles of 24.691 ns  AXI slave and its side of the request crossing.
+======== ================ ========================================================
+
+Every reset is asserted asynchronously and released synchronously in its own
+domain through a reset synchronizer. A reset that reaches another domain does
+so through a flag that it sets asynchronously and that the other domain
+synchronizes and clears, so a reset of the minimum length is never missed. The
+minimum length is that of the reset synchronizer and the flag, in cycles of
+the slowest clock that the reset must clear. In shift mode ``test_mode``
+bypasses the reset synchronizers so that every reset is controlled from its
+pin.
+
+Sample FIFO reset. Either reset sets the FIFO's reset request, which holds the
+write side in reset (pointer and synchronizers at zero, samples dropped). The
+read side synchronizes the request, stops popping and clears its pointer and
+synchronizers in ``det_clk``, and returns an acknowledge. The request is
+cleared only when ``smp_rst_n`` is high and the acknowledge has been seen, so
+the FIFO always restarts empty. The read side ignores the synchronized write
+pointer while the request is seen, and the request arrives through two
+stages, one fewer than the pointer, so a pointer cleared by the reset is never
+used.
+
+AXI reset. The AXI slave holds ``awready``, ``wready`` and ``arready`` low
+while ``axi_rst_n`` or the synchronized ``det_rst_n`` flag is active, and while
+an acknowledge from the engine side is still high. A request accepted before
+``det_rst_n`` is seen is answered with ``SLVERR`` (and read data 0). After its
+own reset, the engine side takes no request until it has seen the request line
+low, so a request from before the reset is never performed twice.
+
+Floorplan
+---------
+
+The die is 1.5 times as tall as it is wide. The starting utilization (the
+standard-cell area at the start of placement, with scan flops and taps, plus
+the macro area, over the core area) is 46%.
+
+========================= ============= ==========
+Macro                     Size (um)     Count
+========================= ============= ==========
+sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54   4
+sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5   2
+sky130_sram_1kbyte_1rw1r_8x1024_8   455.3 x 446.46   2
+========================= ============= ==========
+
+The macro area is 1.926 mm2. With about 0.5 mm2 of cells the core is about
+5.3 mm2, roughly 1,880 um by 2,820 um. The outline is fixed from the measured
+cell area at RTL freeze. The four line-histogram macros sit in the corners with
+port 0 facing the middle band, the two event macros near the east edge with
+their port 0 edges facing the arbiter, and the two level-histogram macros as
+islands beside the lanes. Port 1 pins of the corner and east macros face the
+die edge, so a 20 um strip with a hard placement blockage is kept between
+those macros and the core edge to route the tie-offs.
+
+Signal pins are on met2 (north and south) and met3 (west and east). Signals
+route on met1 to met4. The grid uses met1 rails, met4 vertical straps and
+met5 horizontal straps, which cross every macro and join its met4 supply pins.
+
+Timing budget
+-------------
+
+At 81 MHz and the slow corner (ss, 1.60 V, 100 C), a register-to-register path
+has 12.345 ns, less 0.371 ns of uncertainty, 5% derate on cells and nets (10%
+on the SRAMs, which have only a typical view) and about 0.7 ns for setup and
+clock-to-output of a scan flop, which leaves about 10.6 ns of logic and wire.
+A full adder or a mux4 takes about 1.2 ns there, so each multiplier is split
+into two stages and the sine and cosine tables get their own register stage.
+SRAM read data arrives about 0.6 ns after the falling edge, which leaves about
+5 ns to the register that captures it.
+
+========================= ========= =========== ===========
+Interface                 Clock     Input (ns)  Output (ns)
+========================= ========= =========== ===========
+smp_data, smp_valid       smp_clk   17.0        --
+dec_*                     det_clk   --          5.6
+s_axi_*                   axi_clk   11.0        11.0
+========================= ========= =========== ===========
+
+Port budgets count from the mean clock arrival at the port registers. Every
+port is registered next to its pin.
