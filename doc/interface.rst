@@ -79,7 +79,10 @@ Reset. ``awready``, ``wready`` and ``arready`` are low while ``axi_rst_n`` is
 active, while ``det_rst_n`` is active, until the engine side has come out of
 either reset, and while the response of a request is still in progress. A
 request that was accepted and not yet answered when ``det_rst_n`` asserts is
-answered with SLVERR. A write that was accepted before ``axi_rst_n`` asserts
+answered with SLVERR. The ready outputs can still rise for up to 5
+``axi_clk`` cycles after ``det_rst_n`` asserts, because the reset reaches the
+bus side through a synchronizer, and a request accepted then is answered with
+SLVERR too. A write that was accepted before ``axi_rst_n`` asserts
 may or may not take effect, and it gets no response. The first request after
 any reset is accepted as soon as the ready outputs rise.
 

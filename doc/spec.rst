@@ -327,7 +327,10 @@ pair, after the clock mux, and on ``smp_clk`` and ``axi_clk`` when
 ``det_rst_n`` clears both leg enables asynchronously, while every ``det_clk``
 register is in reset too, and each enable pair is released synchronously in
 its own leg. So ``det_clk`` starts from whichever leg ``clk_sel`` selects, even
-if the other leg has no clock.
+if the other leg has no clock. The asynchronous clear can cut the ``det_clk``
+phase in progress short. That is accepted because every ``det_clk`` register is
+in reset at the same moment, and every SRAM is cleared again before the first
+dwell.
 
 In acquisition and monitor the constraints define ``det_clk`` once, as a clock
 generated through the mux from ``pll_clk`` or ``xtal_clk``, and disable the
