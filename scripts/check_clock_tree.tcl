@@ -1,0 +1,402 @@
+# det_clk latency, skew, duty cycle and clock slew
+
+# Settings come from the environment, so that openroad and sta take the same script:
+#   CLOCK_DEF or CLOCK_NETLIST   layout with its tree (a netlist needs CLOCK_SPEF)
+#   CLOCK_SPEF                   parasitics; %CORNER% is replaced by the corner name
+#   CLOCK_OUT                    folder for the per-run results and the table
+#   CLOCK_WINDOW                 insertion window in ns at the slow corner (default "3.0 3.6")
+#   CLOCK_TIMEOUT                seconds for one mode and corner (default 900)
+#   CLOCK_MODE, CLOCK_CORNER     set by the script itself for each session it starts
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set kit $env(PDK_ROOT)/sky130A/libs.ref
+set platform $env(FLOW_HOME)/platforms/sky130hd
+set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set modes {acq mon shift}
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set root_pin u_clocks/u_det_tmux/u_nand_out/Y
+set skew_limit 0.6
+set duty_limit 0.070
+set out [expr {[info exists env(CLOCK_OUT)] ? $env(CLOCK_OUT) : "$project/build/checks/clock_tree"}]
+set window [expr {[info exists env(CLOCK_WINDOW)] ? $env(CLOCK_WINDOW) : "3.0 3.6"}]
+
+proc stop {message} {
+  puts "check_clock_tree: $message"
+  puts "CLOCK TREE CHECK FAIL"
+  exit 1
+}
+
+# Walk a clock tree from one driver pin
+# Buffers, inverters, clock gates and mux gates are passed through. A register, latch or macro clock pin ends a
+# branch and is a sink. Every pin met is a tree pin.
+proc walk_tree {start} {
+  set tree_pins [list $start]
+  set sinks {}
+  set queue [list $start]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set driver [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach net [get_nets -quiet -of_objects $driver] {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        lappend tree_pins $load
+        set cell [get_property [$load instance] ref_name]
+        if {[get_property $load is_register_clock] && ![string match *dlclkp* $cell]} {
+          lappend sinks $load
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"] {
+          lappend tree_pins $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [list $tree_pins $sinks]
+}
+
+# Read the early and late arrival of one edge at a pin
+# Returns {early late}, or {} where the clock does not reach the pin with that edge.
+proc arrival {pin clock edge} {
+  set head "($clock [expr {$edge eq "rise" ? "^" : "v"}]) r "
+  with_output_to_variable text [list report_arrival -digits 5 $pin]
+  foreach line [split $text "\n"] {
+    if {[string first $head $line] != 0} {
+      continue
+    }
+    set rest [string range $line [string length $head] end]
+    if {[regexp {^(\S+):(\S+) f (\S+):(\S+)} $rest -> rise_early rise_late fall_early fall_late]} {
+      if {$edge eq "rise"} {
+        set times [list $rise_early $rise_late]
+      } else {
+        set times [list $fall_early $fall_late]
+      }
+      if {[string is double -strict [lindex $times 0]] && [string is double -strict [lindex $times 1]]} {
+        return $times
+      }
+    }
+  }
+  return {}
+}
+
+# Run every mode and corner in a session of its own
+if {![info exists env(CLOCK_MODE)]} {
+  file mkdir $out
+  set executable [info nameofexecutable]
+  if {[llength [info commands read_def]] > 0} {
+    set flags {-no_init -no_splash -exit -threads 1}
+  } else {
+    set flags {-no_init -exit}
+  }
+  set limit [expr {[info exists env(CLOCK_TIMEOUT)] ? $env(CLOCK_TIMEOUT) : 900}]
+  foreach mode $modes {
+    puts "check_clock_tree: mode $mode at [join $corners {, }]"
+    foreach corner $corners {
+      file delete -force $out/$mode-$corner.result $out/$mode-$corner.status
+      set command "CLOCK_MODE=$mode CLOCK_CORNER=$corner timeout $limit $executable $flags [info script]"
+      append command " > $out/$mode-$corner.log 2>&1; echo \$? > $out/$mode-$corner.status"
+      exec sh -c $command &
+    }
+
+    # Wait for the three sessions
+    # Each session ends within its own time-out, so the wait has a bound as well.
+    set deadline [expr {[clock seconds] + $limit + 60}]
+    foreach corner $corners {
+      while {![file exists $out/$mode-$corner.status] && [clock seconds] < $deadline} {
+        after 2000
+      }
+    }
+  }
+
+  # Judge the results
+  set failures {}
+  set table {}
+  set slew_lines {}
+  lassign $window window_min window_max
+  foreach mode $modes {
+    foreach corner $corners {
+      set file $out/$mode-$corner.result
+      set status_file $out/$mode-$corner.status
+      set status [expr {[file exists $status_file] ? [string trim [exec cat $status_file]] : "none"}]
+      if {$status ne "0" || ![file exists $file]} {
+        puts "check_clock_tree: $mode $corner ended with status $status"
+        puts "check_clock_tree: $mode $corner gave no result; the end of its log:"
+        catch {puts [exec tail -8 $out/$mode-$corner.log]}
+        lappend failures "$mode $corner did not finish"
+        continue
+      }
+      set stream [open $file]
+      set result [read $stream]
+      close $stream
+      if {[catch {dict get $result skew}]} {
+        lappend failures "$mode $corner result unreadable"
+        continue
+      }
+      dict with result {
+        puts [format "check_clock_tree: %-5s %-13s %5d sinks (%d SRAM clk0) insertion %.3f to %.3f ns skew %.3f ns duty distortion %.0f ps" \
+          $mode $corner $sinks $srams $insertion_min $insertion_max $skew [expr {$duty * 1000}]]
+        lappend table [list $mode $corner $sinks $insertion_min $insertion_max $skew $duty $parasitics]
+        if {$srams != 8} {
+          lappend failures "$mode $corner: det_clk reaches $srams SRAM clk0 pins, not 8"
+        }
+        if {$skew > $skew_limit} {
+          lappend failures [format "%s %s: skew %.3f ns over %.1f ns" $mode $corner $skew $skew_limit]
+        }
+        if {$mode ne "shift" && $corner eq "ss_100C_1v60"} {
+          if {$insertion_min < $window_min || $insertion_max > $window_max} {
+            lappend failures [format "%s %s: insertion %.3f to %.3f ns outside %.1f to %.1f ns" \
+              $mode $corner $insertion_min $insertion_max $window_min $window_max]
+          }
+        }
+        if {$mode ne "shift" && $duty > $duty_limit} {
+          lappend failures [format "%s %s: duty-cycle distortion %.0f ps over %.0f ps" \
+            $mode $corner [expr {$duty * 1000}] [expr {$duty_limit * 1000}]]
+        }
+        if {$slew_limit eq ""} {
+          lappend slew_lines "$mode $corner: no clock-path slew limit in the constraints, so none is checked"
+        } else {
+          lappend slew_lines [format "%s %s: %d tree pins, worst slew %.3f ns against %.3f ns, %d over" \
+            $mode $corner $tree_pins $worst_slew $slew_limit [llength $slew_over]]
+          foreach item [lrange $slew_over 0 9] {
+            lappend failures "$mode $corner: clock slew [lindex $item 1] ns at [lindex $item 0]"
+          }
+          if {[llength $slew_over] > 10} {
+            lappend failures "$mode $corner: [expr {[llength $slew_over] - 10}] more clock pins over the slew limit"
+          }
+        }
+      }
+    }
+  }
+  foreach line $slew_lines {
+    puts "check_clock_tree: $line"
+  }
+
+  # Write the table
+  set stream [open $out/clock_tree.rst w]
+  puts $stream "========= ============== ====== ================ ================ ========= ============ ============="
+  puts $stream "Mode      Corner         Sinks  Insertion min    Insertion max    Skew      Duty dist.   Parasitics"
+  puts $stream "                                (ns)             (ns)             (ns)      (ps)"
+  puts $stream "========= ============== ====== ================ ================ ========= ============ ============="
+  foreach row $table {
+    lassign $row mode corner sinks low high skew duty parasitics
+    set low_text --
+    set high_text --
+    if {$mode ne "shift"} {
+      set low_text [format %.3f $low]
+      set high_text [format %.3f $high]
+    }
+    puts $stream [format "%-9s %-14s %-6d %-16s %-16s %-9.3f %-12.0f %s" $mode $corner $sinks $low_text $high_text \
+      $skew [expr {$duty * 1000}] $parasitics]
+  }
+  puts $stream "========= ============== ====== ================ ================ ========= ============ ============="
+  close $stream
+  puts "check_clock_tree: table written to $out/clock_tree.rst"
+
+  if {[llength $failures] > 0} {
+    foreach failure $failures {
+      puts "check_clock_tree: FAIL $failure"
+    }
+    puts "CLOCK TREE CHECK FAIL"
+    exit 1
+  }
+  puts "CLOCK TREE CHECK PASS"
+  exit 0
+}
+
+# One mode at one corner from here on
+set mode $env(CLOCK_MODE)
+set corner $env(CLOCK_CORNER)
+puts "check_clock_tree: $mode at $corner"
+
+# Read the libraries of the corner
+# The SRAMs have typical views only, so their figures at the other corners are estimates.
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach sram $srams {
+  read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+}
+
+# Read the layout
+if {[info exists env(CLOCK_DEF)] && $env(CLOCK_DEF) ne ""} {
+  if {![file exists $env(CLOCK_DEF)]} {
+    stop "no DEF $env(CLOCK_DEF)"
+  }
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  foreach sram $srams {
+    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+  }
+  read_def $env(CLOCK_DEF)
+} elseif {[info exists env(CLOCK_NETLIST)] && $env(CLOCK_NETLIST) ne ""} {
+  if {![file exists $env(CLOCK_NETLIST)]} {
+    stop "no netlist $env(CLOCK_NETLIST)"
+  }
+  read_verilog $env(CLOCK_NETLIST)
+  link_design afd_top
+} else {
+  stop "neither CLOCK_DEF nor CLOCK_NETLIST is set"
+}
+
+# Record a clock-path slew limit while the constraints are read
+set ::clock_path_slew_limit ""
+rename set_max_transition set_max_transition_as_read
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    foreach word $args {
+      if {[string is double -strict $word]} {
+        if {$::clock_path_slew_limit eq "" || $word < $::clock_path_slew_limit} {
+          set ::clock_path_slew_limit $word
+        }
+      }
+    }
+  }
+  uplevel 1 [list set_max_transition_as_read {*}$args]
+}
+
+# Read the constraints as the flow does after the tree
+set ::clock_tree_built 1
+set sdc $project/constraints/$mode.sdc
+if {![file exists $sdc]} {
+  stop "no constraints $sdc"
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Read or estimate the parasitics
+if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
+  set spef [string map [list %CORNER% $corner] $env(CLOCK_SPEF)]
+  if {![file exists $spef]} {
+    stop "no parasitics $spef"
+  }
+  read_spef $spef
+  set parasitics "SPEF"
+} elseif {[llength [info commands estimate_parasitics]] > 0 && [info exists env(CLOCK_DEF)]} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated"
+} else {
+  stop "no parasitics: give CLOCK_SPEF"
+}
+
+# Find the det_clk sinks
+set clock [expr {$mode eq "shift" ? "scan_clk" : "det_clk"}]
+set root [get_pins -quiet [list $root_pin [string map {/ .} [file dirname $root_pin]]/[file tail $root_pin]]]
+if {[llength $root] != 1} {
+  stop "no det_clk root $root_pin"
+}
+lassign [walk_tree $root] tree_pins sinks
+set sram_pins 0
+foreach sink $sinks {
+  if {[string match sky130_sram_* [get_property [$sink instance] ref_name]] && [get_property $sink lib_pin_name] eq "clk0"} {
+    incr sram_pins
+  }
+}
+puts "check_clock_tree: [llength $sinks] det_clk sinks, $sram_pins of them SRAM clk0 pins"
+if {[llength $sinks] == 0} {
+  stop "the det_clk root drives no sinks"
+}
+
+# Measure insertion delay and skew at the sinks
+# Each sink's arrival is taken midway between early and late, so the derates do not count as skew.
+set low inf
+set high -inf
+set low_name ""
+set high_name ""
+set unreached 0
+foreach sink $sinks {
+  set times [arrival $sink $clock rise]
+  if {$times eq ""} {
+    if {[string match sky130_sram_* [get_property [$sink instance] ref_name]] \
+      && [string match *clk1 [get_full_name $sink]]} {
+      continue
+    }
+    incr unreached
+    if {$unreached <= 5} {
+      puts "check_clock_tree: $clock does not reach [get_full_name $sink]"
+    }
+    continue
+  }
+  lassign $times early late
+  set middle [expr {($early + $late) / 2.0}]
+  if {$middle < $low} {
+    set low $middle
+    set low_name [get_full_name $sink]
+  }
+  if {$middle > $high} {
+    set high $middle
+    set high_name [get_full_name $sink]
+  }
+}
+if {$unreached > 0} {
+  stop "$mode $corner: $clock does not reach $unreached sinks of the det_clk root"
+}
+if {$low == inf} {
+  stop "$mode $corner: no arrival could be read"
+}
+set skew [expr {$high - $low}]
+puts [format "check_clock_tree: insertion %.3f ns at %s" $low $low_name]
+puts [format "check_clock_tree: insertion %.3f ns at %s" $high $high_name]
+
+# Measure duty-cycle distortion at the root
+set period [get_property [get_clocks $clock] period]
+set rise [arrival $root $clock rise]
+set fall [arrival $root $clock fall]
+if {$rise eq "" || $fall eq ""} {
+  stop "$mode $corner: no rise or fall arrival of $clock at the root"
+}
+set duty 0.0
+foreach rise_time $rise fall_time $fall {
+  set distortion [expr {abs($fall_time - $period / 2.0 - $rise_time)}]
+  set duty [expr {max($duty, $distortion)}]
+}
+puts [format "check_clock_tree: root rise %s fall %s, duty-cycle distortion %.1f ps" $rise $fall [expr {$duty * 1000}]]
+
+# Read the slew at every clock-tree pin
+# Every clock of the mode is walked from its source port, so the legs, muxes and the trees of smp_clk and axi_clk
+# count too.
+set worst_slew 0.0
+set slew_over {}
+set tree_count 0
+if {$clock_path_slew_limit ne ""} {
+  set all_tree_pins {}
+  foreach source [get_ports -quiet {pll_clk xtal_clk smp_clk axi_clk scan_clk}] {
+    lassign [walk_tree $source] pins -
+    lappend all_tree_pins {*}$pins
+  }
+  set counted [dict create]
+  foreach pin $all_tree_pins {
+    if {[catch {get_full_name $pin} name] || [dict exists $counted $name]} {
+      continue
+    }
+    dict set counted $name 1
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      stop "$mode $corner: unreadable slew '$slew' at $name"
+    }
+    incr tree_count
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > $clock_path_slew_limit} {
+      lappend slew_over [list $name [format %.3f $slew]]
+    }
+  }
+  puts [format "check_clock_tree: %d clock-tree pins, worst slew %.3f ns, limit %s ns" $tree_count $worst_slew \
+    $clock_path_slew_limit]
+}
+
+# Write the result of this mode and corner
+set stream [open $out/$mode-$corner.result w]
+puts $stream [list sinks [llength $sinks] srams $sram_pins insertion_min $low insertion_max $high skew $skew \
+  duty $duty parasitics $parasitics slew_limit $clock_path_slew_limit worst_slew $worst_slew \
+  tree_pins $tree_count slew_over $slew_over]
+close $stream
+puts "check_clock_tree: $mode $corner done"
