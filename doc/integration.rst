@@ -55,12 +55,12 @@ losing the engine's decisions. Hold ``test_mode`` low in functional use.
 Port budgets
 ------------
 
-================= ========== ============ ==============
-Ports             Clock      Input (ns)   Output (ns)
-================= ========== ============ ==============
-smp_data, smp_valid  smp_clk  17.0         --
-dec_*             det_clk    --           5.6
-s_axi_*           axi_clk    11.0         11.0
-================= ========== ============ ==============
+=================== ========== ============ ==============
+Ports               Clock      Input (ns)   Output (ns)
+=================== ========== ============ ==============
+smp_data, smp_valid smp_clk    17.0         --
+dec_*               det_clk    --           5.6
+s_axi_*             axi_clk    11.0         11.0
+=================== ========== ============ ==============
 
 Budgets count from the mean clock arrival at the port registers.

@@ -8,27 +8,82 @@ figures are in the specification (``doc/spec.rst``).
 Ports
 -----
 
-================================ ===== ========== ===========================================
-Port                             Dir   Clock      Function
-================================ ===== ========== ===========================================
-smp_data[79:0]                   in    smp_clk    Channel *n* sample at [10n+9:10n], unsigned
-smp_valid[7:0]                   in    smp_clk    Channel *n* sample is valid in this cycle
-dec_format[31:0]                 out   det_clk    Channel *n* format code at [4n+3:4n]
-dec_locked[7:0]                  out   det_clk    Channel *n* is locked to its format
-dec_line_lock_en[7:0]            out   det_clk    Channel *n* decoder may close its line loop
-dec_burst_lock_en[7:0]           out   det_clk    Channel *n* decoder may close its burst loop
-s_axi_*                          both  axi_clk    AXI4-Lite slave, 16-bit address, 32-bit data
-pll_clk                          in    --         81 MHz, acquisition clock leg
-xtal_clk                         in    --         27 MHz, monitor clock leg
-smp_clk                          in    --         27 MHz sample clock
-axi_clk                          in    --         40.5 MHz bus clock
-scan_clk                         in    --         scan shift clock
-clk_sel                          in    async      1 selects pll_clk, 0 selects xtal_clk
-det_rst_n, smp_rst_n, axi_rst_n  in    async      active-low resets
-test_mode                        in    static     1 in scan test
-scan_en                          in    scan_clk   scan shift enable, clock-gate test enable
-scan_in[7:0], scan_out[7:0]      in/out scan_clk  scan chains (outputs low in the RTL)
-================================ ===== ========== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - smp_data[79:0]
+     - in
+     - smp_clk
+     - Channel *n* sample at [10n+9:10n], unsigned
+   * - smp_valid[7:0]
+     - in
+     - smp_clk
+     - Channel *n* sample is valid in this cycle
+   * - dec_format[31:0]
+     - out
+     - det_clk
+     - Channel *n* format code at [4n+3:4n]
+   * - dec_locked[7:0]
+     - out
+     - det_clk
+     - Channel *n* is locked to its format
+   * - dec_line_lock_en[7:0]
+     - out
+     - det_clk
+     - Channel *n* decoder may close its line loop
+   * - dec_burst_lock_en[7:0]
+     - out
+     - det_clk
+     - Channel *n* decoder may close its burst loop
+   * - s_axi_*
+     - both
+     - axi_clk
+     - AXI4-Lite slave, 16-bit address, 32-bit data
+   * - pll_clk
+     - in
+     - clock
+     - 81 MHz, acquisition leg of the clock mux
+   * - xtal_clk
+     - in
+     - clock
+     - 27 MHz, monitor leg of the clock mux
+   * - smp_clk
+     - in
+     - clock
+     - 27 MHz sample clock
+   * - axi_clk
+     - in
+     - clock
+     - 40.5 MHz bus clock
+   * - scan_clk
+     - in
+     - clock
+     - scan shift clock
+   * - clk_sel
+     - in
+     - async
+     - 1 selects pll_clk, 0 selects xtal_clk
+   * - det_rst_n, smp_rst_n, axi_rst_n
+     - in
+     - async
+     - active-low resets
+   * - test_mode
+     - in
+     - static
+     - 1 in scan test
+   * - scan_en
+     - in
+     - scan_clk
+     - scan shift enable, clock-gate test enable
+   * - scan_in[7:0], scan_out[7:0]
+     - in, out
+     - scan_clk
+     - scan chains (outputs low in the RTL)
 
 Format codes: 0 no decision, 1 AHD 720p, 2 AHD 1080p, 3 TVI 720p, 4 TVI 1080p,
 5 CVI 720p, 6 CVI 1080p, 7 NTSC, 8 PAL.
@@ -70,6 +125,10 @@ write to an unmapped address                          SLVERR, nothing changes
 any request accepted before ``det_rst_n`` is seen     SLVERR, data 0
 ==================================================== ========================
 
+The unmapped addresses are 0x0014 to 0x001C, 0x0038 to 0x003C, 0x0090 to
+0x3FFF, 0x6800 to 0x7FFF, and 0xA000 and above. Read-write registers read back
+their fields, with every other bit 0.
+
 Latency. With both clocks running and no reset or clock switch in progress,
 ``rvalid`` or ``bvalid`` rises at most 48 ``axi_clk`` cycles after the address
 handshake, in acquisition and in monitor. During a switch of ``det_clk`` the
@@ -108,7 +167,7 @@ Offset  Name            Kind Reset        Fields
                                           entries, each wrapping
 0x0080  MODE            RO   0            [0] monitor, [1] dwell running, [4:2] group index
 0x0084  LANE_SAMPLES    RO   0            samples taken by all lanes in acquisition dwells, wrapping
-0x0088  DWELL_CYCLES    RO   0            det_clk cycles with an acquisition dwell running, wrapping
+0x0088  DWELL_CYCLES    RO   0            det_clk cycles in which acquisition lanes take samples, wrapping
 0x008C  CONFIG          RO   --           [1:0] CH_PAR
 ======= =============== ==== ============ ===================================================
 
@@ -147,20 +206,27 @@ has reached.
 Where requests meet
 -------------------
 
-============================================== ==============================================
-Case                                           Outcome
-============================================== ==============================================
-Two increments to one bin in successive cycles Both counted; the second sees the first.
-Increment and AXI read of one word             The increment goes first. The read returns the
-                                               value before or after it; the order is free.
-Dwell-end scan and AXI read of one word         Either order; the read returns the count or 0.
-Two lanes on one level-histogram macro         Each takes its own cadence phase; both counted.
-Increment and scan on one macro                Not possible: a scan runs only on a macro that
-                                               no dwelling lane uses.
-AXI request during a ``det_clk`` switch          Answered after ``det_clk`` runs again.
-AXI request during ``det_rst_n``                 Not accepted (ready low); an accepted one gets
-                                               SLVERR.
-AXI request during ``axi_rst_n``                 Not accepted; an accepted write may or may not
-                                               take effect.
-Register write and dwell start in one cycle     The new value is used by that dwell.
-============================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two increments to one bin in successive cycles
+     - Both are counted, and the second sees the first.
+   * - Increment and AXI read of one word
+     - The increment goes first. The read returns the value before or after it, and the order is free.
+   * - Dwell-end scan and AXI read of one word
+     - Either order. The read returns the count or 0.
+   * - Two lanes on one level-histogram macro
+     - Each takes its own cadence phase, and both are counted.
+   * - Increment and scan on one macro
+     - Cannot happen, because a scan runs only on a macro that no dwelling lane uses.
+   * - AXI request during a ``det_clk`` switch
+     - Answered after ``det_clk`` runs again.
+   * - AXI request during ``det_rst_n``
+     - Not accepted (ready low). An accepted one gets SLVERR.
+   * - AXI request during ``axi_rst_n``
+     - Not accepted. An accepted write may or may not take effect.
+   * - Register write and dwell start in one cycle
+     - The new value is used by that dwell.

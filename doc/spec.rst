@@ -258,10 +258,21 @@ running on a macro that the group uses. It ends when every lane has counted
 each lane's line-histogram scan has finished, and the level histograms of the
 group's channels are cleared by a scan of their own.
 
+A FIFO that a group is about to use stops being drained when its dwell is set
+up, so a sample waits at the lane's first slot. A dwell counts a ``SKIPPED``
+entry as two samples, as the lane does, while ``LANE_SAMPLES`` counts entries
+taken. The histogram scans start 32 cycles after the dwell ends, by which time
+every lane event of the dwell has been written. A new dwell waits until all
+eight controllers are idle, which costs time only after an abort. ``HYST``,
+``BURST_MIN``, ``DWELL_LINES`` and the lane settings are taken at dwell start.
+
 When ``det_clk`` moves to the crystal (the synchronized leg enable shows the
-crystal leg), the engine enters monitor: every running dwell is aborted, its
+crystal leg), the engine enters monitor: every dwell still taking samples is
+aborted (one that has taken all its samples finishes and reports), its
 partial histograms are cleared by scans, and no result goes to the arbiter.
-Monitor dwells on ``MON_CH`` then run on lane 0 with the same length. On the
+Monitor dwells on ``MON_CH`` then run on lane 0 with the same length. The
+level histogram counts the first sample of a monitor dwell and every second
+one after it. A monitor dwell updates only the peak bin in ``STATUS``. On the
 return to ``pll_clk`` the monitor dwell is aborted the same way, and the
 rotation restarts with the group whose dwell was aborted.
 
@@ -340,17 +351,26 @@ other leg by case analysis on its enable. In shift, ``det_clk`` is
 Resets
 ------
 
-======== ================ ========================================================
-Reset    Minimum length   Effect of this reset alone
-======== ================ ========================================================
-det_rst_n  2 cycles of 37.037 ns  Engine, clock-mux enables, CSRs, histogram controllers.
-                          The FIFO read sides and the write sides; the AXI slave
-                          answers an outstanding request with SLVERR.
-smp_rst_n  2 cycles of 37.037 ns  FIFO write sides at once; each read side stops popping
-                          and clears itself synchronously in ``det_clk``; the
-                          write side stays in reset until the read side has done so.
-axi_rst_n  2 cycles of 24.691 ns  AXI slave and its side of the request crossing.
-======== ================ ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - det_rst_n
+     - 2 cycles of 37.037 ns
+     - Engine, clock-mux enables, registers and histogram controllers, both
+       sides of every sample FIFO. The AXI slave answers an outstanding
+       request with SLVERR.
+   * - smp_rst_n
+     - 2 cycles of 37.037 ns
+     - FIFO write sides at once. Each read side stops popping and clears
+       itself synchronously in ``det_clk``, and the write side stays in reset
+       until the read side has done so.
+   * - axi_rst_n
+     - 2 cycles of 24.691 ns
+     - AXI slave and its side of the request crossing.
 
 Every reset is asserted asynchronously and released synchronously in its own
 domain through a reset synchronizer. A reset that reaches another domain does
@@ -385,13 +405,13 @@ The die is 1.5 times as tall as it is wide. The starting utilization (the
 standard-cell area at the start of placement, with scan flops and taps, plus
 the macro area, over the core area) is 46%.
 
-========================= ============= ==========
-Macro                     Size (um)     Count
-========================= ============= ==========
-sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54   4
-sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5   2
-sky130_sram_1kbyte_1rw1r_8x1024_8   455.3 x 446.46   2
-========================= ============= ==========
+=================================== ============== =====
+Macro                               Size (um)      Count
+=================================== ============== =====
+sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54 4
+sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5 2
+sky130_sram_1kbyte_1rw1r_8x1024_8   455.3 x 446.46 2
+=================================== ============== =====
 
 The macro area is 1.926 mm2. With about 0.5 mm2 of cells the core is about
 5.3 mm2, roughly 1,880 um by 2,820 um. The outline is fixed from the measured
