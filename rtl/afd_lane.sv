@@ -45,4 +45,160 @@ module afd_lane (
   output logic [2:0]  result_run
 );
 
+  // Sync separator
+
+  logic               stream_valid;
+  logic [23:0]        stream_count;
+  logic signed [10:0] stream_value;
+  logic               stream_skip;
+  logic               stream_lost;
+  logic               stream_leading;
+  logic               stream_accepted;
+  logic [11:0]        stream_width;
+  logic [23:0]        stream_lead_count;
+  logic               stream_interval_lost;
+  logic               stream_restart;
+  logic               stream_mon;
+  logic               stream_end;
+  logic [27:0]        lead_time;
+
+  sync_sep u_sync_sep (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .restart             (restart),
+    .dwell_end           (dwell_end),
+    .abort               (abort),
+    .mon                 (mon),
+    .active              (active),
+    .sample_valid        (sample_valid),
+    .sample              (sample),
+    .mark                (mark),
+    .level_en            (level_en),
+    .level_valid         (level_valid),
+    .level_bin           (level_bin),
+    .stream_valid        (stream_valid),
+    .stream_count        (stream_count),
+    .stream_value        (stream_value),
+    .stream_skip         (stream_skip),
+    .stream_lost         (stream_lost),
+    .stream_leading      (stream_leading),
+    .stream_accepted     (stream_accepted),
+    .stream_width        (stream_width),
+    .stream_lead_count   (stream_lead_count),
+    .stream_interval_lost(stream_interval_lost),
+    .stream_restart      (stream_restart),
+    .stream_mon          (stream_mon),
+    .stream_end          (stream_end),
+    .lead_time           (lead_time)
+  );
+
+  // Line-period unit
+
+  logic        peak_valid;
+  logic [7:0]  peak_bin;
+  logic [15:0] peak_count;
+
+  line_period u_line_period (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .abort               (abort),
+    .stream_valid        (stream_valid),
+    .stream_accepted     (stream_accepted),
+    .stream_interval_lost(stream_interval_lost),
+    .lead_time           (lead_time),
+    .line_valid          (line_valid),
+    .line_bin            (line_bin),
+    .scan_valid          (scan_valid),
+    .scan_bin            (scan_bin),
+    .scan_count          (scan_count),
+    .scan_last           (scan_last),
+    .peak_valid          (peak_valid),
+    .peak_bin            (peak_bin),
+    .peak_count          (peak_count)
+  );
+
+  // Burst correlator
+
+  logic [2:0]  best_candidate;
+  logic [23:0] best_score;
+
+  burst_corr u_burst_corr (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .abort            (abort),
+    .broad_min        (broad_min),
+    .burst_start      (burst_start),
+    .nco_inc          (nco_inc),
+    .stream_valid     (stream_valid),
+    .stream_count     (stream_count),
+    .stream_value     (stream_value),
+    .stream_skip      (stream_skip),
+    .stream_lost      (stream_lost),
+    .stream_leading   (stream_leading),
+    .stream_accepted  (stream_accepted),
+    .stream_width     (stream_width),
+    .stream_lead_count(stream_lead_count),
+    .stream_restart   (stream_restart),
+    .stream_mon       (stream_mon),
+    .stream_end       (stream_end),
+    .best_candidate   (best_candidate),
+    .best_score       (best_score)
+  );
+
+  // Vertical-sync matcher
+
+  logic [2:0] run_length;
+
+  vsync_match u_vsync_match (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .abort          (abort),
+    .broad_min      (broad_min),
+    .stream_valid   (stream_valid),
+    .stream_accepted(stream_accepted),
+    .stream_width   (stream_width),
+    .stream_restart (stream_restart),
+    .stream_mon     (stream_mon),
+    .stream_end     (stream_end),
+    .event_valid    (event_valid),
+    .event_index    (event_index),
+    .event_byte     (event_byte),
+    .run_length     (run_length)
+  );
+
+  // Dwell result
+
+  logic result_pending;
+  logic result_mon;
+
+  // Wait for the scan that follows dwell_end, which may end after the next restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+      result_mon <= 1'b0;
+      result_valid <= 1'b0;
+      result_peak_bin <= 8'd0;
+      result_peak_count <= 16'd0;
+      result_candidate <= 3'd0;
+      result_score <= 24'd0;
+      result_run <= 3'd0;
+    end else begin
+      result_valid <= 1'b0;
+      if (dwell_end) begin
+        result_pending <= 1'b1;
+        result_mon <= mon;
+      end else if (peak_valid & result_pending) begin
+        result_pending <= 1'b0;
+        result_valid <= 1'b1;
+        result_peak_bin <= peak_bin;
+        result_peak_count <= peak_count;
+        result_candidate <= result_mon ? 3'd0 : best_candidate;
+        result_score <= result_mon ? 24'd0 : best_score;
+        result_run <= result_mon ? 3'd0 : run_length;
+      end
+    end
+  end
+
 endmodule
