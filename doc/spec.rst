@@ -116,7 +116,12 @@ after a high one, a trailing edge a high sample after a low one. The edge time
 is given in sixteenths of a sample: for samples ``a`` (before) and ``b``
 (after) at counts ``n-1`` and ``n``, the fraction is
 ``f = floor(16 * |a - S| / |a - b|)`` and the edge time is ``16*(n-1) + f``.
-The width of a pulse is the number of low samples. A pulse narrower than 8
+The width of a pulse is the number of low samples, counted in sample-count
+units, so a ``SKIPPED`` entry inside a pulse adds two. Across a ``SKIPPED``
+entry the earlier sample stands two counts back, and the edge time is
+``16*(n-2) + 2f``. A sample is sliced with the levels as they stood before it
+updates them. The first sample after a restart cannot make an edge, so a pulse
+already running at a restart is never accepted. A pulse narrower than 8
 samples is ignored. A pulse is accepted at its trailing edge, and the sync
 separator then reports its leading-edge time, its width (saturating at 4095)
 and whether a ``LOST`` entry or a restart lies between this pulse and the
@@ -125,11 +130,13 @@ previous accepted one.
 Level histogram. Every sample in acquisition, and every second sample in
 monitor, raises a level event for bin ``sample[9:4]`` (64 bins).
 
-Burst gate. After an accepted pulse of width below ``BROAD_MIN`` whose leading
-edge is at sample count ``L``, the samples at counts ``L + BURST_START`` to
+Burst gate. After an accepted pulse of width below ``BROAD_MIN`` whose first
+low sample is at sample count ``L``, the samples at counts ``L + BURST_START`` to
 ``L + BURST_START + 63`` (64 samples) are the burst gate. A gate never opens
 for a broad pulse, and a new leading edge closes an open gate without a
-result.
+result. Only samples after the pulse has been accepted are gated. A ``LOST``
+entry drops an armed or open gate, and a gate still open at the end of the
+dwell is dropped.
 
 Line-period unit
 ----------------
@@ -154,7 +161,8 @@ PAL        1728           252
 
 At the end of a dwell the unit asks the line-histogram controller to scan the
 channel's 256 bins, reading and zeroing each. It keeps the bin with the largest
-count, the lowest bin on a tie, and reports the peak bin and its count.
+count (compared on the full 32 bits), the lowest bin on a tie, and reports the
+peak bin and its count saturated at 65,535.
 
 Burst correlator
 ----------------
@@ -165,7 +173,8 @@ candidate *k*:
 
 * ``I[k] += v * C(p[k])``, ``Q[k] += v * S(p[k])``, then ``p[k] += INC[k]``
   (16 bits, wrapping). Phases start at 0 when the gate opens, accumulators at
-  0.
+  0. A ``SKIPPED`` entry moves the phase on by ``2 * INC[k]``, so the phase
+  stays tied to the sample count.
 * ``C`` and ``S`` are tables indexed by ``p[15:8]`` holding
   ``round(127 * cos(2*pi*i/256))`` and ``round(127 * sin(2*pi*i/256))``.
 
@@ -198,7 +207,8 @@ Vertical-sync matcher
 An accepted pulse is broad when its width is at least ``BROAD_MIN`` samples.
 A run is a sequence of consecutive broad pulses, and it ends at the next
 accepted pulse that is not broad. The matcher keeps the length of the last
-complete run in the dwell (saturating at 7, 0 if none).
+complete run in the dwell (saturating at 7, 0 if none). A ``LOST`` entry does
+not end a run, and a run still going at the end of the dwell does not count.
 
 Each accepted pulse writes one slicer event byte
 ``{broad, min(width >> 3, 127)}`` into the event memory of its channel at the
