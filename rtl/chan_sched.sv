@@ -142,6 +142,12 @@ module chan_sched #(
     end else begin
       case (state)
         CLEAR: begin
+          if (mode_mon != mon_q) begin
+            mon_q <= mode_mon;
+            if (mode_mon) begin
+              mon_channel <= mon_channel_setting;
+            end
+          end
           if (hist_idle) begin
             state <= IDLE;
           end

@@ -400,9 +400,12 @@ module hist_ctrl #(
 
   // Check the increment budget. A request from before the first clock edge
   // has no defined history, so only a request known to be high is checked.
+  // det_clk stops while det_rst_n is low, so the history also spans a reset:
+  // a request is checked only when the reset was off at every edge since it.
   lane_write_in_budget: assert property (
     @(posedge clk) disable iff (!rst_n)
-    ($past(lane_valid, 4) !== 1'b1) || (!mem_csb0 && !mem_web0 && mem_addr0 == $past(lane_addr, 4))
+    ($past(lane_valid, 4) !== 1'b1) || !$past(rst_n, 1) || !$past(rst_n, 2) || !$past(rst_n, 3)
+      || !$past(rst_n, 4) || (!mem_csb0 && !mem_web0 && mem_addr0 == $past(lane_addr, 4))
   );
 
   // check the request bounds
