@@ -1,0 +1,967 @@
+// Sardine-AFD top-level testbench
+
+`timescale 1ns/1ps
+
+module afd_tb;
+
+`include "afd_bench.svh"
+
+  // Watchdog in simulated time
+  initial begin
+    automatic int limit_us = 40000;
+    void'($value$plusargs("timeout_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0d us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // Source sets
+
+  localparam int HD_SET[8] = '{2, 6, 2, 6, 6, 2, 6, 2};
+
+  task automatic use_sources(const ref int codes[8]);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(codes[c]);
+      source_index[c] = $urandom_range(0, 5000);
+    end
+  endtask
+
+  task automatic use_hd_set();
+    int codes[8] = HD_SET;
+    use_sources(codes);
+  endtask
+
+  task automatic run_groups(int count, int timeout_us = 3000);
+    int finished;
+    repeat (count) begin
+      wait_group_end(finished, timeout_us);
+      if (finished < 0)
+        return;
+      check_group(finished);
+    end
+  endtask
+
+  task automatic read_slips(output logic [31:0] slips[8]);
+    for (int c = 0; c < 8; c++)
+      axi_read(16'h0060 + 16'(4 * c), slips[c]);
+  endtask
+
+  // Register access
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] response;
+    int latency;
+    bit aborted;
+    logic [15:0] rw_list[$] = '{16'h0004, 16'h0008, 16'h000C, 16'h0010,
+                                16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034};
+    logic [15:0] ro_list[$] = '{16'h0000, 16'h0040, 16'h005C, 16'h0060, 16'h007C,
+                                16'h0080, 16'h0084, 16'h0088, 16'h008C};
+    logic [15:0] window_list[$] = '{16'h4000, 16'h5FFC, 16'h6000, 16'h67FC, 16'h8000, 16'h9FFC};
+    logic [15:0] unmapped_list[$] = '{16'h0014, 16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0090,
+                                      16'h00FC, 16'h0100, 16'h2000, 16'h3FFC, 16'h6800, 16'h7FFC,
+                                      16'hA000, 16'hFFFC};
+
+    power_on(16, 2, 16'h1000, 0);
+
+    // check reset values with no samples
+    note("reset values");
+    expect_read(16'h0000, 32'h4146_4401, '1, "ID");
+    foreach (rw_list[i])
+      expect_read(rw_list[i], registers.read(rw_list[i]), '1, "reset value");
+    for (int c = 0; c < 8; c++) begin
+      expect_read(16'h0040 + 16'(4 * c), 0, '1, "STATUS reset");
+      expect_read(16'h0060 + 16'(4 * c), 0, '1, "SLIPS reset");
+    end
+    expect_read(16'h008C, 32'h2, '1, "CONFIG");
+    expect_read(16'h0084, 0, '1, "LANE_SAMPLES with no samples");
+    if (dec_format !== 0 || dec_locked !== 0 || dec_line_lock_en !== 0 || dec_burst_lock_en !== 0)
+      fail("dec_* not 0 after reset");
+    #20000;
+    expect_read(16'h0080, 32'h2, '1, "MODE with group 0 waiting for samples");
+    for (int c = 0; c < 8; c++) begin
+      expect_read(line_address(c, c * 31), 0, '1, "line histogram after the first clear");
+      expect_read(level_address(c, c * 9), 0, '1, "level histogram after the first clear");
+    end
+
+    // check read-write fields with full and single-byte strobes
+    note("read-write fields");
+    foreach (rw_list[i]) begin
+      axi_write(rw_list[i], 32'hFFFF_FFFF);
+      expect_read(rw_list[i], registers.read(rw_list[i]), '1, "all ones");
+      axi_write(rw_list[i], 32'h0);
+      expect_read(rw_list[i], 32'h0, '1, "all zeros");
+      for (int b = 0; b < 4; b++) begin
+        axi_write(rw_list[i], 32'hFFFF_FFFF, 4'(1 << b));
+        expect_read(rw_list[i], registers.read(rw_list[i]), '1, $sformatf("strobe %0d", b));
+      end
+    end
+    repeat (40) begin
+      logic [15:0] address = rw_list[$urandom_range(0, rw_list.size() - 1)];
+      axi_write(address | 16'($urandom_range(0, 3)), $urandom(), 4'($urandom_range(0, 15)));
+      expect_read(address | 16'($urandom_range(0, 3)), registers.read(address), '1, "random value and strobe");
+    end
+    axi_write(16'h0004, 32'h0000_0051);
+    expect_read(16'h0007, 32'h0000_0051, '1, "CTRL through address bits 1:0");
+
+    // check responses of read-only, window and unmapped addresses
+    note("error responses");
+    foreach (ro_list[i]) begin
+      logic [31:0] counts_before;
+      axi_read(ro_list[i], counts_before);
+      axi_write_raw(ro_list[i], 32'hA5A5_5A5A, 4'hF, response, latency, aborted);
+      if (response !== SLVERR)
+        fail($sformatf("write to read-only 0x%04h: response %b, expected SLVERR", ro_list[i], response));
+    end
+    expect_read(16'h0000, 32'h4146_4401, '1, "ID after a write");
+    expect_read(16'h008C, 32'h2, '1, "CONFIG after a write");
+    expect_read(16'h0040, 0, '1, "STATUS0 after a write");
+    expect_read(16'h0064, 0, '1, "SLIPS1 after a write");
+    foreach (window_list[i]) begin
+      axi_read_raw(window_list[i], data, response, latency, aborted);
+      if (response !== OKAY)
+        fail($sformatf("window read 0x%04h: response %b, expected OKAY", window_list[i], response));
+      axi_write_raw(window_list[i], 32'h1234_5678, 4'hF, response, latency, aborted);
+      if (response !== SLVERR)
+        fail($sformatf("window write 0x%04h: response %b, expected SLVERR", window_list[i], response));
+    end
+    expect_read(16'h4000, 0, '1, "line bin after a refused write");
+    expect_read(16'h6000, 0, '1, "level bin after a refused write");
+    foreach (unmapped_list[i]) begin
+      axi_read_raw(unmapped_list[i], data, response, latency, aborted);
+      if (response !== SLVERR || data !== 0)
+        fail($sformatf("unmapped read 0x%04h: response %b data 0x%08h, expected SLVERR and 0",
+                       unmapped_list[i], response, data));
+      axi_write_raw(unmapped_list[i], 32'hFFFF_FFFF, 4'hF, response, latency, aborted);
+      if (response !== SLVERR)
+        fail($sformatf("unmapped write 0x%04h: response %b, expected SLVERR", unmapped_list[i], response));
+    end
+    foreach (rw_list[i])
+      expect_read(rw_list[i], registers.read(rw_list[i]), '1, "after unmapped writes");
+
+    // raise a write and a read together; the write goes first
+    note("write before read");
+    foreach (rw_list[i]) begin
+      logic [31:0] value = $urandom();
+      bit write_done = 0;
+      bit read_seen = 0;
+      @(negedge axi_clk);
+      s_axi_awaddr = rw_list[i];
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_araddr = rw_list[i];
+      s_axi_arvalid = 1;
+      s_axi_bready = 1;
+      s_axi_rready = 1;
+      registers.write(rw_list[i], value, 4'hF);
+      for (int cycle = 0; cycle < 400 && !read_seen; cycle++) begin
+        bit read_taken;
+        bit write_taken;
+        @(negedge axi_clk);
+        read_taken = s_axi_arready === 1'b1 && s_axi_arvalid;
+        write_taken = s_axi_awready === 1'b1 && s_axi_awvalid;
+        if (read_taken && !write_done && !write_taken)
+          fail($sformatf("0x%04h: read accepted before the waiting write", rw_list[i]));
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+          write_done = 1;
+          if (s_axi_bresp !== OKAY)
+            fail($sformatf("0x%04h: write response %b", rw_list[i], s_axi_bresp));
+        end
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+          read_seen = 1;
+          if (!write_done)
+            fail($sformatf("0x%04h: read answered before the write", rw_list[i]));
+          if (s_axi_rdata !== registers.read(rw_list[i]))
+            fail($sformatf("0x%04h: read after write got 0x%08h, expected 0x%08h",
+                           rw_list[i], s_axi_rdata, registers.read(rw_list[i])));
+        end
+        @(posedge axi_clk);
+        #1;
+        if (read_taken)
+          s_axi_arvalid = 0;
+        if (write_taken) begin
+          s_axi_awvalid = 0;
+          s_axi_wvalid = 0;
+        end
+        if (write_done)
+          s_axi_bready = 0;
+        if (read_seen)
+          s_axi_rready = 0;
+      end
+      if (!read_seen)
+        fail($sformatf("0x%04h: write and read together never completed", rw_list[i]));
+      s_axi_arvalid = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+    end
+  endtask
+
+  // Sustained workload on all channels
+
+  task automatic test_workload();
+    logic [31:0] samples;
+    logic [31:0] cycles;
+    int monitor, running, group;
+    int rotations = 1;
+    int lines = 7;
+    int dwells;
+    longint low, high;
+    real figure;
+    void'($value$plusargs("rotations=%d", rotations));
+    power_on(lines, 1);
+    use_hd_set();
+    run_groups(4 * rotations);
+    dwells = 4 * rotations;
+
+    // stop the rotation, then read both counters while they stand still
+    read_mode(monitor, running, group);
+    axi_write(16'h0004, 32'h0);
+    for (int i = 0; i < 400; i++) begin
+      read_mode(monitor, running, group);
+      if (!running)
+        break;
+      #4000;
+    end
+    if (running)
+      fail("dwell still running long after CTRL.ENABLE was cleared");
+    check_group(group);
+    dwells++;
+    axi_read(16'h0084, samples);
+    axi_read(16'h0088, cycles);
+    low = longint'(2 * 1728) * lines * dwells;
+    high = low + longint'(2 * 1728) * (16 - lines);
+    if (samples < low || samples > high || (samples % (2 * 1728)) != 0)
+      fail($sformatf("LANE_SAMPLES %0d, expected %0d for %0d dwells of %0d lines (the first may have %0d)",
+                     samples, low, dwells, lines, 16));
+    if (cycles == 0) begin
+      fail("DWELL_CYCLES is 0");
+    end else begin
+      figure = 1000.0 * samples / (2.0 * cycles);
+      $display("FIGURE lane_samples_per_kcycle %0.2f", figure);
+      note($sformatf("LANE_SAMPLES %0d, DWELL_CYCLES %0d over %0d dwells", samples, cycles, dwells));
+      if (figure < 333.0)
+        fail($sformatf("throughput %0.2f samples per lane per 1000 cycles, at least 333 required", figure));
+    end
+  endtask
+
+  // Every format on every channel
+
+  task automatic test_formats(string set);
+    int order[$];
+    int lines[$];
+    int finished;
+    int round_of_group[4];
+    if (set == "hd") begin
+      order = '{2, 6, 4, 1, 5, 3};
+      lines = '{7, 7, 8, 10, 10, 12};
+    end else begin
+      order = '{8, 7, 0};
+      lines = '{14, 16, 16};
+    end
+    power_on(lines[0], 1);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(order[0]);
+      source_index[c] = $urandom_range(0, 9000);
+    end
+
+    foreach (round_of_group[g])
+      round_of_group[g] = 0;
+    while (1) begin
+      int g;
+      int next;
+      wait_group_end(finished, 4000);
+      if (finished < 0)
+        return;
+      check_group(finished);
+      g = finished;
+      next = round_of_group[g] + 1;
+      if (next >= order.size()) begin
+        round_of_group[g] = next;
+        if (round_of_group.sum() >= 4 * order.size())
+          break;
+        continue;
+      end
+      round_of_group[g] = next;
+      if (lines[next] > registers.dwell_lines())
+        axi_write(16'h0008, 32'(lines[next] | (1 << 8)));
+      for (int k = 0; k < 2; k++) begin
+        int c = 2 * g + k;
+        if (order[next] == 0)
+          source[c] = bad_source(c);
+        else
+          source[c] = new(order[next]);
+      end
+    end
+  endtask
+
+  // Signals that must give no decision, and two that must
+  function automatic video_source bad_source(int channel);
+    video_source s;
+    case (channel)
+      0: s = new(1, -1);
+      1: s = new(2, 0);
+      2: s = new(1, 0, 4);
+      3: s = new(0);
+      4: s = new(8, -1, 6);
+      5: s = new(7, -1, 5);
+      6: begin
+        s = new(4, 3);
+        s.amplitude = 2;
+      end
+      default: s = new(3, 4);
+    endcase
+    return s;
+  endfunction
+
+  // Histogram counts through the memory window
+
+  task automatic check_level_hist(int channel, lane_model lane, string when);
+    logic [31:0] data;
+    for (int b = 0; b < 64; b++) begin
+      axi_read(level_address(channel, b), data);
+      if (data !== 32'(lane.level_hist[b]))
+        fail($sformatf("%s: level bin %0d of ch%0d is %0d, expected %0d", when, b, channel, data, lane.level_hist[b]));
+    end
+  endtask
+
+  task automatic check_line_hist(int channel, lane_model lane, string when);
+    logic [31:0] data;
+    for (int b = 0; b < 256; b++) begin
+      axi_read(line_address(channel, b), data);
+      if (data !== 32'(lane.line_hist[b]))
+        fail($sformatf("%s: line bin %0d of ch%0d is %0d, expected %0d", when, b, channel, data, lane.line_hist[b]));
+    end
+  endtask
+
+  task automatic check_events(int channel, lane_model lane, string when);
+    logic [31:0] data;
+    for (int i = 0; i < lane.event_index && i < 256; i++) begin
+      axi_read(event_address(channel, i), data);
+      if (data !== 32'(lane.event_byte[i]))
+        fail($sformatf("%s: event %0d of ch%0d is 0x%02h, expected 0x%02h", when, i, channel, data, lane.event_byte[i]));
+    end
+  endtask
+
+  task automatic push(int channel, lane_model lane, int value, int count = 1);
+    repeat (count) begin
+      script[channel].push_back(value);
+      lane.take(value);
+    end
+  endtask
+
+  task automatic push_video(int channel, lane_model lane, video_source s, int count);
+    for (int i = 0; i < count; i++)
+      push(channel, lane, s.sample(i));
+  endtask
+
+  task automatic wait_group_running(int wanted, int timeout_us);
+    int monitor, running, group;
+    realtime limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      read_mode(monitor, running, group);
+      if (running && group == wanted)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("group %0d never started", wanted));
+        return;
+      end
+      #2000;
+    end
+  endtask
+
+  task automatic histogram_channel(int channel, string when);
+    lane_model lane;
+    video_source pulses;
+    logic [31:0] first, second;
+    lane = new(256, 160);
+    pulses = new(2);
+    note($sformatf("%s: exact histograms on ch%0d", when, channel));
+    wait_group_running(channel / 2, 4000);
+    check_level_hist(channel, lane, {when, ", empty"});
+
+    // send one tip sample, then a run of one level
+    push(channel, lane, 64);
+    push(channel, lane, 256, 300);
+    wait_script_sent(channel);
+    #2000;
+    check_level_hist(channel, lane, {when, ", one bin back to back"});
+
+    // send a spread of levels
+    for (int i = 0; i < 256; i++)
+      push(channel, lane, 256 + 16 * (i % 7) + (i % 3));
+    wait_script_sent(channel);
+    #2000;
+    check_level_hist(channel, lane, {when, ", spread"});
+
+    // send lines with a vertical interval
+    push_video(channel, lane, pulses, 9 * 800);
+    wait_script_sent(channel);
+    #2000;
+    check_level_hist(channel, lane, {when, ", video"});
+    check_line_hist(channel, lane, {when, ", video"});
+    check_events(channel, lane, {when, ", video"});
+
+    // read one bin while it counts: the order is free, the count only grows
+    push(channel, lane, 300, 600);
+    axi_read(level_address(channel, 300 >> 4), first);
+    repeat (5) begin
+      axi_read(level_address(channel, 300 >> 4), second);
+      if (second < first || second > 32'(lane.level_hist[300 >> 4]))
+        fail($sformatf("%s: bin read during counting went from %0d to %0d (final %0d)",
+                       when, first, second, lane.level_hist[300 >> 4]));
+      first = second;
+    end
+    wait_script_sent(channel);
+    #2000;
+    expect_read(level_address(channel, 300 >> 4), 32'(lane.level_hist[300 >> 4]), '1, "bin after counting");
+  endtask
+
+  task automatic test_histogram();
+    int finished;
+    logic [31:0] data;
+    power_on(6, 1);
+    for (int c = 0; c < 8; c++)
+      source[c] = new(0);
+    channel_hold[0] = 1;
+    channel_hold[4] = 1;
+    histogram_channel(0, "channel 0 alone on its line macro");
+
+    // let channel 0 finish its dwell, then the cleared bins read 0
+    channel_hold[0] = 0;
+    wait_group_end(finished, 4000);
+    #30000;
+    expect_read(line_address(0, 20), 0, '1, "ch0 line bin after its dwell-end scan");
+    expect_read(level_address(0, 16), 0, '1, "ch0 level bin after its dwell-end scan");
+    expect_read(level_address(0, 18), 0, '1, "ch0 level bin after its dwell-end scan");
+
+    // channel 4 shares channel 0's line macro and level macro
+    histogram_channel(4, "channel 4 beside channel 0");
+    expect_read(line_address(0, 20), 0, '1, "ch0 line bin while ch4 counts");
+    expect_read(level_address(0, 16), 0, '1, "ch0 level bin while ch4 counts");
+    expect_read(level_address(2, 16), 0, '1, "ch2 level bin while ch4 counts");
+    expect_read(level_address(6, 16), 0, '1, "ch6 level bin while ch4 counts");
+    channel_hold[4] = 0;
+    wait_group_end(finished, 4000);
+  endtask
+
+  // Monitor entry in mid-dwell and return
+
+  task automatic test_monitor();
+    int finished;
+    int monitor, running, group;
+    logic [31:0] data;
+    logic [31:0] status_before[8];
+    logic [31:0] line_before;
+    int monitored = 5;
+    int hyst;
+    power_on(7, 1);
+    axi_write(16'h0004, 32'h1 | (monitored << 4));
+    use_hd_set();
+    run_groups(4);
+
+    // enter monitor halfway through the dwell of group 1
+    wait_group_end(finished, 3000);
+    check_group(finished);
+    while (finished != 0) begin
+      wait_group_end(finished, 3000);
+      check_group(finished);
+    end
+    #200000;
+    axi_read(line_address(2, 20), line_before);
+    if (line_before == 0)
+      fail("ch2 line bin 20 is 0 in the middle of its dwell");
+    for (int c = 0; c < 8; c++)
+      axi_read(16'h0040 + 16'(4 * c), status_before[c]);
+    note("entering monitor");
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    #40000;
+    check_latency = 1;
+
+    // the aborted dwell leaves no result and no counts
+    for (int c = 0; c < 8; c++)
+      expect_read(16'h0040 + 16'(4 * c), status_before[c], '1, "STATUS after monitor entry");
+    for (int b = 0; b < 256; b++)
+      expect_read(line_address(2, b), 0, '1, "ch2 line histogram after the abort");
+    expect_read(line_address(3, 60), 0, '1, "ch3 line bin after the abort");
+    for (int b = 0; b < 64; b++)
+      expect_read(level_address(3, b), 0, '1, "ch3 level histogram after the abort");
+
+    // read the monitored channel's level histogram while it counts every second sample
+    for (int i = 0; i < 60; i++)
+      axi_read(level_address(monitored, 16 + i % 3), data);
+    note($sformatf("longest AXI latency so far %0d cycles", max_latency));
+
+    // wait for a monitor dwell result
+    hyst = registers.hysteresis();
+    begin
+      realtime limit = $realtime + 2000000.0;
+      forever begin
+        axi_read(16'h0040 + 16'(4 * monitored), data);
+        if (data[11:8] != status_before[monitored][11:8])
+          break;
+        if ($realtime > limit) begin
+          fail("no monitor dwell result within 2 ms");
+          break;
+        end
+        #10000;
+      end
+    end
+    #5000;
+    state[monitored].update(state[monitored].format, hyst);
+    axi_read(16'h0040 + 16'(4 * monitored), data);
+    state[monitored].peak_bin = data[23:16];
+    state[monitored].run_length = data[26:24];
+    state[monitored].best = data[29:27];
+    check_status(monitored, "monitor dwell end");
+    for (int c = 0; c < 8; c++)
+      check_outputs(c, "monitor dwell end");
+
+    // return in the middle of the next monitor dwell
+    #200000;
+    axi_read(16'h0040 + 16'(4 * monitored), status_before[monitored]);
+    note("returning to acquisition");
+    check_latency = 0;
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    check_latency = 1;
+    #30000;
+    expect_read(16'h0040 + 16'(4 * monitored), status_before[monitored], '1, "monitored STATUS after the abort");
+    read_mode(monitor, running, group);
+    if (group != 1)
+      fail($sformatf("rotation restarted with group %0d, expected the aborted group 1", group));
+    run_groups(4);
+  endtask
+
+  // Source switching in traffic
+
+  task automatic test_switching();
+    logic [31:0] slips_before[8];
+    logic [31:0] slips_after[8];
+    logic [31:0] status_before[8];
+    logic [31:0] data;
+    int round_trips = 12;
+    power_on(7, 2);
+    axi_write(16'h0004, 32'h1 | (3 << 4));
+    axi_write(16'h000C, 32'h0F0);
+    axi_write(16'h0024, 32'h2801);
+    axi_write(16'h0024, 32'h2800);
+    use_hd_set();
+    run_groups(8);
+    read_slips(slips_before);
+    for (int c = 0; c < 8; c++)
+      axi_read(16'h0040 + 16'(4 * c), status_before[c]);
+
+    for (int i = 0; i < round_trips; i++) begin
+      check_latency = 0;
+      #($urandom_range(0, 40000) / 1000.0);
+      clk_sel = 0;
+      #($urandom_range(3000, 30000));
+      expect_read(16'h000C, 32'h0F0, '1, "SYNC in monitor");
+      #($urandom_range(0, 40000) / 1000.0);
+      clk_sel = 1;
+      #($urandom_range(3000, 30000));
+      expect_read(16'h0008, registers.read(16'h0008), '1, "DWELL after a round trip");
+    end
+    check_latency = 1;
+    note($sformatf("%0d round trips done", round_trips));
+    foreach (registers.value[address])
+      expect_read(16'(address), registers.value[address], '1, "register after switching");
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++) begin
+      if (slips_after[c][31:16] != slips_before[c][31:16])
+        fail($sformatf("ch%0d LOST count moved from %0d to %0d across switching", c,
+                       slips_before[c][31:16], slips_after[c][31:16]));
+      expect_read(16'h0040 + 16'(4 * c), status_before[c], '1, "STATUS after switching");
+      check_outputs(c, "after switching");
+    end
+    run_groups(4);
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++)
+      if (slips_after[c][31:16] != slips_before[c][31:16])
+        fail($sformatf("ch%0d LOST count moved from %0d to %0d", c, slips_before[c][31:16], slips_after[c][31:16]));
+  endtask
+
+  // Sample clock offset
+
+  task automatic test_ppm(int ppm);
+    logic [31:0] slips_before[8];
+    logic [31:0] slips_after[8];
+    int skipped = 0;
+    int monitored = 3;
+    smp_period = SMP_PERIOD * (1.0 - ppm * 1.0e-6);
+    note($sformatf("smp_clk period %0.6f ns (%0d ppm)", smp_period, ppm));
+    power_on(7, 1);
+    axi_write(16'h0004, 32'h1 | (monitored << 4));
+    use_hd_set();
+    run_groups(1);
+    read_slips(slips_before);
+    run_groups(3);
+
+    // count slips in acquisition alone, where only the offset can cause them
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++)
+      skipped += 16'(slips_after[c][15:0] - slips_before[c][15:0]);
+    note($sformatf("%0d SKIPPED entries in acquisition", skipped));
+    if (ppm < 0 && skipped != 0)
+      fail("SKIPPED entries in acquisition with smp_clk slow");
+
+    // stay on the crystal, where the monitored channel keeps its FIFO
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    check_latency = 1;
+    #1200000;
+    check_latency = 0;
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    check_latency = 1;
+    uncertain[monitored] = 1;
+    skipped = 0;
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++) begin
+      skipped += 16'(slips_after[c][15:0] - slips_before[c][15:0]);
+      if (slips_after[c][31:16] != slips_before[c][31:16])
+        fail($sformatf("ch%0d LOST count moved from %0d to %0d", c, slips_before[c][31:16], slips_after[c][31:16]));
+    end
+    note($sformatf("%0d SKIPPED entries over all channels, with a round trip to the crystal", skipped));
+    if (ppm > 0 && skipped == 0)
+      fail("no SKIPPED entry with smp_clk fast");
+  endtask
+
+  // Resets alone and together in traffic
+
+  task automatic check_after_engine_reset(string what);
+    first_access(what);
+    reset_model();
+    foreach (registers.value[address])
+      expect_read(16'(address), registers.value[address], '1, {"reset value after ", what});
+    for (int c = 0; c < 8; c++) begin
+      expect_read(16'h0040 + 16'(4 * c), 0, '1, {"STATUS after ", what});
+      check_outputs(c, what);
+    end
+    #5000;
+    for (int c = 0; c < 8; c++)
+      expect_read(16'h0060 + 16'(4 * c), 32'h0001_0000, '1, {"SLIPS (first entry LOST) after ", what});
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] slips_before[8];
+    logic [31:0] slips_after[8];
+    int monitor, running, group;
+    int kinds[4] = '{RESET_SMP, RESET_AXI, RESET_DET, RESET_ALL};
+    power_on(7, 1);
+    use_hd_set();
+    run_groups(1);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (kinds[i]) begin
+        int kind = kinds[i];
+        real length = kind == RESET_AXI ? AXI_RESET_NS : DET_RESET_NS;
+        axi_write(16'h000C, 32'h0F0);
+        axi_write(16'h0010, 32'h0300_00A0);
+        read_slips(slips_before);
+        #($urandom_range(5000, 150000) + $urandom_range(0, 999) / 1000.0);
+        note($sformatf("reset %0d for %0.1f ns", kind, length));
+        check_latency = 0;
+        pulse_reset(kind, length);
+        if (kind & RESET_DET) begin
+          check_after_engine_reset($sformatf("reset %0d", kind));
+          axi_write(16'h0008, 32'h0107);
+          axi_write(16'h0010, 32'h0300_00A0);
+        end else begin
+          first_access($sformatf("reset %0d", kind));
+          #5000;
+          foreach (registers.value[address])
+            expect_read(16'(address), registers.value[address], '1, "register kept");
+          read_slips(slips_after);
+          for (int c = 0; c < 8; c++) begin
+            int step = kind == RESET_SMP ? 1 : 0;
+            if (slips_after[c][31:16] != slips_before[c][31:16] + step)
+              fail($sformatf("ch%0d LOST after reset %0d: %0d, expected %0d", c, kind,
+                             slips_after[c][31:16], slips_before[c][31:16] + step));
+            check_outputs(c, "outputs kept");
+          end
+          if (kind == RESET_SMP) begin
+            read_mode(monitor, running, group);
+            uncertain[2 * group] = 1;
+            uncertain[2 * group + 1] = 1;
+          end
+        end
+        check_latency = 1;
+      end
+    end
+    run_groups(5);
+  endtask
+
+  // Resets in each cycle of a transfer between clocks
+
+  task automatic sweep_axi_request(int kind, bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    int latency, nominal;
+    bit aborted;
+    real step = kind == RESET_AXI ? AXI_PERIOD : pll_period;
+    logic [31:0] value;
+
+    // measure the undisturbed latency
+    axi_read_raw(16'h0004, data, response, nominal, aborted);
+    nominal += 3;
+    for (int k = 0; k * step < (nominal + 2) * AXI_PERIOD; k++) begin
+      logic [31:0] old_value;
+      value = 32'(k % 2 ? 32'h0000_0151 : 32'h0000_0061);
+      old_value = registers.read(16'h0004);
+      check_latency = 0;
+      fork
+        begin
+          if (write)
+            axi_write_raw(16'h0004, value, 4'hF, response, latency, aborted);
+          else
+            axi_read_raw(16'h0004, data, response, latency, aborted);
+        end
+        begin
+          @(negedge axi_clk);
+          #(k * step + 0.5);
+          pulse_reset(kind, kind == RESET_AXI ? AXI_RESET_NS : DET_RESET_NS);
+        end
+      join
+      #2000;
+      if (kind & RESET_DET) begin
+        if (!aborted && response == SLVERR && !write && data !== 0)
+          fail($sformatf("offset %0d: SLVERR read with data 0x%08h", k, data));
+        if (!aborted && response == OKAY && !write && data !== old_value && data !== RESET_CTRL)
+          fail($sformatf("offset %0d: read gave 0x%08h, expected 0x%08h or the reset value", k, data, old_value));
+        if (aborted)
+          fail($sformatf("offset %0d: request lost across det_rst_n", k));
+        reset_model();
+        expect_read(16'h0004, RESET_CTRL, '1, "CTRL after det_rst_n in a transfer");
+      end else begin
+        if (!aborted && response !== OKAY)
+          fail($sformatf("offset %0d: response %b before axi_rst_n", k, response));
+        if (write) begin
+          axi_read(16'h0004, data);
+          if (data !== old_value && data !== (value & 32'h71))
+            fail($sformatf("offset %0d: CTRL 0x%08h after a write cut by axi_rst_n", k, data));
+          registers.value[16'h0004] = data;
+        end else begin
+          expect_read(16'h0004, old_value, '1, "CTRL after a read cut by axi_rst_n");
+        end
+      end
+      check_latency = 1;
+      axi_write(16'h0004, 32'h0000_0031);
+      expect_read(16'h0004, 32'h0000_0031, '1, "CTRL after recovery");
+    end
+    note($sformatf("reset %0d swept across %s requests", kind, write ? "write" : "read"));
+  endtask
+
+  task automatic sweep_fifo(int kind);
+    int bin_list[] = '{16, 63, 32};
+    int counts_before[], after_reset[], after_push[];
+    int monitor, running, group;
+    for (int k = 0; k < 10; k++) begin
+      wait_group_running(0, 4000);
+      read_bins(0, bin_list, counts_before);
+
+      // push samples and reset while they cross
+      for (int i = 0; i < 4; i++)
+        script[0].push_back(1008);
+      while (script[0].size() > 0)
+        @(negedge smp_clk);
+      @(posedge smp_clk);
+      #(k * pll_period + 1.0);
+      check_latency = 0;
+      pulse_reset(kind, DET_RESET_NS);
+      #3000;
+      if (kind & RESET_DET) begin
+        reset_model();
+        first_access("det_rst_n across a FIFO transfer");
+        wait_group_running(0, 4000);
+      end
+      check_latency = 1;
+      read_bins(0, bin_list, after_reset);
+      if (kind & RESET_DET) begin
+        foreach (bin_list[i])
+          if (after_reset[i] != 0)
+            fail($sformatf("offset %0d: level bin %0d of ch0 is %0d after det_rst_n", k, bin_list[i], after_reset[i]));
+      end else begin
+        if (after_reset[0] != counts_before[0] || after_reset[2] != counts_before[2])
+          fail($sformatf("offset %0d: stale sample counted after smp_rst_n (bin_list %0d,%0d -> %0d,%0d)",
+                         k, counts_before[0], counts_before[2], after_reset[0], after_reset[2]));
+        if (after_reset[1] - counts_before[1] > 4)
+          fail($sformatf("offset %0d: %0d samples of 4 counted", k, after_reset[1] - counts_before[1]));
+      end
+
+      // send fresh samples, and only they count
+      for (int i = 0; i < 10; i++)
+        script[0].push_back(512);
+      wait_script_sent(0);
+      #2000;
+      read_bins(0, bin_list, after_push);
+      if (after_push[2] != after_reset[2] + 10 || after_push[0] != after_reset[0] || after_push[1] != after_reset[1])
+        fail($sformatf("offset %0d: after release bin_list %0d,%0d,%0d became %0d,%0d,%0d, expected only +10 in bin 32",
+                       k, after_reset[0], after_reset[1], after_reset[2], after_push[0], after_push[1], after_push[2]));
+    end
+    note($sformatf("reset %0d swept across a FIFO pointer transfer", kind));
+  endtask
+
+  task automatic test_reset_sweep();
+    power_on(8, 1);
+    for (int c = 1; c < 8; c++)
+      source[c] = new(0);
+    channel_hold[0] = 1;
+    sweep_axi_request(RESET_DET, 0);
+    sweep_axi_request(RESET_DET, 1);
+    sweep_axi_request(RESET_AXI, 0);
+    sweep_axi_request(RESET_AXI, 1);
+    sweep_fifo(RESET_SMP);
+    sweep_fifo(RESET_DET);
+  endtask
+
+  // Start from the crystal with no PLL clock
+
+  task automatic test_crystal_start();
+    logic [31:0] data;
+    int hyst;
+    pll_running = 0;
+    clk_sel = 0;
+    #($urandom_range(100, 400));
+    pulse_reset(RESET_ALL, DET_RESET_NS);
+    reset_model();
+    check_latency = 0;
+    first_access("reset on the crystal");
+    check_latency = 1;
+    expect_read(16'h0080, 32'h1, 32'h1, "MODE.monitor on the crystal");
+    axi_write(16'h0008, 32'h0107);
+    axi_write(16'h0004, 32'h1 | (3 << 4));
+    use_hd_set();
+
+    // a monitor dwell with no format gives H = 0
+    begin
+      realtime limit = $realtime + 2500000.0;
+      forever begin
+        axi_read(16'h004C, data);
+        if (data[11:8] != 0)
+          break;
+        if ($realtime > limit) begin
+          fail("no monitor dwell result on the crystal");
+          break;
+        end
+        #10000;
+      end
+    end
+    hyst = registers.hysteresis();
+    state[3].update(0, hyst);
+    state[3].peak_bin = data[23:16];
+    state[3].run_length = data[26:24];
+    state[3].best = data[29:27];
+    check_status(3, "monitor dwell from the crystal");
+
+    // start the PLL and move to it
+    pll_running = 1;
+    #2000;
+    check_latency = 0;
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    check_latency = 1;
+    run_groups(2);
+  endtask
+
+  // Test selection
+
+  initial begin
+    #1;
+    note($sformatf("test %s seed %0d pll_clk %0.3f ns", test_name, seed, pll_period));
+    if (!(test_name inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
+                            "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start"})) begin
+      fail({"unknown test ", test_name});
+      finish_bench();
+    end
+  end
+
+  // Each test runs in its own process to keep the simulator's build small
+  initial begin
+    #2;
+    if (test_name == "regs") begin
+      test_regs();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "formats_hd" || test_name == "formats_sd") begin
+      test_formats(test_name == "formats_hd" ? "hd" : "sd");
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "histogram") begin
+      test_histogram();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "monitor") begin
+      test_monitor();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "switching") begin
+      test_switching();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "ppm_fast" || test_name == "ppm_slow") begin
+      test_ppm(test_name == "ppm_fast" ? 200 : -200);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "crystal_start") begin
+      test_crystal_start();
+      finish_bench();
+    end
+  end
+
+endmodule
