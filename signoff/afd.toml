@@ -22,18 +22,22 @@ sdc = ["constraints/shift.sdc"]
 
 # SRAMs
 # The layout is made with copies of the SRAM LEFs that give every input pin a gate area, so the router repairs
-# antennas on the nets into them. Liberty and GDS are the kit's.
+# antennas on the nets into them. Liberty and GDS are the kit's. The simulation models keep the kit's cycle
+# behaviour without its per-access printout.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/afd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/afd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/afd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
