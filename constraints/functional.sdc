@@ -46,6 +46,11 @@ set_input_delay {*}[at_mean_arrival det_clk] -min 0.0 $scan_inputs
 set_output_delay {*}[at_mean_arrival det_clk] -max 5.6 $scan_outputs
 set_output_delay {*}[at_mean_arrival det_clk] -min 0.0 $scan_outputs
 
+# Hold the chain inputs low
+# With scan_en at 0 a chain input reaches no register, so it is set constant here. The first flops of chains 0 and 1
+# are the clock mux enables, which take the falling edge of a leg clock and would otherwise be timed against det_clk.
+set_case_analysis 0 $scan_inputs
+
 # Bound the sample FIFO crossings
 # smp_clk is asynchronous to det_clk. Gray pointers, reset requests and acknowledges cross in both directions.
 bound_crossing smp_clk det_clk

@@ -105,7 +105,7 @@ foreach mode {acq mon shift} {
   if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
     fail "$mode: $count unconstrained endpoints"
   }
-  # Report clock pins held constant, such as the tied port 1 clocks of the SRAMs
+  # Report clock pins held constant or left unclocked
   # Their registers would also show as unconstrained endpoints, which fail above.
   if {[regexp {There are ([0-9]+) unclocked register/latch pins} $text -> count]} {
     puts "check: $mode: note: $count clock pins unclocked or held constant"

@@ -300,6 +300,130 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $clock_cells clock cells kept in a region at the south centre"
 
+# Keep each histogram controller at its macro
+# The region is an L along the port 0 edges, the data edge and the control edge,
+# outside the halo. Its depth gives the controller the set density, and on the
+# data edge it is capped so that the level macros keep a channel between them.
+# Flops count at the area of their scan twin.
+proc pin_edge {inst pattern} {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  foreach side {south north west east} {
+    set count($side) 0
+  }
+  set along {}
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach iterm [$inst getITerms] {
+    if {![regexp $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+    set distance [dict create south [expr {$y - $y0}] north [expr {$y1 - $y}] west [expr {$x - $x0}] east [expr {$x1 - $x}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+    incr count($side)
+    lappend along [list $side $x $y]
+  }
+  set best south
+  foreach side {north west east} {
+    if {$count($side) > $count($best)} {
+      set best $side
+    }
+  }
+  set low inf
+  set high -inf
+  foreach item $along {
+    lassign $item side x y
+    if {$side ne $best} {
+      continue
+    }
+    set position [expr {$side in {south north} ? $x : $y}]
+    set low [expr {min($low, $position)}]
+    set high [expr {max($high, $position)}]
+  }
+  return [list $best $low $high]
+}
+
+# Return the box of depth next to one side of a macro, from low to high along it
+proc side_box {inst side low high offset depth} {
+  lassign [macro_box $inst] x0 y0 x1 y1
+  switch $side {
+    south { return [list $low [expr {$y0 - $offset - $depth}] $high [expr {$y0 - $offset}]] }
+    north { return [list $low [expr {$y1 + $offset}] $high [expr {$y1 + $offset + $depth}]] }
+    west { return [list [expr {$x0 - $offset - $depth}] $low [expr {$x0 - $offset}] $high] }
+    east { return [list [expr {$x1 + $offset}] $low [expr {$x1 + $offset + $depth}] $high] }
+  }
+}
+
+set controller_macro {
+  {g_line[0] line0} {g_line[1] line1} {g_line[2] line2} {g_line[3] line3}
+  {g_level[0] level0} {g_level[1] level1} {g_event[0] event0} {g_event[1] event1}
+}
+foreach item $controller_macro {
+  lassign $item prefix role
+  set inst $macro($role)
+  set members {}
+  set area 0.0
+  foreach cell [$block getInsts] {
+    if {[string first "u_engine.$prefix.u_ctrl." [string map {\\ ""} [$cell getName]]] == 0 && ![[$cell getMaster] isBlock]} {
+      lappend members $cell
+      set master [$cell getMaster]
+      if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> base]} {
+        set master [$db findMaster sky130_fd_sc_hd__s$base]
+      }
+      set area [expr {$area + [master_area $master]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "floorplan: no cells of the $role controller"
+  }
+
+  # Find the port 0 edges and the corner where they meet
+  lassign [pin_edge $inst {^(din0|dout0)}] data_side data_low data_high
+  lassign [pin_edge $inst {^(addr0|csb0|web0|clk0)}] control_side control_low control_high
+  if {[lsort [list $data_side $control_side]] ni {{south west} {east south} {north west} {east north}}} {
+    error "floorplan: port 0 of $role has data on the $data_side and control on the $control_side edge"
+  }
+  lassign [macro_box $inst] x0 y0 x1 y1
+  set corner_along_data [expr {$control_side eq "west" ? $x0 : ($control_side eq "east" ? $x1 : ($control_side eq "south" ? $y0 : $y1))}]
+  set corner_along_control [expr {$data_side eq "west" ? $x0 : ($data_side eq "east" ? $x1 : ($data_side eq "south" ? $y0 : $y1))}]
+
+  # Size the two arms
+  set data_span [list [expr {min($corner_along_data, $data_low - $controller_margin)}] [expr {max($corner_along_data, $data_high + $controller_margin)}]]
+  set control_span [list [expr {min($corner_along_control, $control_low - $controller_margin)}] [expr {max($corner_along_control, $control_high + $controller_margin)}]]
+  set data_length [expr {[lindex $data_span 1] - [lindex $data_span 0]}]
+  set control_length [expr {[lindex $control_span 1] - [lindex $control_span 0]}]
+  set needed [expr {$area / $controller_density}]
+  set data_depth [expr {min($controller_data_depth, $needed / ($data_length + $control_length))}]
+  set control_depth [expr {max($data_depth, ($needed - $data_length * $data_depth) / $control_length)}]
+
+  # Stretch the data arm across the corner so that the arms meet
+  if {$corner_along_data == [lindex $data_span 0]} {
+    lset data_span 0 [expr {[lindex $data_span 0] - $macro_halo - $control_depth}]
+  } else {
+    lset data_span 1 [expr {[lindex $data_span 1] + $macro_halo + $control_depth}]
+  }
+  set boxes [list [side_box $inst $data_side {*}$data_span $macro_halo $data_depth] \
+    [side_box $inst $control_side {*}$control_span $macro_halo $control_depth]]
+
+  set region [odb::dbRegion_create $block hist_ctrl_$role]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set bx0 [expr {max($bx0, $core_x0)}]
+    set by0 [expr {max($by0, $core_y0)}]
+    set bx1 [expr {min($bx1, $core_x1)}]
+    set by1 [expr {min($by1, $core_y1)}]
+    odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region hist_ctrl_$role]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  puts [format "floorplan: %s controller of %d cells (%.0f um2) kept in an L on the %s and %s edges, %.0f and %.0f um deep" \
+    $role [llength $members] $area $data_side $control_side $data_depth $control_depth]
+}
+
 # Remove the taps that the hard blockages cover, since no cell may sit there
 set removed 0
 foreach blockage [$block getBlockages] {

@@ -63,6 +63,18 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "scan: $kept_count cells placed by hand are kept"
 
+# Record the placement groups
+# Destroying a flop can drop the other members of its group as well, so the
+# members are kept by name and put back after the swap.
+set group_members {}
+foreach group [$block getGroups] {
+  set names {}
+  foreach inst [$group getInsts] {
+    lappend names [$inst getName]
+  }
+  lappend group_members [list $group $names]
+}
+
 # Replace every flop by its scan twin
 # The twin is created under the flop's own name and takes over its pins, so
 # names stay as synthesis wrote them.
@@ -95,6 +107,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops] flops replaced by scan flops"
 global_connect
+
+# Put the group members back
+foreach item $group_members {
+  lassign $item group names
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: group member $name is missing"
+    }
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts "scan: group [$group getName] holds [llength [$group getInsts]] of [llength $names] cells"
+}
 
 # Place once to stitch by location
 global_placement -density $scan_first_place_density -random_seed 1
@@ -174,13 +201,137 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Find the cells that may be unknown after reset
+# Flops without a reset and the SRAM outputs start unknown, and whatever they
+# reach may stay unknown after reset. The scan data input is left out because
+# scan_en is low outside shift.
+proc unknown_after_reset {} {
+  set block [ord::get_db_block]
+  set unknown [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([regexp {__s?df|__dlx} [$master getName]] \
+      && [$master findMTerm RESET_B] eq "NULL" && [$master findMTerm SET_B] eq "NULL")} {
+      dict set unknown $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [dict exists $unknown $inst]} {
+        continue
+      }
+      dict set unknown $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $unknown
+}
+
+# Choose the flop that ends each chain
+# scan_out is a det_clk port in the functional modes, so each chain ends on a
+# rising-edge det_clk flop with an asynchronous reset that is known after
+# reset. Synchronizer stages and flops that drive ports are left out. Each
+# chain takes the candidate nearest its scan_out pin.
+set unknown [unknown_after_reset]
+set end_root ""
+foreach root [array names tree] {
+  if {[string match $scan_end_root $root]} {
+    set end_root $root
+  }
+}
+if {$end_root eq ""} {
+  error "scan: no clock tree matches $scan_end_root"
+}
+set candidates {}
+foreach inst $tree($end_root) {
+  set master [$inst getMaster]
+  set net [[$inst findITerm Q] getNet]
+  if {$edge($inst) ne "rising" || [dict exists $unknown $inst] || [regexp $scan_end_exclude [plain_name $inst]]
+    || ([$master findMTerm RESET_B] eq "NULL" && [$master findMTerm SET_B] eq "NULL")
+    || ($net ne "NULL" && [llength [$net getBTerms]] > 0)} {
+    continue
+  }
+  lappend candidates $inst
+}
+puts "scan: [llength $candidates] flops may end a chain"
+if {[llength $candidates] < $scan_chain_count} {
+  error "scan: only [llength $candidates] flops may end a chain"
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $candidates {
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set chain_end($chain) [lindex $candidates $best]
+  set candidates [lreplace $candidates $best $best]
+  puts [format "scan: chain %d ends on %s, %.0f um from its scan_out pin" $chain [plain_name $chain_end($chain)] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
+}
+set ends {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend ends $chain_end($chain)
+}
+set end_members {}
+foreach inst $tree($end_root) {
+  if {$inst ni $ends} {
+    lappend end_members $inst
+  }
+}
+set tree($end_root) $end_members
+
 # Split into chains of balanced length
 # Trees whose flops all take the falling edge (the clock mux enables) open
-# chains of their own, ahead of rising-edge flops. The other trees follow in
-# order of size, so a chain changes tree at most a few times.
+# chains of their own. The other trees follow in order of size and the
+# det_clk tree comes last, so every chain closes with det_clk flops and a
+# chain changes tree at most a few times.
+proc tree_order {insts} {
+  global edge
+  set rising {}
+  set falling {}
+  foreach inst [serpentine $insts] {
+    if {$edge($inst) eq "falling"} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  return [concat $falling $rising]
+}
 set leading {}
 set trailing {}
 foreach root [array names tree] {
+  if {$root eq $end_root} {
+    continue
+  }
   set falling_count 0
   foreach inst $tree($root) {
     if {$edge($inst) eq "falling"} {
@@ -193,20 +344,11 @@ foreach root [array names tree] {
     lappend trailing [list $root [llength $tree($root)]]
   }
 }
-set queue {}
+set other_queue {}
 foreach item [lsort -integer -decreasing -index 1 $trailing] {
-  set root [lindex $item 0]
-  set rising {}
-  set falling {}
-  foreach inst [serpentine $tree($root)] {
-    if {$edge($inst) eq "falling"} {
-      lappend falling $inst
-    } else {
-      lappend rising $inst
-    }
-  }
-  lappend queue {*}$falling {*}$rising
+  lappend other_queue {*}[tree_order $tree([lindex $item 0])]
 }
+set end_queue [tree_order $tree($end_root)]
 set total [llength $flops]
 set heads {}
 foreach item [lsort -index 0 $leading] {
@@ -215,17 +357,21 @@ foreach item [lsort -index 0 $leading] {
 if {[llength $heads] > $scan_chain_count} {
   error "scan: more falling-edge trees than chains"
 }
-set position 0
+set other_position 0
+set end_position 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members [expr {$chain < [llength $heads] ? [lindex $heads $chain] : {}}]
   set length [expr {($total * ($chain + 1)) / $scan_chain_count - ($total * $chain) / $scan_chain_count}]
-  set take [expr {$length - [llength $members]}]
-  lappend members {*}[lrange $queue $position [expr {$position + $take - 1}]]
-  incr position $take
+  set take [expr {min($length - 1 - [llength $members], [llength $other_queue] - $other_position)}]
+  lappend members {*}[lrange $other_queue $other_position [expr {$other_position + $take - 1}]]
+  incr other_position $take
+  set take [expr {$length - 1 - [llength $members]}]
+  lappend members {*}[lrange $end_queue $end_position [expr {$end_position + $take - 1}]]
+  incr end_position $take
   set chains($chain) $members
 }
-if {$position != [llength $queue]} {
-  error "scan: [expr {[llength $queue] - $position}] flops left outside the chains"
+if {$other_position != [llength $other_queue] || $end_position != [llength $end_queue]} {
+  error "scan: flops left outside the chains"
 }
 
 # Shorten each chain by nearest neighbours
@@ -279,36 +425,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach run $runs {
     lappend members {*}[nearest_order $run]
   }
+  lappend members $chain_end($chain)
   set chains($chain) $members
-}
-
-# Keep chain ends off synchronizer first stages and output ports
-# A chain that ended on stage_q[0] would let the scan output see a value
-# that has just crossed clocks.
-proc good_end {inst} {
-  if {[regexp {stage_q\[0\]} [plain_name $inst]]} {
-    return 0
-  }
-  set net [[$inst findITerm Q] getNet]
-  return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
-}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set members $chains($chain)
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {[good_end [lindex $members $index]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "scan: chain $chain has no flop that may end it"
-  }
-  if {$index != $last} {
-    set end [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $end
-    set chains($chain) $members
-  }
 }
 
 # Check that no falling-edge flop follows a rising-edge one
@@ -325,7 +443,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # Stitch the chains
 # A lockup latch on the clock of the launching tree holds the bit for half a
-# cycle wherever a chain passes from one tree to another.
+# cycle wherever a chain passes from one tree to another. The latches are kept
+# at their size, so that repair buffers their nets instead of swapping them.
 set lockup [$db findMaster $lockup_master]
 set chain_file [open $out/chains.txt w]
 puts $chain_file "# chain position instance kind clock_root edge"
@@ -345,6 +464,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       set clock_pin [expr {$edge($previous) eq "falling" ? "CLK_N" : "CLK"}]
       [$latch findITerm GATE_N] connect [[$previous findITerm $clock_pin] getNet]
       set previous_net [output_net $latch Q]
+      $latch setDoNotTouch 1
       puts $chain_file "$chain $position [plain_name $latch] lockup $root_of($previous) low"
       incr position
       incr latch_count

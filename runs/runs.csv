@@ -8,3 +8,4 @@ p05,place,-1.421,-2.102,0.134,0,not run,598495,52214,"CH_PAR 3 count"
 p06,place,-1.423,-2.102,0.134,0,not run,489815,41653,"CH_PAR 2 with 5% synthesis margin; det_clk +0.83; acq and mon WNS from scan_in only"
 p07,place,-1.421,-2.103,0.134,0,not run,381292,30996,"CH_PAR 1 count with the margin"
 p08,place,-1.421,-2.102,0.134,0,not run,598044,52295,"CH_PAR 3 count with the margin"
+p09,place,0.000,0.000,0.134,0,not run,498474,42663,"CH_PAR 2; chains end on det_clk flops known after reset; scan_in held by case analysis in acq and mon; controller regions; port 1 clocked; det_clk +0.30; wire 3.375 m"

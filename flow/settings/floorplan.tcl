@@ -28,6 +28,11 @@ set north_pin_span 420.0
 set south_pin_span 300.0
 set clock_pin_pitch 2.76
 
+# Histogram controllers
+set controller_density 0.45
+set controller_data_depth 40.0
+set controller_margin 10.0
+
 # Clock muxes
 set clock_region_width 120.0
 set clock_region_height 40.0
