@@ -432,9 +432,30 @@ islands beside the lanes. Port 1 pins of the corner and east macros face the
 die edge, so a 20 um strip with a hard placement blockage is kept between
 those macros and the core edge to route the tie-offs.
 
+Each histogram controller is held by a placement region in an L along its
+macro's port-0 data and control edges, just outside the halo, so the
+controller stands at its macro as the 5-cycle budget assumes. The clock mux,
+its test muxes and the leg enables are held in a region beside the
+side-by-side ``pll_clk`` and ``xtal_clk`` pins in the south.
+
 Signal pins are on met2 (north and south) and met3 (west and east). Signals
 route on met1 to met4. The grid uses met1 rails, met4 vertical straps and
 met5 horizontal straps, which cross every macro and join its met4 supply pins.
+
+Scan
+----
+
+Every flop is a scan flop, the clock-mux enables and the synchronizers
+included. The flops are stitched by location after a first placement into 8
+chains of 1,198 flops. The falling-edge leg enables open chains 0 and 1, the
+``smp_clk`` and ``axi_clk`` flops follow, and ``det_clk`` flops close every
+chain, with a lockup latch (``dlxtn``) wherever a chain passes from one tree to
+another. Every chain ends on a ``det_clk`` flop with an asynchronous reset, so
+``scan_out`` is a known ``det_clk`` output after reset in the functional modes,
+and no chain ends on a synchronizer stage. ``scan_en`` is the test enable of
+every clock gate and drives the scan-enable pins through a buffer tree. In
+acquisition and monitor ``scan_en`` is 0, so ``scan_in`` reaches no register
+and is held at 0 by case analysis.
 
 Timing budget
 -------------
