@@ -1,0 +1,165 @@
+# Sardine-AFD clock tree
+
+set flow [file dirname [info script]]
+source [file join $flow settings common.tcl]
+source [file join $flow settings cts.tcl]
+source [file join $flow session.tcl]
+set out $env(STAGE_DIR)
+
+# Read the placement in every mode and corner
+set ::clock_tree_built 0
+read_scenes $env(STAGE_INPUT)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $cts_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+report_scenes cts-placed
+
+# Check the clock muxes stand beside the clock pins
+# Both legs of det_clk must start from the south edge within a few picoseconds of each other.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach port {pll_clk xtal_clk} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  foreach cell {u_clocks.u_det_mux.u_nand_out u_clocks.u_det_tmux.u_nand_out} {
+    set inst [$block findInst $cell]
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
+    set verdict [expr {$distance <= $clock_mux_reach ? "beside" : "FAR FROM"}]
+    puts [format "cts: %s %s pin %s (%.1f um)" $cell $verdict $port $distance]
+  }
+}
+
+# Buffer the ports
+# Sign-off wants a cell between every switching port and the logic. Clock inputs and ports held constant are left out.
+buffer_ports
+detailed_placement
+
+# Build the trees
+# scan_clk only feeds the test muxes beside its pin. A tree of its own would be balanced against the test mux
+# inputs alone and put up to 2.4 ns on some of them, which spreads the port registers in shift, so it gets one
+# buffer at the pin instead. Options that only the tree builder of the tools knows come from CTS_ARGS.
+set_cts_config -skip_nets $cts_port_buffered_clocks
+set cts_args [expr {[info exists env(CTS_ARGS)] ? $env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_args
+foreach clock_net $cts_port_buffered_clocks {
+  insert_buffer -net $clock_net -buffer_cell $cts_root_buffer -buffer_name ${clock_net}_buffer \
+    -net_name ${clock_net}_buffered
+}
+detailed_placement
+
+# Time with propagated clocks and port budgets on the mean arrival
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_scenes cts-tree
+
+# Read a clock's insertion delay at the slow corner in acquisition
+# Returns the early and late latency and the midpoint of its source part. The midpoint of early and late is what
+# is compared with a target, so the derates do not narrow a window.
+proc clock_latency {clock} {
+  with_output_to_variable text {report_clock_latency -clock $clock -scenes acq_ss -digits 4}
+  set source 0.0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+source latency} $line -> source_early source_late]} {
+      set source [expr {($source_early + $source_late) / 2.0}]
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      return [list $early $late $source]
+    }
+  }
+  error "cts: no $clock latency in the report:\n$text"
+}
+
+# Put delay cells on a tree's root net until its latency midpoint reaches a target
+# The cells stand beside the root, so that every sink of the tree shares them and the skew stays as built. They go
+# in front of the loads, because the mux cells that drive the roots are under dont_touch.
+proc pad_root {clock root_pin target master limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [[$block findInst [file dirname $root_pin]] getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 40.0}]]
+  set added 0
+  while 1 {
+    lassign [clock_latency $clock] early late
+    set middle [expr {($early + $late) / 2.0}]
+    puts [format "cts: %s insertion %.3f to %.3f ns at ss, midpoint %.3f ns against %.3f ns, %d delay cells" \
+      $clock $early $late $middle $target $added]
+    if {$middle >= $target || $added >= $limit} {
+      break
+    }
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $root_pin]] -filter "direction == input"] {
+      lappend loads [get_full_name $load]
+    }
+    insert_buffer -load_pins $loads -buffer_cell $master -buffer_name ${clock}_delay -net_name ${clock}_delay \
+      -location $location
+    incr added
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# Pad the det_clk root up to the insertion window
+# Where the tree alone falls short of the chip's balance point, delay cells go on the root net beside the muxes. A
+# tree that is already late gets none.
+set padded [pad_root det_clk $det_clk_root [expr {$det_clk_target - 0.15}] $det_clk_delay_master $det_clk_delay_limit]
+lassign [clock_latency det_clk] early late det_source
+lassign $det_clk_window low high
+if {$early < $low || $late > $high} {
+  puts [format "cts: det_clk insertion %.3f to %.3f ns is outside %.1f to %.1f ns" $early $late $low $high]
+}
+
+# Pad the trees behind the other test muxes to the det_clk tree
+# In shift scan_clk enters every tree at its test mux, and the port registers of all trees must arrive within 1.5 ns
+# of their mean. The det_clk tree is the deepest, so the smp_clk and axi_clk trees are delayed at their roots
+# until they match its part behind the test mux. Their port budgets count from their own mean arrival, and their
+# crossings ignore clock latency, so the functional modes lose nothing by it.
+set det_tree [expr {($early + $late) / 2.0 - $det_source}]
+foreach {clock root_pin} $shift_matched_trees {
+  incr padded [pad_root $clock $root_pin [expr {$det_tree - $shift_match_tolerance}] $shift_delay_master \
+    $det_clk_delay_limit]
+}
+if {$padded > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+foreach mode {acq mon shift} {
+  foreach corner {ss ff} {
+    report_clock_skew -scenes ${mode}_$corner > $out/skew-${mode}_$corner.rpt
+  }
+}
+foreach mode {acq mon} {
+  set_mode $mode
+  report_clock_latency -clock det_clk -scenes ${mode}_ss > $out/latency-$mode.rpt
+}
+set_mode acq
+
+# Repair slew and load, then setup and hold
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes cts-repaired
+report_design_area
+
+# Save the stage
+write_db $out/afd.odb
+write_def $out/afd.def
+write_verilog $out/afd.v
+puts "cts: written $out/afd.odb"
+
+# Report the worst paths of each mode
+foreach mode {acq mon shift} {
+  set scenes [list ${mode}_ss ${mode}_ff]
+  set report $out/timing-$mode.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 -scenes $scenes > $report
+  report_checks -path_delay min -group_path_count 3 -digits 3 -scenes $scenes >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scenes >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes electrical_ss > $out/electrical.rpt

@@ -1,0 +1,128 @@
+# Sardine-AFD timing ECO on the routed block
+
+set flow [file dirname [info script]]
+source [file join $flow settings common.tcl]
+source [file join $flow settings cts.tcl]
+source [file join $flow settings route.tcl]
+source [file join $flow settings eco.tcl]
+source [file join $flow session.tcl]
+set out $env(STAGE_DIR)
+set final [file dirname $env(STAGE_INPUT)]
+
+# Read the routed block in every mode and corner
+set ::clock_tree_built 1
+read_scenes $env(STAGE_INPUT)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $cts_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# Time on the parasitics of the final stage, or on those of ECO_SPEF_DIR
+set spef_dir [expr {[info exists env(ECO_SPEF_DIR)] ? $env(ECO_SPEF_DIR) : $final}]
+proc read_parasitics {spef_dir} {
+  foreach corner {ss ff} {
+    foreach mode {acq mon shift} {
+      read_spef -corner ${mode}_$corner [file join $spef_dir afd_$corner.spef]
+    }
+  }
+  read_spef -corner electrical_ss [file join $spef_dir afd_ss.spef]
+}
+read_parasitics $spef_dir
+report_scenes eco-before
+
+# Note where every cell stands before the repair
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Clear fill and decap so that new cells find room
+# Both go back before the detailed route, as in the routing stage.
+remove_fillers
+set decap_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_cells} {
+    odb::dbInst_destroy $inst
+    incr decap_removed
+  }
+}
+puts "eco: removed $decap_removed decap cells"
+set before [cell_places $block]
+
+# Repair setup and hold
+# Cells that stand are locked, so that legalizing moves only the new and resized ones.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute every net whose pins were added, moved or resized
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells added or changed, [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+# Route the changes
+filler_placement [concat $decap_cells $fill_cells]
+clear_tie_sides $decap_cells $fill_cells
+global_connect
+set route_args [expr {[info exists env(DETAILED_ROUTE_ARGS)] ? $env(DETAILED_ROUTE_ARGS) : ""}]
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_args
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $out/antenna-$round.rpt]
+  puts "eco: antenna round $round, $violations nets in violation"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  detailed_placement
+  filler_placement $fill_cells
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  global_connect
+  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_args
+}
+check_placement -verbose
+
+# Save the patched block
+write_db $out/afd.odb
+write_def $out/afd.def
+puts "eco: written $out/afd.odb"

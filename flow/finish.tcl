@@ -1,0 +1,63 @@
+# Sardine-AFD final database
+
+set flow [file dirname [info script]]
+source [file join $flow settings common.tcl]
+source [file join $flow settings finish.tcl]
+source [file join $flow session.tcl]
+set out $env(STAGE_DIR)
+
+# Read the routed block in every mode and corner
+set ::clock_tree_built 1
+read_scenes $env(STAGE_INPUT)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Check the layout
+check_placement -verbose
+detailed_route -check_only -output_drc $out/drc.rpt
+set stream [open $out/drc.rpt]
+set router_markers [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "finish: $router_markers router markers"
+set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+puts "finish: $antenna_nets nets break the antenna rules"
+
+# Save the database, the DEF and the netlist
+# Extraction drops the router's patches, so everything is written ahead of it.
+write_db $out/afd.odb
+write_def $out/afd.def
+write_verilog $out/afd.v
+write_verilog -include_pwr_gnd $out/afd_power.v
+puts "finish: written $out/afd.odb, afd.def and afd.v"
+
+# Extract each corner and time its scenes on the result
+dict for {corner rules} $extraction_rules {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out/afd_$corner.spef
+  puts "finish: written $out/afd_$corner.spef"
+}
+foreach corner {ss ff} {
+  foreach mode {acq mon shift} {
+    read_spef -corner ${mode}_$corner $out/afd_$corner.spef
+  }
+}
+read_spef -corner electrical_ss $out/afd_ss.spef
+report_scenes finish
+
+# Report paths, limits and clocks of each mode
+foreach mode {acq mon shift} {
+  set scenes [list ${mode}_ss ${mode}_ff]
+  set report $out/timing-$mode.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 -scenes $scenes > $report
+  report_checks -path_delay min -group_path_count 5 -digits 3 -scenes $scenes >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scenes >> $report
+  foreach corner {ss ff} {
+    report_clock_skew -scenes ${mode}_$corner >> $report
+  }
+}
+foreach mode {acq mon} {
+  set_mode $mode
+  report_clock_latency -clock det_clk -scenes ${mode}_ss > $out/latency-$mode.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes electrical_ss > $out/electrical.rpt
+report_design_area
