@@ -86,18 +86,18 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=regs",
-      "+test=workload",
-      "+test=formats_hd",
-      "+test=formats_sd",
-      "+test=histogram",
-      "+test=monitor",
-      "+test=switching",
-      "+test=ppm_fast",
-      "+test=ppm_slow",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=crystal_start"
+      "+test=regs +seed=1",
+      "+test=workload +seed=2",
+      "+test=formats_hd +seed=3",
+      "+test=formats_sd +seed=4",
+      "+test=histogram +seed=5",
+      "+test=monitor +seed=6",
+      "+test=switching +seed=7",
+      "+test=ppm_fast +seed=8",
+      "+test=ppm_slow +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=crystal_start +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,10 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${AFD_BUILD:-build/verif/tb}
 netlist=""
 fourstate=0
 tests=()
+listed=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
@@ -14,10 +15,24 @@ while [ $# -gt 0 ]; do
     *) tests+=("$1"); shift ;;
   esac
 done
+# take the runs and their seeds from design.json, so they match the sign-off runs
+declare -A seeds
+while read -r test seed; do
+  seeds[$test]=$seed
+  listed+=("$test")
+done < <(python3 -c '
+import json, re
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    test = re.search(r"\+test=(\S+)", entry).group(1)
+    seed = re.search(r"\+seed=(\d+)", entry)
+    print(test, seed.group(1) if seed else 1)
+')
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(regs workload formats_hd formats_sd histogram monitor switching
-         ppm_fast ppm_slow resets reset_sweep crystal_start)
+  tests=("${listed[@]}")
 fi
+for test in "${tests[@]}"; do
+  [ -n "${seeds[$test]:-}" ] || { echo "run_bench.sh: no run $test in design.json" >&2; exit 2; }
+done
 mkdir -p "$build"
 
 # list the design, kit models and bench
@@ -43,7 +58,7 @@ if [ $fourstate -eq 1 ]; then
   failed=0
   for test in "${tests[@]}"; do
     echo "== $test (four-state)"
-    tools/sim.sh fourstate "$list" afd_tb 1 "+test=$test" +seed=1 +period_ns=12.345 > "$build/$test.fourstate.log" 2>&1 || true
+    tools/sim.sh fourstate "$list" afd_tb "${seeds[$test]}" "+test=$test" "+seed=${seeds[$test]}" +period_ns=12.345 > "$build/$test.fourstate.log" 2>&1 || true
     verdict=$(grep "^BENCH" "$build/$test.fourstate.log" | tail -1 || true)
     echo "$test: ${verdict:-no verdict}"
     if [ "$(tail -1 "$build/$test.fourstate.log")" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/$test.fourstate.log"; then
@@ -62,11 +77,11 @@ failed=0
 total=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  tools/sim.sh run "$build/obj" afd_tb "+test=$test" +seed=1 +period_ns=12.345 > "$build/$test.log" 2>&1 || true
+  tools/sim.sh run "$build/obj" afd_tb "+test=$test" "+seed=${seeds[$test]}" +period_ns=12.345 > "$build/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep "^BENCH" "$build/$test.log" | tail -1 || true)
-  printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "$verdict"
+  printf '%-14s seed %-3s %6.2f s  %s\n' "$test" "${seeds[$test]}" "$seconds" "$verdict"
   if [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/$test.log"; then
     failed=$((failed + 1))
   fi

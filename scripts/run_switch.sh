@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/switch
+build=${AFD_BUILD:-build/verif/switch}
 netlist=""
 probe=""
 seed=1

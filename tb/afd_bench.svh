@@ -160,6 +160,7 @@
   typedef struct {
     bit write;
     bit now;
+    int ready_delay;
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0] strobe;
@@ -201,11 +202,11 @@
         s_axi_wstrb = request.strobe;
         s_axi_awvalid = 1'b1;
         s_axi_wvalid = 1'b1;
-        s_axi_bready = 1'b1;
+        s_axi_bready = request.ready_delay == 0;
       end else begin
         s_axi_araddr = request.address;
         s_axi_arvalid = 1'b1;
-        s_axi_rready = 1'b1;
+        s_axi_rready = request.ready_delay == 0;
       end
 
       // address phase: ready seen here completes at the next rising edge
@@ -254,6 +255,22 @@
       if (!result.aborted) begin
         result.data = request.write ? 32'h0 : s_axi_rdata;
         result.response = request.write ? s_axi_bresp : s_axi_rresp;
+
+        // hold the response off, and it must stand unchanged until it is taken
+        if (request.ready_delay > 0) begin
+          repeat (request.ready_delay) begin
+            @(negedge axi_clk);
+            if ((request.write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1
+                || (request.write ? s_axi_bresp : s_axi_rresp) !== result.response
+                || (!request.write && s_axi_rdata !== result.data))
+              fail($sformatf("0x%04h: response changed or dropped while the master held ready low", request.address));
+          end
+          s_axi_bready = request.write;
+          s_axi_rready = !request.write;
+          @(negedge axi_clk);
+          if ((request.write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0)
+            fail($sformatf("0x%04h: response still valid after it was taken", request.address));
+        end
         if (check_latency) begin
           if (result.latency > max_latency)
             max_latency = result.latency;
@@ -272,11 +289,13 @@
   end
 
   task automatic axi_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                              input logic [3:0] strobe, input bit now, output axi_result result);
+                              input logic [3:0] strobe, input bit now, output axi_result result,
+                              input int ready_delay = 0);
     axi_request request;
     int ticket = requests_issued++;
     request.write = write;
     request.now = now;
+    request.ready_delay = ready_delay;
     request.address = address;
     request.data = data;
     request.strobe = strobe;
@@ -374,8 +393,11 @@
     realtime limit = $realtime + timeout_us * 1000.0;
     forever begin
       read_mode(monitor, running, group);
-      if (monitor == value)
+      if (monitor == value) begin
+        if (value == 0)
+          started[group] = registers.copy();
         return;
+      end
       if ($realtime > limit) begin
         fail($sformatf("MODE.monitor did not become %0d within %0d us", value, timeout_us));
         return;
@@ -393,6 +415,7 @@
       #4000;
       read_mode(monitor, running, group);
       if (group != start_group) begin
+        started[group] = registers.copy();
         finished = start_group;
         note($sformatf("group %0d finished, group %0d running", start_group, group));
         return;
@@ -410,25 +433,36 @@
   channel_state state[8];
   bit uncertain[8];
 
+  // Settings that the running or last dwell of each group took at its start
+  register_model started[8];
+
+  // A held channel sends nothing, so its FIFO is empty when its dwell starts and the first sample
+  // sent after the release is the first of the dwell. Such a dwell is predicted from its exact phase.
+  longint dwell_phase[8];
+  longint planned_phase[8];
+  bit first_lost[8];
+
   initial
-    foreach (state[c])
+    foreach (state[c]) begin
       state[c] = new();
+      started[c] = new();
+      dwell_phase[c] = -1;
+      planned_phase[c] = -1;
+    end
 
   function automatic int burst_min();
-    return registers.read(16'h0010) >> 16;
+    return registers.burst_min();
   endfunction
 
   // Expected result of a dwell on a source, checked over several start phases
-  function automatic dwell_result expected_result(video_source s, output int h);
+  function automatic dwell_result expected_result(video_source s, register_model settings, output int h);
     dwell_result first;
     dwell_result other;
     longint field_samples;
-    int lines = registers.dwell_lines();
-    int broad = registers.read(16'h000C) & 12'hFFF;
-    int start = registers.read(16'h0010) & 11'h7FF;
+    int lines = settings.dwell_lines();
     field_samples = s.flat ? 1000 : longint'(s.line) * s.field_lines();
-    first = run_dwell(s, 0, lines, broad, start);
-    h = hypothesis(first, lines, burst_min());
+    first = run_dwell_with(s, 0, settings);
+    h = hypothesis(first, lines, settings.burst_min());
     for (int j = 1; j < 7; j++) begin
       longint phase;
       case (j)
@@ -439,8 +473,8 @@
         5: phase = field_samples / 2 + 37;
         default: phase = longint'(s.line) / 2 + 20;
       endcase
-      other = run_dwell(s, phase, lines, broad, start);
-      if (!other.same(first) || hypothesis(other, lines, burst_min()) != h)
+      other = run_dwell_with(s, phase, settings);
+      if (!other.same(first) || hypothesis(other, lines, settings.burst_min()) != h)
         fail($sformatf("stimulus of format %0d is not phase invariant: %s against %s",
                        s.code, first.text(), other.text()));
     end
@@ -450,12 +484,14 @@
   dwell_result cached_result[string];
   int cached_h[string];
 
-  function automatic int expected_h(video_source s, output dwell_result result);
+  function automatic int expected_h(video_source s, register_model settings, output dwell_result result);
     int h;
     string key = $sformatf("%0d/%0d/%0d/%0d/%0d/%0d/%0h/%0h", s.code, s.line, s.run, s.candidate, s.amplitude,
-                           registers.dwell_lines(), registers.read(16'h000C), registers.read(16'h0010));
+                           settings.dwell_lines(), settings.read(16'h000C), settings.read(16'h0010));
+    for (int k = 0; k < 6; k++)
+      key = {key, $sformatf("/%0h", settings.read(16'h0020 + 16'(4 * k)))};
     if (!cached_result.exists(key)) begin
-      cached_result[key] = expected_result(s, h);
+      cached_result[key] = expected_result(s, settings, h);
       cached_h[key] = h;
       note($sformatf("model: format %0d line %0d run %0d burst %0d gives H %0d (%s)",
                      s.code, s.line, s.run, s.candidate, h, cached_result[key].text()));
@@ -464,20 +500,51 @@
     return cached_h[key];
   endfunction
 
+  // Lines that an aligned dwell needs: up to 140 samples ahead of the sync before a field, the field,
+  // and the burst gate after the next normal sync
+  function automatic int aligned_lines(video_source s);
+    if (s.flat)
+      return 2;
+    return int'((140 + longint'(s.run + 1) * s.line + 224 + 1727) / 1728);
+  endfunction
+
+  task automatic hold_group(int group);
+    for (int k = 0; k < 2; k++)
+      channel_hold[(2 * group + k) % 8] = 1;
+  endtask
+
+  // Pick a random start shortly ahead of a field
+  function automatic longint field_phase(video_source s);
+    if (s.flat)
+      return 0;
+    return longint'(s.run) * s.line - $urandom_range(16, 140);
+  endfunction
+
+  // Start each channel of a running group at its planned start, or at a random one
+  task automatic release_group(int group);
+    for (int k = 0; k < 2; k++) begin
+      int c = (2 * group + k) % 8;
+      longint phase = planned_phase[c] >= 0 ? planned_phase[c] : field_phase(source[c]);
+      planned_phase[c] = -1;
+      source_index[c] = phase;
+      dwell_phase[c] = phase;
+      channel_hold[c] = 0;
+    end
+  endtask
+
   task automatic check_outputs(int channel, string when);
-    int hyst = registers.hysteresis();
     if (dec_format[4 * channel +: 4] !== 4'(state[channel].format))
       fail($sformatf("%s: dec_format[ch%0d] %0d, expected %0d", when, channel,
                      dec_format[4 * channel +: 4], state[channel].format));
-    if (dec_locked[channel] !== state[channel].locked(hyst))
+    if (dec_locked[channel] !== state[channel].locked())
       fail($sformatf("%s: dec_locked[ch%0d] %b, expected %b", when, channel,
-                     dec_locked[channel], state[channel].locked(hyst)));
-    if (dec_line_lock_en[channel] !== state[channel].locked(hyst))
+                     dec_locked[channel], state[channel].locked()));
+    if (dec_line_lock_en[channel] !== state[channel].locked())
       fail($sformatf("%s: dec_line_lock_en[ch%0d] %b, expected %b", when, channel,
-                     dec_line_lock_en[channel], state[channel].locked(hyst)));
-    if (dec_burst_lock_en[channel] !== state[channel].burst_lock(hyst))
+                     dec_line_lock_en[channel], state[channel].locked()));
+    if (dec_burst_lock_en[channel] !== state[channel].burst_lock())
       fail($sformatf("%s: dec_burst_lock_en[ch%0d] %b, expected %b", when, channel,
-                     dec_burst_lock_en[channel], state[channel].burst_lock(hyst)));
+                     dec_burst_lock_en[channel], state[channel].burst_lock()));
   endtask
 
   task automatic check_status(int channel, string when);
@@ -489,22 +556,29 @@
       state[channel].adopt(data);
       uncertain[channel] = 0;
     end
-    expected = state[channel].status(registers.hysteresis());
+    expected = state[channel].status();
     if (data !== expected)
       fail($sformatf("%s: STATUS%0d 0x%08h, expected 0x%08h", when, channel, data, expected));
     check_outputs(channel, when);
   endtask
 
   // Apply the model to the channels of a finished acquisition group and compare
-  task automatic check_group(int group, int dwells_per_check = 1);
+  task automatic check_group(int group);
     dwell_result result;
     int h;
+    register_model settings = started[group];
     #30000;
     for (int k = 0; k < 2; k++) begin
       int c = (2 * group + k) % 8;
       if (!uncertain[c] && source[c] != null) begin
-        h = expected_h(source[c], result);
-        state[c].update(h, registers.hysteresis());
+        if (dwell_phase[c] >= 0) begin
+          result = run_dwell_with(source[c], dwell_phase[c], settings, first_lost[c] ? 2 : 0);
+          h = hypothesis(result, settings.dwell_lines(), settings.burst_min());
+          first_lost[c] = 0;
+        end else begin
+          h = expected_h(source[c], settings, result);
+        end
+        state[c].update(h, settings.hysteresis());
         state[c].peak_bin = result.peak_bin;
         state[c].run_length = result.run_length;
         state[c].best = result.best;
@@ -515,11 +589,13 @@
       check_outputs(c, $sformatf("group %0d end, other channels", group));
   endtask
 
+  // Every dwell copy returns to its reset value with the registers
   task automatic reset_model();
     registers.reset();
     foreach (state[c]) begin
       state[c].clear();
       uncertain[c] = 0;
+      started[c] = registers.copy();
     end
   endtask
 
@@ -568,11 +644,22 @@
     #($urandom_range(0, 40));
     det_rst_n = 1;
     reset_model();
+    first_lost = '{default: 1};
     first_access("power-on reset");
     if (!configure)
       return;
     axi_write(16'h0008, 32'(dwell_lines | (hyst << 8)));
     axi_write(16'h0010, {16'(minimum), 16'h00A0});
+    take_first_settings();
+  endtask
+
+  // The power-up clear outlasts the first few writes, so the first dwell takes them
+  task automatic take_first_settings();
+    int monitor, running, group;
+    read_mode(monitor, running, group);
+    if (running)
+      fail("group 0 began its first dwell before the settings were written");
+    started[0] = registers.copy();
   endtask
 
   // Level-histogram snapshot of a few bin_list

@@ -41,12 +41,29 @@ package afd_model;
     return -$rtoi(-value + 0.5);
   endfunction
 
+  // Fill the tables once, because the model reads them twelve times a gated sample
+  int cosine[256];
+  int sine[256];
+  bit tables_ready = 0;
+
+  function automatic void fill_tables();
+    for (int i = 0; i < 256; i++) begin
+      cosine[i] = round_real(127.0 * $cos(2.0 * 3.14159265358979 * i / 256.0));
+      sine[i] = round_real(127.0 * $sin(2.0 * 3.14159265358979 * i / 256.0));
+    end
+    tables_ready = 1;
+  endfunction
+
   function automatic int cos_table(int index);
-    return round_real(127.0 * $cos(2.0 * 3.14159265358979 * index / 256.0));
+    if (!tables_ready)
+      fill_tables();
+    return cosine[index];
   endfunction
 
   function automatic int sin_table(int index);
-    return round_real(127.0 * $sin(2.0 * 3.14159265358979 * index / 256.0));
+    if (!tables_ready)
+      fill_tables();
+    return sine[index];
   endfunction
 
   // Register map
@@ -120,6 +137,24 @@ package afd_model;
       if (word == 16'h008C) return 32'h0000_0002;
       if (value.exists(word)) return value[word];
       return 32'h0;
+    endfunction
+
+    function register_model copy();
+      register_model twin = new();
+      twin.value = value;
+      return twin;
+    endfunction
+
+    function int broad_min();
+      return value[16'h000C][11:0];
+    endfunction
+
+    function int burst_start();
+      return value[16'h0010][10:0];
+    endfunction
+
+    function int burst_min();
+      return value[16'h0010][31:16];
     endfunction
 
     function int dwell_lines();
@@ -235,7 +270,9 @@ package afd_model;
     int width;
     longint lead_time;
     int lead_count;
-    bit lost_pending;
+    bit lost_before;
+    bit lost_in_pulse;
+    bit pulse_lost;
     bit first_pulse;
     longint previous_lead;
     int blank_due;
@@ -277,7 +314,9 @@ package afd_model;
       width = 0;
       lead_time = 0;
       lead_count = 0;
-      lost_pending = 0;
+      lost_before = 0;
+      lost_in_pulse = 0;
+      pulse_lost = 0;
       first_pulse = 1;
       previous_lead = 0;
       blank_due = -1;
@@ -315,7 +354,7 @@ package afd_model;
       broad = saturated >= broad_min;
 
       // bin the interval
-      if (!first_pulse && !lost_pending) begin
+      if (!first_pulse && !pulse_lost) begin
         delta = (lead_time - previous_lead) & 64'hFFF_FFFF;
         interval = int'((delta + 8) >> 4);
         bin = (interval - 720) >>> 2;
@@ -326,7 +365,6 @@ package afd_model;
         line_hist[bin]++;
       end
       first_pulse = 0;
-      lost_pending = 0;
       previous_lead = lead_time;
 
       // follow broad runs
@@ -369,11 +407,15 @@ package afd_model;
       bit low;
       int fraction;
       longint v;
+      bit lost_now = mark == 2;
+      bit accepted = 0;
       if (mark == 1)
         count++;
-      if (mark == 2)
-        lost_pending = 1;
       n = count;
+
+      // A lost entry drops the gate
+      if (lost_now)
+        gate_armed = 0;
       count = (count + 1) & 24'hFF_FFFF;
 
       slice = slice_level();
@@ -391,16 +433,27 @@ package afd_model;
         in_pulse = 1;
         width = 0;
         gate_armed = 0;
+        pulse_lost = lost_before | lost_now;
+        lost_in_pulse = 0;
       end
-      if (in_pulse && low)
+      if (in_pulse && low) begin
         width++;
+        lost_in_pulse |= lost_now;
+      end
       if (have_previous && !low && previous_low && in_pulse) begin
         in_pulse = 0;
         if (width >= 8) begin
           accept_pulse();
           blank_due = n + 8;
+          accepted = 1;
         end
       end
+
+      // An interval is void when a loss lies anywhere from the earlier leading edge to the later one
+      if (accepted)
+        lost_before = lost_in_pulse | lost_now;
+      else
+        lost_before |= lost_now;
 
       // blanking level
       if (blank_due >= 0 && n >= blank_due) begin
@@ -493,13 +546,15 @@ package afd_model;
     endcase
   endfunction
 
-  // Run a source through one dwell from a given phase
-  function automatic dwell_result run_dwell(video_source source, longint phase, int dwell_lines,
-                                            int broad_min = 256, int burst_start = 160);
+  // Run a dwell with every lane setting taken from a register copy
+  function automatic dwell_result run_dwell_with(video_source source, longint phase, register_model settings,
+                                                 int first_mark = 0);
     lane_model lane;
-    lane = new(broad_min, burst_start);
-    for (int i = 0; i < dwell_lines * 1728; i++)
-      lane.take(source.sample(phase + i));
+    lane = new(settings.broad_min(), settings.burst_start());
+    foreach (lane.increment[k])
+      lane.increment[k] = settings.read(16'h0020 + 16'(4 * k)) & 16'hFFFF;
+    for (int i = 0; i < settings.dwell_lines() * 1728; i++)
+      lane.take(source.sample(phase + i), i == 0 ? first_mark : 0);
     return lane.finish();
   endfunction
 
@@ -512,6 +567,8 @@ package afd_model;
     int peak_bin;
     int run_length;
     int best;
+    bit lock_flag;
+    bit burst_flag;
     bit known;
 
     function new();
@@ -525,9 +582,12 @@ package afd_model;
       peak_bin = 0;
       run_length = 0;
       best = 0;
+      lock_flag = 0;
+      burst_flag = 0;
       known = 1;
     endfunction
 
+    // The flags follow the HYST of the dwell that updated the channel, and hold until its next update
     function void update(int h, int hyst);
       if (h == candidate) begin
         if (count < 15)
@@ -538,22 +598,24 @@ package afd_model;
       end
       if (count >= hyst)
         format = candidate;
+      lock_flag = format != 0 && candidate == format && count >= hyst;
+      burst_flag = lock_flag && count >= hyst + 1;
     endfunction
 
-    function bit locked(int hyst);
-      return format != 0 && candidate == format && count >= hyst;
+    function bit locked();
+      return lock_flag;
     endfunction
 
-    function bit burst_lock(int hyst);
-      return locked(hyst) && count >= hyst + 1;
+    function bit burst_lock();
+      return burst_flag;
     endfunction
 
-    function logic [31:0] status(int hyst);
+    function logic [31:0] status();
       logic [31:0] word = 0;
       word[3:0] = 4'(format);
-      word[4] = locked(hyst);
-      word[5] = locked(hyst);
-      word[6] = burst_lock(hyst);
+      word[4] = lock_flag;
+      word[5] = lock_flag;
+      word[6] = burst_flag;
       word[11:8] = 4'(count);
       word[15:12] = 4'(candidate);
       word[23:16] = 8'(peak_bin);
@@ -569,6 +631,8 @@ package afd_model;
       peak_bin = word[23:16];
       run_length = word[26:24];
       best = word[29:27];
+      lock_flag = word[4];
+      burst_flag = word[6];
       known = 1;
     endfunction
   endclass

@@ -81,10 +81,13 @@ module afd_switch_tb;
     logic [31:0] status_before[8];
     logic [31:0] data;
     automatic int switches = 100;
+    automatic int ppm = 200;
     int finished;
     void'($value$plusargs("switches=%d", switches));
+    void'($value$plusargs("ppm=%d", ppm));
+    smp_period = SMP_PERIOD * (1.0 - ppm * 1.0e-6);
     #1;
-    note($sformatf("switching bench, seed %0d, %0d switches each way", seed, switches));
+    note($sformatf("switching bench, seed %0d, %0d switches each way, smp_clk at %0d ppm", seed, switches, ppm));
 
     // lock every channel first
     power_on(8, 1);
@@ -104,7 +107,7 @@ module afd_switch_tb;
     for (int c = 0; c < 8; c++) begin
       axi_read(16'h0040 + 16'(4 * c), status_before[c]);
       axi_read(16'h0060 + 16'(4 * c), slips_before[c]);
-      if (!state[c].locked(registers.hysteresis()))
+      if (!state[c].locked())
         fail($sformatf("ch%0d not locked before switching", c));
     end
 

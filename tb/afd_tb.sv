@@ -139,6 +139,24 @@ module afd_tb;
     foreach (rw_list[i])
       expect_read(rw_list[i], registers.read(rw_list[i]), '1, "after unmapped writes");
 
+    // hold each response off for a few cycles
+    note("responses held off");
+    for (int delay = 1; delay <= 9; delay += 4) begin
+      axi_result result;
+      logic [31:0] value = $urandom();
+      axi_transfer(1, 16'h000C, value, 4'hF, 0, result, delay);
+      if (result.aborted || result.response !== OKAY)
+        fail($sformatf("held-off write: response %b aborted %0d", result.response, result.aborted));
+      registers.write(16'h000C, value, 4'hF);
+      axi_transfer(0, 16'h000C, 0, 0, 0, result, delay);
+      if (result.aborted || result.response !== OKAY || result.data !== registers.read(16'h000C))
+        fail($sformatf("held-off read: response %b data 0x%08h, expected 0x%08h", result.response, result.data,
+                       registers.read(16'h000C)));
+      axi_transfer(0, 16'h0014, 0, 0, 0, result, delay);
+      if (result.aborted || result.response !== SLVERR || result.data !== 0)
+        fail($sformatf("held-off unmapped read: response %b data 0x%08h", result.response, result.data));
+    end
+
     // raise a write and a read together; the write goes first
     note("write before read");
     foreach (rw_list[i]) begin
@@ -232,6 +250,15 @@ module afd_tb;
     dwells++;
     axi_read(16'h0084, samples);
     axi_read(16'h0088, cycles);
+
+    // the engine follows the clock source while no dwell runs
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    check_latency = 1;
+    expect_read(16'h0084, samples, '1, "LANE_SAMPLES after a round trip with no dwell");
     low = longint'(2 * 1728) * lines * dwells;
     high = low + longint'(2 * 1728) * (16 - lines);
     if (samples < low || samples > high || (samples % (2 * 1728)) != 0)
@@ -250,53 +277,127 @@ module afd_tb;
 
   // Every format on every channel
 
-  task automatic test_formats(string set);
-    int order[$];
-    int lines[$];
-    int finished;
-    int round_of_group[4];
+  // Each group takes the formats in its own order. The two channels of a group share a line length,
+  // so the dwell is as short as that format allows, and carry different bursts where two formats have it.
+  function automatic video_source format_source(string set, int channel, int round);
+    localparam int HD_ORDER[6] = '{2, 4, 1, 6, 3, 5};
+    localparam int HD_PAIR[9] = '{0, 5, 6, 3, 4, 1, 2, 7, 8};
+    localparam int SD_ORDER[2] = '{8, 7};
+    int group = channel / 2;
+    int code;
+    video_source s;
     if (set == "hd") begin
-      order = '{2, 6, 4, 1, 5, 3};
-      lines = '{7, 7, 8, 10, 10, 12};
+      code = HD_ORDER[(round + group) % 6];
+      if (channel % 2)
+        code = HD_PAIR[code];
+    end else if (round < 2) begin
+      code = SD_ORDER[(round + channel) % 2];
     end else begin
-      order = '{8, 7, 0};
-      lines = '{14, 16, 16};
+      return bad_source(channel);
     end
-    power_on(lines[0], 1);
-    for (int c = 0; c < 8; c++) begin
-      source[c] = new(order[0]);
-      source_index[c] = $urandom_range(0, 9000);
-    end
+    s = new(code);
+    return s;
+  endfunction
 
-    foreach (round_of_group[g])
-      round_of_group[g] = 0;
-    while (1) begin
-      int g;
-      int next;
+  task automatic test_formats(string set);
+    int rounds = set == "hd" ? 6 : 3;
+    int round_of_group[4] = '{default: 0};
+    int finished;
+    int decided[8][9];
+
+    // hold every channel until its group's dwell has started
+    channel_hold = '{default: 1};
+    for (int c = 0; c < 8; c++)
+      source[c] = format_source(set, c, 0);
+    power_on(max_lines(0), 1);
+    start_group(0, rounds, round_of_group, set);
+
+    for (int g = 0; round_of_group[3] < rounds; g = (g + 1) % 4) begin
       wait_group_end(finished, 4000);
-      if (finished < 0)
+      if (finished != g) begin
+        fail($sformatf("group %0d ended while group %0d was expected", finished, g));
         return;
-      check_group(finished);
-      g = finished;
-      next = round_of_group[g] + 1;
-      if (next >= order.size()) begin
-        round_of_group[g] = next;
-        if (round_of_group.sum() >= 4 * order.size())
-          break;
-        continue;
       end
-      round_of_group[g] = next;
-      if (lines[next] > registers.dwell_lines())
-        axi_write(16'h0008, 32'(lines[next] | (1 << 8)));
+      hold_group(g);
+      start_group((g + 1) % 4, rounds, round_of_group, set);
+      check_group(g);
       for (int k = 0; k < 2; k++) begin
         int c = 2 * g + k;
-        if (order[next] == 0)
-          source[c] = bad_source(c);
-        else
-          source[c] = new(order[next]);
+        if (above_scores[g]) begin
+          if (state[c].candidate != 0)
+            fail($sformatf("ch%0d: format %0d gave H %0d with BURST_MIN above its score", c, source[c].code,
+                           state[c].candidate));
+        end else if (round_of_group[g] < 2 || set == "hd") begin
+          if (state[c].candidate != source[c].code)
+            fail($sformatf("ch%0d: format %0d gave H %0d, so the stimulus decides nothing",
+                           c, source[c].code, state[c].candidate));
+          decided[c][dec_format[4 * c +: 4]]++;
+        end
       end
+      above_scores[g] = 0;
+      round_of_group[g]++;
+      if (round_of_group[g] < rounds)
+        for (int k = 0; k < 2; k++)
+          source[2 * g + k] = format_source(set, 2 * g + k, round_of_group[g]);
+    end
+
+    // every format of the set was decided on every channel, except the workload's own format where
+    // BURST_MIN stood above the scores
+    for (int c = 0; c < 8; c++) begin
+      int wanted[$] = set == "hd" ? '{1, 2, 3, 4, 5, 6} : '{7, 8};
+      foreach (wanted[i])
+        if (decided[c][wanted[i]] != 1 && !(set == "hd" && wanted[i] == HD_SET[c] && decided[c][wanted[i]] == 0))
+          fail($sformatf("ch%0d decided format %0d in %0d dwells, expected 1", c, wanted[i], decided[c][wanted[i]]));
     end
   endtask
+
+  bit above_scores[4];
+
+  // Release a group as soon as its dwell runs, and set the length that the group after it takes at its start
+  task automatic start_group(int group, int rounds, int round_of_group[4], string set);
+    int next = (group + 1) % 4;
+    if (round_of_group[group] >= rounds)
+      return;
+    wait_group_running(group, 4000);
+    release_group(group);
+    if (round_of_group[next] >= rounds)
+      return;
+    if (max_lines(next) != registers.dwell_lines())
+      axi_write(16'h0008, 32'(max_lines(next) | (1 << 8)));
+
+    // Plan the next group's starts, and set BURST_MIN to the lower of its two exact best scores, so
+    // that a score short by one gives no decision. Where the group carries the workload's formats,
+    // which the workload run decides, set it one above the higher score instead, so that a score
+    // long by one gives a decision.
+    begin
+      longint lowest = 32'hFFFF;
+      longint highest = 0;
+      longint minimum;
+      for (int k = 0; k < 2; k++) begin
+        int c = 2 * next + k;
+        dwell_result result;
+        planned_phase[c] = field_phase(source[c]);
+        result = run_dwell_with(source[c], planned_phase[c], registers, first_lost[c] ? 2 : 0);
+        if (source[c].candidate >= 0 && result.best_score < lowest)
+          lowest = result.best_score;
+        if (result.best_score > highest)
+          highest = result.best_score;
+      end
+      above_scores[next] = set == "hd" && source[2 * next].code == HD_SET[2 * next]
+                           && source[2 * next + 1].code == HD_SET[2 * next + 1];
+      minimum = above_scores[next] ? highest + 1 : lowest;
+      note($sformatf("group %0d takes %0d lines and BURST_MIN %0d (best scores %0d and %0d)", next,
+                     max_lines(next), minimum, lowest, highest));
+      if (minimum > 0 && minimum <= 32'hFFFF && minimum != registers.burst_min())
+        axi_write(16'h0010, {16'(minimum), 16'h00A0});
+    end
+  endtask
+
+  function automatic int max_lines(int group);
+    int first = aligned_lines(source[2 * group]);
+    int second = aligned_lines(source[2 * group + 1]);
+    return first > second ? first : second;
+  endfunction
 
   // Signals that must give no decision, and two that must
   function automatic video_source bad_source(int channel);
@@ -373,11 +474,12 @@ module afd_tb;
     end
   endtask
 
-  task automatic histogram_channel(int channel, string when);
+  task automatic histogram_channel(int channel, string when, bit limits = 0);
     lane_model lane;
     video_source pulses;
     logic [31:0] first, second;
     lane = new(256, 160);
+    histogram_lane[channel] = lane;
     pulses = new(2);
     note($sformatf("%s: exact histograms on ch%0d", when, channel));
     wait_group_running(channel / 2, 4000);
@@ -418,33 +520,94 @@ module afd_tb;
     wait_script_sent(channel);
     #2000;
     expect_read(level_address(channel, 300 >> 4), 32'(lane.level_hist[300 >> 4]), '1, "bin after counting");
+    if (!limits)
+      return;
+
+    // send 270 short pulses, so that the event index runs past the memory
+    for (int i = 0; i < 270; i++) begin
+      push(channel, lane, 64, 8);
+      push(channel, lane, 256, 12);
+    end
+    wait_script_sent(channel);
+    #2000;
+    check_line_hist(channel, lane, {when, ", short pulses"});
+    check_events(channel, lane, {when, ", short pulses"});
+
+    // send nine broad pulses, past the saturation of the run length, then a pulse past the width limit
+    for (int i = 0; i < 9; i++) begin
+      push(channel, lane, 64, 300);
+      push(channel, lane, 256, 60);
+    end
+    push(channel, lane, 64, 20);
+    push(channel, lane, 256, 60);
+    push(channel, lane, 64, 4200);
+    push(channel, lane, 256, 60);
+    wait_script_sent(channel);
+    #2000;
+    check_level_hist(channel, lane, {when, ", long pulses"});
+    check_line_hist(channel, lane, {when, ", long pulses"});
+    check_events(channel, lane, {when, ", long pulses"});
+    histogram_result = lane.finish();
   endtask
+
+  dwell_result histogram_result;
+  lane_model histogram_lane[8];
 
   task automatic test_histogram();
     int finished;
     logic [31:0] data;
-    power_on(6, 1);
+    power_on(13, 1);
     for (int c = 0; c < 8; c++)
       source[c] = new(0);
     channel_hold[0] = 1;
     channel_hold[4] = 1;
-    histogram_channel(0, "channel 0 alone on its line macro");
+    histogram_channel(0, "channel 0 alone on its line macro", 1);
 
-    // let channel 0 finish its dwell, then the cleared bins read 0
+    // let channel 0 finish its dwell, with a short dwell of group 1 behind it
+    axi_write(16'h0008, 32'h0101);
     channel_hold[0] = 0;
     wait_group_end(finished, 4000);
+    axi_write(16'h0008, 32'h0106);
     #30000;
+
+    // the flat end of the dwell adds no pulse, so the lane's result stands in STATUS
+    axi_read(16'h0040, data);
+    if (data[23:16] != histogram_result.peak_bin || data[26:24] != histogram_result.run_length
+        || data[29:27] != histogram_result.best)
+      fail($sformatf("STATUS0 0x%08h after the limit pulses, expected %s", data, histogram_result.text()));
+
+    // the cleared bins read 0
     expect_read(line_address(0, 20), 0, '1, "ch0 line bin after its dwell-end scan");
     expect_read(level_address(0, 16), 0, '1, "ch0 level bin after its dwell-end scan");
     expect_read(level_address(0, 18), 0, '1, "ch0 level bin after its dwell-end scan");
 
-    // channel 4 shares channel 0's line macro and level macro
-    histogram_channel(4, "channel 4 beside channel 0");
+    // channel 4 shares channel 0's line macro and level macro, and channel 5 runs on lane 1 beside it
+    channel_hold[5] = 1;
+    fork
+      histogram_channel(4, "channel 4 beside channel 0");
+      histogram_channel(5, "channel 5 on lane 1");
+    join
+
+    // reset the FIFO write sides with both channels idle, so the next ch5 sample is the LOST entry
+    pulse_reset(RESET_SMP, SMP_RESET_NS);
+    #2000;
+    begin
+      lane_model lane = histogram_lane[5];
+      video_source pulses = new(2);
+      script[5].push_back(64);
+      lane.take(64, 2);
+      push_video(5, lane, pulses, 3 * 800);
+      wait_script_sent(5);
+      #2000;
+      check_line_hist(5, lane, "after a LOST entry");
+      check_events(5, lane, "after a LOST entry");
+    end
     expect_read(line_address(0, 20), 0, '1, "ch0 line bin while ch4 counts");
     expect_read(level_address(0, 16), 0, '1, "ch0 level bin while ch4 counts");
     expect_read(level_address(2, 16), 0, '1, "ch2 level bin while ch4 counts");
     expect_read(level_address(6, 16), 0, '1, "ch6 level bin while ch4 counts");
     channel_hold[4] = 0;
+    channel_hold[5] = 0;
     wait_group_end(finished, 4000);
   endtask
 
@@ -456,26 +619,26 @@ module afd_tb;
     logic [31:0] data;
     logic [31:0] status_before[8];
     logic [31:0] line_before;
-    int monitored = 5;
+    logic [31:0] events_before[8];
+    int monitored = 1;
     int hyst;
     power_on(7, 1);
     axi_write(16'h0004, 32'h1 | (monitored << 4));
     use_hd_set();
-    run_groups(4);
 
-    // enter monitor halfway through the dwell of group 1
-    wait_group_end(finished, 3000);
-    check_group(finished);
-    while (finished != 0) begin
-      wait_group_end(finished, 3000);
-      check_group(finished);
-    end
+    // enter monitor halfway through the dwell of group 1, with the monitored channel decided
+    run_groups(1);
     #200000;
     axi_read(line_address(2, 20), line_before);
     if (line_before == 0)
       fail("ch2 line bin 20 is 0 in the middle of its dwell");
     for (int c = 0; c < 8; c++)
       axi_read(16'h0040 + 16'(4 * c), status_before[c]);
+    for (int i = 0; i < 8; i++)
+      axi_read(event_address(monitored, i), events_before[i]);
+
+    // widen the monitored channel's sync pulses; the matcher is stopped in monitor, so its events must stay
+    source[monitored].sync_width = 80;
     note("entering monitor");
     check_latency = 0;
     clk_sel = 0;
@@ -525,6 +688,9 @@ module afd_tb;
     // return in the middle of the next monitor dwell
     #200000;
     axi_read(16'h0040 + 16'(4 * monitored), status_before[monitored]);
+    for (int i = 0; i < 8; i++)
+      expect_read(event_address(monitored, i), events_before[i], '1, "monitored channel's event after a monitor dwell");
+    source[monitored].sync_width = 40;
     note("returning to acquisition");
     check_latency = 0;
     clk_sel = 1;
@@ -535,24 +701,30 @@ module afd_tb;
     read_mode(monitor, running, group);
     if (group != 1)
       fail($sformatf("rotation restarted with group %0d, expected the aborted group 1", group));
-    run_groups(4);
+    run_groups(2);
   endtask
 
   // Source switching in traffic
 
   task automatic test_switching();
+    int monitor, running, group;
     logic [31:0] slips_before[8];
     logic [31:0] slips_after[8];
     logic [31:0] status_before[8];
     logic [31:0] data;
     int round_trips = 12;
-    power_on(7, 2);
+
+    // run smp_clk 200 ppm fast, so the FIFOs stand near the slip level when a switch starts
+    smp_period = SMP_PERIOD * (1.0 - 200.0e-6);
+    power_on(7, 1);
     axi_write(16'h0004, 32'h1 | (3 << 4));
     axi_write(16'h000C, 32'h0F0);
-    axi_write(16'h0024, 32'h2801);
-    axi_write(16'h0024, 32'h2800);
+
+    // step candidate 0 by one table entry a sample, so its gate reads every table entry
+    axi_write(16'h0020, 32'h0100);
+    take_first_settings();
     use_hd_set();
-    run_groups(8);
+    run_groups(4);
     read_slips(slips_before);
     for (int c = 0; c < 8; c++)
       axi_read(16'h0040 + 16'(4 * c), status_before[c]);
@@ -585,6 +757,21 @@ module afd_tb;
     for (int c = 0; c < 8; c++)
       if (slips_after[c][31:16] != slips_before[c][31:16])
         fail($sformatf("ch%0d LOST count moved from %0d to %0d", c, slips_before[c][31:16], slips_after[c][31:16]));
+
+    // stop pll_clk for 2 us without a switch, so every FIFO fills and marks one entry LOST
+    slips_before = slips_after;
+    read_mode(monitor, running, group);
+    check_latency = 0;
+    pll_running = 0;
+    #2000;
+    pll_running = 1;
+    #5000;
+    check_latency = 1;
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++)
+      if (slips_after[c][31:16] != slips_before[c][31:16] + 1)
+        fail($sformatf("ch%0d LOST count went from %0d to %0d across an overflow, expected one more", c,
+                       slips_before[c][31:16], slips_after[c][31:16]));
   endtask
 
   // Sample clock offset
@@ -601,7 +788,9 @@ module afd_tb;
     use_hd_set();
     run_groups(1);
     read_slips(slips_before);
-    run_groups(3);
+
+    // smp_clk fast in acquisition on every group is left to the switching run
+    run_groups(ppm > 0 ? 1 : 3);
 
     // count slips in acquisition alone, where only the offset can cause them
     read_slips(slips_after);
@@ -616,7 +805,7 @@ module afd_tb;
     clk_sel = 0;
     wait_monitor(1, 50);
     check_latency = 1;
-    #1200000;
+    #(ppm > 0 ? 1200000 : 400000);
     check_latency = 0;
     clk_sel = 1;
     wait_monitor(0, 50);
@@ -672,6 +861,10 @@ module afd_tb;
         pulse_reset(kind, length);
         if (kind & RESET_DET) begin
           check_after_engine_reset($sformatf("reset %0d", kind));
+
+          // Wait for group 0 to restart after the power-up clear, so that its dwell keeps the reset
+          // settings and these writes apply from group 1.
+          wait_group_running(0, 100);
           axi_write(16'h0008, 32'h0107);
           axi_write(16'h0010, 32'h0300_00A0);
         end else begin
@@ -696,7 +889,7 @@ module afd_tb;
         check_latency = 1;
       end
     end
-    run_groups(5);
+    run_groups(4);
   endtask
 
   // Resets in each cycle of a transfer between clocks
@@ -824,9 +1017,27 @@ module afd_tb;
 
   // Start from the crystal with no PLL clock
 
+  task automatic wait_monitor_result(int channel, int count_before, string when);
+    logic [31:0] data;
+    realtime limit = $realtime + 1500000.0;
+    forever begin
+      axi_read(16'h0040 + 16'(4 * channel), data);
+      if (data[11:8] != count_before)
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: no monitor dwell result on ch%0d", when, channel));
+        return;
+      end
+      #10000;
+    end
+    state[channel].update(state[channel].format, registers.hysteresis());
+    state[channel].peak_bin = data[23:16];
+    check_status(channel, when);
+  endtask
+
   task automatic test_crystal_start();
     logic [31:0] data;
-    int hyst;
+    int monitor, running, group;
     pll_running = 0;
     clk_sel = 0;
     #($urandom_range(100, 400));
@@ -836,30 +1047,37 @@ module afd_tb;
     first_access("reset on the crystal");
     check_latency = 1;
     expect_read(16'h0080, 32'h1, 32'h1, "MODE.monitor on the crystal");
-    axi_write(16'h0008, 32'h0107);
+    axi_write(16'h0008, 32'h0101);
+    axi_write(16'h0010, 32'h0300_00A0);
     axi_write(16'h0004, 32'h1 | (3 << 4));
+
+    // the power-up clear on the crystal outlasts these writes, so the first monitor dwell takes them
+    read_mode(monitor, running, group);
+    if (running)
+      fail("the first monitor dwell began before the settings were written");
     use_hd_set();
 
-    // a monitor dwell with no format gives H = 0
+    // The engine entered monitor at the reset, so its dwells stay on MON_CH's reset value, channel 0.
+    // A monitor dwell with no format gives H = 0.
+    wait_monitor_result(0, 0, "monitor dwell from the crystal");
+    expect_read(16'h004C, 0, '1, "STATUS3 while channel 0 is monitored");
+
+    // let one-line monitor dwells run the count N up to its limit of 15, where it must stay
     begin
-      realtime limit = $realtime + 2500000.0;
+      realtime limit = $realtime + 1500000.0;
       forever begin
-        axi_read(16'h004C, data);
-        if (data[11:8] != 0)
+        axi_read(16'h0040, data);
+        if (data[11:8] == 15 || $realtime > limit)
           break;
-        if ($realtime > limit) begin
-          fail("no monitor dwell result on the crystal");
-          break;
-        end
-        #10000;
+        #20000;
       end
     end
-    hyst = registers.hysteresis();
-    state[3].update(0, hyst);
-    state[3].peak_bin = data[23:16];
-    state[3].run_length = data[26:24];
-    state[3].best = data[29:27];
-    check_status(3, "monitor dwell from the crystal");
+    #150000;
+    axi_read(16'h0040, data);
+    if (data[11:8] != 15 || data[15:12] != 0 || data[6:0] != 0)
+      fail($sformatf("STATUS0 0x%08h after many monitor dwells with H = 0, expected N = 15 and no format", data));
+    state[0].adopt(data);
+    axi_write(16'h0008, 32'h0107);
 
     // start the PLL and move to it
     pll_running = 1;
@@ -869,6 +1087,16 @@ module afd_tb;
     wait_monitor(0, 50);
     check_latency = 1;
     run_groups(2);
+
+    // MON_CH = 3 applies from this entry, and keeps channel 3's format
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    check_latency = 1;
+    axi_read(16'h004C, data);
+    wait_monitor_result(3, data[11:8], "monitor dwell on MON_CH 3");
+    for (int c = 0; c < 8; c++)
+      check_outputs(c, "monitor dwell on MON_CH 3");
   endtask
 
   // Test selection
