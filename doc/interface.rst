@@ -196,6 +196,13 @@ Address         Content                Word
 0x8000 + 0x400c + 4i  slicer events    channel c, index i (0..255), byte in [7:0]
 =============== ====================== =========================================
 
+After ``det_rst_n`` the engine clears every SRAM, which takes 1,024
+``det_clk`` cycles (12.6 us in acquisition), and starts its first dwell at
+once with the reset values of the registers, since ``CTRL.ENABLE`` resets to 1.
+A register write that must reach the first dwell has to land within that
+time. After a reset on the crystal the engine monitors channel 0, the reset
+value of ``CTRL.MON_CH``.
+
 Histograms hold the counts of the dwell in progress on that channel, and the
 counts of its last dwell until the dwell-end scan clears them. The contents of
 the SRAMs are unknown after power-up. The engine clears every histogram of a

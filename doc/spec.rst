@@ -116,7 +116,8 @@ after a high one, a trailing edge a high sample after a low one. The edge time
 is given in sixteenths of a sample: for samples ``a`` (before) and ``b``
 (after) at counts ``n-1`` and ``n``, the fraction is
 ``f = floor(16 * |a - S| / |a - b|)`` and the edge time is ``16*(n-1) + f``.
-The width of a pulse is the number of low samples, counted in sample-count
+A ``LOST`` entry anywhere from one accepted leading edge to the next, both
+ends included, voids the interval between them. The width of a pulse is the number of low samples, counted in sample-count
 units, so a ``SKIPPED`` entry inside a pulse adds two. Across a ``SKIPPED``
 entry the earlier sample stands two counts back, and the edge time is
 ``16*(n-2) + 2f``. A sample is sliced with the levels as they stood before it
