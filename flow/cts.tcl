@@ -48,6 +48,54 @@ foreach clock_net $cts_port_buffered_clocks {
   insert_buffer -net $clock_net -buffer_cell $cts_root_buffer -buffer_name ${clock_net}_buffer \
     -net_name ${clock_net}_buffered
 }
+
+# Join the mux legs to their ports again
+# The tree builder puts a root buffer on each clock port, although the port only feeds its test mux beside the pin.
+# That buffer adds about 0.2 ns to every det_clk path, and remove_buffers refuses it as a port buffer (RSZ-0097),
+# so the test mux input is moved back onto the port net by hand.
+foreach port $cts_direct_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set buffer_name [$buffer getName]
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffered_net [[$buffer findITerm X] getNet]
+  foreach load [$buffered_net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $port_net
+    $inst setDoNotTouch $kept
+    puts "cts: $port drives [$inst getName] without $buffer_name"
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered_net
+}
+
+# Keep the det_clk root buffer beside the mux
+# Legalizing puts the root buffer about 280 um north of the clock region, and the nand2 at the root then drives that
+# wire at a slew of 0.39 ns. Moved back beside the mux, the buffer drives the long wire instead.
+set root_inst [$block findInst [file dirname $det_clk_root]]
+set root_box [$root_inst getBBox]
+foreach load [[[$root_inst findITerm Y] getNet] getITerms] {
+  set inst [$load getInst]
+  if {[$load isOutputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts [format "cts: root buffer %s moved from (%.1f, %.1f) to the mux" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $inst setLocation [$root_box xMin] [expr {[$root_box yMax] + 2 * [$root_box dy]}]
+}
 detailed_placement
 
 # Time with propagated clocks and port budgets on the mean arrival

@@ -12,6 +12,9 @@ set cts_cluster_diameter 120
 # Clocks that get one buffer at their port in place of a tree
 set cts_port_buffered_clocks {scan_clk}
 
+# Clock ports that drive their test mux without a root buffer
+set cts_direct_ports {pll_clk xtal_clk}
+
 # det_clk insertion delay at ss_100C_1v60, from the source pins through the mux
 set det_clk_root u_clocks.u_det_tmux.u_nand_out/Y
 set det_clk_window {3.0 3.6}
