@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/back_end.mk
 
 # Design
 TOP := afd_top
@@ -18,7 +19,8 @@ SDC_DIR := /opt/signoff
 
 # Threads
 THREADS := 4
-PLACE_THREADS := 8
+LAYOUT_THREADS := 8
+SIGNOFF_THREADS := 8
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -39,7 +41,7 @@ MACRO_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
 export TOP CH_PAR THREADS TECH_LEF CELL_LEF LIB_SLOW MACRO_LIBS MACRO_LEFS PLATFORM_DIR SDC_DIR
 export SDC_ACQ SDC_MON SDC_SHIFT
 
-.PHONY: all synth floorplan pdn scan place cts route final signoff views ci equivalence cell-counts clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route finish eco final signoff views ci equivalence cell-counts clean FORCE
 all: place
 
 # Write a content hash of the inputs, touched only when it changes
@@ -90,8 +92,8 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/afd.v,$(THREADS)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/afd.odb,$(THREADS)))
-$(eval $(call layout_stage,scan,$(BUILD)/pdn/afd.odb,$(PLACE_THREADS)))
-$(eval $(call layout_stage,place,$(BUILD)/scan/afd.odb,$(PLACE_THREADS)))
+$(eval $(call layout_stage,scan,$(BUILD)/pdn/afd.odb,$(LAYOUT_THREADS)))
+$(eval $(call layout_stage,place,$(BUILD)/scan/afd.odb,$(LAYOUT_THREADS)))
 
 floorplan: $(BUILD)/floorplan/afd.odb
 pdn: $(BUILD)/pdn/afd.odb
@@ -109,8 +111,7 @@ $(BUILD)/place/timing-%.rpt: $(BUILD)/place/reports.sha256
 
 # Draw the placed block
 $(BUILD)/place/afd.png: $(BUILD)/place/reports.sha256
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/place openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
-	  > $(BUILD)/place/picture.log 2>&1
+	$(call picture_run,$(BUILD)/place,flow/picture.tcl,$(BUILD)/place/picture.log)
 	@test -s $@
 
 # Cell counts for the three lane counts
@@ -167,10 +168,192 @@ equivalence: $(BUILD)/place/afd.odb
 	  { tail -20 equivalence.log; echo "ci: equivalence not proved"; exit 1; }
 	@tail -3 $(EQUIV_DIR)/equivalence.log
 
-# Later stages
-cts route final signoff views:
-	@echo "build: the $@ stage is not written yet; the flow ends at placement" >&2
-	@exit 1
+# Back-end stages: $(1) stage, $(2) input database, $(3) script, $(4) settings
+# besides the common ones, $(5) further inputs
+define backend_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call hash_inputs,$(2) $(5) flow/$(3).tcl flow/session.tcl $(foreach settings,common $(4),flow/settings/$(settings).tcl) \
+	  $(MACRO_LIBS) $(MACRO_LEFS) $(wildcard constraints/*),THREADS=$(LAYOUT_THREADS) CTS_ARGS=$(CTS_ARGS))
+
+$(BUILD)/$(1)/afd.odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "build: $(1) stage"
+	STAGE_DIR=$(BUILD)/$(1) STAGE_INPUT=$(2) $$(call layout_run,$(LAYOUT_THREADS),$(BUILD)/$(1)/$(1).log,flow/$(3).tcl) > /dev/null
+	@test -s $$@
+endef
+
+# The ECO repairs the routed block on the parasitics of the finish stage, and
+# the final stage checks and extracts the result with the finish script.
+FINISH_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/finish/afd_$(corner).spef)
+FINAL_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/final/afd_$(corner).spef)
+$(eval $(call backend_stage,cts,$(BUILD)/place/afd.odb,cts,cts,))
+$(eval $(call backend_stage,route,$(BUILD)/cts/afd.odb,route,cts route,))
+$(eval $(call backend_stage,finish,$(BUILD)/route/afd.odb,finish,finish,))
+$(eval $(call backend_stage,eco,$(BUILD)/finish/afd.odb,eco,cts route eco,$(FINISH_SPEFS)))
+$(eval $(call backend_stage,final,$(BUILD)/eco/afd.odb,finish,finish,))
+
+cts: $(BUILD)/cts/afd.odb
+route: $(BUILD)/route/afd.odb
+finish: $(BUILD)/finish/afd.odb
+eco: $(BUILD)/eco/afd.odb
+final: $(BUILD)/final/afd.gds $(BUILD)/final/afd.png $(BUILD)/final/afd_routed.png
+
+# Merge the kit's cell and SRAM layouts into the final DEF
+$(BUILD)/final/gds.sha256: $(BUILD)/final/afd.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/afd.def flow/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),)
+
+$(BUILD)/final/afd.gds: $(BUILD)/final/gds.sha256
+	@echo "build: GDS"
+	$(call gds_merge,$(BUILD)/final/afd.def,$@,$(BUILD)/final/gds.log)
+	@tail -3 $(BUILD)/final/gds.log
+	@test -s $@
+
+# Draw the final block, cells alone and with the wires
+$(BUILD)/final/pictures.sha256: $(BUILD)/final/afd.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/afd.def flow/picture.tcl flow/route_picture.tcl $(MACRO_LEFS),)
+
+$(BUILD)/final/afd.png: $(BUILD)/final/pictures.sha256
+	$(call picture_run,$(BUILD)/final,flow/picture.tcl,$(BUILD)/final/picture.log)
+	@test -s $@
+
+$(BUILD)/final/afd_routed.png: $(BUILD)/final/pictures.sha256
+	$(call picture_run,$(BUILD)/final,flow/route_picture.tcl,$(BUILD)/final/route_picture.log)
+	@test -s $@
+
+# Copy the routed picture into the documents
+.PHONY: doc-picture
+doc-picture: $(BUILD)/final/afd_routed.png
+	$(call picture_resize,$<,doc/afd_layout.png,700,Routed block drawn by make final and reduced by make doc-picture)
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, and the ss
+# session also writes the abstract, the netlist, the parasitics and the
+# constraints of every mode.
+HANDOFF := $(VIEWS)/handoff
+VIEW_CORNERS := ss tt ff
+$(HANDOFF)/inputs.sha256: $(BUILD)/final/afd.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/afd.odb $(FINAL_SPEFS) flow/views.tcl flow/settings/common.tcl flow/settings/finish.tcl \
+	  $(MACRO_LIBS) $(wildcard constraints/*),THREADS=$(LAYOUT_THREADS))
+
+$(HANDOFF)/afd_top_%.lib: $(HANDOFF)/inputs.sha256
+	@echo "build: $* timing model"
+	STAGE_DIR=$(HANDOFF) STAGE_INPUT=$(BUILD)/final/afd.odb VIEW_CORNER=$* \
+	  $(call layout_run,$(LAYOUT_THREADS),$(HANDOFF)/views-$*.log,flow/views.tcl) > /dev/null
+	@test -s $@
+
+$(HANDOFF)/afd_top.lef: $(HANDOFF)/afd_top_ss.lib
+	@test -s $@
+
+$(HANDOFF)/afd_top.gds: $(BUILD)/final/afd.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The insertion delay of det_clk in each functional mode, as the final stage measured it
+$(HANDOFF)/latency-%.rpt: $(BUILD)/final/afd.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/latency-$*.rpt $@
+
+views: $(HANDOFF)/afd_top.gds $(HANDOFF)/afd_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/afd_top_$(corner).lib) \
+  $(foreach mode,acq mon,$(HANDOFF)/latency-$(mode).rpt)
+
+# Sign-off
+# Every check runs even when an earlier one fails. Each writes its log to the
+# checks folder and one line to the summary, and the target fails at the end
+# if any check did. The sign-off command counts as passed only on SIGNOFF PASS,
+# since SIGNOFF OPEN still leaves items on the pending list.
+CHECK_DIR := $(BUILD)/checks
+SIGNOFF_OUT := build/signoff/afd
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+FINAL_NETLIST := $(BUILD)/final/afd.v
+SCAN_CHAINS := $(BUILD)/scan/chains.txt
+SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test scan-shift scan-self-test clock-tree clock-self-test \
+  floorplan floorplan-self-test switch-rtl switch-netlist signoff
+.PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
+
+signoff: final views
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check, log $(CHECK_DIR)/$$check.log"; \
+	  if $(MAKE) --no-print-directory check-$$check > $(CHECK_DIR)/$$check.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  detail=$$(grep -v '^make' $(CHECK_DIR)/$$check.log | grep -Ei 'pass|fail' | tail -1 || true); \
+	  if [ $$verdict = FAIL ]; then \
+	    detail="$$detail; $$(grep -v '^make' $(CHECK_DIR)/$$check.log | grep -m1 -E 'FAIL |fail ' | sed 's/^[[:space:]]*//' || true)"; \
+	  fi; \
+	  printf '%-4s  %-20s %s\n' $$verdict $$check "$$detail" | tee -a $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; \
+	if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Run the sign-off command on the final layout
+check-signoff:
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/afd.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) | tee $(CHECK_DIR)/signoff-command.log
+	@grep '^SIGNOFF ' $(CHECK_DIR)/signoff-command.log | tail -1 | grep -q '^SIGNOFF PASS '
+
+# Check that no control output is unknown after reset
+check-xprop-rtl:
+	scripts/check_xprop.sh --out $(CHECK_DIR)/xprop-rtl
+
+check-xprop-netlist:
+	scripts/check_xprop.sh --netlist $(FINAL_NETLIST) --out $(CHECK_DIR)/xprop-netlist
+
+check-xprop-self-test:
+	scripts/check_xprop.sh --self-test --out $(CHECK_DIR)/xprop-self-test
+
+# Shift through every chain of the final netlist
+check-scan-shift:
+	scripts/check_scan_shift.sh --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan-shift
+
+check-scan-self-test:
+	scripts/check_scan_shift.sh --self-test --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan-self-test
+
+# Measure the det_clk tree on the final DEF and its extracted parasitics
+# The check names each SPEF by the full corner name.
+CLOCK_CHECK_DIR := $(CHECK_DIR)/clock-tree
+CLOCK_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+check-clock-tree:
+	@rm -rf $(CLOCK_CHECK_DIR) && mkdir -p $(CLOCK_CHECK_DIR)
+	@for pair in $(CLOCK_CORNERS); do \
+	  test -s $(BUILD)/final/afd_$${pair%%:*}.spef; \
+	  ln -s $(abspath $(BUILD)/final)/afd_$${pair%%:*}.spef $(CLOCK_CHECK_DIR)/afd_$${pair##*:}.spef; \
+	done
+	CLOCK_OUT=$(CLOCK_CHECK_DIR) CLOCK_DEF=$(BUILD)/final/afd.def CLOCK_SPEF=$(CLOCK_CHECK_DIR)/afd_%CORNER%.spef \
+	  $(call clock_check_run,$(CLOCK_CHECK_DIR)/check.log) || { tail -40 $(CLOCK_CHECK_DIR)/check.log; exit 1; }
+	@tail -14 $(CLOCK_CHECK_DIR)/check.log
+
+check-clock-self-test:
+	tests/clock/cut_sram_clock.sh $(BUILD)/final/afd.def $(CHECK_DIR)/clock-self-test
+
+# Hold the placed block and the settings to the floorplan and scan targets
+check-floorplan:
+	$(MAKE) --no-print-directory ci-floorplan
+	@tail -25 $(CI_DIR)/check_floorplan.log
+
+check-floorplan-self-test: $(BUILD)/place/afd.odb
+	tests/check_floorplan_faults.sh $(BUILD)/place/afd.def $(CHECK_DIR)/floorplan-faults
+
+# Switch the clock source at random phases, on the RTL and on the final netlist
+# The netlist run measures det_clk at the output net of the det_clk test mux,
+# whose name the final netlist gives.
+SWITCH_NETLIST_DIR := $(CHECK_DIR)/switch-netlist
+check-switch-rtl:
+	AFD_BUILD=$(CHECK_DIR)/switch-rtl scripts/run_switch.sh
+
+check-switch-netlist:
+	@rm -rf $(SWITCH_NETLIST_DIR) && mkdir -p $(SWITCH_NETLIST_DIR)
+	realpath $(FINAL_NETLIST) > $(SWITCH_NETLIST_DIR)/netlist.f
+	root=$$(gawk '/[\\]u_clocks[.]u_det_tmux[.]u_nand_out / { found = 1 } \
+	  found && match($$0, /[.]Y[(]([A-Za-z_][A-Za-z0-9_$$]*)[)]/, net) { print net[1]; exit }' $(FINAL_NETLIST)); \
+	test -n "$$root" || { echo "switch: no plain net name on the det_clk test mux output in $(FINAL_NETLIST)"; exit 1; }; \
+	echo "switch: det_clk root net $$root"; \
+	AFD_BUILD=$(SWITCH_NETLIST_DIR) scripts/run_switch.sh --netlist $(SWITCH_NETLIST_DIR)/netlist.f --probe dut.$$root
 
 clean:
 	rm -rf $(BUILD)

@@ -9,3 +9,9 @@ p06,place,-1.423,-2.102,0.134,0,not run,489815,41653,"CH_PAR 2 with 5% synthesis
 p07,place,-1.421,-2.103,0.134,0,not run,381292,30996,"CH_PAR 1 count with the margin"
 p08,place,-1.421,-2.102,0.134,0,not run,598044,52295,"CH_PAR 3 count with the margin"
 p09,place,0.000,0.000,0.134,0,not run,498474,42663,"CH_PAR 2; chains end on det_clk flops known after reset; scan_in held by case analysis in acq and mon; controller regions; port 1 clocked; det_clk +0.30; wire 3.375 m"
+b01,cts,-2.300,not measured,-0.230,not run,not run,not measured,not measured,"first clock tree, stopped before repair; det_clk 5.33-6.12 ns at acq ss against 3.0-3.6; probes d400, d800 and A to E"
+b02,final,0.000,0.000,0.090,76,0,not measured,not measured,"p09 placement; overflow in tracks over adjusted capacity, none short of tracks; det_clk 4.42-4.84 ns; electrical 18 of 28 (scan_en slew, port buffers)"
+b03,final,0.000,0.000,0.104,not measured,0,not measured,not measured,"controllers at their macros; port buffers and electrical mode; det_clk +0.101, 5.10-5.60 ns; clocks 26 of 27 (shift port skew 1.80 ns)"
+b04,cts,not run,not run,not run,not run,not run,not measured,not measured,"delay cells at the test muxes refused on kept cells (RSZ-3017); stopped"
+b05,final,0.000,0.000,0.101,not measured,0,not measured,not measured,"scan_clk one buffer, no tree; det_clk +0.142, 5.08-5.58 ns; clocks 26 of 27 (shift port skew 1.5056 ns)"
+b06,final,0.000,0.000,0.112,70,0,not measured,not measured,"delay cells at the smp_clk and axi_clk roots; det_clk +0.088, 5.10-5.61 ns; slack, electrical and clocks passed, sign-off hold 0.103"
