@@ -44,8 +44,8 @@ AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The twelve runs must stay under 40 s together, because
 the gate-level and mutant checks repeat them. Wall times are from one run of
 ``scripts/run_bench.sh`` on this revision's RTL on the shared build machine
-(12 runs, 29.6 s in all, with other jobs on the machine). The same runs took
-37.6 s at a heavier load, so expect that spread.
+(12 runs, 30.0 s in all, with other jobs on the machine). The same runs took
+34.9 s at a heavier load a few minutes before, so expect that spread.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        ``DWELL_CYCLES`` give ``FIGURE lane_samples_per_kcycle``, which must be
        at least 333. A round trip to the crystal with no dwell running must
        still show in ``MODE``. This run gives the activity for power.
-     - 2.4
+     - 1.7
    * - formats_hd
      - 3
      - The six HD formats on every channel, each dwell predicted exactly from
@@ -77,14 +77,17 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        scores, so a score short by one gives no decision. In one round of
        groups 1 to 3, where both channels carry their workload format (which
        the random-phase runs decide), ``BURST_MIN`` stands one above the
-       higher score instead, so a score long by one gives a decision.
-     - 5.0
+       higher score instead, so a score long by one gives a decision. Every
+       burst rides 96 codes above blanking. Over the whole cycles of a gate
+       the offset cancels only if every table entry has its exact sign, so a
+       wrong sign raises the scores of the wrong candidates.
+     - 5.9
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
        must give no decision (no burst, wrong burst resolution, run of 4 or
        6, flat, burst below ``BURST_MIN``) and two that must
-     - 4.6
+     - 4.7
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -94,7 +97,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 1.7
+     - 1.8
    * - monitor
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
@@ -109,7 +112,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 3.0
+     - 4.9
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
@@ -120,7 +123,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 2.4
+     - 1.6
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -128,23 +131,34 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 4.1
+     - 2.8
    * - reset_sweep
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
        a lost request), and ``smp_rst_n`` and ``det_rst_n`` at ten offsets
        across a FIFO pointer transfer (no stale sample counted)
-     - 0.5
+     - 0.4
    * - crystal_start
      - 12
-     - Reset on the crystal with ``pll_clk`` stopped: monitor at once on
-       channel 0 (the reset value of ``MON_CH``), one-line monitor dwells until
-       the count ``N`` stands at 15, the move to ``pll_clk``, two groups, and
-       a second entry to monitor on channel 3
-     - 1.7
+     - Reset on the crystal with ``pll_clk`` stopped: window reads of both
+       event memories during the power-up clear and of all eight memories
+       once it is over (see below), monitor at once on channel 0 (the reset
+       value of ``MON_CH``), one-line monitor dwells until the count ``N``
+       stands at 15, the move to ``pll_clk``, two groups, and a second entry
+       to monitor on channel 3
+     - 2.2
 
 The design review lists the run that covers each of its findings.
+
+The crystal_start run times window reads while no samples are sent. A read
+at a memory with nothing else to do is issued at once, so the shortest of six
+reads must be the same, within one ``axi_clk`` cycle, on all eight memories.
+A read behind a scan, the power-up clear included, waits 4 ``det_clk``
+cycles and then for the scan's writes in flight. On the crystal 4 ``det_clk``
+cycles are 6 ``axi_clk`` cycles, so a read during the clear must answer at
+least 6 cycles later than the same read once the clear is over. The run
+fails if the clear has ended before its reads are done.
 
 Reference model
 ---------------
@@ -153,8 +167,9 @@ The model (``tb/afd_model.sv``) is a package of plain classes:
 
 * ``register_model`` holds the register map with its masks and reset values.
 * ``video_source`` makes a synthetic field: ``run`` broad lines, then one
-  normal line with its sync, a burst at the candidate's frequency and active
-  video. The line length sets the line class.
+  normal line with its sync, a burst at the candidate's frequency (centred on
+  blanking, or ``burst_offset`` above it) and active video. The line length
+  sets the line class.
 * ``lane_model`` takes one sample at a time and follows the sync separator,
   line-period unit, burst correlator and vertical-sync matcher of the
   specification, with its level, line and event memories.
@@ -236,9 +251,11 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all twelve runs
-and draws mutants of the RTL. The figures below are from its coverage and
-mutant checks on this revision's bench (``--only coverage`` and
-``--only mutants``).
+and draws mutants of the RTL. The figures below are from its checks on this
+revision's bench: ``--only lock,design,bench,coverage`` with its output in
+``build/verif2/so_bench``, and ``--only mutants`` with its output in
+``build/verif2/so_mutants``. The mutant list with each verdict is
+``build/verif2/so_mutants/mutants/mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +271,10 @@ mutant checks on this revision's bench (``--only coverage`` and
      - 98.5% (582 of 591)
      - 90%
    * - Mutants, all logic
-     - 24 of 30 (fails)
+     - 26 of 30
      - 26 of 30
    * - Mutants, control logic
-     - 15 of 20
+     - 16 of 20 (one more proved equivalent and replaced)
      - 14 of 20
 
 The branches left are the test-mode reset bypass (``reset_sync``,
@@ -266,6 +283,56 @@ The branches left are the test-mode reset bypass (``reset_sync``,
 that increments never meet it), the clock-gated idle arm of the vertical-sync
 matcher, the score and peak count saturations, and a ``SKIPPED`` entry in an
 open gate.
+
+The all-logic figure stands exactly at its bar. The mutants left are listed
+below with what hides each of them from the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Why the bench does not see it
+   * - 6
+     - Lane 0 keeps ``result_pending`` set after a result
+     - A report scan on lane 0's line macro always follows a dwell end of
+       lane 0, which sets the flag again, so the extra state never meets a
+       scan result.
+   * - 13
+     - Event memory 1 clocked on the inverted ``det_clk``
+     - The memory model captures on one edge and acts on the other, so both
+       move by half a cycle and every read and write still lands where the
+       controller expects it. Only the memory's own timing would show it.
+   * - 20
+     - Lane 0 edge-fraction ``result_valid`` has no reset
+     - The flag reloads from a stage that is in reset at every ``det_clk``
+       edge before the synchronized reset releases the sync separator, so its
+       start value never reaches the separator.
+   * - 21
+     - ``det_rst_n`` synchronizer one stage short
+     - The engine leaves reset one ``det_clk`` cycle early. No port behaviour
+       is specified to one cycle of the release.
+   * - 90
+     - CSR write enable inverted
+     - A register write lands one ``det_clk`` cycle late. Only a dwell start
+       in the cycle of the write request would show it, and no run places
+       one there.
+   * - 96
+     - Phase step over a ``SKIPPED`` entry in an open gate, lane 1
+     - No run puts a ``SKIPPED`` entry inside a gate (see below).
+   * - 102
+     - Scheduler takes the lane channels in the cycle that a mode change
+       is taken
+     - The channels are written again in the next cycle, before any dwell
+       starts with them.
+   * - 106
+     - Lane 1 score written in every bank clock cycle
+     - Outside the score sequence the candidate index stands past the last
+       candidate, so the extra writes reach no score. In the first gate after
+       ``det_rst_n`` it stands at 0, so candidate 0 gains on lane 1, but no
+       run sends a candidate-0 burst on lane 1 in that dwell with
+       ``BURST_MIN`` just above its score.
 
 What is not covered
 -------------------
@@ -281,13 +348,16 @@ What is not covered
 * A ``SKIPPED`` entry inside an open burst gate (phase step of two
   increments) is not provoked on purpose. The ppm runs give skips at
   random places, and none was seen in a gate.
-* The correlator scores are seen only through ``BURST_MIN``. A score that
-  is too low is caught in every formats dwell, but a score that is too high
-  is caught only for candidates 1 and 5, in the rounds that carry the
-  workload formats, because the other formats must be decided there.
-* Priority between the register interface and a scan at a controller is
-  seen only through the 48-cycle latency limit, so a change of that order
-  that keeps the limit is not detected.
+* The correlator scores are seen only through ``BURST_MIN`` and the best
+  candidate in ``STATUS``. A score that is too low is caught in every
+  formats dwell, but a score that is too high is caught only for candidates
+  1 and 5, in the rounds that carry the workload formats, or when it lifts a
+  wrong candidate above the right one, as a wrong table sign does under the
+  offset bursts.
+* The wait of a register read behind a scan is timed only at the power-up
+  clear on the crystal. At a dwell-end scan the order is seen only through
+  the 48-cycle latency limit, so a change there that keeps the limit is not
+  detected.
 * Only ``CH_PAR`` = 2 is simulated.
 * STATUS is taken over, not predicted, for the dwell in progress at an
   ``smp_rst_n`` or an overflow, and ``SLIPS`` counts in the ppm runs are

@@ -486,8 +486,8 @@
 
   function automatic int expected_h(video_source s, register_model settings, output dwell_result result);
     int h;
-    string key = $sformatf("%0d/%0d/%0d/%0d/%0d/%0d/%0h/%0h", s.code, s.line, s.run, s.candidate, s.amplitude,
-                           settings.dwell_lines(), settings.read(16'h000C), settings.read(16'h0010));
+    string key = $sformatf("%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0h/%0h", s.code, s.line, s.run, s.candidate, s.amplitude,
+                           s.burst_offset, settings.dwell_lines(), settings.read(16'h000C), settings.read(16'h0010));
     for (int k = 0; k < 6; k++)
       key = {key, $sformatf("/%0h", settings.read(16'h0020 + 16'(4 * k)))};
     if (!cached_result.exists(key)) begin

@@ -179,6 +179,7 @@ package afd_model;
     int broad_width;
     int candidate;
     int amplitude;
+    int burst_offset;
     int tip;
     int blank;
     int active;
@@ -193,6 +194,7 @@ package afd_model;
       sync_width = 40;
       broad_width = 320;
       amplitude = 64;
+      burst_offset = 0;
       tip = 64;
       blank = 256;
       active = 256;
@@ -224,7 +226,8 @@ package afd_model;
       if (position < sync_width)
         return tip;
       if (candidate >= 0 && position >= 120 && position < 300)
-        return blank + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * position / 64.0));
+        return blank + burst_offset
+               + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * position / 64.0));
       if (position < 360)
         return blank;
       if (position < line - 24)

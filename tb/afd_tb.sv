@@ -277,6 +277,10 @@ module afd_tb;
 
   // Every format on every channel
 
+  // The HD bursts ride this far above blanking. Over the whole cycles of a gate the offset cancels only
+  // if every table entry has its exact sign, so a wrong sign moves the scores.
+  localparam int BURST_OFFSET = 96;
+
   // Each group takes the formats in its own order. The two channels of a group share a line length,
   // so the dwell is as short as that format allows, and carry different bursts where two formats have it.
   function automatic video_source format_source(string set, int channel, int round);
@@ -296,6 +300,8 @@ module afd_tb;
       return bad_source(channel);
     end
     s = new(code);
+    if (set == "hd")
+      s.burst_offset = BURST_OFFSET;
     return s;
   endfunction
 
@@ -1035,6 +1041,76 @@ module afd_tb;
     check_status(channel, when);
   endtask
 
+  // Shortest answer of six reads of one window word
+  task automatic window_latency(logic [15:0] address, output int shortest);
+    logic [31:0] data;
+    logic [1:0] response;
+    int latency;
+    bit aborted;
+    shortest = -1;
+    repeat (6) begin
+      axi_read_raw(address, data, response, latency, aborted);
+      if (aborted || response !== OKAY)
+        fail($sformatf("window read 0x%04h: response %b, aborted %0d", address, response, aborted));
+      else if (shortest < 0 || latency < shortest)
+        shortest = latency;
+    end
+  endtask
+
+  // A window read is issued at once at a memory with nothing else to do. Behind a scan, the power-up clear
+  // included, it waits 4 det_clk cycles (6 axi_clk cycles on the crystal) and then for the scan's writes in
+  // flight, so it answers at least 6 cycles later. No samples are sent, so nothing counts meanwhile.
+  task automatic check_window_latency();
+    int during[2];
+    int idle[8];
+    int fastest;
+    int monitor, running, group;
+    logic [15:0] words[8];
+
+    // one word in each memory: line 0 to 3, level 0 and 1, event 0 and 1
+    for (int m = 0; m < 4; m++)
+      words[m] = line_address(m, 9);
+    for (int m = 0; m < 2; m++) begin
+      words[4 + m] = level_address(m, 9);
+      words[6 + m] = event_address(m, 9);
+    end
+
+    // read each event memory during its clear, which is the longest
+    for (int m = 0; m < 2; m++)
+      window_latency(words[6 + m], during[m]);
+    read_mode(monitor, running, group);
+    if (running) begin
+      fail("the power-up clear ended before the reads made during it");
+      return;
+    end
+
+    // read every memory once the first monitor dwell has started
+    for (int i = 0; i < 100 && !running; i++) begin
+      #1000;
+      read_mode(monitor, running, group);
+    end
+    if (!running) begin
+      fail("no monitor dwell started after the power-up clear");
+      return;
+    end
+    foreach (words[m])
+      window_latency(words[m], idle[m]);
+    fastest = idle[0];
+    foreach (idle[m])
+      if (idle[m] < fastest)
+        fastest = idle[m];
+    note($sformatf("window reads on the crystal: event memories %0d and %0d cycles during the clear, %0d and %0d idle",
+                   during[0], during[1], idle[6], idle[7]));
+    foreach (idle[m])
+      if (idle[m] > fastest + 1)
+        fail($sformatf("idle window read 0x%04h answered in %0d cycles, %0d at the fastest memory",
+                       words[m], idle[m], fastest));
+    for (int m = 0; m < 2; m++)
+      if (during[m] < idle[6 + m] + 6)
+        fail($sformatf("window read 0x%04h during the clear answered in %0d cycles, %0d idle: no wait behind the clear",
+                       words[6 + m], during[m], idle[6 + m]));
+  endtask
+
   task automatic test_crystal_start();
     logic [31:0] data;
     int monitor, running, group;
@@ -1055,6 +1131,7 @@ module afd_tb;
     read_mode(monitor, running, group);
     if (running)
       fail("the first monitor dwell began before the settings were written");
+    check_window_latency();
     use_hd_set();
 
     // The engine entered monitor at the reset, so its dwells stay on MON_CH's reset value, channel 0.
