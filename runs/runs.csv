@@ -15,3 +15,4 @@ b03,final,0.000,0.000,0.104,not measured,0,not measured,not measured,"controller
 b04,cts,not run,not run,not run,not run,not run,not measured,not measured,"delay cells at the test muxes refused on kept cells (RSZ-3017); stopped"
 b05,final,0.000,0.000,0.101,not measured,0,not measured,not measured,"scan_clk one buffer, no tree; det_clk +0.142, 5.08-5.58 ns; clocks 26 of 27 (shift port skew 1.5056 ns)"
 b06,final,0.000,0.000,0.112,70,0,not measured,not measured,"delay cells at the smp_clk and axi_clk roots; det_clk +0.088, 5.10-5.61 ns; slack, electrical and clocks passed, sign-off hold 0.103"
+s01,final,0.000,0.000,0.091,75,8,531694,44626,"clean build by make signoff; SIGNOFF FAIL on mutants, structure, power, ir, drc (npc.2) and record; det_clk 4.32-4.77 ns at ss; instances are placed cells without fill, decap and taps"

@@ -122,12 +122,25 @@ from = ["u_axi.rsp_rdata_q", "u_axi.rsp_err_q"]
 reason = "the response is held from the acknowledge edge until the synchronized request falls"
 
 # Scan
+# Each lockup latch holds a chain's bit for half a cycle where the chain passes from one clock tree to another.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees, added by the scan stage"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
+# Registers
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1 and 0 are ignored"
+
 # Power
+# The bench names each run by its test and seed.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=2"
