@@ -139,7 +139,7 @@ ci:
 	echo "ci: passed"
 
 ci-signoff:
-	signoff run signoff/afd.toml -j $(THREADS) --only lock,design,bench --out build/signoff/afd.ci
+	signoff run signoff/afd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/afd.ci
 
 ci-structure: place
 	@mkdir -p $(CI_DIR)
@@ -293,9 +293,11 @@ signoff: final views
 	echo "signoff: every check passed"
 
 # Run the sign-off command on the final layout
+# Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 check-signoff:
 	@mkdir -p $(CHECK_DIR)
-	signoff run signoff/afd.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) | tee $(CHECK_DIR)/signoff-command.log
+	signoff run signoff/afd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(CHECK_DIR)/signoff-command.log
 	@grep '^SIGNOFF ' $(CHECK_DIR)/signoff-command.log | tail -1 | grep -q '^SIGNOFF PASS '
 
 # Check that no control output is unknown after reset
