@@ -5,8 +5,8 @@ The plan was reviewed against the Sardine-AFD block implementation
 specification before any design work, and again by a second reading of the
 plan and the requirements. Each row gives a case that failed on the plan, its
 severity, the fix that is now in the specification, and the test or run that
-would fail if the fault came back. Bench runs are named by their plusargs
-(``doc/verification.rst`` lists them).
+would fail if the fault came back. Bench runs are named by their ``+test``
+plusarg, as listed in the verification guide.
 
 First review
 ------------
@@ -27,8 +27,9 @@ First review
      - serious
      - Legs combined by NAND-NAND, and test muxes built from matched NAND
        stages. Duty-cycle distortion at the ``det_clk`` root at most 70 ps.
-     - Static timing of rise and fall through the mux at each corner; the
-       switching simulation on RTL and netlist (``tb/afd_switch_tb.sv``).
+     - Duty-cycle distortion at the ``det_clk`` root in the clock tree check
+       at each corner; the switching bench ``afd_switch_tb`` on RTL and final
+       netlist (shortest phase 6.173 ns, run s01).
    * - R2
      - Two added register stages put the histogram write at e+6, and two
        channels on one line macro needed four port slots in one cycle.
@@ -36,8 +37,9 @@ First review
      - One stage between lane and controller, counted from the lane's event
        register. Line macro chosen by ``ch[1:0]``; lanes on separate cadence
        phases; groups never share a line macro.
-     - SVA in ``hist_ctrl`` on every increment (write within 5 cycles); bench
-       histogram run with back-to-back events to one bin.
+     - Assertion ``lane_write_in_budget`` in ``hist_ctrl`` on every increment
+       in every run; the ``histogram`` run with back-to-back events to one bin
+       and channels that share a macro.
    * - R3
      - Consumption equals arrival, so the backlog of a source switch (about 4
        samples) or of a 50 ppm offset is never removed and the FIFO
@@ -45,16 +47,16 @@ First review
      - serious
      - Slip rule with a level of 6, applied on the write side, and slips
        counted.
-     - Workload runs at +200 ppm and -200 ppm; switching runs with no
-       ``LOST`` entries.
+     - The ``ppm_fast`` and ``ppm_slow`` runs; the ``switching`` run at
+       +200 ppm with no ``LOST`` entry.
    * - R4
      - In monitor the level macro reads and writes every cycle, so an AXI
        read of that histogram never gets a slot and the master hangs.
      - serious
      - Monitor counts every second sample; at most two lanes per level macro;
        the AXI read gets a slot within 8 cycles.
-     - Monitor run with AXI reads of the monitored channel's level histogram,
-       asserting at most 48 ``axi_clk`` cycles.
+     - The ``monitor`` run reads the monitored channel's level histogram and
+       fails any response later than 48 ``axi_clk`` cycles.
    * - R5
      - Releasing both resets together after 4 samples swapped the pointers
        and left 28 phantom entries; clearing the pointers on ``smp_rst_n``
@@ -62,28 +64,29 @@ First review
      - serious
      - Reset request and acknowledge between the FIFO sides; each side
        restarts at zero in its own domain.
-     - Reset runs from a non-empty FIFO, alone and together, checking that no
-       pre-reset sample is used.
+     - The ``resets`` and ``reset_sweep`` runs, from non-empty FIFOs and in
+       each cycle of a pointer transfer.
    * - R6
      - With test muxes after the leg gates, the enable registers shift on
        ``pll_clk`` and ``xtal_clk`` and corrupt every chain through them.
      - serious
      - Test mux on each leg ahead of its enable pair, and one after the mux.
-     - Scan shift simulation through every chain; shift-mode constraints.
+     - ``scripts/check_scan_shift.sh`` on the final netlist; timing in the
+       ``shift`` mode.
    * - R7
      - An acquisition dwell interrupted by monitor bins a line interval that
        spans thousands of lost samples.
      - serious
      - Every dwell is aborted on a mode change and its histograms cleared;
        no interval across a loss is binned.
-     - Monitor run entering monitor in mid-dwell and returning.
+     - The ``monitor`` run, entering monitor in mid-dwell and returning.
    * - R8
      - Port 1 pins of the corner and east macros face the die edge with no
        track to tie them.
      - minor
      - A 20 um hard placement blockage between those macros and the core
        edge.
-     - Floorplan check in CI.
+     - ``scripts/check_floorplan.tcl`` in CI (edge strips, macro orientation).
 
 Second review
 -------------
@@ -105,7 +108,7 @@ Second review
      - Response state kept in ``axi_clk``; an outstanding request is answered
        with SLVERR; the engine side takes no request until it has seen the
        request line low.
-     - Reset runs with an AXI request in flight.
+     - The ``reset_sweep`` run, ``det_rst_n`` across read and write requests.
    * - S2
      - In monitor a slip on the read side discards the only pop of the cycle,
        so the FIFO stays above the level and every later sample is lost.
@@ -113,14 +116,15 @@ Second review
      - serious
      - Slip on the write side (skip one sample, mark the next), so the read
        side always pops one.
-     - Monitor run at +200 ppm.
+     - The ``ppm_fast`` run, which goes to the crystal at +200 ppm.
    * - S3
      - A FIFO standing at a slip level of 12 overflows during a source switch,
        and the lost samples are not counted.
      - serious
      - Slip level 6, derived in the specification; a full FIFO marks the next
        entry ``LOST`` so no interval spans the loss.
-     - Switching run at +200 ppm, checking that no ``LOST`` entry is counted.
+     - The ``switching`` run at +200 ppm, checking that no ``LOST`` entry is
+       counted.
    * - S4
      - A leg enable that powers up set cannot be cleared by its synchronous
        reset while its clock is stopped, so ``det_clk`` never starts from the
@@ -128,7 +132,7 @@ Second review
      - serious
      - ``det_rst_n`` clears both leg enables asynchronously; each is released
        in its own leg. Every SRAM is cleared before the first dwell.
-     - Bench run starting from the crystal with ``pll_clk`` stopped.
+     - The ``crystal_start`` run.
    * - S5
      - ``smp_rst_n`` alone cleared the FIFO read side asynchronously while the
        engine ran, so a pop could see a sample that the count did not.
@@ -136,4 +140,5 @@ Second review
      - The reset request is synchronized into ``det_clk``; the read side stops
        popping and clears itself synchronously; the write side waits for the
        acknowledge.
-     - Reset runs with ``smp_rst_n`` alone in mid-traffic.
+     - The ``resets`` run (``smp_rst_n`` alone in mid-traffic) and the
+       ``reset_sweep`` run across a FIFO transfer.
