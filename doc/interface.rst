@@ -3,7 +3,7 @@ Sardine-AFD interface
 
 This page gives everything that is seen at the ports and registers of
 ``afd_top``, fully enough to verify the block from. The algorithms behind the
-figures are in the specification (``doc/spec.rst``).
+figures are in the Sardine-AFD specification.
 
 Ports
 -----

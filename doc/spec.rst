@@ -10,9 +10,9 @@ is time-shared across the eight inputs. It is built as one flat hard block,
 with eight SRAM macros.
 
 This document implements the Sardine-AFD block implementation specification.
-What is seen at the ports and registers is given in the interface description
-(``doc/interface.rst``). The findings of the design review and the tests that
-cover them are in ``doc/design_review.rst``.
+What is seen at the ports and registers is given in the Sardine-AFD interface
+description. The findings of the design review and the tests that cover them
+are in the design review.
 
 Data flow
 ---------
