@@ -425,8 +425,14 @@ sky130_sram_1kbyte_1rw1r_8x1024_8   455.3 x 446.46 2
 =================================== ============== =====
 
 The macro area is 1.926 mm2. With about 0.5 mm2 of cells the core is about
-5.3 mm2, roughly 1,880 um by 2,820 um. The outline is fixed from the measured
-cell area at RTL freeze. The four line-histogram macros sit in the corners with
+5.3 mm2, roughly 1,880 um by 2,820 um.
+
+The RTL is frozen at commit 35e147f. At freeze the standard-cell area at the
+start of placement, scan flops and taps included, is 507,076 um2 (454,796 um2
+of cells and 52,280 um2 of taps), so the 46% rule gives a core of
+1,875.88 um by 2,817.92 um (5.286 mm2) and a die of 1,886.29 um by
+2,829.43 um (5,337,125 um2). From now on an RTL change needs a reason from a
+report, a review or a failing test. The four line-histogram macros sit in the corners with
 port 0 facing the middle band, the two event macros near the east edge with
 their port 0 edges facing the arbiter, and the two level-histogram macros as
 islands beside the lanes. Port 1 pins of the corner and east macros face the
