@@ -81,6 +81,46 @@ foreach port $cts_direct_ports {
   odb::dbNet_destroy $buffered_net
 }
 
+# Clock the leg enables straight from their leg
+# The tree builder sees det_clk behind the leg gates and balances the four leg enable flops against every det_clk
+# sink, which put up to 5.5 ns on their clock pins. An enable launched that late on the leg's falling edge misses
+# the clock gating check at its leg gate, so each enable flop is moved back onto the leg net that clocks the gate,
+# and the buffers left without a load are removed.
+foreach {gate prefix} $cts_leg_enables {
+  set leg_net [[[$block findInst $gate] findITerm A] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}* [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK_N]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      continue
+    }
+    if {[[$clock_pin getNet] getName] ne [$leg_net getName]} {
+      $clock_pin disconnect
+      $clock_pin connect $leg_net
+      puts "cts: [$inst getName] clocked from [$leg_net getName]"
+    }
+  }
+}
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    puts "cts: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
 # Keep the det_clk root buffer beside the mux
 # Legalizing puts the root buffer about 280 um north of the clock region, and the nand2 at the root then drives that
 # wire at a slew of 0.39 ns. Moved back beside the mux, the buffer drives the long wire instead.

@@ -12,6 +12,12 @@ set cts_cluster_diameter 120
 # Clocks that get one buffer at their port in place of a tree
 set cts_port_buffered_clocks {scan_clk}
 
+# Leg gates and the enable flops that must be clocked straight from their leg
+set cts_leg_enables {
+  u_clocks.u_det_mux.u_gate_pll u_clocks.u_det_mux.pll_en_q
+  u_clocks.u_det_mux.u_gate_xtal u_clocks.u_det_mux.xtal_en_q
+}
+
 # Clock ports that drive their test mux without a root buffer
 set cts_direct_ports {pll_clk xtal_clk}
 
