@@ -7,18 +7,25 @@ is flat, with eight SRAM macros inside, and has one power domain.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/afd/views``:
+``make views`` builds every view from a clean checkout into ``build/afd/views/handoff``:
 
-========================= ==============================================
-View                      Content
-========================= ==============================================
-``afd.gds``               layout, SRAM and standard-cell GDS merged in
-``afd.lef``               abstract with pins on met2 and met3, supply pins on met5
-``afd_<corner>.lib``      timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-``afd.v``                 routed netlist with scan stitched
-``afd_<corner>.spef``     extracted parasitics
-``acq.sdc``, ``mon.sdc``, ``shift.sdc``   constraints by mode
-========================= ==============================================
+================================ ==============================================
+View                             Content
+================================ ==============================================
+``afd_top.gds``                  layout, SRAM and standard-cell GDS merged in
+``afd_top.lef``                  abstract with pins on met2 and met3, supply pins on met5
+``afd_top_ss.lib`` (tt, ff)      timing model of acq at each corner
+``afd.v``                        routed netlist with the scan chains stitched
+``afd_ss.spef`` (tt, ff)         extracted parasitics at each corner
+``afd_acq.sdc`` (mon, shift)     constraints by mode, with the files they source
+``latency-acq.rpt`` (mon)        measured det_clk insertion delay by mode
+================================ ==============================================
+
+The timing models cover acquisition only. The insertion delay measured at
+sign-off misses the window that the chip's 3.3 ns balance assumes, so the
+``dec_*`` outputs arrive about 2 ns later than the budget plans at the slow
+corner, and you should time the block with its own models until that is
+closed.
 
 Clocks
 ------
