@@ -16,3 +16,4 @@ b04,cts,not run,not run,not run,not run,not run,not measured,not measured,"delay
 b05,final,0.000,0.000,0.101,not measured,0,not measured,not measured,"scan_clk one buffer, no tree; det_clk +0.142, 5.08-5.58 ns; clocks 26 of 27 (shift port skew 1.5056 ns)"
 b06,final,0.000,0.000,0.112,70,0,not measured,not measured,"delay cells at the smp_clk and axi_clk roots; det_clk +0.088, 5.10-5.61 ns; slack, electrical and clocks passed, sign-off hold 0.103"
 s01,final,0.000,0.000,0.091,75,8,531694,44626,"clean build by make signoff; SIGNOFF FAIL on mutants, structure, power, ir, drc (npc.2) and record; det_clk 4.32-4.77 ns at ss; instances are placed cells without fill, decap and taps"
+s02,signoff,0.000,0.000,0.092,not measured,0,520545,44342,"clean checkout of e0ad647; sign-off FAIL on clocks only (leg enable slew 151.6 ps at tt, shift port skew 4.48 ns); DRC 0, LVS pass; det_clk 5.24-5.64 ns"

@@ -13,7 +13,9 @@ Sign-off command
 
 .. code-block:: text
 
-   VERDICT_LINES
+   SIGNOFF FAIL afd (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: synth_cells=34763 cell_area_um2=5.2055e+05 wire_length_um=2.577e+06 power_mw=105.8 setup_slack_ns=0
+     hold_slack_ns=0.091589 placed_cells=44342 ir_drop_pct=0.0759 drc_violations=0
 
 Every check of function, logic, timing and layout passed except ``clocks``,
 which failed on six items of two kinds:
@@ -35,7 +37,11 @@ registers. The fix that serves all three checks is a set delay of about 4 ns
 on the leg enable clocks (between 3.6 and 5.3 ns at ss), or a det_clk tree
 inside its insertion window, which would bring the mean down to the leg.
 
-DRC_PARAGRAPH
+DRC found no marker (the 8 npc.2 markers of run s01 are gone with and2_0),
+LVS passed 12 of 12, mutants 26 of 30 and 16 of 20, and the record of the
+main figures was written to ``runs/signoff.csv``. The verdict was FAIL and
+not OPEN because the two ``clocks`` items were not yet listed as pending
+when the run started.
 
 Project checks
 --------------
