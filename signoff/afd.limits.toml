@@ -91,3 +91,10 @@ output_ns = [0.0, 11.0]
 [[goal]]
 figure = "bench_lane_samples_per_kcycle"
 min = 333
+
+# outline at RTL freeze: 46% starting utilization (507,076 um2 of cells and taps, 1,926,125 um2 of macros)
+# at 1.5 times as tall as wide gives a die of 1,886.29 um by 2,829.43 um (5,337,125 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 5332000
+max = 5342000
