@@ -27,3 +27,6 @@ picture_resize = convert $(1) -resize x$(3) -strip -set comment '$(4)' $(2)
 # Clock tree check: $(call clock_check_run,LOG), with its settings in CLOCK_* variables
 # The script starts one session for each mode and corner with the same program.
 clock_check_run = openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl > $(1) 2>&1
+
+# Layout tool session for the view checks, with the script appended by the caller
+view_session = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS)
