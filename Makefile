@@ -226,35 +226,124 @@ doc-picture: $(BUILD)/final/afd_routed.png
 	$(call picture_resize,$<,doc/afd_layout.png,700,Routed block drawn by make final and reduced by make doc-picture)
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, and the ss
-# session also writes the abstract, the netlist, the parasitics and the
-# constraints of every mode.
+# Every timing model is written in a session of its own, with one mode at one
+# corner, and so is each mode's stand-alone constraints file and the abstract.
+# The netlist, the parasitics and the GDS are copies from the final stage.
 HANDOFF := $(VIEWS)/handoff
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_CHECKS := $(VIEWS)/checks
 VIEW_CORNERS := ss tt ff
-$(HANDOFF)/inputs.sha256: $(BUILD)/final/afd.odb FORCE
-	$(call hash_inputs,$(BUILD)/final/afd.odb $(FINAL_SPEFS) flow/views.tcl flow/settings/common.tcl flow/settings/finish.tcl \
-	  $(MACRO_LIBS) $(wildcard constraints/*),THREADS=$(LAYOUT_THREADS))
+VIEW_MODES := acq mon
+SDC_MODES := acq mon shift
+HANDOFF_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/afd_top_$(mode)_$(corner).lib))
+HANDOFF_SDCS := $(foreach mode,$(SDC_MODES),$(HANDOFF)/afd_$(mode).sdc)
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/afd_$(corner).spef)
+HANDOFF_FILES := $(HANDOFF)/afd_top.gds $(HANDOFF)/afd_top.lef $(HANDOFF_MODELS) $(HANDOFF)/afd.v $(HANDOFF_SPEFS) \
+  $(HANDOFF_SDCS) $(HANDOFF)/det_clk_insertion.rpt
 
-$(HANDOFF)/afd_top_%.lib: $(HANDOFF)/inputs.sha256
+$(VIEW_LOGS)/inputs.sha256: $(BUILD)/final/afd.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/afd.odb $(FINAL_SPEFS) flow/views.tcl scripts/handoff_sdc.tcl flow/settings/common.tcl \
+	  flow/settings/finish.tcl $(MACRO_LIBS) $(wildcard constraints/*) $(SDC_DIR)/sdc.tcl,THREADS=$(THREADS))
+
+# Timing models, one mode at one corner
+$(HANDOFF)/afd_top_%.lib: $(VIEW_LOGS)/inputs.sha256
 	@echo "build: $* timing model"
-	STAGE_DIR=$(HANDOFF) STAGE_INPUT=$(BUILD)/final/afd.odb VIEW_CORNER=$* \
-	  $(call layout_run,$(LAYOUT_THREADS),$(HANDOFF)/views-$*.log,flow/views.tcl) > /dev/null
+	@mkdir -p $(@D)
+	STAGE_DIR=$(HANDOFF) STAGE_INPUT=$(BUILD)/final/afd.odb VIEW=model \
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call layout_run,$(THREADS),$(VIEW_LOGS)/model-$*.log,flow/views.tcl) > /dev/null
 	@test -s $@
 
-$(HANDOFF)/afd_top.lef: $(HANDOFF)/afd_top_ss.lib
+# Abstract
+$(HANDOFF)/afd_top.lef: $(VIEW_LOGS)/inputs.sha256
+	@echo "build: abstract"
+	@mkdir -p $(@D)
+	STAGE_DIR=$(HANDOFF) STAGE_INPUT=$(BUILD)/final/afd.odb VIEW=abstract \
+	  $(call layout_run,$(THREADS),$(VIEW_LOGS)/abstract.log,flow/views.tcl) > /dev/null
 	@test -s $@
 
+# Constraints of each mode as one file, at the slow corner
+$(HANDOFF)/afd_%.sdc: $(VIEW_LOGS)/inputs.sha256
+	@echo "build: $* constraints"
+	@mkdir -p $(@D)
+	STAGE_DIR=$(HANDOFF) STAGE_INPUT=$(BUILD)/final/afd.odb VIEW=constraints VIEW_MODE=$* VIEW_CORNER=ss \
+	  $(call layout_run,$(THREADS),$(VIEW_LOGS)/constraints-$*.log,flow/views.tcl) > /dev/null
+	@test -s $@
+
+# Copies of the final stage
 $(HANDOFF)/afd_top.gds: $(BUILD)/final/afd.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The insertion delay of det_clk in each functional mode, as the final stage measured it
-$(HANDOFF)/latency-%.rpt: $(BUILD)/final/afd.odb
+$(HANDOFF)/afd.v: $(BUILD)/final/afd.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/latency-$*.rpt $@
+	cp $(BUILD)/final/afd.v $@
 
-views: $(HANDOFF)/afd_top.gds $(HANDOFF)/afd_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/afd_top_$(corner).lib) \
-  $(foreach mode,acq mon,$(HANDOFF)/latency-$(mode).rpt)
+$(HANDOFF)/afd_%.spef: $(BUILD)/final/afd.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/afd_$*.spef $@
+
+# det_clk insertion delay
+# The clock tree check measures every mode and corner on the final DEF and its
+# parasitics, and its table gives the report. The check fails while the tree
+# misses the insertion window, so the report takes the figures of any complete
+# run and quotes the check's verdict.
+CLOCK_VIEW_DIR := $(VIEWS)/clock-tree
+$(CLOCK_VIEW_DIR)/inputs.sha256: $(BUILD)/final/afd.odb FORCE
+	$(call hash_inputs,$(BUILD)/final/afd.def $(FINAL_SPEFS) scripts/check_clock_tree.tcl $(wildcard constraints/*) \
+	  $(SDC_DIR)/sdc.tcl,)
+
+$(CLOCK_VIEW_DIR)/clock_tree.tsv: $(CLOCK_VIEW_DIR)/inputs.sha256
+	@echo "build: det_clk insertion delay"
+	@rm -f $(CLOCK_VIEW_DIR)/*.result $(CLOCK_VIEW_DIR)/*.status $(CLOCK_VIEW_DIR)/*.spef $@
+	@for pair in $(CLOCK_CORNERS); do \
+	  ln -s $(abspath $(BUILD)/final)/afd_$${pair%%:*}.spef $(CLOCK_VIEW_DIR)/afd_$${pair##*:}.spef; \
+	done
+	CLOCK_OUT=$(CLOCK_VIEW_DIR) CLOCK_DEF=$(BUILD)/final/afd.def CLOCK_SPEF=$(CLOCK_VIEW_DIR)/afd_%CORNER%.spef \
+	  $(call clock_check_run,$(CLOCK_VIEW_DIR)/check.log) || echo "build: the clock tree check failed, see $(CLOCK_VIEW_DIR)/check.log"
+	@test -s $@
+
+$(HANDOFF)/det_clk_insertion.rpt $(VIEWS)/det_clk_insertion.rst &: $(CLOCK_VIEW_DIR)/clock_tree.tsv scripts/insertion_report.tcl
+	@mkdir -p $(HANDOFF)
+	tclsh scripts/insertion_report.tcl $< $(CLOCK_VIEW_DIR)/check.log $(HANDOFF)/det_clk_insertion.rpt $(VIEWS)/det_clk_insertion.rst
+
+# Check the abstract against the layout
+$(VIEW_CHECKS)/lef.rpt: $(HANDOFF)/afd_top.lef $(BUILD)/final/afd.def scripts/check_lef.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/check_lef.tcl $(HANDOFF)/afd_top.lef $(BUILD)/final/afd.def > $(VIEW_CHECKS)/lef.log 2>&1 || \
+	  { tail -20 $(VIEW_CHECKS)/lef.log; exit 1; }
+	@tail -3 $(VIEW_CHECKS)/lef.log
+	cp $(VIEW_CHECKS)/lef.log $@
+
+# Check each mode's constraints on the hand-off netlist against the project's own
+# The project side times the mode's own constraints on the final database, and
+# the hand-off side reads the stand-alone file on the netlist alone.
+.SECONDARY: $(foreach mode,$(SDC_MODES),$(VIEW_CHECKS)/project-$(mode).slack)
+$(VIEW_CHECKS)/project-%.slack: $(VIEW_LOGS)/inputs.sha256 scripts/check_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	CHECK_SIDE=project CHECK_MODE=$* CHECK_OUT=$(VIEW_CHECKS) STAGE_INPUT=$(BUILD)/final/afd.odb \
+	  $(call layout_run,$(THREADS),$(VIEW_CHECKS)/project-$*.log,scripts/check_handoff_sdc.tcl) > /dev/null
+	@test -s $@
+
+$(VIEW_CHECKS)/sdc-%.rpt: $(VIEW_CHECKS)/project-%.slack $(HANDOFF)/afd_%.sdc $(HANDOFF)/afd.v $(HANDOFF)/afd_ss.spef
+	CHECK_SIDE=handoff CHECK_MODE=$* CHECK_OUT=$(VIEW_CHECKS) HANDOFF=$(HANDOFF) \
+	  $(call layout_run,$(THREADS),$(VIEW_CHECKS)/sdc-$*.log,scripts/check_handoff_sdc.tcl) > /dev/null || \
+	  { grep '^check_handoff_sdc\|^SDC CHECK' $(VIEW_CHECKS)/sdc-$*.log | tail -20; exit 1; }
+	@grep '^check_handoff_sdc: .* worst setup\|^SDC CHECK' $(VIEW_CHECKS)/sdc-$*.log
+
+# Keep only this set in the hand-off folder
+views: $(HANDOFF_FILES) $(VIEW_CHECKS)/lef.rpt $(foreach mode,$(SDC_MODES),$(VIEW_CHECKS)/sdc-$(mode).rpt)
+	@for file in $(HANDOFF)/*; do \
+	  case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) echo "build: removing $$file, which is not a hand-off view"; rm -rf $$file;; esac; \
+	done
+	@echo "build: hand-off views in $(HANDOFF)"
+
+# Show that the view checks fail on faulty views
+.PHONY: views-self-test
+views-self-test: views
+	tests/views/check_lef_faults.sh $(HANDOFF)/afd_top.lef $(BUILD)/final/afd.def $(VIEW_CHECKS)/lef-faults
+	VIEW_SESSION="$(view_session)" tests/views/check_sdc_faults.sh $(HANDOFF) $(VIEW_CHECKS) $(VIEW_CHECKS)/sdc-faults
+	tests/views/check_insertion_faults.sh $(CLOCK_VIEW_DIR) $(VIEW_CHECKS)/insertion-faults
 
 # Sign-off
 # Every check runs even when an earlier one fails. Each writes its log to the

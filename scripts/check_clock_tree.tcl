@@ -3,7 +3,7 @@
 # Settings come from the environment, so that openroad and sta take the same script:
 #   CLOCK_DEF or CLOCK_NETLIST   layout with its tree (a netlist needs CLOCK_SPEF)
 #   CLOCK_SPEF                   parasitics; %CORNER% is replaced by the corner name
-#   CLOCK_OUT                    folder for the per-run results and the table
+#   CLOCK_OUT                    folder for the per-run results and the tables (clock_tree.rst, clock_tree.tsv)
 #   CLOCK_WINDOW                 insertion window in ns at the slow corner (default "3.0 3.6")
 #   CLOCK_TIMEOUT                seconds for one mode and corner (default 900)
 #   CLOCK_MODE, CLOCK_CORNER     set by the script itself for each session it starts
@@ -119,6 +119,7 @@ if {![info exists env(CLOCK_MODE)]} {
   # Judge the results
   set failures {}
   set table {}
+  set tsv_rows {}
   set slew_lines {}
   lassign $window window_min window_max
   foreach mode $modes {
@@ -144,6 +145,12 @@ if {![info exists env(CLOCK_MODE)]} {
         puts [format "check_clock_tree: %-5s %-13s %5d sinks (%d SRAM clk0) insertion %.3f to %.3f ns skew %.3f ns duty distortion %.0f ps" \
           $mode $corner $sinks $srams $insertion_min $insertion_max $skew [expr {$duty * 1000}]]
         lappend table [list $mode $corner $sinks $insertion_min $insertion_max $skew $duty $parasitics]
+        set gate_range {-- --}
+        if {$gates > 0} {
+          set gate_range [list [format %.3f $gate_min] [format %.3f $gate_max]]
+        }
+        lappend tsv_rows [list $mode $corner $sinks $srams [format %.3f $insertion_min] [format %.3f $insertion_max] \
+          [format %.3f $skew] $gates $gates_unreached {*}$gate_range [format %.0f [expr {$duty * 1000}]] $parasitics]
         if {$srams != 8} {
           lappend failures "$mode $corner: det_clk reaches $srams SRAM clk0 pins, not 8"
         }
@@ -199,6 +206,17 @@ if {![info exists env(CLOCK_MODE)]} {
   puts $stream "========= ============== ====== ================ ================ ========= ============ ============="
   close $stream
   puts "check_clock_tree: table written to $out/clock_tree.rst"
+
+  # Write the table for the hand-off report
+  # A mode and corner that gave no result has no row.
+  set stream [open $out/clock_tree.tsv w]
+  puts $stream [join {mode corner sinks sram_clk0 insertion_min_ns insertion_max_ns skew_ns gates gates_unreached
+    gate_min_ns gate_max_ns duty_ps parasitics} "\t"]
+  foreach row $tsv_rows {
+    puts $stream [join $row "\t"]
+  }
+  close $stream
+  puts "check_clock_tree: table written to $out/clock_tree.tsv"
 
   if {[llength $failures] > 0} {
     foreach failure $failures {
@@ -344,6 +362,31 @@ set skew [expr {$high - $low}]
 puts [format "check_clock_tree: insertion %.3f ns at %s" $low $low_name]
 puts [format "check_clock_tree: insertion %.3f ns at %s" $high $high_name]
 
+# Read the clock-gate inputs for the hand-off table
+# A clock gate stands ahead of its registers, so its input is not one of the sinks judged above.
+set gate_low inf
+set gate_high -inf
+set gate_count 0
+set gate_unreached 0
+foreach pin $tree_pins {
+  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ne "CLK"
+    || ![string match *dlclkp* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set times [arrival $pin $clock rise]
+  if {$times eq ""} {
+    incr gate_unreached
+    continue
+  }
+  lassign $times early late
+  set middle [expr {($early + $late) / 2.0}]
+  set gate_low [expr {min($gate_low, $middle)}]
+  set gate_high [expr {max($gate_high, $middle)}]
+  incr gate_count
+}
+puts [format "check_clock_tree: %d clock-gate inputs at %.3f to %.3f ns, %d unreached" $gate_count $gate_low $gate_high \
+  $gate_unreached]
+
 # Measure duty-cycle distortion at the root
 set period [get_property [get_clocks $clock] period]
 set rise [arrival $root $clock rise]
@@ -397,6 +440,7 @@ if {$clock_path_slew_limit ne ""} {
 set stream [open $out/$mode-$corner.result w]
 puts $stream [list sinks [llength $sinks] srams $sram_pins insertion_min $low insertion_max $high skew $skew \
   duty $duty parasitics $parasitics slew_limit $clock_path_slew_limit worst_slew $worst_slew \
-  tree_pins $tree_count slew_over $slew_over]
+  tree_pins $tree_count slew_over $slew_over gates $gate_count gates_unreached $gate_unreached gate_min $gate_low \
+  gate_max $gate_high]
 close $stream
 puts "check_clock_tree: $mode $corner done"
