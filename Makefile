@@ -186,7 +186,7 @@ endef
 # the final stage checks and extracts the result with the finish script.
 FINISH_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/finish/afd_$(corner).spef)
 FINAL_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/final/afd_$(corner).spef)
-$(eval $(call backend_stage,cts,$(BUILD)/place/afd.odb,cts,cts,))
+$(eval $(call backend_stage,cts,$(BUILD)/place/afd.odb,cts,cts,flow/clock_tree.tcl))
 $(eval $(call backend_stage,route,$(BUILD)/cts/afd.odb,route,cts route,))
 $(eval $(call backend_stage,finish,$(BUILD)/route/afd.odb,finish,finish,))
 $(eval $(call backend_stage,eco,$(BUILD)/finish/afd.odb,eco,cts route eco,$(FINISH_SPEFS)))

@@ -4,6 +4,7 @@ set flow [file dirname [info script]]
 source [file join $flow settings common.tcl]
 source [file join $flow settings cts.tcl]
 source [file join $flow session.tcl]
+source [file join $flow clock_tree.tcl]
 set out $env(STAGE_DIR)
 
 # Read the placement in every mode and corner
@@ -36,13 +37,31 @@ foreach port {pll_clk xtal_clk} {
 buffer_ports
 detailed_placement
 
-# Build the trees
+# Build the det_clk tree by query
+# The tree builder's det_clk trees ran 14 to 18 levels deep and landed anywhere from 4.3 to 5.6 ns, so det_clk gets
+# the trunks, chains and leaves of clock_tree.tcl, whose depth follows from the floorplan alone.
+set det_taps [build_det_clk_tree $det_clk_root]
+detailed_placement
+
+# Build the other trees
 # scan_clk only feeds the test muxes beside its pin. A tree of its own would be balanced against the test mux
 # inputs alone and put up to 2.4 ns on some of them, which spreads the port registers in shift, so it gets one
 # buffer at the pin instead. Options that only the tree builder of the tools knows come from CTS_ARGS.
+set builder_nets {}
+foreach root_pin $cts_builder_roots {
+  lassign [split $root_pin /] name term
+  set net [[[$block findInst $name] findITerm $term] getNet]
+  lappend builder_nets [$net getName]
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
+      lappend builder_nets [[[$load getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+puts "cts: tree builder on [join $builder_nets {, }]"
 set_cts_config -skip_nets $cts_port_buffered_clocks
 set cts_args [expr {[info exists env(CTS_ARGS)] ? $env(CTS_ARGS) : ""}]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis -clk_nets $builder_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_args
 foreach clock_net $cts_port_buffered_clocks {
   insert_buffer -net $clock_net -buffer_cell $cts_root_buffer -buffer_name ${clock_net}_buffer \
@@ -121,23 +140,6 @@ while {$removed > 0} {
   }
 }
 
-# Keep the det_clk root buffer beside the mux
-# Legalizing puts the root buffer about 280 um north of the clock region, and the nand2 at the root then drives that
-# wire at a slew of 0.39 ns. Moved back beside the mux, the buffer drives the long wire instead.
-set root_inst [$block findInst [file dirname $det_clk_root]]
-set root_box [$root_inst getBBox]
-foreach load [[[$root_inst findITerm Y] getNet] getITerms] {
-  set inst [$load getInst]
-  if {[$load isOutputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  puts [format "cts: root buffer %s moved from (%.1f, %.1f) to the mux" [$inst getName] \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  $inst setLocation [$root_box xMin] [expr {[$root_box yMax] + 2 * [$root_box dy]}]
-}
-detailed_placement
-
 # Time with propagated clocks and port budgets on the mean arrival
 set ::clock_tree_built 1
 read_modes
@@ -190,15 +192,43 @@ proc pad_root {clock root_pin target master limit} {
   return $added
 }
 
-# Pad the det_clk root up to the insertion window
-# Where the tree alone falls short of the chip's balance point, delay cells go on the root net beside the muxes. A
-# tree that is already late gets none.
-set padded [pad_root det_clk $det_clk_root [expr {$det_clk_target - 0.15}] $det_clk_delay_master $det_clk_delay_limit]
+# Pad the det_clk regions to the latest one
+# Every region that comes out early gets delay cells at its driver, up to the latest region less a quarter of the
+# skew limit, so the spread stays inside the skew limit and the whole tree sits as early as its latest branch.
+set latest 0.0
+foreach tap $det_taps {
+  lassign [tree_arrivals [tree_sample [tree_sinks_below [lindex $tap 0]] 12]] low high
+  set latest [expr {max($latest, $high)}]
+}
+set padded [tree_pad_taps $det_taps [expr {$latest - $det_clk_pad_below}]]
+puts [format "cts: det_clk regions padded with %d delay cells to %.3f ns" $padded [expr {$latest - $det_clk_pad_below}]]
+if {$padded > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+tree_report_taps $det_taps
 lassign [clock_latency det_clk] early late det_source
 lassign $det_clk_window low high
 if {$early < $low || $late > $high} {
   puts [format "cts: det_clk insertion %.3f to %.3f ns is outside %.1f to %.1f ns" $early $late $low $high]
 }
+
+# Delay the leg enable clocks to the det_clk tree
+# In shift the leg enable flops open chains 0 and 1, so they are port registers of scan_in and must be clocked
+# near the mean of the others. Delay cells on their clock pins put them there. Their enable still reaches the leg
+# gate well inside the half period before the next rising edge.
+set leg_flops {}
+foreach {gate prefix} $cts_leg_enables {
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]] && [$inst findITerm CLK_N] ne "NULL"} {
+      set pin [$inst findITerm CLK_N]
+      lappend leg_flops [list $pin {*}[tree_point $pin] 1]
+    }
+  }
+}
+set leg_target [expr {$latest - $det_clk_pad_below - $leg_enable_early}]
+set padded [tree_pad_taps $leg_flops $leg_target]
+puts [format "cts: %d leg enable flops padded with %d delay cells to %.3f ns" [llength $leg_flops] $padded $leg_target]
 
 # Pad the trees behind the other test muxes to the det_clk tree
 # In shift scan_clk enters every tree at its test mux, and the port registers of all trees must arrive within 1.5 ns

@@ -24,9 +24,14 @@ set cts_direct_ports {pll_clk xtal_clk}
 # det_clk insertion delay at ss_100C_1v60, from the source pins through the mux
 set det_clk_root u_clocks.u_det_tmux.u_nand_out/Y
 set det_clk_window {3.0 3.6}
-set det_clk_target 3.3
-set det_clk_delay_master sky130_fd_sc_hd__clkdlybuf4s25_2
+set det_clk_pad_below 0.25
 set det_clk_delay_limit 8
+
+# Leg enable flops, clocked this much before the det_clk regions in acq, which puts them near the mean in shift
+set leg_enable_early 0.2
+
+# Clock roots left to the tree builder
+set cts_builder_roots {u_clocks.u_smp_tmux.u_nand_out/Y u_clocks.u_axi_tmux.u_nand_out/Y}
 
 # Trees matched to the det_clk tree for shift, by their root pins
 set shift_matched_trees {
@@ -42,3 +47,32 @@ set clock_mux_reach 80.0
 # Repair after the tree
 set cts_setup_margin 0.05
 set cts_hold_margin 0.10
+
+# det_clk tree built by query
+set tree_leaf_master sky130_fd_sc_hd__clkbuf_16
+set tree_leaf_count 30
+set tree_leaf_span 150
+set tree_tap_master sky130_fd_sc_hd__clkbuf_16
+set tree_gate_leaves 3
+set tree_region_count 24
+set tree_region_span 1000
+set tree_trunk_gate_sinks 100
+set tree_gate_region_count 4
+set tree_gate_region_span 300
+set tree_macro_halo 10
+set tree_trunk_master sky130_fd_sc_hd__clkbuf_16
+set tree_spine_master sky130_fd_sc_hd__clkinv_16
+set tree_spine_pitch 650
+set tree_grow_wire 900
+set tree_grow_reach 400
+set tree_grow_count 8
+set tree_gate_grow_count 10
+set tree_gate_grow_wire 1200
+set tree_gate_grow_fanout 6
+set tree_grow_fanout 4
+set tree_delay_cells {
+  0.70 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.42 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.26 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.12 sky130_fd_sc_hd__clkbuf_2
+}

@@ -1,0 +1,540 @@
+# det_clk tree
+
+# The tree is built by query from the placed sinks: a trunk of strong buffers from the root beside the clock mux
+# up the channel east of the level macros, branches from each trunk station to the taps of its band, and leaf
+# buffers at clusters of sinks. Every clock gate hangs on a branch as a tap of its own, so a gated register sees
+# the gate in place of a tap buffer. Taps that come out early are padded with delay cells at their inputs.
+
+proc tree_dbu {} {
+  return [[ord::get_db_block] getDefUnits]
+}
+
+# Return {x y} of a pin in database units
+proc tree_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the bounding box {xmin ymin xmax ymax} of items {ref x y ...}
+proc tree_extent {items} {
+  set first [lindex $items 0]
+  lassign [lrange $first 1 2] xmin ymin
+  set xmax $xmin
+  set ymax $ymin
+  foreach item $items {
+    lassign [lrange $item 1 2] x y
+    set xmin [expr {min($xmin, $x)}]
+    set xmax [expr {max($xmax, $x)}]
+    set ymin [expr {min($ymin, $y)}]
+    set ymax [expr {max($ymax, $y)}]
+  }
+  return [list $xmin $ymin $xmax $ymax]
+}
+
+proc tree_centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+# Split items into groups of at most count items and at most span half-perimeter (um)
+# Each cut halves the longer side of the group at the item that gives both parts a whole number of groups.
+proc tree_split {items count span} {
+  set total [llength $items]
+  lassign [tree_extent $items] xmin ymin xmax ymax
+  set width [expr {$xmax - $xmin}]
+  set height [expr {$ymax - $ymin}]
+  if {$total <= 1 || ($total <= $count && ($width + $height) <= $span * [tree_dbu])} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set parts [expr {max(2, int(ceil(double($total) / $count)))}]
+  set left [expr {max(1, min($total - 1, int(round($total * floor($parts / 2.0) / $parts))))}]
+  return [concat [tree_split [lrange $sorted 0 [expr {$left - 1}]] $count $span] \
+    [tree_split [lrange $sorted $left end] $count $span]]
+}
+
+# Move a load pin onto a net
+proc tree_move {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# Place a clock buffer at {x y} in database units, driven from a net; returns {instance output_net}
+proc tree_buffer {name master point input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $point x y
+  set master_obj [$inst getMaster]
+  $inst setLocation [expr {$x - [$master_obj getWidth] / 2}] [expr {$y - [$master_obj getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set input [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    set name_pin [[$iterm getMTerm] getName]
+    if {$name_pin eq "A"} {
+      $iterm connect $input_net
+    } elseif {$name_pin eq "X"} {
+      $iterm connect $net
+    }
+  }
+  return [list $inst $net]
+}
+
+# Put leaf buffers on clusters of sinks; returns items {A-pin x y} of the leaf buffers
+proc tree_leaves {prefix sinks net master count span} {
+  set leaves {}
+  set index 0
+  foreach group [tree_split $sinks $count $span] {
+    set point [tree_centroid $group]
+    lassign [tree_buffer ${prefix}_leaf_$index $master $point $net] inst leaf_net
+    foreach item $group {
+      tree_move [lindex $item 0] $leaf_net
+    }
+    lappend leaves [list [$inst findITerm A] {*}$point [llength $group]]
+    incr index
+  }
+  return $leaves
+}
+
+# Drive groups of items from new buffers on a net; returns items {A-pin x y} of the new buffers
+proc tree_group {prefix items net master count span} {
+  set buffers {}
+  set index 0
+  foreach group [tree_split $items $count $span] {
+    set point [tree_centroid $group]
+    lassign [tree_buffer ${prefix}_$index $master $point $net] inst group_net
+    foreach item $group {
+      tree_move [lindex $item 0] $group_net
+    }
+    lappend buffers [list [$inst findITerm A] {*}$point [llength $group]]
+    incr index
+  }
+  return $buffers
+}
+
+# Move a point in database units out of any macro, to the nearest side of the macro's halo
+proc tree_legal_point {point} {
+  global tree_macro_halo
+  lassign $point x y
+  set halo [expr {round($tree_macro_halo * [tree_dbu])}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Build the det_clk tree below the root pin
+# Returns the region items {pin x y sinks}: the inputs of the region drivers, where delay cells can go.
+proc build_det_clk_tree {root_pin} {
+  global tree_leaf_master tree_leaf_count tree_leaf_span tree_tap_master tree_gate_leaves tree_trunk_master
+  global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
+  global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
+  set block [ord::get_db_block]
+  set dbu [tree_dbu]
+  lassign [split $root_pin /] root_name root_term
+  set root_inst [$block findInst $root_name]
+  set root_net [[$root_inst findITerm $root_term] getNet]
+
+  # Sort the loads of the root into registers, macros and clock gates
+  set sinks {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend sinks [list $iterm {*}[tree_point $iterm]]
+    }
+  }
+  puts "tree: [llength $sinks] sinks and [llength $gates] clock gates on [$root_net getName]"
+
+  # Put leaf buffers on the ungated sinks
+  set leaves [tree_leaves det_tree_root $sinks $root_net $tree_leaf_master $tree_leaf_count $tree_leaf_span]
+
+  # Build leaves under each clock gate, and move the gate to their centre
+  # A gate with many leaves drives one buffer beside it, which drives the leaves through mid-level buffers, so
+  # that the weak gate sees a short wire.
+  set gate_items {}
+  set index 0
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set gated {}
+    foreach iterm [$gate_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend gated [list $iterm {*}[tree_point $iterm]]
+      }
+    }
+    set gate_leaves [tree_leaves det_tree_gate${index} $gated $gate_net $tree_leaf_master $tree_leaf_count $tree_leaf_span]
+    set point [tree_legal_point [tree_centroid $gate_leaves]]
+    set levels 0
+    if {[llength $gate_leaves] > $tree_gate_leaves} {
+      lassign [tree_buffer det_tree_gate${index}_out $tree_tap_master $point $gate_net] out_inst out_net
+      foreach leaf $gate_leaves {
+        tree_move [lindex $leaf 0] $out_net
+      }
+      set levels [expr {1 + [tree_grow det_tree_gate${index}_mid $out_net $point $gate_leaves $tree_gate_grow_count \
+        $tree_gate_grow_wire $tree_gate_grow_fanout]}]
+    }
+    set master [$gate getMaster]
+    lassign $point x y
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2 - 3 * $dbu}]
+    lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated]]
+    puts "tree: [$gate getName] clocks [llength $gated] sinks through [llength $gate_leaves] leaves and $levels levels"
+    incr index
+  }
+
+  # Give each large gate a trunk of its own from the root
+  # A gate clocks its registers through a buffer and two more levels, so a large one needs det_clk earlier than
+  # the leaves around it. Its chain starts at a root buffer of its own and has an even number of inverters.
+  set root_point [tree_point [$root_inst findITerm $root_term]]
+  lassign $root_point root_x root_y
+  set ::tree_chain_count 0
+  set drivers {}
+  set small_gates {}
+  set trunk 1
+  foreach item $gate_items {
+    if {[lindex $item 3] < $tree_trunk_gate_sinks} {
+      lappend small_gates $item
+      continue
+    }
+    set start [list [expr {$root_x + $trunk * 6 * $dbu}] [expr {$root_y + 4 * $dbu}]]
+    lassign [tree_buffer det_tree_root_$trunk $tree_trunk_master $start $root_net] trunk_buffer trunk_net
+    lassign [tree_chain $trunk_net $start 0 [lrange $item 1 2] 0] end_net end_point
+    tree_move [lindex $item 0] $end_net
+    lappend drivers [list [lindex $item 0] {*}[lrange $item 1 3]]
+    puts "tree: [[[lindex $item 0] getInst] getName] on trunk $trunk"
+    incr trunk
+  }
+
+  # Group the leaves and the other gates into regions
+  set regions [concat [tree_split $leaves $tree_region_count $tree_region_span] \
+    [tree_split $small_gates $tree_gate_region_count $tree_gate_region_span]]
+  set region_items {}
+  set gate_region_items {}
+  set index 0
+  foreach region $regions {
+    set item [list $index {*}[tree_legal_point [tree_centroid $region]] [llength $region]]
+    if {[string match *dlclkp* [[[[lindex $region 0 0] getInst] getMaster] getName]]} {
+      lappend gate_region_items [list {*}$item 1]
+    } else {
+      lappend region_items [list {*}$item 0]
+    }
+    incr index
+  }
+  puts "tree: [llength $leaves] leaves and [llength $gates] gates in [llength $regions] regions"
+
+  # Run a trunk of its own to the centre of the other gates, and chains from there
+  set start [list [expr {$root_x + $trunk * 6 * $dbu}] [expr {$root_y + 4 * $dbu}]]
+  lassign [tree_buffer det_tree_root_$trunk $tree_trunk_master $start $root_net] trunk_buffer trunk_net
+  lassign [tree_extent $gate_region_items] gx0 gy0 gx1 gy1
+  set hub [tree_legal_point [list [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]]]
+  lassign [tree_chain $trunk_net $start 0 $hub] hub_net hub_point hub_polarity
+  set ends [tree_route $hub_net $hub_point $hub_polarity $gate_region_items]
+
+  # Run inverter chains to every region, from a root buffer for each half of the die
+  lassign [tree_extent $region_items] rx0 ry0 rx1 ry1
+  set axis [expr {($rx1 - $rx0) >= ($ry1 - $ry0) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $region_items]
+  set middle [expr {[llength $sorted] / 2}]
+  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] side {west east} {
+    set start [list [expr {$root_x - ($side eq "west" ? 6 : 12) * $dbu}] [expr {$root_y + 4 * $dbu}]]
+    lassign [tree_buffer det_tree_root_$side $tree_trunk_master $start $root_net] root_buffer start_net
+    set ends [concat $ends [tree_route $start_net $start 0 $half]]
+  }
+  foreach end $ends {
+    lassign $end region_index net point polarity
+    set members [lindex $regions $region_index]
+    set name det_tree_region_$region_index
+    if {[string match *dlclkp* [[[[lindex $members 0 0] getInst] getMaster] getName]]} {
+      foreach member $members {
+        tree_move [lindex $member 0] $net
+        lappend drivers $member
+      }
+      puts [format "tree: gate region %d at (%.1f, %.1f) with %d gates" $region_index \
+        [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] [llength $members]]
+      continue
+    }
+    if {$polarity} {
+      lassign [tree_inverter $name $::tree_spine_master $point $net] driver driver_net
+    } else {
+      lassign [tree_buffer $name $tree_trunk_master $point $net] driver driver_net
+    }
+    foreach member $members {
+      tree_move [lindex $member 0] $driver_net
+    }
+    set levels [tree_grow ${name}_branch $driver_net $point $members]
+    set count 0
+    foreach member $members {
+      incr count [lindex $member 3]
+    }
+    lappend drivers [list [$driver findITerm A] {*}$point $count]
+    puts [format "tree: region %d at (%.1f, %.1f) with %d leaves and gates, %d levels" $region_index \
+      [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] [llength $members] $levels]
+  }
+  puts "tree: $::tree_chain_count chain inverters"
+  return $drivers
+}
+
+# Run inverter chains from a net at a point to the regions
+# The regions are halved along the longer side of their spread, a chain runs to the centre of each half, and each
+# half is split again from there. Returns {region net point polarity} at the end of every chain.
+proc tree_route {net point polarity regions} {
+  if {[llength $regions] == 1} {
+    set region [lindex $regions 0]
+    if {[lindex $region 4]} {
+      lassign [tree_chain $net $point $polarity [lrange $region 1 2] 0] net point polarity
+    } else {
+      lassign [tree_chain $net $point $polarity [lrange $region 1 2] 1] net point polarity
+    }
+    return [list [list [lindex $region 0] $net $point $polarity]]
+  }
+  lassign [tree_extent $regions] xmin ymin xmax ymax
+  set axis [expr {($xmax - $xmin) >= ($ymax - $ymin) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $regions]
+  set middle [expr {[llength $sorted] / 2}]
+  set ends {}
+  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+    set weight 0
+    set x 0.0
+    set y 0.0
+    foreach region $half {
+      set weight [expr {$weight + [lindex $region 3]}]
+      set x [expr {$x + [lindex $region 1] * [lindex $region 3]}]
+      set y [expr {$y + [lindex $region 2] * [lindex $region 3]}]
+    }
+    set target [tree_legal_point [list [expr {round($x / $weight)}] [expr {round($y / $weight)}]]]
+    if {[llength $half] == 1} {
+      set target [lrange [lindex $half 0] 1 2]
+    }
+    set least [expr {[llength $half] > 1 ? 1 : 0}]
+    lassign [tree_chain $net $point $polarity $target -1 $least] half_net half_point half_polarity
+    set ends [concat $ends [tree_route $half_net $half_point $half_polarity $half]]
+  }
+  return $ends
+}
+
+# Run a chain of inverters from a net at a point to a target; returns {net point polarity} at its end
+# With sense 0 or 1 the chain ends with det_clk in that sense (1 for inverted), taking the count of inverters
+# nearest to the distance over the pitch. With least set, it has at least that many, so that a busy branch point
+# drives the first inverters of its chains and nothing else.
+proc tree_chain {net point polarity target {sense -1} {least 0}} {
+  global tree_spine_master tree_spine_pitch
+  set dbu [tree_dbu]
+  lassign $point x0 y0
+  lassign $target x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set exact [expr {$distance / ($tree_spine_pitch * $dbu)}]
+  set stages [expr {max($least, int(round($exact)))}]
+  if {$sense >= 0 && ($polarity + $stages) % 2 != $sense} {
+    set stages [expr {$stages == 0 || $exact > $stages ? $stages + 1 : $stages - 1}]
+  }
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set stage_point [tree_legal_point [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {round($y0 + ($y1 - $y0) * $fraction)}]]]
+    lassign [tree_inverter det_tree_chain_$::tree_chain_count $tree_spine_master $stage_point $net] inst net
+    incr ::tree_chain_count
+    set polarity [expr {1 - $polarity}]
+    set point $stage_point
+  }
+  return [list $net $point $polarity]
+}
+
+# Place a clock inverter at {x y} in database units, driven from a net; returns {instance output_net}
+proc tree_inverter {name master point input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $point x y
+  set master_obj [$inst getMaster]
+  $inst setLocation [expr {$x - [$master_obj getWidth] / 2}] [expr {$y - [$master_obj getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
+# Drive items from a net through buffers in a tree that keeps each driver's load small
+# The driver at {x y} takes the items directly when they are few and their star wire is short. Otherwise they are
+# split into groups, and each group gets a buffer at its centre, or part way towards it where the centre is far.
+# Returns the number of levels.
+proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0}} {
+  global tree_tap_master tree_grow_wire tree_grow_reach tree_grow_count tree_grow_fanout
+  set dbu [tree_dbu]
+  if {$count == 0} {
+    set count $tree_grow_count
+    set wire_limit $tree_grow_wire
+    set fanout $tree_grow_fanout
+  }
+  lassign $point px py
+  set wire 0
+  foreach item $items {
+    set wire [expr {$wire + abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+  }
+  if {[llength $items] == 0 || ([llength $items] <= $count && $wire <= $wire_limit * $dbu)} {
+    return 0
+  }
+  set size [expr {int(ceil(double([llength $items]) / $fanout))}]
+  set groups [tree_split $items $size 1e9]
+  set levels 0
+  set index 0
+  foreach group $groups {
+    lassign [tree_centroid $group] cx cy
+    set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+    set reach [expr {$tree_grow_reach * $dbu}]
+    if {$distance > $reach} {
+      set fraction [expr {double($reach) / $distance}]
+      set cx [expr {round($px + ($cx - $px) * $fraction)}]
+      set cy [expr {round($py + ($cy - $py) * $fraction)}]
+    }
+    lassign [tree_buffer ${prefix}_$index $tree_tap_master [list $cx $cy] $net] inst group_net
+    foreach item $group {
+      tree_move [lindex $item 0] $group_net
+    }
+    set levels [expr {max($levels, 1 + [tree_grow ${prefix}_$index $group_net [list $cx $cy] $group $count $wire_limit $fanout])}]
+    incr index
+  }
+  return $levels
+}
+
+# Return the register and macro clock pins below a tree pin, as STA pin names
+proc tree_sinks_below {iterm} {
+  set found {}
+  set queue [list $iterm]
+  while {[llength $queue] > 0} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdlybuf* $master] && ![string match *dlclkp* $master]} {
+      lappend found "[$inst getName]/[[$pin getMTerm] getName]"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend queue $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return {earliest latest} of the middle of early and late arrival at the pins, in acquisition at ss
+# det_clk reaches the tree's sinks, and pll_clk the leg enable flops.
+proc tree_arrivals {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene acq_ss -digits 4 $pin}
+    if {![regexp {\((\S+) \^\) r (\S+):(\S+) f} $text -> clock early late]} {
+      error "tree: no clock arrival at $pin"
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    set low [expr {min($low, $middle)}]
+    set high [expr {max($high, $middle)}]
+  }
+  return [list $low $high]
+}
+
+# Return at most count pins spread evenly over a list
+proc tree_sample {pins count} {
+  set total [llength $pins]
+  if {$total <= $count} {
+    return $pins
+  }
+  set sample {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend sample [lindex $pins [expr {$index * $total / $count}]]
+  }
+  return $sample
+}
+
+# Pad the taps with delay cells until the middle of each tap's sinks reaches the target
+# Each round puts one cell in front of every tap still short by more than half the smallest step, choosing the
+# cell by the shortfall, and then estimates the wires again.
+proc tree_pad_taps {taps target} {
+  global tree_delay_cells
+  set dbu [tree_dbu]
+  set tap_sinks {}
+  foreach tap $taps {
+    lappend tap_sinks [tree_sample [tree_sinks_below [lindex $tap 0]] 12]
+  }
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    foreach tap $taps sinks $tap_sinks {
+      lassign [tree_arrivals $sinks] low high
+      set short [expr {$target - ($low + $high) / 2.0}]
+      set master ""
+      foreach {step cell} $tree_delay_cells {
+        if {$short >= $step} {
+          set master $cell
+          break
+        }
+      }
+      if {$master eq ""} {
+        continue
+      }
+      set pin [lindex $tap 0]
+      set inst [$pin getInst]
+      set name "[$inst getName]/[[$pin getMTerm] getName]"
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      insert_buffer -load_pins [list $name] -buffer_cell $master -buffer_name det_tree_delay \
+        -net_name det_tree_delay -location [list [expr {[lindex $tap 1] / double($dbu)}] \
+        [expr {[lindex $tap 2] / double($dbu) + 5.0}]]
+      $inst setDoNotTouch $kept
+      incr padded
+    }
+    if {$padded == 0} {
+      break
+    }
+    incr added $padded
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# Report the spread of every tap at ss
+proc tree_report_taps {taps} {
+  set lows {}
+  foreach tap $taps {
+    set pin [lindex $tap 0]
+    set sinks [tree_sinks_below $pin]
+    lassign [tree_arrivals [tree_sample $sinks 12]] low high
+    puts [format "tree: tap %-48s %5d sinks %.3f to %.3f ns" [[$pin getInst] getName] [llength $sinks] $low $high]
+  }
+}
