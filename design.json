@@ -86,7 +86,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=regs +seed=1",
+      "+test=regs,directed +seed=1",
       "+test=workload +seed=2",
       "+test=formats_hd +seed=3",
       "+test=formats_sd +seed=4",

@@ -19,6 +19,7 @@ From the project root:
 
    scripts/run_bench.sh                     # every run, on the RTL
    scripts/run_bench.sh resets monitor      # some runs
+   scripts/run_bench.sh directed            # one test of a shared run, with that run's seed
    scripts/run_bench.sh --netlist FILE.f    # a netlist instead of rtl/
    scripts/run_bench.sh --fourstate         # each run once in the four-state simulator
    signoff run signoff/afd.toml --only lock,design,bench
@@ -31,9 +32,13 @@ followed by ``N passed, N failed``. A run passes when its last line is
 40 ms by default) and stops after 20 errors. The simulator command lines are
 kept with the other tool settings in ``tools/``.
 
-Plusargs: ``+test=NAME`` selects the run, ``+seed=N`` seeds every random
+Plusargs: ``+test=NAME`` selects the test, ``+seed=N`` seeds every random
 choice (clock phases, source phases, reset times), and ``+period_ns`` sets
-the ``pll_clk`` period. ``+rotations=N`` lengthens the workload run.
+the ``pll_clk`` period. ``+rotations=N`` lengthens the workload run. A run can
+name several tests separated by commas (``+test=regs,directed``), which then
+follow each other in that order, each from its own power-on reset. The
+sign-off command takes at most twelve runs, so the directed test shares the
+first run with regs.
 
 Runs
 ----
@@ -44,8 +49,9 @@ AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The twelve runs must stay under 40 s together, because
 the gate-level and mutant checks repeat them. Wall times are from one run of
 ``scripts/run_bench.sh`` on this revision's RTL on the shared build machine
-(12 runs, 30.0 s in all, with other jobs on the machine). The same runs took
-34.9 s at a heavier load a few minutes before, so expect that spread.
+(12 runs, 30.4 s in all, with other jobs on the machine at a load average of
+about 6). At heavier loads within the hour before, the runs took up to 45.6 s
+(42.5 s for the previous revision's runs), so expect that spread.
 
 .. list-table::
    :header-rows: 1
@@ -55,12 +61,14 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
      - Seed
      - What it checks
      - Time (s)
-   * - regs
+   * - regs,directed
      - 1
      - Reset values, read-write fields under every byte strobe, read-only,
        window and unmapped responses, a write and a read raised together (the
-       write goes first), responses held off by the master for 1 to 9 cycles
-     - 0.1
+       write goes first), responses held off by the master for 1 to 9 cycles.
+       Then the directed test: a ``SKIPPED`` entry inside an open gate of
+       lane 1, and a register write in the cycle of a dwell start (see below).
+     - 0.8
    * - workload
      - 2
      - One rotation of 1080p sources on all channels with exact STATUS and
@@ -68,7 +76,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        ``DWELL_CYCLES`` give ``FIGURE lane_samples_per_kcycle``, which must be
        at least 333. A round trip to the crystal with no dwell running must
        still show in ``MODE``. This run gives the activity for power.
-     - 1.7
+     - 2.5
    * - formats_hd
      - 3
      - The six HD formats on every channel, each dwell predicted exactly from
@@ -81,13 +89,13 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        burst rides 96 codes above blanking. Over the whole cycles of a gate
        the offset cancels only if every table entry has its exact sign, so a
        wrong sign raises the scores of the wrong candidates.
-     - 5.9
+     - 5.5
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
        must give no decision (no burst, wrong burst resolution, run of 4 or
        6, flat, burst below ``BURST_MIN``) and two that must
-     - 4.7
+     - 4.2
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -97,14 +105,14 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 1.8
+     - 1.7
    * - monitor
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
        no counts, AXI reads of the monitored level histogram meet the
        latency limit, a monitor dwell keeps the format and writes no slicer
        event, and the rotation restarts with the aborted group
-     - 2.2
+     - 1.8
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -112,7 +120,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 4.9
+     - 3.5
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
@@ -123,7 +131,7 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 1.6
+     - 2.4
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -131,14 +139,14 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 2.8
+     - 3.2
    * - reset_sweep
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
        a lost request), and ``smp_rst_n`` and ``det_rst_n`` at ten offsets
        across a FIFO pointer transfer (no stale sample counted)
-     - 0.4
+     - 0.5
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of both
@@ -147,9 +155,32 @@ the gate-level and mutant checks repeat them. Wall times are from one run of
        value of ``MON_CH``), one-line monitor dwells until the count ``N``
        stands at 15, the move to ``pll_clk``, two groups, and a second entry
        to monitor on channel 3
-     - 2.2
+     - 2.6
 
 The design review lists the run that covers each of its findings.
+
+The directed test checks two single events that the other runs meet only by
+chance, each against the model:
+
+* A ``SKIPPED`` entry inside an open burst gate of lane 1. Channel 1 carries
+  CVI 720p, sent from scripts from a known start, and ``NCO_INC0`` is set to
+  0x4000, so candidate 0 ties candidate 4 and is best. With ``pll_clk``
+  stopped, nine samples enter the empty FIFO, which keeps seven, skips the
+  eighth and marks the ninth ``SKIPPED``, 32 counts into the gate. A phase
+  that is not stepped twice over the skip turns the rest of the gate by half
+  a cycle at this increment. ``BURST_MIN`` stands at the exact score, and
+  ``SLIPS1`` must show exactly that one skip.
+* A register write in the cycle of a dwell start. For this part ``axi_clk``
+  runs at exactly half the ``pll_clk`` rate, at a fixed phase, so a request
+  issued a fixed number of ``axi_clk`` cycles after a ``det_rst_n`` release
+  reaches the registers in the same ``det_clk`` cycle every time. A search
+  over the release time finds where a ``MODE`` read first sees the first
+  dwell running, which is the dwell start cycle. A write of ``NCO_INC4``
+  (0x4800, so candidate 4 ties candidate 5 and wins) there must be used by
+  that 1-line dwell of CVI 1080p on channel 0, and the same write one cycle
+  later must not. The bench takes a read and a write issued in the same cycle
+  to reach the registers in the same cycle, because both cross in the one
+  request path of the AXI slave.
 
 The crystal_start run times window reads while no samples are sent. A read
 at a memory with nothing else to do is issued at once, so the shortest of six
@@ -172,7 +203,10 @@ The model (``tb/afd_model.sv``) is a package of plain classes:
   sets the line class.
 * ``lane_model`` takes one sample at a time and follows the sync separator,
   line-period unit, burst correlator and vertical-sync matcher of the
-  specification, with its level, line and event memories.
+  specification, with its level, line and event memories. Each correlator
+  phase is formed from the sample count, so it steps twice over a
+  ``SKIPPED`` entry, and a gate whose last count was skipped closes at the
+  next sample. A dwell can be run with one sample skipped by the FIFO.
 * ``hypothesis`` and ``channel_state`` give ``H``, the hysteresis and the lock
   flags.
 
@@ -251,11 +285,12 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all twelve runs
-and draws mutants of the RTL. The figures below are from its checks on this
-revision's bench: ``--only lock,design,bench,coverage`` with its output in
-``build/verif2/so_bench``, and ``--only mutants`` with its output in
-``build/verif2/so_mutants``. The mutant list with each verdict is
-``build/verif2/so_mutants/mutants/mutants.csv``.
+and draws mutants of the RTL. The figures below are from one run of it on
+this revision's bench, ``--only design,bench,coverage,mutants`` with its
+output in ``build/signoff/h-mut-final``. The mutant list with each change and
+verdict is ``build/signoff/h-mut-final/mutants/mutants.csv``. In that run the
+command gave the twelve runs 38.0 s of wall time (``rtl_simulation_s``),
+with its own coverage runs beside them.
 
 .. list-table::
    :header-rows: 1
@@ -265,27 +300,31 @@ revision's bench: ``--only lock,design,bench,coverage`` with its output in
      - Result
      - Bar
    * - Lines
-     - 99.4% (1383 of 1391)
+     - 99.6% (1386 of 1391)
      - 90%
    * - Branches
-     - 98.5% (582 of 591)
+     - 98.6% (583 of 591)
      - 90%
    * - Mutants, all logic
      - 26 of 30
      - 26 of 30
    * - Mutants, control logic
-     - 16 of 20 (one more proved equivalent and replaced)
+     - 18 of 20 (one more proved equivalent and replaced)
      - 14 of 20
 
 The branches left are the test-mode reset bypass (``reset_sync``,
 ``smp_fifo``), the unused state code of the scheduler, the table index above
 64, the held S0 stage of a single-port controller (the specification shows
 that increments never meet it), the clock-gated idle arm of the vertical-sync
-matcher, the score and peak count saturations, and a ``SKIPPED`` entry in an
-open gate.
+matcher, and the score and peak count saturations.
 
-The all-logic figure stands exactly at its bar. The mutants left are listed
-below with what hides each of them from the bench.
+The directed test catches mutants 90 (the write enable of ``NCO_INC4``
+inverted, so a write lands one ``det_clk`` cycle late) and 96 (the phase of
+candidate 0 on lane 1 not stepped over a ``SKIPPED`` entry in an open gate).
+The all-logic figure still stands exactly at its bar. The mutants left are
+listed below with what hides each of them. None of them changes what the
+ports show, except mutant 21 by one cycle that no port behaviour is
+specified to.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +332,15 @@ below with what hides each of them from the bench.
 
    * - Mutant
      - Change
-     - Why the bench does not see it
+     - Why no port shows it
    * - 6
      - Lane 0 keeps ``result_pending`` set after a result
-     - A report scan on lane 0's line macro always follows a dwell end of
-       lane 0, which sets the flag again, so the extra state never meets a
-       scan result.
+     - The flag is read only at the end of a report scan on the line macro
+       of lane 0's channel. A report scan is requested only at the end of a
+       completed dwell, whose dwell end sets the flag on lane 0 anyway. Lane 0
+       moves to another macro only at a dwell start, which waits until every
+       scan is over. In acquisition lane 1 scans macros 1 and 3 while lane 0
+       stands at 0 or 2, and in monitor only lane 0 runs.
    * - 13
      - Event memory 1 clocked on the inverted ``det_clk``
      - The memory model captures on one edge and acts on the other, so both
@@ -311,28 +353,32 @@ below with what hides each of them from the bench.
        start value never reaches the separator.
    * - 21
      - ``det_rst_n`` synchronizer one stage short
-     - The engine leaves reset one ``det_clk`` cycle early. No port behaviour
-       is specified to one cycle of the release.
-   * - 90
-     - CSR write enable inverted
-     - A register write lands one ``det_clk`` cycle late. Only a dwell start
-       in the cycle of the write request would show it, and no run places
-       one there.
-   * - 96
-     - Phase step over a ``SKIPPED`` entry in an open gate, lane 1
-     - No run puts a ``SKIPPED`` entry inside a gate (see below).
+     - The engine leaves reset one ``det_clk`` cycle early, so the power-up
+       clear and the first dwell start one cycle earlier after the release.
+       The directed test can place a request in a chosen cycle, but neither
+       specification gives the cycle count from the release of ``det_rst_n``
+       to the first dwell, so there is no value to check it against.
    * - 102
      - Scheduler takes the lane channels in the cycle that a mode change
        is taken
-     - The channels are written again in the next cycle, before any dwell
-       starts with them.
+     - The load happens only with ``CTRL.ENABLE`` set and every controller
+       idle, and the next cycle starts a dwell that loads the same channels.
+       If ``CTRL.ENABLE`` was cleared in just that cycle, the scheduler stays
+       idle, and while it is idle nothing reads the channels. Routing reads
+       them only for an active lane, FIFO pops only for a bound lane, scans
+       only in the scan state and the arbiter only for a held result. The
+       next dwell start loads them again.
    * - 106
-     - Lane 1 score written in every bank clock cycle
-     - Outside the score sequence the candidate index stands past the last
-       candidate, so the extra writes reach no score. In the first gate after
-       ``det_rst_n`` it stands at 0, so candidate 0 gains on lane 1, but no
-       run sends a candidate-0 burst on lane 1 in that dwell with
-       ``BURST_MIN`` just above its score.
+     - Lane 1 writes the score of candidate 4 whenever the sum stage holds
+       candidate 4, valid or not
+     - The sum stage holds candidate 4 only in the cycle in which it is
+       valid. Its index and valid flag move down the score sequence
+       together, and the index reaches 4 only while the sequence runs, so
+       the extra enable never opens. The draw changed the enable of
+       candidate 4 alone.
+
+The sign-off command's proof did not decide mutants 6, 102 and 106 within
+its limit, so they stay survivors.
 
 What is not covered
 -------------------
@@ -346,8 +392,12 @@ What is not covered
   forwarded value) is reachable with a 41-line dwell on one level, about
   2.6 ms of simulation, and is not run.
 * A ``SKIPPED`` entry inside an open burst gate (phase step of two
-  increments) is not provoked on purpose. The ppm runs give skips at
-  random places, and none was seen in a gate.
+  increments) is provoked once, on lane 1, by the directed test. Lane 0 meets
+  one only where the ppm runs happen to put a skip, and none was seen in a
+  gate.
+* A register write in the cycle of a dwell start is simulated for
+  ``NCO_INC4`` alone, at the first dwell after ``det_rst_n``. The other dwell
+  settings are written in that cycle by no run.
 * The correlator scores are seen only through ``BURST_MIN`` and the best
   candidate in ``STATUS``. A score that is too low is caught in every
   formats dwell, but a score that is too high is caught only for candidates

@@ -30,7 +30,15 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
 if [ ${#tests[@]} -eq 0 ]; then
   tests=("${listed[@]}")
 fi
+# a test that shares a run with others takes that run's seed
 for test in "${tests[@]}"; do
+  if [ -z "${seeds[$test]:-}" ]; then
+    for entry in "${listed[@]}"; do
+      case ",$entry," in
+        *",$test,"*) seeds[$test]=${seeds[$entry]} ;;
+      esac
+    done
+  fi
   [ -n "${seeds[$test]:-}" ] || { echo "run_bench.sh: no run $test in design.json" >&2; exit 2; }
 done
 mkdir -p "$build"
@@ -58,7 +66,9 @@ if [ $fourstate -eq 1 ]; then
   failed=0
   for test in "${tests[@]}"; do
     echo "== $test (four-state)"
-    tools/sim.sh fourstate "$list" afd_tb "${seeds[$test]}" "+test=$test" "+seed=${seeds[$test]}" +period_ns=12.345 > "$build/$test.fourstate.log" 2>&1 || true
+    # keep the simulator's own messages apart, since they follow the verdict
+    tools/sim.sh fourstate "$list" afd_tb "${seeds[$test]}" "+test=$test" "+seed=${seeds[$test]}" +period_ns=12.345 \
+      > "$build/$test.fourstate.log" 2> "$build/$test.fourstate.err" || true
     verdict=$(grep "^BENCH" "$build/$test.fourstate.log" | tail -1 || true)
     echo "$test: ${verdict:-no verdict}"
     if [ "$(tail -1 "$build/$test.fourstate.log")" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/$test.fourstate.log"; then

@@ -53,6 +53,7 @@
 
   real pll_period = 12.345;
   real smp_period = SMP_PERIOD;
+  bit  axi_locked = 0;
   bit  pll_running = 1;
   bit  xtal_running = 1;
   int  seed = 1;
@@ -88,9 +89,16 @@
     forever #(smp_period / 2) smp_clk = !smp_clk;
   end
 
+  // A locked axi_clk toggles at every falling edge of pll_clk, so it keeps one phase to det_clk
   initial begin
     #($urandom_range(0, 24000) / 1000.0);
-    forever #(AXI_PERIOD / 2) axi_clk = !axi_clk;
+    forever begin
+      if (axi_locked)
+        @(negedge pll_clk);
+      else
+        #(AXI_PERIOD / 2);
+      axi_clk = !axi_clk;
+    end
   end
 
   // Error count and verdict
@@ -442,12 +450,16 @@
   longint planned_phase[8];
   bit first_lost[8];
 
+  // Sample of such a dwell that the FIFO skips, so the one after it arrives SKIPPED
+  longint skip_index[8];
+
   initial
     foreach (state[c]) begin
       state[c] = new();
       started[c] = new();
       dwell_phase[c] = -1;
       planned_phase[c] = -1;
+      skip_index[c] = -1;
     end
 
   function automatic int burst_min();
@@ -572,9 +584,10 @@
       int c = (2 * group + k) % 8;
       if (!uncertain[c] && source[c] != null) begin
         if (dwell_phase[c] >= 0) begin
-          result = run_dwell_with(source[c], dwell_phase[c], settings, first_lost[c] ? 2 : 0);
+          result = run_dwell_with(source[c], dwell_phase[c], settings, first_lost[c] ? 2 : 0, skip_index[c]);
           h = hypothesis(result, settings.dwell_lines(), settings.burst_min());
           first_lost[c] = 0;
+          skip_index[c] = -1;
         end else begin
           h = expected_h(source[c], settings, result);
         end

@@ -244,6 +244,7 @@ package afd_model;
     int run_length;
     int best;
     longint best_score;
+    int first_gate;
 
     function bit same(dwell_result other);
       return peak_bin == other.peak_bin && run_length == other.run_length && best == other.best;
@@ -282,6 +283,7 @@ package afd_model;
 
     bit gate_armed;
     int gate_start;
+    int gate_starts[$];
     int gate_phase[6];
     longint gate_i[6];
     longint gate_q[6];
@@ -324,6 +326,7 @@ package afd_model;
       previous_lead = 0;
       blank_due = -1;
       gate_armed = 0;
+      gate_starts.delete();
       foreach (score[k])
         score[k] = 0;
       in_run = 0;
@@ -395,6 +398,7 @@ package afd_model;
       if (!broad) begin
         gate_armed = 1;
         gate_start = lead_count + burst_start;
+        gate_starts.push_back(gate_start);
         foreach (gate_phase[k]) begin
           gate_phase[k] = 0;
           gate_i[k] = 0;
@@ -469,15 +473,18 @@ package afd_model;
         end
       end
 
-      // burst correlation
-      if (gate_armed && n >= gate_start && n <= gate_start + 63) begin
-        v = x - blank_level;
-        foreach (gate_phase[k]) begin
-          gate_i[k] += v * cos_table(gate_phase[k] >> 8);
-          gate_q[k] += v * sin_table(gate_phase[k] >> 8);
-          gate_phase[k] = (gate_phase[k] + increment[k]) & 16'hFFFF;
+      // Correlate the burst. Each phase follows the sample count, so it steps twice over a SKIPPED entry,
+      // and a gate whose last count was skipped closes at the next sample.
+      if (gate_armed && n >= gate_start) begin
+        if (n <= gate_start + 63) begin
+          v = x - blank_level;
+          foreach (gate_phase[k]) begin
+            gate_phase[k] = int'((longint'(n - gate_start) * increment[k]) & 16'hFFFF);
+            gate_i[k] += v * cos_table(gate_phase[k] >> 8);
+            gate_q[k] += v * sin_table(gate_phase[k] >> 8);
+          end
         end
-        if (n == gate_start + 63) begin
+        if (n >= gate_start + 63) begin
           gate_armed = 0;
           foreach (score[k]) begin
             score[k] += ((gate_i[k] < 0 ? -gate_i[k] : gate_i[k]) + (gate_q[k] < 0 ? -gate_q[k] : gate_q[k])) >> 8;
@@ -516,6 +523,7 @@ package afd_model;
           result.best_score = score[k];
         end
       result.run_length = last_run;
+      result.first_gate = gate_starts.size() > 0 ? gate_starts[0] : -1;
       return result;
     endfunction
   endclass
@@ -549,15 +557,24 @@ package afd_model;
     endcase
   endfunction
 
-  // Run a dwell with every lane setting taken from a register copy
+  // Run a dwell with every lane setting taken from a register copy. Where skip_index is given, that sample
+  // is skipped by the FIFO and the one after it arrives marked SKIPPED.
   function automatic dwell_result run_dwell_with(video_source source, longint phase, register_model settings,
-                                                 int first_mark = 0);
+                                                 int first_mark = 0, longint skip_index = -1);
     lane_model lane;
+    longint length = longint'(settings.dwell_lines()) * 1728;
     lane = new(settings.broad_min(), settings.burst_start());
     foreach (lane.increment[k])
       lane.increment[k] = settings.read(16'h0020 + 16'(4 * k)) & 16'hFFFF;
-    for (int i = 0; i < settings.dwell_lines() * 1728; i++)
-      lane.take(source.sample(phase + i), i == 0 ? first_mark : 0);
+    for (longint i = 0; lane.count < length; i++) begin
+      int mark;
+      if (i == skip_index)
+        continue;
+      mark = i == 0 ? first_mark : 0;
+      if (skip_index >= 0 && i == skip_index + 1)
+        mark = 1;
+      lane.take(source.sample(phase + i), mark);
+    end
     return lane.finish();
   endfunction
 

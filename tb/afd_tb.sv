@@ -1176,96 +1176,417 @@ module afd_tb;
       check_outputs(c, "monitor dwell on MON_CH 3");
   endtask
 
+  // Directed checks
+
+  // A 720p source started shortly ahead of a field gives a 5-line dwell with one burst gate
+  localparam int DIRECTED_LINES = 5;
+
+  task automatic push_source(int channel, longint first, longint last);
+    for (longint i = first; i <= last; i++)
+      script[channel].push_back(source[channel].sample(dwell_phase[channel] + i));
+  endtask
+
+  // Reset the engine alone and issue one request at a fixed distance from the release. With axi_clk locked to
+  // pll_clk, the release comes `shift` pll_clk cycles and the request `cycles` axi_clk cycles after one falling
+  // edge of axi_clk, so equal arguments give equal det_clk cycles for the dwell start and the request. Every
+  // trial first sets a 1-line dwell, long before the request.
+  task automatic engine_trial(int shift, int cycles, bit write, logic [31:0] value, output logic [31:0] data);
+    logic [1:0] response, setup_response;
+    int latency, setup_latency;
+    bit aborted, setup_aborted;
+    det_rst_n = 0;
+    #(DET_RESET_NS);
+    @(negedge axi_clk);
+    fork
+      begin
+        repeat (shift) @(negedge pll_clk);
+        #1;
+        det_rst_n = 1;
+      end
+      begin
+        repeat (100) @(negedge axi_clk);
+        axi_write_raw(16'h0008, 32'h0000_0101, 4'hF, setup_response, setup_latency, setup_aborted, 1);
+      end
+      begin
+        repeat (cycles) @(negedge axi_clk);
+        if (write)
+          axi_write_raw(16'h0030, value, 4'hF, response, latency, aborted, 1);
+        else
+          axi_read_raw(REG_MODE_ADDRESS, data, response, latency, aborted, 1);
+      end
+    join
+    reset_model();
+    registers.write(16'h0008, 32'h0000_0101, 4'hF);
+    if (setup_aborted || setup_response !== OKAY)
+      fail($sformatf("DWELL write after the release: response %b aborted %0d", setup_response, setup_aborted));
+    if (aborted || response !== OKAY)
+      fail($sformatf("request %0d axi_clk cycles after the anchor, release shifted by %0d: response %b aborted %0d",
+                     cycles, shift, response, aborted));
+    if (write)
+      registers.write(16'h0030, value, 4'hF);
+  endtask
+
+  // Write NCO_INC4 in one trial and compare channel 0's dwell with the model, with or without the new value.
+  // Channel 0 is held until the write is done, then sends a CVI 1080p source from a known start.
+  task automatic increment_trial(int shift, int cycles, bit taken, string when);
+    logic [31:0] data;
+    register_model settings = new();
+    dwell_result result, other;
+    longint phase = source[0].line - $urandom_range(16, 140);
+    int finished;
+    settings.write(16'h0008, 32'h0000_0101, 4'hF);
+    other = run_dwell_with(source[0], phase, settings, 2);
+    settings.write(16'h0030, 32'h0000_4800, 4'hF);
+    result = run_dwell_with(source[0], phase, settings, 2);
+    if (result.best == other.best)
+      fail($sformatf("NCO_INC4 stimulus gives best candidate %0d either way", result.best));
+    if (!taken)
+      result = other;
+    channel_hold[0] = 1;
+    engine_trial(shift, cycles, 1, 32'h0000_4800, data);
+    source_index[0] = phase;
+    channel_hold[0] = 0;
+    wait_group_end(finished, 200);
+    if (finished != 0)
+      fail($sformatf("group %0d ended, expected group 0", finished));
+    #30000;
+    axi_read(16'h0040, data);
+    if (data[29:27] != 3'(result.best) || data[23:16] != 8'(result.peak_bin))
+      fail($sformatf("NCO_INC4 written %s: STATUS0 0x%08h, expected best candidate %0d and peak bin %0d",
+                     when, data, result.best, result.peak_bin));
+  endtask
+
+  task automatic test_directed();
+    register_model settings;
+    dwell_result result;
+    int finished;
+    longint skipped;
+    logic [31:0] slips_before[8];
+    logic [31:0] slips_after[8];
+    logic [31:0] data;
+    longint length = longint'(DIRECTED_LINES) * 1728;
+
+    // Group 0 takes a flat channel 0 and a CVI 720p source on channel 1, both sent from scripts, and no other
+    // channel sends anything.
+    for (int c = 0; c < 8; c++) begin
+      source[c] = null;
+      script[c].delete();
+    end
+    channel_hold = '{default: 1};
+    source[0] = new(0);
+    source[1] = new(5);
+    dwell_phase[0] = 0;
+    dwell_phase[1] = field_phase(source[1]);
+
+    // Candidate 0 runs at the increment of candidate 4, so the two tie and candidate 0 is best. The FIFO of
+    // channel 1 skips the sample 32 counts into the gate, and a phase that misses its second step there turns
+    // the rest of the gate by half a cycle. BURST_MIN stands at the exact score, so a short score decides nothing.
+    settings = new();
+    settings.write(16'h0008, 32'(DIRECTED_LINES | (1 << 8)), 4'hF);
+    settings.write(16'h0020, 32'h0000_4000, 4'hF);
+    result = run_dwell_with(source[1], dwell_phase[1], settings, 2);
+    skip_index[1] = result.first_gate + 32;
+    result = run_dwell_with(source[1], dwell_phase[1], settings, 2, skip_index[1]);
+    if (result.first_gate < 0 || hypothesis(result, DIRECTED_LINES, int'(result.best_score)) != 1)
+      fail($sformatf("skip stimulus decides nothing at its own score: %s", result.text()));
+    note($sformatf("ch1 skips sample %0d, gate from count %0d, %s", skip_index[1], result.first_gate, result.text()));
+    power_on(DIRECTED_LINES, 1, int'(result.best_score));
+    axi_write(16'h0020, 32'h0000_4000);
+    take_first_settings();
+
+    // send both channels up to 8 samples before the skip
+    wait_group_running(0, 100);
+    read_slips(slips_before);
+    skipped = skip_index[1];
+    push_source(0, 0, skipped - 8);
+    push_source(1, 0, skipped - 8);
+    wait_script_sent(0);
+    wait_script_sent(1);
+    #1000;
+
+    // With det_clk stopped, the FIFO fills from empty: it keeps 7 samples, skips the eighth and marks the ninth
+    check_latency = 0;
+    pll_running = 0;
+    #(3 * pll_period);
+    push_source(1, skipped - 7, skipped + 1);
+    wait_script_sent(1);
+    #(2 * SMP_PERIOD);
+    pll_running = 1;
+    #1000;
+    check_latency = 1;
+
+    // send the rest once the lane has emptied the FIFO
+    push_source(0, skipped - 7, length + 8);
+    push_source(1, skipped + 2, length + 8);
+    wait_group_end(finished, 1000);
+    if (finished != 0)
+      fail($sformatf("group %0d ended, expected group 0", finished));
+    read_slips(slips_after);
+    if (slips_after[1] - slips_before[1] !== 32'h0001_0001)
+      fail($sformatf("SLIPS1 went from 0x%08h to 0x%08h, expected one SKIPPED and the first entry LOST",
+                     slips_before[1], slips_after[1]));
+    check_group(0);
+
+    // Channel 0 carries CVI 1080p lines with no vertical interval, so a 1-line dwell holds one gate, and
+    // channel 1 is flat. NCO_INC4 = 0x4800 makes candidate 4 tie candidate 5 and win.
+    for (int c = 0; c < 8; c++) begin
+      source[c] = null;
+      script[c].delete();
+    end
+    source[0] = new(6, -2, 0);
+    source[1] = new(0);
+    channel_hold = '{default: 1};
+    channel_hold[1] = 0;
+    axi_locked = 1;
+    #100;
+
+    // Find the release shift at which a MODE read first meets the dwell start after det_rst_n, then write
+    // NCO_INC4 at that shift and one earlier. The read and the write take the same path to the registers.
+    begin
+      realtime anchor, cycle, limit;
+      logic [1:0] response;
+      int latency;
+      bit aborted;
+      int last_idle = -1;
+      int first_running = -1;
+      int cycles, low, high, middle;
+
+      // release once and read MODE back to back until it shows the first dwell
+      @(negedge axi_clk);
+      cycle = $realtime;
+      @(negedge axi_clk);
+      cycle = $realtime - cycle;
+      det_rst_n = 0;
+      #(DET_RESET_NS);
+      @(negedge axi_clk);
+      anchor = $realtime;
+      #1;
+      det_rst_n = 1;
+      reset_model();
+      repeat (100) @(negedge axi_clk);
+      axi_write_raw(16'h0008, 32'h0000_0101, 4'hF, response, latency, aborted, 1);
+      if (aborted || response !== OKAY)
+        fail($sformatf("DWELL write after the release: response %b aborted %0d", response, aborted));
+      registers.write(16'h0008, 32'h0000_0101, 4'hF);
+      limit = anchor + 30000.0;
+      while (first_running < 0 && $realtime < limit) begin
+        int issue;
+        @(negedge axi_clk);
+        issue = int'(($realtime - anchor) / cycle);
+        axi_read_raw(REG_MODE_ADDRESS, data, response, latency, aborted, 1);
+        if (data[1])
+          first_running = issue;
+        else
+          last_idle = issue;
+      end
+      if (first_running < 0 || last_idle < 0) begin
+        fail("no dwell start seen after det_rst_n");
+        return;
+      end
+
+      // Bracket the release shift at which a read first misses the dwell start, then halve the interval. A
+      // later release moves the dwell start later against the read.
+      cycles = first_running + 6;
+      low = 0;
+      high = 2 * (cycles - last_idle) + 2;
+      engine_trial(low, cycles, 0, 0, data);
+      if (!data[1])
+        fail($sformatf("MODE read %0d cycles after the release shows no dwell", cycles));
+      engine_trial(high, cycles, 0, 0, data);
+      if (data[1])
+        fail($sformatf("MODE read with the release %0d cycles later still shows the dwell", high));
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        engine_trial(middle, cycles, 0, 0, data);
+        if (data[1])
+          low = middle;
+        else
+          high = middle;
+      end
+      note($sformatf("dwell start meets a request %0d axi_clk cycles after the anchor at release shift %0d",
+                     cycles, low));
+      if (low == 0) begin
+        fail("no release shift puts the write a cycle after the dwell start");
+        return;
+      end
+
+      // a write in the dwell start cycle is used by that dwell, a write one cycle later is not
+      increment_trial(low, cycles, 1, "in the dwell start cycle");
+      increment_trial(low - 1, cycles, 0, "a cycle after the dwell start");
+    end
+  endtask
+
   // Test selection
 
+  // A run names one test or a list separated by commas, and runs them in that order
+  string tests[$];
+  int turn = 0;
+  event turn_changed;
+
   initial begin
+    int start;
     #1;
     note($sformatf("test %s seed %0d pll_clk %0.3f ns", test_name, seed, pll_period));
-    if (!(test_name inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
-                            "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start"})) begin
-      fail({"unknown test ", test_name});
-      finish_bench();
-    end
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (tests[i])
+      if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
+                             "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed"})) begin
+        fail({"unknown test ", tests[i]});
+        finish_bench();
+      end
   end
+
+  // Wait for the turn of a test; returns 0 when the run does not name it
+  task automatic take_turn(string name, output bit mine);
+    mine = 0;
+    foreach (tests[i])
+      if (tests[i] == name)
+        mine = 1;
+    if (mine)
+      while (tests[turn] != name)
+        @(turn_changed);
+  endtask
+
+  task automatic end_turn();
+    turn++;
+    if (turn >= tests.size())
+      finish_bench();
+    ->turn_changed;
+  endtask
 
   // Each test runs in its own process to keep the simulator's build small
   initial begin
+    bit mine;
     #2;
-    if (test_name == "regs") begin
+    take_turn("regs", mine);
+    if (mine) begin
       test_regs();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "workload") begin
+    take_turn("workload", mine);
+    if (mine) begin
       test_workload();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "formats_hd" || test_name == "formats_sd") begin
-      test_formats(test_name == "formats_hd" ? "hd" : "sd");
-      finish_bench();
+    take_turn("formats_hd", mine);
+    if (mine) begin
+      test_formats("hd");
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "histogram") begin
+    take_turn("formats_sd", mine);
+    if (mine) begin
+      test_formats("sd");
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("histogram", mine);
+    if (mine) begin
       test_histogram();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "monitor") begin
+    take_turn("monitor", mine);
+    if (mine) begin
       test_monitor();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "switching") begin
+    take_turn("switching", mine);
+    if (mine) begin
       test_switching();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "ppm_fast" || test_name == "ppm_slow") begin
-      test_ppm(test_name == "ppm_fast" ? 200 : -200);
-      finish_bench();
+    take_turn("ppm_fast", mine);
+    if (mine) begin
+      test_ppm(200);
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "resets") begin
+    take_turn("ppm_slow", mine);
+    if (mine) begin
+      test_ppm(-200);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("resets", mine);
+    if (mine) begin
       test_resets();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "reset_sweep") begin
+    take_turn("reset_sweep", mine);
+    if (mine) begin
       test_reset_sweep();
-      finish_bench();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #2;
-    if (test_name == "crystal_start") begin
+    take_turn("crystal_start", mine);
+    if (mine) begin
       test_crystal_start();
-      finish_bench();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("directed", mine);
+    if (mine) begin
+      test_directed();
+      end_turn();
     end
   end
 
