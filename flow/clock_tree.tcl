@@ -153,6 +153,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_leaf_master tree_leaf_count tree_leaf_span tree_tap_master tree_gate_leaves tree_trunk_master
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
+  global tree_main_roots
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -195,12 +196,18 @@ proc build_det_clk_tree {root_pin} {
     set point [tree_legal_point [tree_centroid $gate_leaves]]
     set levels 0
     if {[llength $gate_leaves] > $tree_gate_leaves} {
-      lassign [tree_buffer det_tree_gate${index}_out $tree_tap_master $point $gate_net] out_inst out_net
-      foreach leaf $gate_leaves {
-        tree_move [lindex $leaf 0] $out_net
+      set outs [expr {int(ceil(double([llength $gate_leaves]) / ($tree_gate_grow_count * $tree_gate_grow_fanout)))}]
+      set out_index 0
+      foreach group [tree_split $gate_leaves [expr {int(ceil(double([llength $gate_leaves]) / $outs))}] 1e9] {
+        set out_point [list [lindex $point 0] [expr {[lindex $point 1] + $out_index * 3 * $dbu}]]
+        lassign [tree_buffer det_tree_gate${index}_out$out_index $tree_tap_master $out_point $gate_net] out_inst out_net
+        foreach leaf $group {
+          tree_move [lindex $leaf 0] $out_net
+        }
+        set levels [expr {max($levels, 1 + [tree_grow det_tree_gate${index}_mid$out_index $out_net $out_point $group \
+          $tree_gate_grow_count $tree_gate_grow_wire $tree_gate_grow_fanout])}]
+        incr out_index
       }
-      set levels [expr {1 + [tree_grow det_tree_gate${index}_mid $out_net $point $gate_leaves $tree_gate_grow_count \
-        $tree_gate_grow_wire $tree_gate_grow_fanout]}]
     }
     set master [$gate getMaster]
     lassign $point x y
@@ -210,11 +217,17 @@ proc build_det_clk_tree {root_pin} {
     incr index
   }
 
+  # Put one buffer on the root, which drives a root buffer for each trunk beside it
+  # The mux NAND is a small cell, and a root buffer of its own keeps its load to one input.
+  set root_point [tree_point [$root_inst findITerm $root_term]]
+  lassign $root_point root_x root_y
+  lassign [tree_buffer det_tree_root $tree_trunk_master [list $root_x [expr {$root_y + 4 * $dbu}]] $root_net] \
+    root_buffer root_net
+  set root_y [expr {$root_y + 8 * $dbu}]
+
   # Give each large gate a trunk of its own from the root
   # A gate clocks its registers through a buffer and two more levels, so a large one needs det_clk earlier than
   # the leaves around it. Its chain starts at a root buffer of its own and has an even number of inverters.
-  set root_point [tree_point [$root_inst findITerm $root_term]]
-  lassign $root_point root_x root_y
   set ::tree_chain_count 0
   set drivers {}
   set small_gates {}
@@ -258,15 +271,13 @@ proc build_det_clk_tree {root_pin} {
   lassign [tree_chain $trunk_net $start 0 $hub] hub_net hub_point hub_polarity
   set ends [tree_route $hub_net $hub_point $hub_polarity $gate_region_items]
 
-  # Run inverter chains to every region, from a root buffer for each half of the die
-  lassign [tree_extent $region_items] rx0 ry0 rx1 ry1
-  set axis [expr {($rx1 - $rx0) >= ($ry1 - $ry0) ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $region_items]
-  set middle [expr {[llength $sorted] / 2}]
-  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] side {west east} {
-    set start [list [expr {$root_x - ($side eq "west" ? 6 : 12) * $dbu}] [expr {$root_y + 4 * $dbu}]]
-    lassign [tree_buffer det_tree_root_$side $tree_trunk_master $start $root_net] root_buffer start_net
-    set ends [concat $ends [tree_route $start_net $start 0 $half]]
+  # Run inverter chains to every region, from a root buffer for each part of the die
+  set side 0
+  foreach part [tree_split $region_items [expr {int(ceil([llength $region_items] / double($tree_main_roots)))}] 1e9] {
+    set start [list [expr {$root_x - (6 + 6 * $side) * $dbu}] [expr {$root_y + 4 * $dbu}]]
+    lassign [tree_buffer det_tree_root_main$side $tree_trunk_master $start $root_net] root_buffer start_net
+    set ends [concat $ends [tree_route $start_net $start 0 $part]]
+    incr side
   }
   foreach end $ends {
     lassign $end region_index net point polarity
@@ -304,23 +315,24 @@ proc build_det_clk_tree {root_pin} {
 
 # Run inverter chains from a net at a point to the regions
 # The regions are halved along the longer side of their spread, a chain runs to the centre of each half, and each
-# half is split again from there. Returns {region net point polarity} at the end of every chain.
-proc tree_route {net point polarity regions} {
+# half is split again from there. A half that lies beside the branch point needs no chain and is split on the
+# same net, but only once, so that no branch net drives more than three chains. Returns {region net point
+# polarity} at the end of every chain.
+proc tree_route {net point polarity regions {passed 0}} {
+  global tree_spine_pitch
   if {[llength $regions] == 1} {
     set region [lindex $regions 0]
-    if {[lindex $region 4]} {
-      lassign [tree_chain $net $point $polarity [lrange $region 1 2] 0] net point polarity
-    } else {
-      lassign [tree_chain $net $point $polarity [lrange $region 1 2] 1] net point polarity
-    }
+    lassign [tree_chain $net $point $polarity [lrange $region 1 2] [expr {1 - [lindex $region 4]}]] net point polarity
     return [list [list [lindex $region 0] $net $point $polarity]]
   }
   lassign [tree_extent $regions] xmin ymin xmax ymax
   set axis [expr {($xmax - $xmin) >= ($ymax - $ymin) ? 1 : 2}]
   set sorted [lsort -integer -index $axis $regions]
   set middle [expr {[llength $sorted] / 2}]
-  set ends {}
-  foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+  set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+  set targets {}
+  set distances {}
+  foreach half $halves {
     set weight 0
     set x 0.0
     set y 0.0
@@ -330,11 +342,22 @@ proc tree_route {net point polarity regions} {
       set y [expr {$y + [lindex $region 2] * [lindex $region 3]}]
     }
     set target [tree_legal_point [list [expr {round($x / $weight)}] [expr {round($y / $weight)}]]]
+    lappend targets $target
+    lappend distances [expr {abs([lindex $target 0] - [lindex $point 0]) + abs([lindex $target 1] - [lindex $point 1])}]
+  }
+  set pitch [expr {$tree_spine_pitch * [tree_dbu]}]
+  set nearer [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+  set ends {}
+  foreach half $halves target $targets distance $distances index {0 1} {
     if {[llength $half] == 1} {
-      set target [lrange [lindex $half 0] 1 2]
+      set ends [concat $ends [tree_route $net $point $polarity $half]]
+      continue
     }
-    set least [expr {[llength $half] > 1 ? 1 : 0}]
-    lassign [tree_chain $net $point $polarity $target -1 $least] half_net half_point half_polarity
+    if {!$passed && $index == $nearer && $distance < $pitch / 2} {
+      set ends [concat $ends [tree_route $net $point $polarity $half 1]]
+      continue
+    }
+    lassign [tree_chain $net $point $polarity $target -1 1] half_net half_point half_polarity
     set ends [concat $ends [tree_route $half_net $half_point $half_polarity $half]]
   }
   return $ends
@@ -382,11 +405,11 @@ proc tree_inverter {name master point input_net} {
   return [list $inst $net]
 }
 
-# Drive items from a net through buffers in a tree that keeps each driver's load small
-# The driver at {x y} takes the items directly when they are few and their star wire is short. Otherwise they are
-# split into groups, and each group gets a buffer at its centre, or part way towards it where the centre is far.
-# Returns the number of levels.
-proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0}} {
+# Drive items from a net through a balanced tree of buffers
+# The depth is the least that keeps each driver to count loads and fanout groups, and every branch gets that
+# depth, so the items see the same number of buffers. Each group's buffer stands at the group's centre, or part
+# way towards it where the centre is far. Returns the number of levels.
+proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0} {depth -1}} {
   global tree_tap_master tree_grow_wire tree_grow_reach tree_grow_count tree_grow_fanout
   set dbu [tree_dbu]
   if {$count == 0} {
@@ -395,16 +418,24 @@ proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0}} {
     set fanout $tree_grow_fanout
   }
   lassign $point px py
-  set wire 0
-  foreach item $items {
-    set wire [expr {$wire + abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+  if {$depth < 0} {
+    set wire 0
+    foreach item $items {
+      set wire [expr {$wire + abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+    }
+    set depth 0
+    if {[llength $items] > $count || $wire > $wire_limit * $dbu} {
+      set depth 1
+      while {[llength $items] > $count * pow($fanout, $depth)} {
+        incr depth
+      }
+    }
   }
-  if {[llength $items] == 0 || ([llength $items] <= $count && $wire <= $wire_limit * $dbu)} {
+  if {$depth == 0 || [llength $items] == 0} {
     return 0
   }
   set size [expr {int(ceil(double([llength $items]) / $fanout))}]
   set groups [tree_split $items $size 1e9]
-  set levels 0
   set index 0
   foreach group $groups {
     lassign [tree_centroid $group] cx cy
@@ -419,10 +450,10 @@ proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0}} {
     foreach item $group {
       tree_move [lindex $item 0] $group_net
     }
-    set levels [expr {max($levels, 1 + [tree_grow ${prefix}_$index $group_net [list $cx $cy] $group $count $wire_limit $fanout])}]
+    tree_grow ${prefix}_$index $group_net [list $cx $cy] $group $count $wire_limit $fanout [expr {$depth - 1}]
     incr index
   }
-  return $levels
+  return $depth
 }
 
 # Return the register and macro clock pins below a tree pin, as STA pin names
@@ -483,32 +514,43 @@ proc tree_sample {pins count} {
 }
 
 # Pad the taps with delay cells until the middle of each tap's sinks reaches the target
-# Each round puts one cell in front of every tap still short by more than half the smallest step, choosing the
-# cell by the shortfall, and then estimates the wires again.
+# The first cell in front of a tap is a buffer that drives the tap's heavy input. Delay cells then go in front of
+# that buffer, where they see a light load and add what their tables say. Each round puts one cell in front of
+# every tap still short by more than the smallest step, chosen by the shortfall, and then estimates the wires again.
 proc tree_pad_taps {taps target} {
-  global tree_delay_cells
+  global tree_delay_cells tree_pad_driver tree_pad_driver_step
   set dbu [tree_dbu]
   set tap_sinks {}
+  set pad_pins {}
   foreach tap $taps {
     lappend tap_sinks [tree_sample [tree_sinks_below [lindex $tap 0]] 12]
+    lappend pad_pins [lindex $tap 0]
   }
   set added 0
   for {set round 0} {$round < 8} {incr round} {
     set padded 0
+    set index 0
     foreach tap $taps sinks $tap_sinks {
+      set pin [lindex $pad_pins $index]
+      incr index
       lassign [tree_arrivals $sinks] low high
       set short [expr {$target - ($low + $high) / 2.0}]
       set master ""
-      foreach {step cell} $tree_delay_cells {
-        if {$short >= $step} {
-          set master $cell
-          break
+      if {$pin eq [lindex $tap 0]} {
+        if {$short >= $tree_pad_driver_step} {
+          set master $tree_pad_driver
+        }
+      } else {
+        foreach {step cell} $tree_delay_cells {
+          if {$short >= $step} {
+            set master $cell
+            break
+          }
         }
       }
       if {$master eq ""} {
         continue
       }
-      set pin [lindex $tap 0]
       set inst [$pin getInst]
       set name "[$inst getName]/[[$pin getMTerm] getName]"
       set kept [$inst isDoNotTouch]
@@ -517,6 +559,10 @@ proc tree_pad_taps {taps target} {
         -net_name det_tree_delay -location [list [expr {[lindex $tap 1] / double($dbu)}] \
         [expr {[lindex $tap 2] / double($dbu) + 5.0}]]
       $inst setDoNotTouch $kept
+      if {$pin eq [lindex $tap 0]} {
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        lset pad_pins [expr {$index - 1}] [$driver findITerm A]
+      }
       incr padded
     }
     if {$padded == 0} {

@@ -193,8 +193,8 @@ proc pad_root {clock root_pin target master limit} {
 }
 
 # Pad the det_clk regions to the latest one
-# Every region that comes out early gets delay cells at its driver, up to the latest region less a quarter of the
-# skew limit, so the spread stays inside the skew limit and the whole tree sits as early as its latest branch.
+# Every region that comes out early gets delay cells at its driver, up to a little below the latest region, so the
+# spread stays well inside the skew limit and the whole tree sits as early as its latest branch allows.
 set latest 0.0
 foreach tap $det_taps {
   lassign [tree_arrivals [tree_sample [tree_sinks_below [lindex $tap 0]] 12]] low high

@@ -24,7 +24,7 @@ set cts_direct_ports {pll_clk xtal_clk}
 # det_clk insertion delay at ss_100C_1v60, from the source pins through the mux
 set det_clk_root u_clocks.u_det_tmux.u_nand_out/Y
 set det_clk_window {3.0 3.6}
-set det_clk_pad_below 0.25
+set det_clk_pad_below 0.2
 set det_clk_delay_limit 8
 
 # Leg enable flops, clocked this much before the det_clk regions in acq, which puts them near the mean in shift
@@ -57,6 +57,7 @@ set tree_gate_leaves 3
 set tree_region_count 24
 set tree_region_span 1000
 set tree_trunk_gate_sinks 100
+set tree_main_roots 3
 set tree_gate_region_count 4
 set tree_gate_region_span 300
 set tree_macro_halo 10
@@ -66,13 +67,15 @@ set tree_spine_pitch 650
 set tree_grow_wire 900
 set tree_grow_reach 400
 set tree_grow_count 8
-set tree_gate_grow_count 10
-set tree_gate_grow_wire 1200
-set tree_gate_grow_fanout 6
+set tree_gate_grow_count 6
+set tree_gate_grow_wire 2000
+set tree_gate_grow_fanout 5
 set tree_grow_fanout 4
+set tree_pad_driver sky130_fd_sc_hd__clkbuf_8
+set tree_pad_driver_step 0.17
 set tree_delay_cells {
-  0.70 sky130_fd_sc_hd__clkdlybuf4s50_2
-  0.42 sky130_fd_sc_hd__clkdlybuf4s25_2
-  0.26 sky130_fd_sc_hd__clkdlybuf4s15_2
-  0.12 sky130_fd_sc_hd__clkbuf_2
+  0.83 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.45 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.30 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.14 sky130_fd_sc_hd__clkbuf_2
 }
