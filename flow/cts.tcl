@@ -216,19 +216,27 @@ if {$early < $low || $late > $high} {
 # Delay the leg enable clocks to the det_clk tree
 # In shift the leg enable flops open chains 0 and 1, so they are port registers of scan_in and must be clocked
 # near the mean of the others. Delay cells on their clock pins put them there. Their enable still reaches the leg
-# gate well inside the half period before the next rising edge.
+# gate well inside the half period before the next rising edge. Both flops of a leg share one chain, so that the
+# leg net, which also clocks every det_clk sink, carries one more input and no more.
 set leg_flops {}
 foreach {gate prefix} $cts_leg_enables {
+  set pins {}
   foreach inst [$block getInsts] {
     if {[string match ${prefix}* [$inst getName]] && [$inst findITerm CLK_N] ne "NULL"} {
-      set pin [$inst findITerm CLK_N]
-      lappend leg_flops [list $pin {*}[tree_point $pin] 1]
+      lappend pins "[$inst getName]/CLK_N"
     }
   }
+  set gate_pin [[$block findInst $gate] findITerm A]
+  lassign [tree_point $gate_pin] x y
+  insert_buffer -load_pins $pins -buffer_cell $leg_enable_buffer -buffer_name leg_enable_clock \
+    -net_name leg_enable_clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
+  set flop [$block findInst [file dirname [lindex $pins 0]]]
+  set buffer [[[[$flop findITerm CLK_N] getNet] getFirstOutput] getInst]
+  lappend leg_flops [list [$buffer findITerm A] $x $y [llength $pins]]
 }
 set leg_target [expr {$latest - $det_clk_pad_below - $leg_enable_early}]
 set padded [tree_pad_taps $leg_flops $leg_target]
-puts [format "cts: %d leg enable flops padded with %d delay cells to %.3f ns" [llength $leg_flops] $padded $leg_target]
+puts [format "cts: leg enable clocks of %d legs padded with %d delay cells to %.3f ns" [llength $leg_flops] $padded $leg_target]
 
 # Pad the trees behind the other test muxes to the det_clk tree
 # In shift scan_clk enters every tree at its test mux, and the port registers of all trees must arrive within 1.5 ns

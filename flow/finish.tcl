@@ -60,4 +60,17 @@ foreach mode {acq mon} {
   report_clock_latency -clock det_clk -scenes ${mode}_ss > $out/latency-$mode.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes electrical_ss > $out/electrical.rpt
+
+# Report the clock gating check at each leg gate of the clock mux
+# The enable flops are clocked on the leg's falling edge through delay cells, and their output must settle at the
+# gate's enable pin while the leg is low.
+set stream [open $out/leg-gating.rpt w]
+close $stream
+foreach {mode gate} {acq u_clocks.u_det_mux.u_gate_pll mon u_clocks.u_det_mux.u_gate_xtal} {
+  set_mode $mode
+  foreach corner {ss ff} {
+    report_checks -to [get_pins $gate/B] -path_delay min_max -digits 3 -scenes ${mode}_$corner >> $out/leg-gating.rpt
+  }
+}
+set_mode acq
 report_design_area

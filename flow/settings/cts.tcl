@@ -29,6 +29,7 @@ set det_clk_delay_limit 8
 
 # Leg enable flops, clocked this much before the det_clk regions in acq, which puts them near the mean in shift
 set leg_enable_early 0.2
+set leg_enable_buffer sky130_fd_sc_hd__clkbuf_2
 
 # Clock roots left to the tree builder
 set cts_builder_roots {u_clocks.u_smp_tmux.u_nand_out/Y u_clocks.u_axi_tmux.u_nand_out/Y}
