@@ -449,6 +449,52 @@ Signal pins are on met2 (north and south) and met3 (west and east). Signals
 route on met1 to met4. The grid uses met1 rails, met4 vertical straps and
 met5 horizontal straps, which cross every macro and join its met4 supply pins.
 
+det_clk tree
+------------
+
+``det_clk`` must reach every sink 3.0 to 3.6 ns after ``pll_clk`` or
+``xtal_clk`` at the slow corner, with no more than 0.6 ns between the earliest
+and the latest sink. The sinks are about 7,600 clock pins: registers, the 16
+SRAM clock pins and 23 clock gates, of which the two correlator gates clock
+946 registers each. The farthest registers are the north line-histogram
+controllers, about 2,600 um from the clock pins in the south.
+
+The budget below is for the latest branch at ss, the region of the north-east
+line controller, with the midpoint of early and late arrival. A clkinv_16 that
+drives about 650 um of wire and the next inverter takes about 0.23 ns, while
+a clkbuf_16 with the same load takes about 0.35 ns, so the long distances are
+covered by inverter chains and buffers are used only where the load is many
+small pins.
+
+=========================================== ========== ==============================
+Part                                        Time (ns)  Cells
+=========================================== ========== ==============================
+Source pin through the three NAND pairs     0.74       test mux, clock mux, test mux
+Root buffer beside the mux                  0.30       one clkbuf_16
+Trunk root buffer                           0.43       one clkbuf_16 per trunk
+Inverter chain, about 2,600 um              1.18       five clkinv_16
+Region driver                               0.15       clkinv_16 or clkbuf_16
+Branch buffer                               0.33       clkbuf_16
+Leaf buffer, up to 30 sinks                 0.39       clkbuf_16
+Total                                       3.52
+=========================================== ========== ==============================
+
+A large clock gate adds itself, a buffer beside it and a mid-level buffer to
+its branch (about 1.5 ns from the gate input to its registers, against 0.9 ns
+from a region driver), so each gate with 100 registers or more gets a trunk of
+its own, and the smaller gates share one trunk to the middle of the die, where
+short chains end directly on their inputs. Every other region is padded with
+delay cells at its driver up to 0.2 ns below the latest region, behind a
+buffer that drives the region driver's input, which keeps the spread near
+0.5 ns. The two leg enable flops of each clock-mux leg share one delay chain,
+so each leg, which also carries every ``det_clk`` sink, drives a single extra
+input.
+
+The tree is built by the clock tree stage from the placed sinks (leaves of up
+to 30 sinks, regions of up to 24 leaves within 1,000 um, chains halved by the
+longer side of the regions' spread), so it follows the placement and needs no
+hand edits. ``smp_clk`` and ``axi_clk`` trees come from the tree builder.
+
 Scan
 ----
 

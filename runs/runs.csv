@@ -1,19 +1,25 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,instances,note
-p01,place,0.000,0.000,0.135,0,not run,484636,40219,"CH_PAR 2, engine RTL still being written; det_clk +0.49; 16 unconstrained endpoints in acq and mon"
-p02a,place,-1.423,-2.101,0.134,0,not run,485900,40744,"CH_PAR 2, density 0.60; det_clk +0.42; wire 2.854 m"
-p02b,place,-1.423,-2.101,0.135,0,not run,not measured,not measured,"CH_PAR 2, density 0.45; det_clk +0.40; wire 3.139 m; reverted"
-p03,place,-1.421,-2.103,0.134,0,not run,381427,31081,"CH_PAR 1 count"
-p04,place,-1.422,-2.100,0.134,0,not run,489287,41317,"CH_PAR 2 count; det_clk +0.38"
-p05,place,-1.421,-2.102,0.134,0,not run,598495,52214,"CH_PAR 3 count"
-p06,place,-1.423,-2.102,0.134,0,not run,489815,41653,"CH_PAR 2 with 5% synthesis margin; det_clk +0.83; acq and mon WNS from scan_in only"
-p07,place,-1.421,-2.103,0.134,0,not run,381292,30996,"CH_PAR 1 count with the margin"
-p08,place,-1.421,-2.102,0.134,0,not run,598044,52295,"CH_PAR 3 count with the margin"
-p09,place,0.000,0.000,0.134,0,not run,498474,42663,"CH_PAR 2; chains end on det_clk flops known after reset; scan_in held by case analysis in acq and mon; controller regions; port 1 clocked; det_clk +0.30; wire 3.375 m"
-b01,cts,-2.300,not measured,-0.230,not run,not run,not measured,not measured,"first clock tree, stopped before repair; det_clk 5.33-6.12 ns at acq ss against 3.0-3.6; probes d400, d800 and A to E"
-b02,final,0.000,0.000,0.090,76,0,not measured,not measured,"p09 placement; overflow in tracks over adjusted capacity, none short of tracks; det_clk 4.42-4.84 ns; electrical 18 of 28 (scan_en slew, port buffers)"
-b03,final,0.000,0.000,0.104,not measured,0,not measured,not measured,"controllers at their macros; port buffers and electrical mode; det_clk +0.101, 5.10-5.60 ns; clocks 26 of 27 (shift port skew 1.80 ns)"
-b04,cts,not run,not run,not run,not run,not run,not measured,not measured,"delay cells at the test muxes refused on kept cells (RSZ-3017); stopped"
-b05,final,0.000,0.000,0.101,not measured,0,not measured,not measured,"scan_clk one buffer, no tree; det_clk +0.142, 5.08-5.58 ns; clocks 26 of 27 (shift port skew 1.5056 ns)"
-b06,final,0.000,0.000,0.112,70,0,not measured,not measured,"delay cells at the smp_clk and axi_clk roots; det_clk +0.088, 5.10-5.61 ns; slack, electrical and clocks passed, sign-off hold 0.103"
-s01,final,0.000,0.000,0.091,75,8,531694,44626,"clean build by make signoff; SIGNOFF FAIL on mutants, structure, power, ir, drc (npc.2) and record; det_clk 4.32-4.77 ns at ss; instances are placed cells without fill, decap and taps"
-s02,signoff,0.000,0.000,0.092,not measured,0,520545,44342,"clean checkout of e0ad647; sign-off FAIL on clocks only (leg enable slew 151.6 ps at tt, shift port skew 4.48 ns); DRC 0, LVS pass; det_clk 5.24-5.64 ns"
+run,stage,wns_acq_ss_ns,wns_mon_ss_ns,wns_shift_ss_ns,tns_ns,hold_ns,overflow,drc,area_um2,instances,note
+p01,place,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.135,not routed,not run,484636,40219,"CH_PAR 2, engine RTL still being written; det_clk +0.49; 16 unconstrained endpoints in acq and mon"
+p02a,place,-1.423,not recorded,not recorded,-2.101,0.134,not routed,not run,485900,40744,"CH_PAR 2, density 0.60; det_clk +0.42; wire 2.854 m"
+p02b,place,-1.423,not recorded,not recorded,-2.101,0.135,not routed,not run,not measured,not measured,"CH_PAR 2, density 0.45; det_clk +0.40; wire 3.139 m; reverted"
+p03,place,-1.421,not recorded,not recorded,-2.103,0.134,not routed,not run,381427,31081,CH_PAR 1 count
+p04,place,-1.422,not recorded,not recorded,-2.100,0.134,not routed,not run,489287,41317,CH_PAR 2 count; det_clk +0.38
+p05,place,-1.421,not recorded,not recorded,-2.102,0.134,not routed,not run,598495,52214,CH_PAR 3 count
+p06,place,-1.423,-1.423,not recorded,-2.102,0.134,not routed,not run,489815,41653,CH_PAR 2 with 5% synthesis margin; det_clk +0.83; acq and mon WNS from scan_in only
+p07,place,-1.421,not recorded,not recorded,-2.103,0.134,not routed,not run,381292,30996,CH_PAR 1 count with the margin
+p08,place,-1.421,not recorded,not recorded,-2.102,0.134,not routed,not run,598044,52295,CH_PAR 3 count with the margin
+p09,place,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.134,not routed,not run,498474,42663,CH_PAR 2; chains end on det_clk flops known after reset; scan_in held by case analysis in acq and mon; controller regions; port 1 clocked; det_clk +0.30; wire 3.375 m
+b01,cts,-2.300,not recorded,not recorded,not measured,-0.230,not run,not run,not measured,not measured,"first clock tree, stopped before repair; det_clk 5.33-6.12 ns at acq ss against 3.0-3.6; probes d400, d800 and A to E"
+b02,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,76,0,not measured,not measured,"p09 placement; overflow in tracks over adjusted capacity, none short of tracks; det_clk 4.42-4.84 ns; electrical 18 of 28 (scan_en slew, port buffers)"
+b03,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.104,not recorded,0,not measured,not measured,"controllers at their macros; port buffers and electrical mode; det_clk +0.101, 5.10-5.60 ns; clocks 26 of 27 (shift port skew 1.80 ns)"
+b04,cts,not run,not run,not run,not run,not run,not run,not run,not measured,not measured,delay cells at the test muxes refused on kept cells (RSZ-3017); stopped
+b05,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.101,not recorded,0,not measured,not measured,"scan_clk one buffer, no tree; det_clk +0.142, 5.08-5.58 ns; clocks 26 of 27 (shift port skew 1.5056 ns)"
+b06,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.112,70,0,not measured,not measured,"delay cells at the smp_clk and axi_clk roots; det_clk +0.088, 5.10-5.61 ns; slack, electrical and clocks passed, sign-off hold 0.103"
+s01,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.091,75,8,531694,44626,"clean build by make signoff; SIGNOFF FAIL on mutants, structure, power, ir, drc (npc.2) and record; det_clk 4.32-4.77 ns at ss; instances are placed cells without fill, decap and taps"
+s02,signoff,0.895,2.396,2.043,0.000,0.092,101,0,520545,44342,"clean checkout of e0ad647; sign-off FAIL on clocks only (leg enable slew 151.6 ps at tt, shift port skew 4.48 ns); DRC 0, LVS pass; det_clk 5.24-5.64 ns; overflow is the last global route, 101 tracks over on 79 edges, none short"
+b08-3,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.098,not recorded,0,not measured,not measured,"det_clk tree built by query, commit 5649d45; det_clk 3.488-4.165 ns at acq ss, skew 0.676 ns, duty 74 ps at tt"
+b08-4,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.101,not recorded,0,not measured,not measured,"one root buffer at the mux, balanced branches, commit b35519f; det_clk 3.121-3.618 ns acq, 3.098-3.595 ns mon, skew 0.496 ns"
+b08-5,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.101,97,0,not measured,not measured,"chain pitch 800 um; det_clk 2.990-3.648 ns acq, skew 0.658 ns; reverted"
+b08-7,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.092,213,0,not measured,not measured,"double width and spacing on 525 tree nets; det_clk 3.206-3.725 ns acq, skew 0.519 ns; reverted"
+b08-8,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,101,0,not measured,not measured,"double spacing on 82 trunk nets, padding 0.3 ns below the latest region; det_clk 3.010-3.614 ns acq, skew 0.604 ns; reverted"
+b08-10,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,103,0,not measured,not measured,"one delay chain per clock-mux leg, commit 320d266; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon, skew 0.497 ns; clock tree check passes"
