@@ -101,8 +101,9 @@ s02       tree builder                5.242 to 5.638  5.246 to 5.641  0.395     
 10        one chain per leg           3.048 to 3.544  3.037 to 3.534  0.497     17
 ========= =========================== =============== =============== ========= =========
 
-Every routed attempt met setup in all modes, ended with no router marker and
-no antenna net, and had hold of at least 0.090 ns at ff after the ECO.
+Attempts 3, 5, 7 and 10 met setup in every mode and had hold of at least
+0.090 ns at ff after the ECO, with no router marker and no antenna net. The
+finish reports of attempts 4 and 8 were not read.
 
 Latest branch
 -------------

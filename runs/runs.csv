@@ -18,8 +18,8 @@ b06,final,"positive, not recorded","positive, not recorded","positive, not recor
 s01,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.091,75,8,531694,44626,"clean build by make signoff; SIGNOFF FAIL on mutants, structure, power, ir, drc (npc.2) and record; det_clk 4.32-4.77 ns at ss; instances are placed cells without fill, decap and taps"
 s02,signoff,0.895,2.396,2.043,0.000,0.092,101,0,520545,44342,"clean checkout of e0ad647; sign-off FAIL on clocks only (leg enable slew 151.6 ps at tt, shift port skew 4.48 ns); DRC 0, LVS pass; det_clk 5.24-5.64 ns; overflow is the last global route, 101 tracks over on 79 edges, none short"
 b08-3,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.098,not recorded,0,not measured,not measured,"det_clk tree built by query, commit 5649d45; det_clk 3.488-4.165 ns at acq ss, skew 0.676 ns, duty 74 ps at tt"
-b08-4,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.101,not recorded,0,not measured,not measured,"one root buffer at the mux, balanced branches, commit b35519f; det_clk 3.121-3.618 ns acq, 3.098-3.595 ns mon, skew 0.496 ns"
+b08-4,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,not recorded,not recorded,0,not measured,not measured,"one root buffer at the mux, balanced branches, commit b35519f; det_clk 3.121-3.618 ns acq, 3.098-3.595 ns mon, skew 0.496 ns"
 b08-5,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.101,97,0,not measured,not measured,"chain pitch 800 um; det_clk 2.990-3.648 ns acq, skew 0.658 ns; reverted"
 b08-7,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.092,213,0,not measured,not measured,"double width and spacing on 525 tree nets; det_clk 3.206-3.725 ns acq, skew 0.519 ns; reverted"
-b08-8,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,101,0,not measured,not measured,"double spacing on 82 trunk nets, padding 0.3 ns below the latest region; det_clk 3.010-3.614 ns acq, skew 0.604 ns; reverted"
+b08-8,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,not recorded,101,0,not measured,not measured,"double spacing on 82 trunk nets, padding 0.3 ns below the latest region; det_clk 3.010-3.614 ns acq, skew 0.604 ns; reverted"
 b08-10,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,103,0,not measured,not measured,"one delay chain per clock-mux leg, commit 320d266; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon, skew 0.497 ns; clock tree check passes"
