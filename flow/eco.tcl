@@ -59,6 +59,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair the slew that the hold buffers bring
+# A small hold buffer on a long scan net drove it at 0.96 ns of slew, over the 0.75 ns limit, so slew and load
+# are repaired once more and hold after that.
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
