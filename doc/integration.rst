@@ -4,9 +4,9 @@ Integration notes
 ``afd`` is the format autodetector of the Sardine-AFD receiver, delivered as
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
-holds eight SRAM macros, a glitch-free clock mux and full scan. The block is
-not signed off yet. Every figure names the run that made it, and those from run
-s02, the best layout so far, will be replaced by those of the final run.
+holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
+names the run that made it. Run s03 is a ``make signoff`` of commit c86a0f9
+from a clean checkout, and its views are the hand-off set of release 1.0.
 
 Block and power
 ---------------
@@ -33,21 +33,22 @@ the straps and obstructs li1 to met4 over the whole block.
 
 The static IR drop inside the block is 1.37 mV (0.076% of 1.8 V) on the worst
 rail, with 5 mW for each SRAM and the grid fed at every met5 strap from ideal
-supplies (run s02, estimate). Your drop up to the straps adds to it, and both
+supplies (run s03, estimate). Your drop up to the straps adds to it, and both
 together must stay within the specification's 3% per rail.
 
 ============= ================ ==============================================
 Mode          Power (mW)       Source
 ============= ================ ==============================================
-Acquisition   105.8            the workload run (test=workload, seed 2) at
-                               tt, run s02, estimate
+Acquisition   111.1            the workload run (test=workload, seed 2) at
+                               tt, run s03, estimate
 Monitor       not measured     no workload run stays in monitor
 Scan shift    not measured     no shift activity was simulated
 ============= ================ ==============================================
 
 The workload run spends all its dwells in acquisition and makes one round
 trip to the crystal with no dwell running, so its figure stands for
-acquisition. The SRAMs take 70.3 mW of it (the same run in run s01).
+acquisition. The SRAMs take 70.3 mW of it and the clock network 17.8 mW
+(run s03).
 
 Pins
 ----
@@ -100,26 +101,28 @@ The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers and SRAM clock pins, and the 23 clock-gate inputs,
 which stand ahead of their registers, are listed apart. The figures come from
-``make views`` on the final layout of run s02. The SRAM clock pins rest on a
+``make views`` on the final layout of run s03. The SRAM clock pins rest on a
 typical view at every corner, so the ss and ff figures are estimates there.
 
 ===== ============== ==================== ========= ==================== ====================
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   5.242 to 5.638       0.395     3.651 to 4.782       3.651 to 5.638
-acq   tt_025C_1v80   2.852 to 3.056       0.204     1.970 to 2.596       1.970 to 3.056
-acq   ff_n40C_1v95   1.882 to 2.028       0.147     1.299 to 1.720       1.299 to 2.028
-mon   ss_100C_1v60   5.246 to 5.641       0.395     3.654 to 4.785       3.654 to 5.641
-mon   tt_025C_1v80   2.857 to 3.061       0.204     1.974 to 2.600       1.974 to 3.061
-mon   ff_n40C_1v95   1.886 to 2.033       0.147     1.304 to 1.725       1.304 to 2.033
+acq   ss_100C_1v60   3.048 to 3.544       0.497     1.860 to 2.881       1.860 to 3.544
+acq   tt_025C_1v80   1.689 to 1.994       0.306     1.019 to 1.584       1.019 to 1.994
+acq   ff_n40C_1v95   1.136 to 1.358       0.222     0.684 to 1.068       0.684 to 1.358
+mon   ss_100C_1v60   3.037 to 3.534       0.497     1.849 to 2.870       1.849 to 3.534
+mon   tt_025C_1v80   1.686 to 1.991       0.306     1.017 to 1.581       1.017 to 1.991
+mon   ff_n40C_1v95   1.137 to 1.359       0.222     0.684 to 1.068       0.684 to 1.359
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
 match the 3.3 ns at which the chip balances ``pll_clk`` to the channel
-decoders. The layout of run s02 misses that window by 1.6 to 2.0 ns, and the
-project's clock tree check fails on it. Skew is within the 0.6 ns of the
-specification at every corner.
+decoders, and for at most 0.6 ns of skew. Both are met at the registers and
+SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
+clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
+because the gate and the buffers behind it stand between them. The midpoint
+of the registers at ss is about 3.29 ns in both modes.
 
 Changing the clock source
 -------------------------
@@ -205,18 +208,21 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s02):
+(``make views`` on the final layout of run s03):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   0.710             0.382
-mon   2.327             0.382
-shift 1.938             0.531
+acq   0.000             0.429
+mon   0.000             0.429
+shift 0.000             0.521
 ===== ================= ================
 
-Hold at ff_n40C_1v95 is the tighter figure, 0.092 ns in acq and mon in run
-s02. Every timing figure rests in part on the typical-only SRAM views, which
+The worst setup slack is zero in each mode because a scan lockup latch
+borrows time from the next phase (4.15 ns of the 5.83 ns it may borrow in
+acq). The worst path between registers has +0.937 ns in acq, +2.390 ns in
+mon and +1.867 ns in shift at ss in the sign-off run. Hold at ff_n40C_1v95 is
+the tighter figure, 0.091 ns in acq and mon in run s03. Every timing figure rests in part on the typical-only SRAM views, which
 the constraints derate by 10%, so the SRAM paths are estimates.
 
 Each timing model holds one mode at one corner, as written with that corner

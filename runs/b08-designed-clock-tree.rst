@@ -144,9 +144,17 @@ mon   u_gate_xtal   ss_100C_1v60 +13.605     +3.327
 mon   u_gate_xtal   ff_n40C_1v95 +16.094     +1.112
 ===== ============= ============ =========== ==========
 
-Not checked here
-----------------
+Sign-off checks on attempt 10
+-----------------------------
 
-The sign-off command's own ``clocks`` check (clock-pin slew and port skew)
-was not run on the attempts. Its verdict on the final layout is in the record
-of the full sign-off run.
+``signoff run --only clocks,slack,electrical`` on the layout of attempt 10
+passed ``clocks`` (27 of 27: clock-pin slew at tt, port skew in every mode)
+and ``slack`` (87 of 87), and failed ``electrical`` on one net:
+
+.. code-block:: text
+
+   fail slew/acq/ss_100C_1v60: 2 pins over; worst u_engine.g_line[2].u_ctrl.csr_data[14]$_DFF_PP0_/SCD 0.963 ns (at most 0.75), hold11662/X 0.9627 ns (at most 0.75)
+
+A clkbuf_1 that the ECO's hold repair had put on a long scan net drove it.
+The ECO stage now repairs slew and load once more after hold, and hold after
+that (commit c86a0f9). Run s03 shows the result.
