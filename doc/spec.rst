@@ -452,11 +452,13 @@ met5 horizontal straps, which cross every macro and join its met4 supply pins.
 det_clk tree
 ------------
 
-``det_clk`` must reach every sink 3.0 to 3.6 ns after ``pll_clk`` or
-``xtal_clk`` at the slow corner, with no more than 0.6 ns between the earliest
-and the latest sink. The sinks are about 7,600 clock pins: registers, the 16
-SRAM clock pins and 23 clock gates, of which the two correlator gates clock
-946 registers each. The farthest registers are the north line-histogram
+``det_clk`` must reach every register and SRAM clock pin 3.0 to 3.6 ns after
+``pll_clk`` or ``xtal_clk`` at the slow corner, with no more than 0.6 ns
+between the earliest and the latest of them. These are about 7,600 clock
+pins, 16 of them on the SRAMs, and 23 clock gates stand in front of some of
+them. The two correlator gates clock 946 registers each. A gate's own input
+is reached 0.6 to 1.5 ns before its registers, since the gate and its buffers
+stand between them, so the window is held at the registers. The farthest registers are the north line-histogram
 controllers, about 2,600 um from the clock pins in the south.
 
 The budget below is for the latest branch at ss, the region of the north-east

@@ -23,3 +23,4 @@ b08-5,final,"positive, not recorded","positive, not recorded","positive, not rec
 b08-7,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.092,213,0,not measured,not measured,"double width and spacing on 525 tree nets; det_clk 3.206-3.725 ns acq, skew 0.519 ns; reverted"
 b08-8,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,not recorded,101,0,not measured,not measured,"double spacing on 82 trunk nets, padding 0.3 ns below the latest region; det_clk 3.010-3.614 ns acq, skew 0.604 ns; reverted"
 b08-10,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,103,0,not measured,not measured,"one delay chain per clock-mux leg, commit 320d266; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon, skew 0.497 ns; clock tree check passes"
+s03,signoff,0.000,0.000,0.000,0.000,0.091,103,0,525860,44295,"clean checkout of c86a0f9 by make signoff; setup slack is 0.000 where a scan lockup latch borrows, worst register paths +0.937 acq, +2.390 mon, +1.867 shift at ss; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon; overflow is the last global route, 103 tracks over on 79 edges, none short"
