@@ -82,3 +82,8 @@ shift       2.859 to 3.356    0.497 / 0.306 / 0.222  2 to 7
 The views of the release (``make views``) were built from this run's final
 database: the LEF check and the three constraints checks passed, and each
 stand-alone SDC gave the project's own worst slack on the netlist alone.
+
+The clock gating check at the leg gates (``leg-gating.rpt`` of the final
+stage) gave the same slack as attempt 10 of record b08: setup +1.732 ns and
+hold +3.612 ns in acq at ss, +4.406 and +1.198 ns at ff; +13.605 and +3.327 ns
+in mon at ss, +16.094 and +1.112 ns at ff.
