@@ -72,5 +72,18 @@ foreach {mode gate} {acq u_clocks.u_det_mux.u_gate_pll mon u_clocks.u_det_mux.u_
     report_checks -to [get_pins $gate/B] -path_delay min_max -digits 3 -scenes ${mode}_$corner >> $out/leg-gating.rpt
   }
 }
+
+# Report each scan lockup latch against the flop that launches into it
+# A latch on its launching clock opens half a cycle after the launch, so the report shows both clock arrivals and
+# any time borrowed, in every mode at the slow corner.
+set stream [open $out/lockup-latches.rpt w]
+close $stream
+foreach mode {acq mon shift} {
+  set_mode $mode
+  foreach latch [get_cells scan_lockup_*] {
+    report_checks -to [get_pins [get_full_name $latch]/D] -path_delay max -format full_clock_expanded -digits 3 \
+      -scenes ${mode}_ss >> $out/lockup-latches.rpt
+  }
+}
 set_mode acq
 report_design_area

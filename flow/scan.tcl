@@ -443,8 +443,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # Stitch the chains
 # A lockup latch on the clock of the launching tree holds the bit for half a
-# cycle wherever a chain passes from one tree to another. The latches are kept
-# at their size, so that repair buffers their nets instead of swapping them.
+# cycle wherever a chain passes from one tree to another on the same edge. A
+# falling-edge flop already launches half a cycle ahead of the rising-edge flop
+# after it, and a latch there would open with the launch and borrow the whole
+# path, so none is placed. The latches are kept at their size, so that repair
+# buffers their nets instead of swapping them.
 set lockup [$db findMaster $lockup_master]
 set chain_file [open $out/chains.txt w]
 puts $chain_file "# chain position instance kind clock_root edge"
@@ -455,7 +458,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous ""
   set position 0
   foreach inst $chains($chain) {
-    if {$previous ne "" && $root_of($previous) ne $root_of($inst)} {
+    if {$previous ne "" && $root_of($previous) ne $root_of($inst) && $edge($previous) eq $edge($inst)} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$position"]
       lassign [center $previous] x y
       $latch setLocation $x $y
