@@ -488,7 +488,11 @@ its own, and the smaller gates share one trunk to the middle of the die, where
 short chains end directly on their inputs. Every other region is padded with
 delay cells at its driver up to 0.2 ns below the latest region, behind a
 buffer that drives the region driver's input, which keeps the spread near
-0.5 ns. The two leg enable flops of each clock-mux leg share one delay chain,
+0.5 ns. A leaf of a few sinks in a padded region comes out up to 0.19 ns
+earlier once routed than the placement estimate says, and such leaves set the
+early end of the tree, so the ECO gives every leaf whose routed sinks reach
+below 3.06 ns at ss a pad driver at its input. That lifts the early end about
+0.08 ns and narrows the spread to about 0.4 ns. The two leg enable flops of each clock-mux leg share one delay chain,
 so each leg, which also carries every ``det_clk`` sink, drives a single extra
 input.
 
@@ -504,8 +508,11 @@ Every flop is a scan flop, the clock-mux enables and the synchronizers
 included. The flops are stitched by location after a first placement into 8
 chains of 1,198 flops. The falling-edge leg enables open chains 0 and 1, the
 ``smp_clk`` and ``axi_clk`` flops follow, and ``det_clk`` flops close every
-chain, with a lockup latch (``dlxtn``) wherever a chain passes from one tree to
-another. Every chain ends on a ``det_clk`` flop with an asynchronous reset, so
+chain, with a lockup latch (``dlxtn``) on the launching flop's clock wherever a
+chain passes from one tree to another on the same edge. A falling-edge leg
+enable launches half a cycle ahead of the rising-edge flop after it, so no
+latch follows it: a latch there would open with the launch and borrow the whole
+path. Every chain ends on a ``det_clk`` flop with an asynchronous reset, so
 ``scan_out`` is a known ``det_clk`` output after reset in the functional modes,
 and no chain ends on a synchronizer stage. ``scan_en`` is the test enable of
 every clock gate and drives the scan-enable pins through a buffer tree. In

@@ -31,6 +31,30 @@ proc read_parasitics {spef_dir} {
 read_parasitics $spef_dir
 report_scenes eco-before
 
+# Pad the early det_clk leaves
+# A leaf with few sinks in a padded region comes out up to 0.19 ns earlier routed than the placement estimate of
+# the clock tree stage, and such leaves set the early end of the tree. Every leaf whose sinks reach below the floor
+# at ss in acquisition gets a pad driver at its input, placed and routed with the repairs below.
+source [file join $flow clock_tree.tcl]
+set leaf_pads 0
+foreach inst [$block getInsts] {
+  if {![string match det_tree_*_leaf_* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm A]
+  lassign [tree_arrivals [tree_sinks_below $pin]] low high
+  if {$low >= $det_clk_leaf_floor} {
+    continue
+  }
+  lassign [tree_point $pin] x y
+  insert_buffer -load_pins [list "[$inst getName]/A"] -buffer_cell $tree_pad_driver -buffer_name det_tree_leaf_pad \
+    -net_name det_tree_leaf_pad -location [list [expr {$x / double([$block getDefUnits])}] \
+    [expr {$y / double([$block getDefUnits]) + 5.0}]]
+  puts [format "eco: leaf %s from %.3f ns gets a pad driver" [$inst getName] $low]
+  incr leaf_pads
+}
+puts "eco: $leaf_pads det_clk leaves padded below [format %.2f $det_clk_leaf_floor] ns"
+
 # Note where every cell stands before the repair
 proc cell_places {block} {
   set places [dict create]

@@ -2,3 +2,6 @@
 
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
+
+# det_clk leaves whose routed sinks arrive earlier than this at ss in acquisition get a pad driver
+set det_clk_leaf_floor 3.06
