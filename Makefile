@@ -233,7 +233,7 @@ HANDOFF := $(VIEWS)/handoff
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECKS := $(VIEWS)/checks
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := acq mon
+VIEW_MODES := acq mon shift
 SDC_MODES := acq mon shift
 HANDOFF_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/afd_top_$(mode)_$(corner).lib))
 HANDOFF_SDCS := $(foreach mode,$(SDC_MODES),$(HANDOFF)/afd_$(mode).sdc)
@@ -338,12 +338,50 @@ views: $(HANDOFF_FILES) $(VIEW_CHECKS)/lef.rpt $(foreach mode,$(SDC_MODES),$(VIE
 	done
 	@echo "build: hand-off views in $(HANDOFF)"
 
+# Compare each timing model with flat timing of the hand-off netlist
+# One session times the netlist with its parasitics under the mode's stand-alone constraints, another the model as
+# the only cell of a top with the same ports, and both write every port's setup, hold and clock-to-output figures.
+MODEL_CHECKS := $(VIEW_CHECKS)/models
+MODEL_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+MODEL_FIGURES := $(foreach side,flat model,$(foreach pair,$(MODEL_PAIRS),$(MODEL_CHECKS)/$(side)-$(pair).tsv))
+.SECONDARY: $(MODEL_FIGURES)
+.PHONY: views-compare
+
+$(MODEL_CHECKS)/flat-%.tsv: $(HANDOFF)/afd.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) scripts/model_figures.tcl \
+  flow/settings/finish.tcl
+	@mkdir -p $(@D)
+	COMPARE_SIDE=flat COMPARE_MODE=$(word 1,$(subst _, ,$*)) COMPARE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  COMPARE_OUT=$(MODEL_CHECKS) HANDOFF=$(HANDOFF) \
+	  $(call layout_run,$(THREADS),$(MODEL_CHECKS)/flat-$*.log,scripts/model_figures.tcl) > /dev/null || \
+	  { grep '^model_figures\|^MODEL FIGURES\|Error' $(MODEL_CHECKS)/flat-$*.log | tail -5; exit 1; }
+	@test -s $@
+
+$(MODEL_CHECKS)/model-%.tsv: $(HANDOFF)/afd_top_%.lib $(HANDOFF)/afd.v $(HANDOFF_SDCS) scripts/model_figures.tcl \
+  flow/settings/finish.tcl
+	@mkdir -p $(@D)
+	COMPARE_SIDE=model COMPARE_MODE=$(word 1,$(subst _, ,$*)) COMPARE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  COMPARE_OUT=$(MODEL_CHECKS) HANDOFF=$(HANDOFF) \
+	  $(call layout_run,$(THREADS),$(MODEL_CHECKS)/model-$*.log,scripts/model_figures.tcl) > /dev/null || \
+	  { grep '^model_figures\|^MODEL FIGURES\|Error' $(MODEL_CHECKS)/model-$*.log | tail -5; exit 1; }
+	@test -s $@
+
+# The report gives the worst difference of each mode and corner, and the target fails on any figure beyond its
+# tolerance or found on one side only.
+views-compare: $(MODEL_FIGURES) scripts/check_models.tcl
+	@rm -f $(MODEL_CHECKS)/models.rpt
+	tclsh scripts/check_models.tcl $(MODEL_CHECKS) $(MODEL_CHECKS)/models.rpt "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
+	  > $(MODEL_CHECKS)/check.log 2>&1 || { grep '^check_models: FAIL' $(MODEL_CHECKS)/check.log | head -20; \
+	  cat $(MODEL_CHECKS)/models.rpt; exit 1; }
+	@cat $(MODEL_CHECKS)/models.rpt
+	@tail -1 $(MODEL_CHECKS)/check.log
+
 # Show that the view checks fail on faulty views
 .PHONY: views-self-test
-views-self-test: views
+views-self-test: views $(MODEL_CHECKS)/flat-acq_ss.tsv
 	tests/views/check_lef_faults.sh $(HANDOFF)/afd_top.lef $(BUILD)/final/afd.def $(VIEW_CHECKS)/lef-faults
 	VIEW_SESSION="$(view_session)" tests/views/check_sdc_faults.sh $(HANDOFF) $(VIEW_CHECKS) $(VIEW_CHECKS)/sdc-faults
 	tests/views/check_insertion_faults.sh $(CLOCK_VIEW_DIR) $(VIEW_CHECKS)/insertion-faults
+	VIEW_SESSION="$(view_session)" tests/views/check_model_faults.sh $(HANDOFF) $(MODEL_CHECKS) $(VIEW_CHECKS)/model-faults
 
 # Sign-off
 # Every check runs even when an earlier one fails. Each writes its log to the
@@ -356,7 +394,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test scan-shift scan-self-test clock-tree clock-self-test \
-  floorplan floorplan-self-test switch-rtl switch-netlist signoff
+  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
 signoff: final views
@@ -388,6 +426,13 @@ check-signoff:
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/afd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(CHECK_DIR)/signoff-command.log
 	@grep '^SIGNOFF ' $(CHECK_DIR)/signoff-command.log | tail -1 | grep -q '^SIGNOFF PASS '
+
+# Compare the timing models with flat timing, and show the view checks failing on faulty views
+check-views-compare:
+	$(MAKE) --no-print-directory views-compare
+
+check-views-self-test:
+	$(MAKE) --no-print-directory views-self-test
 
 # Check that no control output is unknown after reset
 check-xprop-rtl:
