@@ -394,7 +394,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test scan-shift scan-self-test clock-tree clock-self-test \
-  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test signoff
+  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
 signoff: final views
@@ -426,6 +426,10 @@ check-signoff:
 	@mkdir -p $(CHECK_DIR)
 	signoff run signoff/afd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) | tee $(CHECK_DIR)/signoff-command.log
 	@grep '^SIGNOFF ' $(CHECK_DIR)/signoff-command.log | tail -1 | grep -q '^SIGNOFF PASS '
+
+# Measure power and static IR drop in monitor and scan shift
+check-power-modes:
+	$(MAKE) --no-print-directory power-modes
 
 # Compare the timing models with flat timing, and show the view checks failing on faulty views
 check-views-compare:
@@ -491,6 +495,20 @@ check-switch-netlist:
 	test -n "$$root" || { echo "switch: no plain net name on the det_clk test mux output in $(FINAL_NETLIST)"; exit 1; }; \
 	echo "switch: det_clk root net $$root"; \
 	AFD_BUILD=$(SWITCH_NETLIST_DIR) scripts/run_switch.sh --netlist $(SWITCH_NETLIST_DIR)/netlist.f --probe dut.$$root
+
+# Power and static IR drop in monitor and scan shift
+# Each mode has its own configuration, which shares every setting but the
+# power workload with signoff/afd.toml, and only the power and ir checks run.
+POWER_MODES := mon shift
+POWER_TARGETS := $(foreach mode,$(POWER_MODES),power-$(mode))
+.PHONY: power-modes $(POWER_TARGETS)
+power-modes: $(POWER_TARGETS)
+
+$(POWER_TARGETS): power-%: final
+	@mkdir -p build/signoff
+	signoff run signoff/afd-power-$*.toml --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/afd.power-$* \
+	  | tee build/signoff/afd.power-$*.log
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff/afd.power-$*.log
 
 clean:
 	rm -rf $(BUILD)

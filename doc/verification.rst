@@ -191,6 +191,49 @@ cycles are 6 ``axi_clk`` cycles, so a read during the clear must answer at
 least 6 cycles later than the same read once the clear is over. The run
 fails if the clear has ended before its reads are done.
 
+Power workloads
+---------------
+
+Two more tests give the activity for the power of the monitor and shift
+modes. They are not among the twelve runs. The sign-off command runs them on
+the final netlist for its power and ir checks, with the configurations
+``signoff/afd-power-mon.toml`` and ``signoff/afd-power-shift.toml``
+(``make power-modes``). Each prints ``FIGURE`` lines that bound the part of
+the run that is counted (``monitor_from_ns`` and ``monitor_to_ns``,
+``shift_from_ns`` and ``shift_to_ns``), and those configurations count
+activity only between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Test
+     - Plusargs
+     - Checks
+   * - monitor_power
+     - ``+seed=13``
+     - One acquisition dwell decides and locks channel 1. The engine then
+       moves to the crystal and follows channel 1 through a first monitor
+       dwell and four counted ones (``+monitor_dwells=N``, 1 to 12). Every
+       monitor dwell result must match the model, with channel 1 locked and
+       at the peak bin of its acquisition dwell, every ``dec_*`` output
+       unchanged and ``MODE`` in monitor. No entry may be lost, and each
+       clock must run within 1% of its period in ``constraints/mon.sdc``
+       over the counted dwells.
+   * - shift_power
+     - ``+seed=14 +chains=8``
+     - ``test_mode`` and ``scan_en`` high, every reset released and random
+       bits on ``scan_in[7:0]`` at the 50 ns ``scan_clk`` period of
+       ``constraints/shift.sdc``, with the functional clocks running behind
+       the test muxes. The first 1,400 cycles fill the chains
+       (``+fill_cycles``) and the next 1,400 are counted (``+shift_cycles``).
+       On the final netlist each chain must give back its ``scan_in`` bits on
+       ``scan_out`` after a fixed number of cycles (1,197 or 1,198). The RTL
+       has no chains, so with ``+chains=0`` (the default) the test checks
+       that ``scan_out`` stays low instead.
+
+On the RTL the monitor test takes about 4 s and the shift test under 1 s.
+
 Reference model
 ---------------
 

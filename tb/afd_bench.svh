@@ -68,11 +68,27 @@
     void'($urandom(seed));
   end
 
+  // Rising edges of pll_clk, xtal_clk, smp_clk and axi_clk, counted while measuring is set
+  bit measuring = 0;
+  int clock_edges[4];
+  realtime clock_first[4];
+  realtime clock_last[4];
+
+  function automatic void count_edge(int index, logic level);
+    if (!measuring || !level)
+      return;
+    if (clock_edges[index] == 0)
+      clock_first[index] = $realtime;
+    clock_last[index] = $realtime;
+    clock_edges[index]++;
+  endfunction
+
   initial begin
     #($urandom_range(0, 12000) / 1000.0);
     forever begin
       #(pll_period / 2);
       pll_clk = pll_running ? !pll_clk : 1'b0;
+      count_edge(0, pll_clk);
     end
   end
 
@@ -81,12 +97,17 @@
     forever begin
       #(XTAL_PERIOD / 2);
       xtal_clk = xtal_running ? !xtal_clk : 1'b0;
+      count_edge(1, xtal_clk);
     end
   end
 
   initial begin
     #($urandom_range(0, 37000) / 1000.0);
-    forever #(smp_period / 2) smp_clk = !smp_clk;
+    forever begin
+      #(smp_period / 2);
+      smp_clk = !smp_clk;
+      count_edge(2, smp_clk);
+    end
   end
 
   // A locked axi_clk toggles at every falling edge of pll_clk, so it keeps one phase to det_clk
@@ -98,6 +119,7 @@
       else
         #(AXI_PERIOD / 2);
       axi_clk = !axi_clk;
+      count_edge(3, axi_clk);
     end
   end
 

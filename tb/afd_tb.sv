@@ -1416,6 +1416,207 @@ module afd_tb;
     end
   endtask
 
+  // Power workloads
+
+  // Periods of constraints/mon.sdc, where det_clk is xtal_clk through the clock mux
+  function automatic real mon_period(int index);
+    case (index)
+      0: return 12.345;
+      1: return 37.037;
+      2: return 37.037;
+      default: return 24.691;
+    endcase
+  endfunction
+
+  function automatic string clock_name(int index);
+    case (index)
+      0: return "pll_clk";
+      1: return "xtal_clk";
+      2: return "smp_clk";
+      default: return "axi_clk";
+    endcase
+  endfunction
+
+  // Wait for the next monitor dwell of a channel and check its result
+  task automatic next_monitor_dwell(int channel, int peak, string when);
+    logic [31:0] data;
+    int monitor, running, group;
+    realtime limit = $realtime + 1500000.0;
+    forever begin
+      axi_read(16'h0040 + 16'(4 * channel), data);
+      if (data[11:8] != 4'(state[channel].count))
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: no monitor dwell result on ch%0d within 1.5 ms", when, channel));
+        return;
+      end
+      #10000;
+    end
+    state[channel].update(state[channel].format, registers.hysteresis());
+    state[channel].peak_bin = data[23:16];
+    state[channel].run_length = data[26:24];
+    state[channel].best = data[29:27];
+    check_status(channel, when);
+    for (int c = 0; c < 8; c++)
+      check_outputs(c, when);
+    if (data[23:16] != 8'(peak))
+      fail($sformatf("%s: ch%0d peak bin %0d, %0d in acquisition on the same source", when, channel, data[23:16],
+                     peak));
+    if (dec_locked[channel] !== 1'b1 || dec_burst_lock_en[channel] !== 1'b1)
+      fail($sformatf("%s: ch%0d not locked (locked %b, burst lock %b)", when, channel, dec_locked[channel],
+                     dec_burst_lock_en[channel]));
+    read_mode(monitor, running, group);
+    if (monitor != 1)
+      fail($sformatf("%s: MODE.monitor is %0d, so det_clk is not on xtal_clk", when, monitor));
+  endtask
+
+  // The engine follows one locked channel on the crystal. FIGURE monitor_from_ns and monitor_to_ns bound whole
+  // monitor dwells, after the acquisition dwell that decides the channel and the first monitor dwell.
+  task automatic test_monitor_power();
+    int monitored = 1;
+    int dwells = 4;
+    int peak;
+    logic [31:0] slips_before[8];
+    logic [31:0] slips_after[8];
+    void'($value$plusargs("monitor_dwells=%d", dwells));
+    if (dwells < 1 || dwells > 12) begin
+      fail($sformatf("+monitor_dwells=%0d: the dwell count saturates at 15, so give 1 to 12", dwells));
+      return;
+    end
+    power_on(7, 1);
+    axi_write(16'h0004, 32'h1 | (monitored << 4));
+    use_hd_set();
+
+    // decide the monitored channel in acquisition
+    run_groups(1);
+    if (!state[monitored].locked()) begin
+      fail($sformatf("ch%0d is not locked after its acquisition dwell", monitored));
+      return;
+    end
+    peak = state[monitored].peak_bin;
+
+    // move to the crystal, which aborts the running acquisition dwell
+    note($sformatf("entering monitor on ch%0d, format %0d", monitored, state[monitored].format));
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    check_latency = 1;
+    next_monitor_dwell(monitored, peak, "first monitor dwell");
+    read_slips(slips_before);
+
+    // count whole monitor dwells
+    $display("FIGURE monitor_from_ns %0.3f", $realtime);
+    clock_edges = '{default: 0};
+    measuring = 1;
+    for (int d = 1; d <= dwells; d++)
+      next_monitor_dwell(monitored, peak, $sformatf("counted monitor dwell %0d", d));
+    measuring = 0;
+    $display("FIGURE monitor_to_ns %0.3f", $realtime);
+
+    // check the periods that the run applied against the monitor constraints
+    for (int i = 0; i < 4; i++) begin
+      real period;
+      if (clock_edges[i] < 2) begin
+        fail($sformatf("%s did not run through the counted dwells", clock_name(i)));
+        continue;
+      end
+      period = (clock_last[i] - clock_first[i]) / (clock_edges[i] - 1);
+      note($sformatf("%s ran at %0.4f ns over %0d edges; constraints/mon.sdc gives %0.3f ns", clock_name(i), period,
+                     clock_edges[i], mon_period(i)));
+      if (period < 0.99 * mon_period(i) || period > 1.01 * mon_period(i))
+        fail($sformatf("%s ran at %0.4f ns, not within 1%% of %0.3f ns", clock_name(i), period, mon_period(i)));
+    end
+    read_slips(slips_after);
+    for (int c = 0; c < 8; c++)
+      if (slips_after[c][31:16] != slips_before[c][31:16])
+        fail($sformatf("ch%0d LOST count moved from %0d to %0d in monitor", c, slips_before[c][31:16],
+                       slips_after[c][31:16]));
+  endtask
+
+  // Period of constraints/shift.sdc, and the tester's timing of scan_in and scan_out within it
+  localparam real SHIFT_PERIOD = 50.0;
+  localparam real SCAN_INPUT_DELAY = 5.0;
+  localparam real SCAN_STROBE_AHEAD = 5.0;
+
+  // Every chain shifts random bits with test_mode and scan_en high. +chains=N gives the chains of the design
+  // under test. Each chain of the final netlist must give back its scan_in bits on scan_out after a fixed number
+  // of cycles. The RTL has no chains and ties scan_out low, which is checked with +chains=0. FIGURE shift_from_ns
+  // and shift_to_ns bound the cycles after the fill, when every chain holds random bits.
+  task automatic test_shift_power();
+    int chains = 0;
+    int fill = 1400;
+    int counted = 1400;
+    int total;
+    logic [7:0] sent[];
+    logic [7:0] seen[];
+    void'($value$plusargs("chains=%d", chains));
+    void'($value$plusargs("fill_cycles=%d", fill));
+    void'($value$plusargs("shift_cycles=%d", counted));
+    if (chains < 0 || chains > 8 || fill < 2 || counted < 64) begin
+      fail($sformatf("+chains=%0d +fill_cycles=%0d +shift_cycles=%0d: give 0 to 8 chains, 2 or more fill cycles %s",
+                     chains, fill, counted, "and 64 or more counted cycles"));
+      return;
+    end
+    total = fill + counted;
+    sent = new[total];
+    seen = new[total];
+
+    // enter shift with every reset released; the functional clocks keep running behind the test muxes
+    test_mode = 1;
+    scan_en = 1;
+    det_rst_n = 1;
+    smp_rst_n = 1;
+    axi_rst_n = 1;
+    note($sformatf("shifting %0d cycles on scan_clk at %0.1f ns, %0d of them counted, %0d chains expected", total,
+                   SHIFT_PERIOD, counted, chains));
+    #(SHIFT_PERIOD);
+
+    // drive scan_in after each rising edge and strobe scan_out ahead of the next, as a tester does
+    for (int cycle = 0; cycle < total; cycle++) begin
+      if (cycle == fill)
+        $display("FIGURE shift_from_ns %0.3f", $realtime);
+      scan_clk = 1;
+      #(SCAN_INPUT_DELAY);
+      sent[cycle] = 8'($urandom);
+      scan_in = sent[cycle];
+      #(SHIFT_PERIOD / 2 - SCAN_INPUT_DELAY);
+      scan_clk = 0;
+      #(SHIFT_PERIOD / 2 - SCAN_STROBE_AHEAD);
+      seen[cycle] = scan_out;
+      #(SCAN_STROBE_AHEAD);
+    end
+    $display("FIGURE shift_to_ns %0.3f", $realtime);
+
+    // check that the RTL holds scan_out low
+    if (chains == 0) begin
+      int high = 0;
+      for (int cycle = 0; cycle < total; cycle++)
+        if (seen[cycle] !== 8'h00)
+          high++;
+      if (high > 0)
+        fail($sformatf("scan_out was not low in %0d cycles; the RTL ties it low, and a netlist takes +chains=8", high));
+      else
+        note("scan_out stayed low in every cycle, as the RTL ties it");
+    end
+
+    // find the length of each chain from the counted cycles
+    for (int c = 0; c < chains; c++) begin
+      int lag = -1;
+      for (int candidate = 1; candidate <= fill && lag < 0; candidate++) begin
+        bit same = 1;
+        for (int cycle = fill; cycle < total && same; cycle++)
+          same = seen[cycle][c] === sent[cycle - candidate][c];
+        if (same)
+          lag = candidate;
+      end
+      if (lag < 0)
+        fail($sformatf("chain %0d: the scan_in[%0d] bits did not come out of scan_out[%0d] within %0d cycles", c, c, c,
+                       fill));
+      else
+        note($sformatf("chain %0d: scan_out[%0d] gave back every scan_in[%0d] bit %0d cycles later", c, c, c, lag));
+    end
+  endtask
+
   // Test selection
 
   // A run names one test or a list separated by commas, and runs them in that order
@@ -1435,7 +1636,8 @@ module afd_tb;
       end
     foreach (tests[i])
       if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
-                             "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed"})) begin
+                             "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
+                             "monitor_power", "shift_power"})) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
       end
@@ -1586,6 +1788,26 @@ module afd_tb;
     take_turn("directed", mine);
     if (mine) begin
       test_directed();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("monitor_power", mine);
+    if (mine) begin
+      test_monitor_power();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("shift_power", mine);
+    if (mine) begin
+      test_shift_power();
       end_turn();
     end
   end
