@@ -68,14 +68,14 @@
     void'($urandom(seed));
   end
 
-  // Rising edges of pll_clk, xtal_clk, smp_clk and axi_clk, counted while measuring is set
-  bit measuring = 0;
+  // Rising edges of pll_clk, xtal_clk, smp_clk and axi_clk, counted while counting_edges is set
+  bit counting_edges = 0;
   int clock_edges[4];
   realtime clock_first[4];
   realtime clock_last[4];
 
   function automatic void count_edge(int index, logic level);
-    if (!measuring || !level)
+    if (!counting_edges || !level)
       return;
     if (clock_edges[index] == 0)
       clock_first[index] = $realtime;

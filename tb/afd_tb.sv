@@ -1507,10 +1507,10 @@ module afd_tb;
     // count whole monitor dwells
     $display("FIGURE monitor_from_ns %0.3f", $realtime);
     clock_edges = '{default: 0};
-    measuring = 1;
+    counting_edges = 1;
     for (int d = 1; d <= dwells; d++)
       next_monitor_dwell(monitored, peak, $sformatf("counted monitor dwell %0d", d));
-    measuring = 0;
+    counting_edges = 0;
     $display("FIGURE monitor_to_ns %0.3f", $realtime);
 
     // check the periods that the run applied against the monitor constraints
