@@ -1062,6 +1062,7 @@ module afd_tb;
   // flight, so it answers at least 6 cycles later. No samples are sent, so nothing counts meanwhile.
   task automatic check_window_latency();
     int during[2];
+    int line_during;
     int idle[8];
     int fastest;
     int monitor, running, group;
@@ -1075,7 +1076,8 @@ module afd_tb;
       words[6 + m] = event_address(m, 9);
     end
 
-    // read each event memory during its clear, which is the longest
+    // read line memory 0 during its clear, which is the shortest, then each event memory during its own
+    window_latency(words[0], line_during);
     for (int m = 0; m < 2; m++)
       window_latency(words[6 + m], during[m]);
     read_mode(monitor, running, group);
@@ -1099,6 +1101,8 @@ module afd_tb;
     foreach (idle[m])
       if (idle[m] < fastest)
         fastest = idle[m];
+    note($sformatf("window reads on the crystal: line memory 0 %0d cycles during the clear, %0d idle", line_during,
+                   idle[0]));
     note($sformatf("window reads on the crystal: event memories %0d and %0d cycles during the clear, %0d and %0d idle",
                    during[0], during[1], idle[6], idle[7]));
     foreach (idle[m])
@@ -1109,6 +1113,9 @@ module afd_tb;
       if (during[m] < idle[6 + m] + 6)
         fail($sformatf("window read 0x%04h during the clear answered in %0d cycles, %0d idle: no wait behind the clear",
                        words[6 + m], during[m], idle[6 + m]));
+    if (line_during < idle[0] + 6)
+      fail($sformatf("window read 0x%04h during the clear answered in %0d cycles, %0d idle: no wait behind the clear",
+                     words[0], line_during, idle[0]));
   endtask
 
   task automatic test_crystal_start();
