@@ -5,8 +5,8 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s03 is a ``make signoff`` of commit c86a0f9
-from a clean checkout, and its views are the hand-off set of release 1.0.
+names the run that made it. Run s06 is a ``make signoff`` of commit 7a93975
+from a clean checkout, and its views are the hand-off set of release 1.0.1.
 
 Block and power
 ---------------
@@ -31,24 +31,55 @@ two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is 1.37 mV (0.076% of 1.8 V) on the worst
-rail, with 5 mW for each SRAM and the grid fed at every met5 strap from ideal
-supplies (run s03, estimate). Your drop up to the straps adds to it, and both
-together must stay within the specification's 3% per rail.
+The static IR drop inside the block is at most 1.37 mV (0.076% of
+1.8 V), in acquisition. Each mode was measured on a workload of its own, with
+5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
+Your drop up to the straps adds to the block's, and both together must stay
+within the specification's 3% per rail.
 
-============= ================ ==============================================
-Mode          Power (mW)       Source
-============= ================ ==============================================
-Acquisition   111.1            the workload run (test=workload, seed 2) at
-                               tt, run s03, estimate
-Monitor       not measured     no workload run stays in monitor
-Scan shift    not measured     no shift activity was simulated
-============= ================ ==============================================
+============= ========== ================== ============================
+Mode          Power (mW) Static IR drop     Workload
+============= ========== ================== ============================
+Acquisition   111.9      0.076% (1.37 mV)   test=workload, seed 2
+Monitor       66.4       0.052% (0.94 mV)   test=monitor_power, seed 13
+Scan shift    76.2       0.049% (0.88 mV)   test=shift_power, seed 14
+============= ========== ================== ============================
 
-The workload run spends all its dwells in acquisition and makes one round
-trip to the crystal with no dwell running, so its figure stands for
-acquisition. The SRAMs take 70.3 mW of it and the clock network 17.8 mW
-(run s03).
+Each figure is the sign-off command's power and ir checks on the final
+netlist with its extracted parasitics at tt_025C_1v80, in run s06. The
+acquisition figure comes from ``signoff/afd.toml``, and the other two from
+``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
+``signoff/afd-power-shift.toml`` with the same settings and another
+workload. Activity comes from the testbench run on that netlist without cell
+delays, so glitch power is not counted.
+
+* Acquisition: every dwell of the run in acquisition, with ``det_clk`` at
+  81 MHz from ``pll_clk``, and one round trip to the crystal with no dwell
+  running (the whole run, 2,315 us).
+* Monitor: one acquisition dwell decides and locks channel 1, and the
+  engine then runs from the crystal (``det_clk`` at 27 MHz) and follows
+  channel 1. Only four whole monitor dwells are counted (1,872 us).
+  ``pll_clk`` keeps running at 81 MHz, and the AXI master reads a status
+  register every 10 us.
+* Scan shift: ``test_mode`` and ``scan_en`` high and random bits on all
+  eight ``scan_in`` pins at the 50 ns ``scan_clk`` period, with the
+  functional clocks running behind the test muxes. Only the 1,400 cycles
+  after every chain is full are counted (70 us).
+
+============= ========= ========= ======= ===== ========== ============= =====
+Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
+============= ========= ========= ======= ===== ========== ============= =====
+Acquisition   60.0      11.8      0.1     18.6  21.5       1.5           70.3
+Monitor       21.8      4.5       0.1     7.1   8.7        0.4           50.2
+Scan shift    23.9      12.2      0.1     6.9   12.9       8.8           47.6
+============= ========= ========= ======= ===== ========== ============= =====
+
+All figures are in mW. The last four columns add up to the mode's power. The
+SRAM column holds the specification's 5 mW for each SRAM (40 mW in all),
+which the checks add in every mode whatever the SRAMs do, and what their
+Liberty gives for the simulated activity. The internal, switching and leakage
+columns leave the 40 mW out. The SRAMs have typical views only, so every
+figure here is an estimate.
 
 Pins
 ----
@@ -101,19 +132,19 @@ The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers and SRAM clock pins, and the 23 clock-gate inputs,
 which stand ahead of their registers, are listed apart. The figures come from
-``make views`` on the final layout of run s03. The SRAM clock pins rest on a
+``make views`` on the final layout of run s06. The SRAM clock pins rest on a
 typical view at every corner, so the ss and ff figures are estimates there.
 
 ===== ============== ==================== ========= ==================== ====================
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.048 to 3.544       0.497     1.860 to 2.881       1.860 to 3.544
-acq   tt_025C_1v80   1.689 to 1.994       0.306     1.019 to 1.584       1.019 to 1.994
-acq   ff_n40C_1v95   1.136 to 1.358       0.222     0.684 to 1.068       0.684 to 1.358
-mon   ss_100C_1v60   3.037 to 3.534       0.497     1.849 to 2.870       1.849 to 3.534
-mon   tt_025C_1v80   1.686 to 1.991       0.306     1.017 to 1.581       1.017 to 1.991
-mon   ff_n40C_1v95   1.137 to 1.359       0.222     0.684 to 1.068       0.684 to 1.359
+acq   ss_100C_1v60   3.060 to 3.470       0.410     1.788 to 2.701       1.788 to 3.470
+acq   tt_025C_1v80   1.701 to 1.954       0.253     0.985 to 1.495       0.985 to 1.954
+acq   ff_n40C_1v95   1.145 to 1.340       0.194     0.665 to 1.014       0.665 to 1.340
+mon   ss_100C_1v60   3.106 to 3.517       0.410     1.835 to 2.748       1.835 to 3.517
+mon   tt_025C_1v80   1.726 to 1.979       0.253     1.010 to 1.521       1.010 to 1.979
+mon   ff_n40C_1v95   1.162 to 1.357       0.194     0.682 to 1.031       0.682 to 1.357
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -122,7 +153,10 @@ decoders, and for at most 0.6 ns of skew. Both are met at the registers and
 SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
 clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
 because the gate and the buffers behind it stand between them. The midpoint
-of the registers at ss is about 3.29 ns in both modes.
+of the registers at ss is about 3.27 ns in acq and 3.31 ns in mon. The ECO
+pads every ``det_clk`` leaf whose routed sinks reach below 3.06 ns, so the
+early end of the window is set by design and not by where the placement puts
+the smallest leaves.
 
 Changing the clock source
 -------------------------
@@ -208,28 +242,138 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s03):
+(``make views`` on the final layout of run s06):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   0.000             0.429
-mon   0.000             0.429
-shift 0.000             0.521
+acq   0.942             0.513
+mon   3.092             0.513
+shift 3.655             0.522
 ===== ================= ================
 
-The worst setup slack is zero in each mode because a scan lockup latch
-borrows time from the next phase (4.15 ns of the 5.83 ns it may borrow in
-acq). The worst path between registers has +0.937 ns in acq, +2.390 ns in
-mon and +1.867 ns in shift at ss in the sign-off run. Hold at ff_n40C_1v95 is
-the tighter figure, 0.091 ns in acq and mon in run s03. Every timing figure rests in part on the typical-only SRAM views, which
-the constraints derate by 10%, so the SRAM paths are estimates.
+The sign-off command's own timing of run s06 gives a worst setup slack at
+ss_100C_1v60 of +1.074 ns in acq, +3.147 ns in mon and +3.778 ns in shift, and no scan lockup latch borrows time in any
+mode. Hold at ff_n40C_1v95 is the tighter figure, 0.082 ns in run s06. Every timing
+figure rests in part on the typical-only SRAM views, which the constraints
+derate by 10%, so the SRAM paths are estimates.
 
 Each timing model holds one mode at one corner, as written with that corner
 alone, so that the fast models keep the fast clock-to-output. In the acq
-models the ``det_clk`` arcs are related to ``pll_clk``, and in the mon models
-to ``xtal_clk``. The models have no port driving cell, and they leave out the
-bounds on the internal clock crossings, which lie wholly inside the block.
+models the ``det_clk`` arcs are related to ``pll_clk``, in the mon models to
+``xtal_clk``, and in the shift models every arc is related to ``scan_clk``.
+The models have no port driving cell, and they leave out the bounds on the
+internal clock crossings, which lie wholly inside the block.
+
+Read each model with the mode's 5% derates in force on its instance, as the
+stand-alone constraints set them (``set_timing_derate -early 0.95`` and
+``-late 1.05``). The setup and hold values of a model already contain the
+derates and are not changed by a cell-delay derate. Its clock-to-output arcs
+are written without them and are meant to be derated like any cell. With the
+model left out of the derate, the late clock-to-output comes out 0.21 to
+0.32 ns short at ss_100C_1v60.
+
+The models give ``clk_sel`` and the three resets setup arcs against their
+clock port, with the insertion delay inside the block counted in, and no hold
+arcs. The stand-alone constraints bound these inputs with ``set_max_delay
+-ignore_clock_latency``, which a Liberty model can't hold. Applied to the
+model pin, that bound leaves out the insertion delay (in acq at
+ss_100C_1v60, ``det_rst_n`` shows 12.66 ns of slack on the model against
+9.55 ns in flat timing), so time these inputs against the model's setup arcs,
+or bound them in flat timing.
+
+Scan shift model
+----------------
+
+The shift models are written from the scan shift constraints, with
+``test_mode`` and ``scan_en`` at 1, so ``scan_clk`` clocks every register
+through the test muxes. Figures count from the ideal ``scan_clk`` edge with
+the ``buf_4`` driver and 20 fF load of the constraints, so they include the
+insertion delay inside the block, which is why setup figures are negative and
+hold figures positive.
+
+======================================= ================ =====================================
+Ports                                   Arcs             Against ``scan_clk``
+======================================= ================ =====================================
+``scan_in[7:2]``                        setup, hold      rising edge
+``scan_in[1:0]``                        setup, hold      falling edge (the chains start at the
+                                                         clock mux enables)
+``scan_out[7:0]``                       clock-to-output  rising edge
+``smp_data``, ``smp_valid``,            setup, hold      rising edge
+``s_axi_*`` inputs
+``dec_*``, ``s_axi_*`` outputs          clock-to-output  rising edge
+``clk_sel``, ``det_rst_n``,             setup only       rising or falling edge
+``smp_rst_n``, ``axi_rst_n``
+``pll_clk``, ``xtal_clk``, ``smp_clk``, none             held off by ``test_mode``, or constant
+``axi_clk``, ``test_mode``, ``scan_en``
+======================================= ================ =====================================
+
+``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` reach no register and have no
+arc in any mode.
+
+Timing models against flat timing
+---------------------------------
+
+``make views-compare`` compares every model with flat timing of the hand-off
+netlist. For each mode and corner, one session reads ``afd.v`` with that
+corner's SPEF and the mode's stand-alone constraints. A second session reads
+the model as the only cell of a top with the same ports, and the same
+constraints less the commands on pins and cells inside the block, which the
+model already holds. There ``det_clk`` is created on its master's port, and
+the port budgets count from the clock port. Both sessions keep the ``buf_4``
+driver on every input and 20 fF on every output, and give ``clk_sel`` and the
+resets a budget of 0 against no clock, so that their bound times them as the
+model does. Each writes every port's setup, hold and early and late
+clock-to-output for each clock, edge and transition that checks it. The
+comparison fails on a figure beyond its tolerance, on a figure or port that
+only one side has, and on a file that it can't read, and ``make
+views-self-test`` shows it failing on faulty copies of a model.
+
+The two sides time the same netlist, parasitics, driver, load and derates, so
+they differ only where the model stands in for the block. Each term below was
+measured by moving both sides onto the tables' index points (an input slew of
+0 ns in place of the ``buf_4`` driver, no load beyond the output pin, or
+both) in acq and shift at each corner, and is the largest change of any one
+figure, which came at ss_100C_1v60. Each sum is rounded up to the next 5 ps.
+
+==================================== ================== ====================
+Term                                 Setup and hold     Clock-to-output
+==================================== ================== ====================
+at the tables' index points          0.1 ps             10.9 ps late, 5.1 ps
+                                                        early
+interpolation at the ``buf_4`` slews 1.8 ps             5.0 ps
+interpolation at 20 fF               does not apply     4.4 ps
+sum                                  1.9 ps             20.3 ps
+tolerance                            5 ps               25 ps
+==================================== ================== ====================
+
+Even at its own index points a late output table stands up to 10.9 ps later,
+and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
+on the safe side there. The worst difference, model less flat, in run s06:
+
+===== ============== ======== ======== ======== ========
+Mode  Corner         Setup    Hold     Out late Out early
+===== ============== ======== ======== ======== ========
+acq   ss_100C_1v60   +0.0015  -0.0012  +0.0100  -0.0046
+acq   tt_025C_1v80   -0.0005  +0.0006  +0.0044  -0.0021
+acq   ff_n40C_1v95   +0.0004  +0.0004  +0.0020  -0.0011
+mon   ss_100C_1v60   +0.0015  -0.0012  +0.0100  -0.0045
+mon   tt_025C_1v80   -0.0005  +0.0006  +0.0043  -0.0020
+mon   ff_n40C_1v95   +0.0004  +0.0004  +0.0021  -0.0011
+shift ss_100C_1v60   -0.0014  +0.0016  +0.0109  -0.0043
+shift tt_025C_1v80   -0.0007  +0.0007  +0.0043  -0.0014
+shift ff_n40C_1v95   -0.0005  +0.0005  +0.0024  -0.0010
+===== ============== ======== ======== ======== ========
+
+The comparison runs in the timer that wrote the models. Both sides were also
+run once by hand in a second static timer, of the kind that the sign-off
+command runs, on the layout of run s03. It read the models alike, within
+0.1 ps, but its flat timing of the same netlist and parasitics put the outputs
+up to 15 ps later, and against it the models were up to 17 ps optimistic on
+setup and hold (shift at ss_100C_1v60) and up to 13 ps early on the late
+clock-to-output. That lies beyond the 5 ps tolerance and is not checked by
+``make views-compare``. Where you sign off the chip in such a timer, allow
+20 ps at the block's ports.
 
 Figures that are estimates
 --------------------------
@@ -256,6 +400,7 @@ View                                Content
                                     met5, obstructions on li1 to met4 over the whole block
 ``afd_top_acq_ss.lib`` (tt, ff)     timing model of acquisition at each corner
 ``afd_top_mon_ss.lib`` (tt, ff)     timing model of monitor at each corner
+``afd_top_shift_ss.lib`` (tt, ff)   timing model of scan shift at each corner
 ``afd.v``                           routed netlist with the scan chains stitched
 ``afd_ss.spef`` (tt, ff)            extracted parasitics at each corner
 ``afd_acq.sdc`` (mon, shift)        stand-alone constraints of each mode
@@ -267,6 +412,5 @@ The abstract check compares the pins, their sides and layers, the supply
 pins and the obstructions with the final DEF. The constraints check reads each
 file on ``afd.v`` alone, matches every name in it, and compares the loaded
 constraints and the worst slack with those of the project's own files.
-``make views-self-test`` shows that both checks, and the insertion report,
-fail on faulty copies. The timing models were not compared with a flat timing
-run of the netlist.
+``make views-self-test`` shows that both checks, the insertion report and
+the model comparison fail on faulty copies.

@@ -149,8 +149,9 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
      - 0.5
    * - crystal_start
      - 12
-     - Reset on the crystal with ``pll_clk`` stopped: window reads of both
-       event memories during the power-up clear and of all eight memories
+     - Reset on the crystal with ``pll_clk`` stopped: window reads of line
+       memory 0 and both event memories during the power-up clear and of all
+       eight memories
        once it is over (see below), monitor at once on channel 0 (the reset
        value of ``MON_CH``), one-line monitor dwells until the count ``N``
        stands at 15, the move to ``pll_clk``, two groups, and a second entry
@@ -323,6 +324,13 @@ floorplan check, and the trees in ``tests/clock`` for the clock tree check.
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design against the floorplan settings.
+   * - ``scripts/check_models.tcl``
+     - Each hand-off timing model (acq, mon and shift at ss, tt and ff)
+       against flat timing of the hand-off netlist with that corner's SPEF,
+       under the mode's stand-alone constraints: every input's setup and hold
+       within 5 ps and every output's clock-to-output within 25 ps
+       (``make views-compare``). ``tests/views/check_model_faults.sh`` shows
+       it failing on faulty copies of a model.
 
 Coverage and mutants
 --------------------

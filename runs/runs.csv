@@ -24,3 +24,7 @@ b08-7,final,"positive, not recorded","positive, not recorded","positive, not rec
 b08-8,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,not recorded,101,0,not measured,not measured,"double spacing on 82 trunk nets, padding 0.3 ns below the latest region; det_clk 3.010-3.614 ns acq, skew 0.604 ns; reverted"
 b08-10,final,"positive, not recorded","positive, not recorded","positive, not recorded",0.000,0.090,103,0,not measured,not measured,"one delay chain per clock-mux leg, commit 320d266; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon, skew 0.497 ns; clock tree check passes"
 s03,signoff,0.000,0.000,0.000,0.000,0.091,103,0,525860,44295,"clean checkout of c86a0f9 by make signoff; setup slack is 0.000 where a scan lockup latch borrows, worst register paths +0.937 acq, +2.390 mon, +1.867 shift at ss; det_clk 3.048-3.544 ns acq, 3.037-3.534 ns mon; overflow is the last global route, 103 tracks over on 79 edges, none short"
+b09-1,final,0.942,3.092,3.656,0.000,0.092,126,0,not measured,not measured,"no lockup latch after a falling-edge leg enable, 3 latches left and none borrows; det_clk 2.977-3.470 ns acq, 3.023-3.517 ns mon, skew 0.494 ns, below the window"
+b09-2,final,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not measured,not measured,"b09-1 with regions padded to 0.12 ns below the latest; det_clk 2.972-3.510 ns acq, 3.003-3.540 ns mon, skew 0.538 ns; reverted"
+b09-3,cts,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"b09-1 with leaves padded to 3.22 ns at the clock tree stage; no leaf fell short on the estimate, so the tree equalled b09-1's; reverted"
+b09-4,final,0.942,3.092,3.655,0.000,0.092,126,0,not measured,not measured,"b09-1 with 62 leaves below 3.06 ns padded in the ECO, commit 5cf2e65; det_clk 3.060-3.470 ns acq, 3.106-3.517 ns mon, skew 0.410 ns; clock tree check passes"
