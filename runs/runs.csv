@@ -28,3 +28,6 @@ b09-1,final,0.942,3.092,3.656,0.000,0.092,126,0,not measured,not measured,"no lo
 b09-2,final,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not measured,not measured,"b09-1 with regions padded to 0.12 ns below the latest; det_clk 2.972-3.510 ns acq, 3.003-3.540 ns mon, skew 0.538 ns; reverted"
 b09-3,cts,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"b09-1 with leaves padded to 3.22 ns at the clock tree stage; no leaf fell short on the estimate, so the tree equalled b09-1's; reverted"
 b09-4,final,0.942,3.092,3.655,0.000,0.092,126,0,not measured,not measured,"b09-1 with 62 leaves below 3.06 ns padded in the ECO, commit 5cf2e65; det_clk 3.060-3.470 ns acq, 3.106-3.517 ns mon, skew 0.410 ns; clock tree check passes"
+s04,signoff,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"clean checkout of 1811cc8 by make signoff; SIGNOFF FAIL on one unlisted crossing in mon (PLL leg enable into u_pll_active_sync), switching checks stopped at a bench name clash; final DEF identical to b09-4"
+s06,signoff,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"clean checkout of 7a93975 by make signoff; SIGNOFF PASS, 29 passed with lock; every project check passed; det_clk 3.060-3.470 ns acq, 3.106-3.517 ns mon, skew 0.410 ns; no lockup latch borrows; overflow is the last global route, 126 tracks over on 101 edges, none short"
+r101,release,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"signoff run --release in the working tree at commit 8454348 on the build of s06; SIGNOFF PASS, 30 passed, lock and record included; mutants 26 of 30 and 18 of 20"
