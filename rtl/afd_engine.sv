@@ -425,43 +425,48 @@ module afd_engine #(
 
   // SRAM macros
   sram_line u_hist_line0 (
-    .clk  (clk),
-    .csb  (line_csb[0]),
-    .web  (line_web[0]),
-    .addr (line_mem_addr[0]),
-    .din  (line_din[0]),
-    .dout (line_dout[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (line_csb[0]),
+    .web     (line_web[0]),
+    .addr    (line_mem_addr[0]),
+    .din     (line_din[0]),
+    .dout    (line_dout[0])
   );
 
   sram_line u_hist_line1 (
-    .clk  (clk),
-    .csb  (line_csb[1]),
-    .web  (line_web[1]),
-    .addr (line_mem_addr[1]),
-    .din  (line_din[1]),
-    .dout (line_dout[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (line_csb[1]),
+    .web     (line_web[1]),
+    .addr    (line_mem_addr[1]),
+    .din     (line_din[1]),
+    .dout    (line_dout[1])
   );
 
   sram_line u_hist_line2 (
-    .clk  (clk),
-    .csb  (line_csb[2]),
-    .web  (line_web[2]),
-    .addr (line_mem_addr[2]),
-    .din  (line_din[2]),
-    .dout (line_dout[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (line_csb[2]),
+    .web     (line_web[2]),
+    .addr    (line_mem_addr[2]),
+    .din     (line_din[2]),
+    .dout    (line_dout[2])
   );
 
   sram_line u_hist_line3 (
-    .clk  (clk),
-    .csb  (line_csb[3]),
-    .web  (line_web[3]),
-    .addr (line_mem_addr[3]),
-    .din  (line_din[3]),
-    .dout (line_dout[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (line_csb[3]),
+    .web     (line_web[3]),
+    .addr    (line_mem_addr[3]),
+    .din     (line_din[3]),
+    .dout    (line_dout[3])
   );
 
   sram_level u_hist_level0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_csb  (level_write_csb[0]),
     .write_addr (level_write_addr[0]),
     .write_data (level_write_data[0]),
@@ -472,6 +477,7 @@ module afd_engine #(
 
   sram_level u_hist_level1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_csb  (level_write_csb[1]),
     .write_addr (level_write_addr[1]),
     .write_data (level_write_data[1]),
@@ -481,21 +487,23 @@ module afd_engine #(
   );
 
   sram_event u_event0 (
-    .clk  (clk),
-    .csb  (event_csb[0]),
-    .web  (event_web[0]),
-    .addr (event_mem_addr[0]),
-    .din  (event_din[0]),
-    .dout (event_dout[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (event_csb[0]),
+    .web     (event_web[0]),
+    .addr    (event_mem_addr[0]),
+    .din     (event_din[0]),
+    .dout    (event_dout[0])
   );
 
   sram_event u_event1 (
-    .clk  (clk),
-    .csb  (event_csb[1]),
-    .web  (event_web[1]),
-    .addr (event_mem_addr[1]),
-    .din  (event_din[1]),
-    .dout (event_dout[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (event_csb[1]),
+    .web     (event_web[1]),
+    .addr    (event_mem_addr[1]),
+    .din     (event_din[1]),
+    .dout    (event_dout[1])
   );
 
 endmodule

@@ -2,6 +2,7 @@
 
 module sram_level (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_csb,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -10,19 +11,43 @@ module sram_level (
   output logic [31:0] read_data
 );
 
+  logic        csb0;
+  logic        csb1;
+  logic        clk0;
+  logic        clk1;
   logic [31:0] unused_dout0;
+
+  // deselect both ports in scan shift
+  assign csb0 = write_csb | scan_en;
+  assign csb1 = read_csb | scan_en;
+
+  // clock each port only in the cycles that select it
+  // Each gate passes the whole high phase and the falling edge of a selected cycle, at which the macro reads.
+  clk_gate u_clk0_gate (
+    .clk         (clk),
+    .enable      (!csb0),
+    .test_enable (1'b0),
+    .gclk        (clk0)
+  );
+
+  clk_gate u_clk1_gate (
+    .clk         (clk),
+    .enable      (!csb1),
+    .test_enable (1'b0),
+    .gclk        (clk1)
+  );
 
   // write on port 0 and read on port 1
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
-    .clk0   (clk),
-    .csb0   (write_csb),
+    .clk0   (clk0),
+    .csb0   (csb0),
     .web0   (1'b0),
     .wmask0 (4'b1111),
     .addr0  (write_addr),
     .din0   (write_data),
     .dout0  (unused_dout0),
-    .clk1   (clk),
-    .csb1   (read_csb),
+    .clk1   (clk1),
+    .csb1   (csb1),
     .addr1  (read_addr),
     .dout1  (read_data)
   );

@@ -2,6 +2,7 @@
 
 module sram_line (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
   input  logic [8:0]  addr,
@@ -9,20 +10,32 @@ module sram_line (
   output logic [31:0] dout
 );
 
+  logic        csb0;
+  logic        clk0;
   logic [31:0] unused_dout1;
 
-  // use port 0 only
-  // Port 1 runs on the port 0 clock with csb1 held high, which keeps its clock pin
-  // timed and the port deselected.
+  // deselect the port in scan shift
+  assign csb0 = csb | scan_en;
+
+  // clock port 0 only in the cycles that select it
+  // The gate passes the whole high phase and the falling edge of a selected cycle, at which the macro reads.
+  clk_gate u_clk0_gate (
+    .clk         (clk),
+    .enable      (!csb0),
+    .test_enable (1'b0),
+    .gclk        (clk0)
+  );
+
+  // Port 1 is never selected, so its clock is held low and its flops never load.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0   (clk),
-    .csb0   (csb),
+    .clk0   (clk0),
+    .csb0   (csb0),
     .web0   (web),
     .wmask0 (4'b1111),
     .addr0  (addr),
     .din0   (din),
     .dout0  (dout),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout1)
