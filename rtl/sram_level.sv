@@ -15,24 +15,29 @@ module sram_level (
   logic        csb1;
   logic        clk0;
   logic        clk1;
+  logic        selected;
   logic [31:0] unused_dout0;
 
   // deselect both ports in scan shift
   assign csb0 = write_csb | scan_en;
   assign csb1 = read_csb | scan_en;
+  assign selected = !(csb0 && csb1);
 
-  // clock each port only in the cycles that select it
+  // clock both ports in exactly the cycles that select either port
   // Each gate passes the whole high phase and the falling edge of a selected cycle, at which the macro reads.
+  // A port keeps its row open until its next rising edge, so both ports take every edge. Otherwise port 1
+  // could still hold the row of its last read open while port 0 writes into that row. The two clock pins lie
+  // at opposite corners of the macro, so each has a gate of its own.
   clk_gate u_clk0_gate (
     .clk         (clk),
-    .enable      (!csb0),
+    .enable      (selected),
     .test_enable (1'b0),
     .gclk        (clk0)
   );
 
   clk_gate u_clk1_gate (
     .clk         (clk),
-    .enable      (!csb1),
+    .enable      (selected),
     .test_enable (1'b0),
     .gclk        (clk1)
   );
