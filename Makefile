@@ -498,7 +498,9 @@ check-switch-netlist:
 
 # Power and static IR drop in monitor and scan shift
 # Each mode has its own configuration, which shares every setting but the
-# power workload with signoff/afd.toml, and only the power and ir checks run.
+# power workload and its power goal with signoff/afd.toml. The goals check
+# judges every goal of the configuration, so the bench and placement checks,
+# which measure the other two, run with power and ir.
 POWER_MODES := mon shift
 POWER_TARGETS := $(foreach mode,$(POWER_MODES),power-$(mode))
 .PHONY: power-modes $(POWER_TARGETS)
@@ -506,7 +508,7 @@ power-modes: $(POWER_TARGETS)
 
 $(POWER_TARGETS): power-%: final
 	@mkdir -p build/signoff
-	signoff run signoff/afd-power-$*.toml --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/afd.power-$* \
+	signoff run signoff/afd-power-$*.toml --only bench,placement,power,ir,goals -j $(SIGNOFF_THREADS) --out build/signoff/afd.power-$* \
 	  | tee build/signoff/afd.power-$*.log
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' build/signoff/afd.power-$*.log
 

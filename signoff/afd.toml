@@ -5,3 +5,8 @@ include = "signoff/afd.common.toml"
 # The bench names each run by its test and seed.
 [power]
 workload = "test=workload,seed=2"
+
+# Release 1.1 target for acquisition power at tt
+[[goal]]
+figure = "power_mw"
+max = 85.0
