@@ -393,7 +393,7 @@ SIGNOFF_OUT := build/signoff/afd
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
-SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test scan-shift scan-self-test clock-tree clock-self-test \
+SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test \
   floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
@@ -447,6 +447,13 @@ check-xprop-netlist:
 
 check-xprop-self-test:
 	scripts/check_xprop.sh --self-test --out $(CHECK_DIR)/xprop-self-test
+
+# Drive the SRAM wrappers against the open-row rule of the macros
+check-sram-ports:
+	scripts/check_sram_ports.sh --out $(CHECK_DIR)/sram-ports
+
+check-sram-self-test:
+	scripts/check_sram_ports.sh --self-test --out $(CHECK_DIR)/sram-self-test
 
 # Shift through every chain of the final netlist
 check-scan-shift:
