@@ -173,6 +173,7 @@ module afd_engine #(
   ) u_sched (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .mode_mon            (mode_mon),
     .enable              (enable),
     .mon_channel_setting (mon_channel),

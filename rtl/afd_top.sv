@@ -120,6 +120,7 @@ module afd_top #(
   for (genvar n = 0; n < 8; n++) begin : gen_fifo
     smp_fifo u_fifo (
       .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .wr_clk      (smp_clk_int),
       .wr_rst_n    (smp_reset_n),
       .wr_data     (smp_data[10*n +: 10]),
@@ -163,7 +164,8 @@ module afd_top #(
     .csr_wstrb     (csr_wstrb),
     .csr_done      (csr_done),
     .csr_rdata     (csr_rdata),
-    .csr_err       (csr_err)
+    .csr_err       (csr_err),
+    .scan_en       (scan_en)
   );
 
   // run the engine

@@ -5,6 +5,7 @@ module chan_sched #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    mode_mon,
 
   // configuration
@@ -351,37 +352,72 @@ module chan_sched #(
   end
 
   // count the samples of each lane down to the dwell end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_done <= '1;
-      remaining <= '0;
-    end else if (state == LOAD) begin
-      lane_done <= ~lane_used;
-      for (int k = 0; k < CH_PAR; k++) begin
-        remaining[k] <= target;
-      end
-    end else begin
-      for (int k = 0; k < CH_PAR; k++) begin
+  for (genvar k = 0; k < CH_PAR; k++) begin : g_count
+    logic        count_clk;
+    logic        done;
+    logic [18:0] left;
+
+    // Gate the lane's count between its samples, open in reset
+    clk_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((state == LOAD) | lane_sample_valid[k] | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done <= 1'b1;
+        left <= '0;
+      end else if (state == LOAD) begin
+        done <= ~lane_used[k];
+        left <= target;
+      end else begin
         if (lane_sample_valid[k]) begin
-          remaining[k] <= (lane_mark[k] == 2'd1) ? remaining_less_two[k] : remaining_less_one[k];
+          left <= (lane_mark[k] == 2'd1) ? remaining_less_two[k] : remaining_less_one[k];
         end
         if (finishing[k]) begin
-          lane_done[k] <= 1'b1;
+          done <= 1'b1;
         end
       end
     end
+
+    assign lane_done[k] = done;
+    assign remaining[k] = left;
   end
 
-  // count marked entries per channel
+  // register the popped entries and their marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_q <= '0;
       mark_q <= '0;
-      skipped <= '0;
-      lost <= '0;
     end else begin
       pop_q <= fifo_pop;
       mark_q <= fifo_mark;
+    end
+  end
+
+  // Gate the slip counters while no marked entry is popped, open in reset
+  logic [7:0] marked;
+  logic       slip_clk;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_marked
+    assign marked[c] = pop_q[c] && (mark_q[c] != 2'd0);
+  end
+
+  clk_gate u_slip_gate (
+    .clk         (clk),
+    .enable      ((marked != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (slip_clk)
+  );
+
+  // count marked entries per channel
+  always_ff @(posedge slip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipped <= '0;
+      lost <= '0;
+    end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (pop_q[c] && mark_q[c] == 2'd1) begin
           skipped[c] <= skipped[c] + 1'b1;

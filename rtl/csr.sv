@@ -103,18 +103,34 @@ module csr #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_q <= 1'b0;
+    end else begin
+      req_q <= csr_req;
+    end
+  end
+
+  // Gate the request fields and the answer between requests, and keep both
+  // gates open in reset so that a reset held from the start clears them.
+  logic request_gclk;
+  logic answer_gclk;
+
+  clk_gate u_request_gate (
+    .clk         (clk),
+    .enable      (csr_req || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       write_q <= 1'b0;
       addr_q <= '0;
       wdata_q <= '0;
       wstrb_q <= '0;
-    end else begin
-      req_q <= csr_req;
-      if (csr_req) begin
-        write_q <= csr_write;
-        addr_q <= {csr_addr[15:2], 2'b00};
-        wdata_q <= csr_wdata;
-        wstrb_q <= csr_wstrb;
-      end
+    end else if (csr_req) begin
+      write_q <= csr_write;
+      addr_q <= {csr_addr[15:2], 2'b00};
+      wdata_q <= csr_wdata;
+      wstrb_q <= csr_wstrb;
     end
   end
 
@@ -193,8 +209,6 @@ module csr #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       csr_done <= 1'b0;
-      csr_rdata <= '0;
-      csr_err <= 1'b0;
       mem_wait <= 1'b0;
     end else begin
       csr_done <= 1'b0;
@@ -202,21 +216,42 @@ module csr #(
         if (mem_done) begin
           mem_wait <= 1'b0;
           csr_done <= 1'b1;
-          csr_rdata <= mem_data;
-          csr_err <= 1'b0;
         end
       end else if (req_q) begin
         if (write_q) begin
           csr_done <= 1'b1;
-          csr_rdata <= '0;
-          csr_err <= (hit_rw == '0);
         end else if (hit_window) begin
           mem_wait <= 1'b1;
         end else begin
           csr_done <= 1'b1;
-          csr_rdata <= read_value;
-          csr_err <= (hit_rw == '0) && !hit_read_only;
         end
+      end
+    end
+  end
+
+  clk_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (mem_wait || req_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (answer_gclk)
+  );
+
+  always_ff @(posedge answer_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      csr_rdata <= '0;
+      csr_err <= 1'b0;
+    end else if (mem_wait) begin
+      if (mem_done) begin
+        csr_rdata <= mem_data;
+        csr_err <= 1'b0;
+      end
+    end else if (req_q) begin
+      if (write_q) begin
+        csr_rdata <= '0;
+        csr_err <= (hit_rw == '0);
+      end else if (!hit_window) begin
+        csr_rdata <= read_value;
+        csr_err <= (hit_rw == '0) && !hit_read_only;
       end
     end
   end

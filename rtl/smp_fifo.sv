@@ -2,6 +2,7 @@
 
 module smp_fifo (
   input  logic       test_mode,
+  input  logic       scan_en,
 
   // write side
   input  logic       wr_clk,
@@ -153,10 +154,25 @@ module smp_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write_now) begin
-      mem_q[wr_bin_q[3:0]] <= {mark_q, data_q};
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic        entry_clk;
+    logic [11:0] entry_q;
+
+    // Gate the entry outside its own write slot
+    clk_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (valid_q && wr_bin_q[3:0] == 4'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_now && wr_bin_q[3:0] == 4'(e)) begin
+        entry_q <= {mark_q, data_q};
+      end
     end
+
+    assign mem_q[e] = entry_q;
   end
 
   // synchronize the request and the write pointer into rd_clk

@@ -116,7 +116,7 @@ reason = "reset flags, set at once by the other domain's synchronized reset and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fifo.mem_q*"]
+from = ["*u_fifo.g_entry*.entry_q*"]
 reason = "a FIFO word is read only after the synchronized write pointer has passed it"
 
 [[crossing]]
