@@ -42,8 +42,11 @@ shift_run() {
   [ -s "$order" ] || { echo "check_scan_shift: no chain file $order"; return 2; }
 
   echo "check_scan_shift: reading $order against $design"
-  gawk -v probes="$dir/probes.svh" -v latencies="$dir/latencies.txt" -f scripts/scan_probes.awk \
-    "$design" "$order" || { echo "check_scan_shift: the chain file cannot be read"; return 2; }
+  gawk -v probes="$dir/probes.svh" -v latencies="$dir/latencies.txt" -v srams="$dir/srams.svh" \
+    -f scripts/scan_probes.awk "$design" "$order" \
+    || { echo "check_scan_shift: the netlist or the chain file cannot be read"; return 2; }
+  echo "check_scan_shift: sram: $(grep -c 'sram_clock_level(' "$dir/srams.svh") clock pins and" \
+    "$(grep -c 'sram_select_level(' "$dir/srams.svh") select pins of 8 macros to hold in shift"
   plusargs=()
   while read -r chain latency flops latches; do
     echo "check_scan_shift: chain $chain: $flops flops, $latches lockup latches, $latency shift cycles"
@@ -85,6 +88,10 @@ shift_run() {
     echo "check_scan_shift: simulator exit $status, verdict $verdict"
     return 1
   fi
+  if ! grep -q "^SCAN: sram: 8 macros, 16 clock pins and 16 select pins held in shift$" "$dir/sim.log"; then
+    echo "check_scan_shift: the run passed without a report on the SRAM pins"
+    return 2
+  fi
   return 0
 }
 
@@ -93,7 +100,7 @@ command -v gawk > /dev/null || fail "gawk is not installed"
 tools/sim_checks.sh version > /dev/null 2>&1 || fail "the simulator does not start"
 mkdir -p "$out" || fail "cannot make $out"
 
-# Show the check failing on a chain file out of order
+# Show the check failing on a chain file out of order, and on an open SRAM clock gate
 # Positions 10 to 41 of chain 3 are reversed, so the lengths stay as they were and only the probes can tell. A
 # single swapped pair would pass by chance whenever its two bits happen to be equal.
 if [ $self_test -eq 1 ]; then
@@ -117,6 +124,25 @@ if [ $self_test -eq 1 ]; then
   grep -Eq "^SCAN: chain 3 position (1[0-9]|2[0-9]|3[0-9]|4[01]) holds" "$out/self_test/sim.log" \
     || fail "self-test: the run failed, but not at the reordered flops"
   echo "check_scan_shift: self-test: the reordered chain file fails at the reordered flops"
+
+  # Show the check failing on an SRAM clock gate held open
+  # Tying SCE high passes det_clk, which runs on scan_clk in shift, through to clk0 of line memory 0.
+  gate='u_engine.u_hist_line0.u_clk0_gate.u_cg'
+  open_gate=$out/open_gate.v
+  gawk -v gate="$gate " '
+    index($0, gate) { inside = 1 }
+    inside && sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b1)") { tied++ }
+    inside && /\) *; *$/ { inside = 0 }
+    { print }
+    END { exit tied != 1 }' "$netlist" > "$open_gate" || fail "self-test: cannot tie SCE of $gate high"
+  echo "check_scan_shift: self-test with SCE of $gate tied high in $open_gate"
+  shift_run "$open_gate" "$chains" "$out/open_gate"
+  status=$?
+  [ $status -eq 2 ] && fail "self-test: the run with the open gate could not be judged"
+  [ $status -eq 0 ] && fail "self-test: the netlist with the open gate passed"
+  grep -Eq "^SCAN: sram u_engine\.u_hist_line0\.u_sram clk0: [1-9][0-9]* faults in shift$" "$out/open_gate/sim.log" \
+    || fail "self-test: the run with the open gate failed, but not at clk0 of u_engine.u_hist_line0.u_sram"
+  echo "check_scan_shift: self-test: the open gate fails at clk0 of u_engine.u_hist_line0.u_sram"
   echo "SCAN SELF-TEST PASS"
   exit 0
 fi

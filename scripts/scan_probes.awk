@@ -1,5 +1,5 @@
 # Scan chain probes and latencies
-#   gawk -v probes=FILE -v latencies=FILE -f scripts/scan_probes.awk NETLIST CHAINS
+#   gawk -v probes=FILE -v latencies=FILE -v srams=FILE -f scripts/scan_probes.awk NETLIST CHAINS
 
 # Times count half cycles of scan_clk from the rising edge of the cycle in which a bit is applied, so rising edges
 # fall on even times and falling edges on odd ones.
@@ -17,6 +17,22 @@ NR == FNR {
     sub(/ $/, "", name)
     sub(/^\\/, "", name)
     cell[name] = part[1]
+    macro = part[1] ~ /^sky130_sram_/ ? name : ""
+    if (macro != "") {
+      macros[++macro_count] = macro
+    }
+  }
+
+  # note the port pins connected on each macro
+  if (macro != "") {
+    text = $0
+    while (match(text, /\.(clk[01]|csb[01]) *\( *[^ )]/, pin)) {
+      connected[macro, pin[1]] = 1
+      text = substr(text, RSTART + RLENGTH)
+    }
+    if ($0 ~ /\) *; *$/) {
+      macro = ""
+    }
   }
   next
 }
@@ -82,6 +98,38 @@ END {
   if (failed) {
     exit 1
   }
+
+  # Watch the clock and select pins of every SRAM macro
+  if (srams != "") {
+    if (macro_count != 8) {
+      fail("the netlist has " macro_count + 0 " SRAM macros, not 8")
+    }
+    for (i = 1; i <= macro_count; i++) {
+      name = macros[i]
+      for (port = 0; port < 2; port++) {
+        if (!((name, "clk" port) in connected)) {
+          fail("SRAM macro " name " has no clk" port " connection in the netlist")
+        }
+        if (!((name, "csb" port) in connected)) {
+          fail("SRAM macro " name " has no csb" port " connection in the netlist")
+        }
+        printf "  always @(dut.\\%s .clk%d) sram_pin_moved(\"%s\", \"clk%d\", dut.\\%s .clk%d);\n", \
+          name, port, name, port, name, port > srams
+        printf "  always @(dut.\\%s .csb%d) sram_pin_moved(\"%s\", \"csb%d\", dut.\\%s .csb%d);\n", \
+          name, port, name, port, name, port > srams
+      }
+    }
+    print "\n  task automatic check_sram_levels();" > srams
+    for (i = 1; i <= macro_count; i++) {
+      name = macros[i]
+      for (port = 0; port < 2; port++) {
+        printf "    sram_clock_level(\"%s\", \"clk%d\", dut.\\%s .clk%d);\n", name, port, name, port > srams
+        printf "    sram_select_level(\"%s\", \"csb%d\", dut.\\%s .csb%d);\n", name, port, name, port > srams
+      }
+    }
+    print "  endtask" > srams
+  }
+
   for (chain = 0; chain < 8; chain++) {
     if (!(chain in time)) {
       fail("chain " chain " is not in the chain file")

@@ -10,6 +10,7 @@ module afd_scan_tb;
   localparam int CHAINS = 8;
   localparam int WALKING_BITS = 64;
   localparam int MAX_CYCLES = 20000;
+  localparam int SRAM_MACROS = 8;
 
   logic [79:0] smp_data;
   logic [7:0]  smp_valid;
@@ -55,6 +56,12 @@ module afd_scan_tb;
   logic observed [CHAINS][MAX_CYCLES];
   int probed = 0;
   int probe_errors = 0;
+  int shift_cycle = -1;
+  bit shifting = 0;
+  int sram_clock_pins;
+  int sram_select_pins;
+  int sram_errors = 0;
+  int sram_faults [string];
 
   afd_top dut (.*);
 
@@ -100,6 +107,53 @@ module afd_scan_tb;
   task automatic check_contents();
 `include "probes.svh"
   endtask
+
+  // Report an SRAM clock or select pin that moves in shift
+  // The scan enable closes every SRAM clock gate and deselects both ports, so any change here is a fault.
+  function automatic void sram_pin_moved(string macro, string pin, logic value);
+    if (!shifting) begin
+      return;
+    end
+    sram_errors++;
+    sram_faults[{macro, " ", pin}]++;
+    if (sram_errors <= 5) begin
+      $display("SCAN: sram %s %s changed to %b at %0.1f ns in shift cycle %0d", macro, pin, value, $realtime,
+        shift_cycle);
+    end
+  endfunction
+
+  // Check that a clock pin is known and a select pin high
+  function automatic void sram_clock_level(string macro, string pin, logic value);
+    sram_clock_pins++;
+    if ($isunknown(value)) begin
+      sram_errors++;
+      sram_faults[{macro, " ", pin}]++;
+      $display("SCAN: sram %s %s is %b %s", macro, pin, value, shifting ? "as shift starts" : "after shift");
+    end
+  endfunction
+
+  function automatic void sram_select_level(string macro, string pin, logic value);
+    sram_select_pins++;
+    if (value !== 1'b1) begin
+      sram_errors++;
+      sram_faults[{macro, " ", pin}]++;
+      $display("SCAN: sram %s %s is %b %s", macro, pin, value, shifting ? "as shift starts" : "after shift");
+    end
+  endfunction
+
+  // Count the pins watched and check their levels
+  function automatic void sram_levels();
+    sram_clock_pins = 0;
+    sram_select_pins = 0;
+    check_sram_levels();
+    if (sram_clock_pins != 2 * SRAM_MACROS || sram_select_pins != 2 * SRAM_MACROS) begin
+      sram_errors++;
+      $display("SCAN: sram: %0d clock pins and %0d select pins found, expected %0d of each", sram_clock_pins,
+        sram_select_pins, 2 * SRAM_MACROS);
+    end
+  endfunction
+
+`include "srams.svh"
 
   initial begin
     int errors = 0;
@@ -164,7 +218,10 @@ module afd_scan_tb;
     // Each cycle starts at a rising edge of scan_clk. scan_in changes just after it and scan_out is strobed just
     // ahead of the next one, as a tester would.
     #(SCAN_PERIOD);
+    shifting = 1;
+    sram_levels();
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      shift_cycle = cycle;
       scan_clk = 1;
       #(INPUT_DELAY);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -179,6 +236,19 @@ module afd_scan_tb;
       #(STROBE_AHEAD);
       if (cycle % 500 == 0) begin
         $display("SCAN: cycle %0d of %0d", cycle, cycles);
+      end
+    end
+    shifting = 0;
+    sram_levels();
+
+    // check the SRAM pins
+    if (sram_errors == 0) begin
+      $display("SCAN: sram: %0d macros, %0d clock pins and %0d select pins held in shift", SRAM_MACROS,
+        sram_clock_pins, sram_select_pins);
+    end else begin
+      errors++;
+      foreach (sram_faults[pin]) begin
+        $display("SCAN: sram %s: %0d faults in shift", pin, sram_faults[pin]);
       end
     end
 
