@@ -65,7 +65,6 @@ module afd_lane (
   sync_sep u_sync_sep (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .scan_en             (scan_en),
     .restart             (restart),
     .dwell_end           (dwell_end),
     .abort               (abort),
@@ -102,7 +101,6 @@ module afd_lane (
   line_period u_line_period (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .scan_en             (scan_en),
     .abort               (abort),
     .stream_valid        (stream_valid),
     .stream_accepted     (stream_accepted),
@@ -181,6 +179,11 @@ module afd_lane (
       result_pending <= 1'b0;
       result_mon <= 1'b0;
       result_valid <= 1'b0;
+      result_peak_bin <= 8'd0;
+      result_peak_count <= 16'd0;
+      result_candidate <= 3'd0;
+      result_score <= 24'd0;
+      result_run <= 3'd0;
     end else begin
       result_valid <= 1'b0;
       if (dwell_end) begin
@@ -189,34 +192,12 @@ module afd_lane (
       end else if (peak_valid & result_pending) begin
         result_pending <= 1'b0;
         result_valid <= 1'b1;
+        result_peak_bin <= peak_bin;
+        result_peak_count <= peak_count;
+        result_candidate <= result_mon ? 3'd0 : best_candidate;
+        result_score <= result_mon ? 24'd0 : best_score;
+        result_run <= result_mon ? 3'd0 : run_length;
       end
-    end
-  end
-
-  // Gate the result registers until the peak of a pending scan arrives, and
-  // keep the gate open in reset so that a reset held from the start clears them.
-  logic result_clk;
-
-  clk_gate u_result_gate (
-    .clk         (clk),
-    .enable      ((peak_valid & result_pending) | !rst_n),
-    .test_enable (scan_en),
-    .gclk        (result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_peak_bin <= 8'd0;
-      result_peak_count <= 16'd0;
-      result_candidate <= 3'd0;
-      result_score <= 24'd0;
-      result_run <= 3'd0;
-    end else if (!dwell_end && peak_valid && result_pending) begin
-      result_peak_bin <= peak_bin;
-      result_peak_count <= peak_count;
-      result_candidate <= result_mon ? 3'd0 : best_candidate;
-      result_score <= result_mon ? 24'd0 : best_score;
-      result_run <= result_mon ? 3'd0 : run_length;
     end
   end
 

@@ -3,7 +3,6 @@
 module edge_fraction (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic [9:0]  sample_before,
   input  logic [9:0]  sample_after,
@@ -54,18 +53,8 @@ module edge_fraction (
 
   assign busy = valid_1 | valid_2;
 
-  // Gate the divider stages while no edge is in flight
-  logic divide_clk;
-
-  clk_gate u_divide_gate (
-    .clk         (clk),
-    .enable      (start | valid_1 | valid_2),
-    .test_enable (scan_en),
-    .gclk        (divide_clk)
-  );
-
   // Form the distances from the earlier sample
-  always_ff @(posedge divide_clk) begin
+  always_ff @(posedge clk) begin
     if (start) begin
       numerator_1 <= 10'({1'b0, sample_before} - slice);
       denominator_1 <= sample_before - sample_after;
@@ -81,7 +70,7 @@ module edge_fraction (
   assign step_a = divide_step(numerator_1, denominator_1);
   assign step_b = divide_step(step_a[9:0], denominator_1);
 
-  always_ff @(posedge divide_clk) begin
+  always_ff @(posedge clk) begin
     if (valid_1) begin
       remainder_2 <= step_b[9:0];
       quotient_2 <= {step_a[10], step_b[10]};
@@ -98,7 +87,7 @@ module edge_fraction (
   assign step_c = divide_step(remainder_2, denominator_2);
   assign last_bit = ({step_c[9:0], 1'b0} >= {1'b0, denominator_2});
 
-  always_ff @(posedge divide_clk) begin
+  always_ff @(posedge clk) begin
     if (valid_2) begin
       result_fraction <= {quotient_2, step_c[10], last_bit};
       result_base <= base_2;

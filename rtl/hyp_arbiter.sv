@@ -106,55 +106,25 @@ module hyp_arbiter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
+      held_peak_bin <= '0;
+      held_peak_count <= '0;
+      held_candidate <= '0;
+      held_score <= '0;
+      held_run <= '0;
     end else begin
       for (int k = 0; k < CH_PAR; k++) begin
         if (result_take[k]) begin
           held[k] <= 1'b1;
+          held_peak_bin[k] <= result_peak_bin[k];
+          held_peak_count[k] <= result_peak_count[k];
+          held_candidate[k] <= result_candidate[k];
+          held_score[k] <= result_score[k];
+          held_run[k] <= result_run[k];
         end else if (pick_valid && pick == 2'(k)) begin
           held[k] <= 1'b0;
         end
       end
     end
-  end
-
-  // Gate each lane's held result until the lane hands over the next one, and
-  // keep the gate open in reset so that a reset held from the start clears it.
-  for (genvar k = 0; k < CH_PAR; k++) begin : g_held
-    logic        held_clk;
-    logic [7:0]  peak_bin_q;
-    logic [15:0] peak_count_q;
-    logic [2:0]  candidate_q;
-    logic [23:0] score_q;
-    logic [2:0]  run_q;
-
-    clk_gate u_held_gate (
-      .clk         (clk),
-      .enable      (result_take[k] | !rst_n),
-      .test_enable (scan_en),
-      .gclk        (held_clk)
-    );
-
-    always_ff @(posedge held_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        peak_bin_q <= '0;
-        peak_count_q <= '0;
-        candidate_q <= '0;
-        score_q <= '0;
-        run_q <= '0;
-      end else if (result_take[k]) begin
-        peak_bin_q <= result_peak_bin[k];
-        peak_count_q <= result_peak_count[k];
-        candidate_q <= result_candidate[k];
-        score_q <= result_score[k];
-        run_q <= result_run[k];
-      end
-    end
-
-    assign held_peak_bin[k] = peak_bin_q;
-    assign held_peak_count[k] = peak_count_q;
-    assign held_candidate[k] = candidate_q;
-    assign held_score[k] = score_q;
-    assign held_run[k] = run_q;
   end
 
   // pick the lowest held lane

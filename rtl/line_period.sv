@@ -3,7 +3,6 @@
 module line_period (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        abort,
 
   // accepted pulses from the sync separator
@@ -47,17 +46,7 @@ module line_period (
     end
   end
 
-  // Gate the edge times between accepted pulses
-  logic pulse_clk;
-
-  clk_gate u_pulse_gate (
-    .clk         (clk),
-    .enable      (pulse),
-    .test_enable (scan_en),
-    .gclk        (pulse_clk)
-  );
-
-  always_ff @(posedge pulse_clk) begin
+  always_ff @(posedge clk) begin
     if (pulse) begin
       previous_lead <= lead_time;
       interval <= lead_time - previous_lead;
@@ -113,17 +102,7 @@ module line_period (
     end
   end
 
-  // Gate the peak registers outside the scan
-  logic peak_clk;
-
-  clk_gate u_scan_gate (
-    .clk         (clk),
-    .enable      (scan_valid),
-    .test_enable (scan_en),
-    .gclk        (peak_clk)
-  );
-
-  always_ff @(posedge peak_clk) begin
+  always_ff @(posedge clk) begin
     if (scan_valid & take) begin
       best_count <= scan_count;
       best_bin <= scan_bin;

@@ -3,7 +3,6 @@
 module sync_sep (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   // lane control and samples
   input  logic               restart,
@@ -170,20 +169,8 @@ module sync_sep (
   assign width_sum = {1'b0, width} + (skipped ? 13'd2 : 13'd1);
   assign width_next = width_sum[12] ? 12'd4095 : width_sum[11:0];
 
-  // Gate the separator and stream registers between samples. Keep the gate
-  // open in reset, so that a simulator that starts with the reset already low
-  // still clears the separator state.
-  logic sample_clk;
-
-  clk_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (in_valid | in_restart | !rst_n),
-    .test_enable (scan_en),
-    .gclk        (sample_clk)
-  );
-
   // Update the separator state
-  always_ff @(posedge sample_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 24'hFF_FFFF;
       tip <= 10'd1023;
@@ -250,7 +237,7 @@ module sync_sep (
     end
   end
 
-  always_ff @(posedge sample_clk) begin
+  always_ff @(posedge clk) begin
     if (in_valid) begin
       previous_sample <= in_sample;
       if (blank_due) begin
@@ -286,7 +273,7 @@ module sync_sep (
     end
   end
 
-  always_ff @(posedge sample_clk) begin
+  always_ff @(posedge clk) begin
     if (in_valid) begin
       stream_count <= sample_count;
       stream_value <= $signed({1'b0, in_sample}) - $signed({1'b0, blank});
@@ -312,7 +299,6 @@ module sync_sep (
   edge_fraction u_fraction (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .start          (stream_valid & stream_leading),
     .sample_before  (stream_before),
     .sample_after   (stream_after),
@@ -326,18 +312,8 @@ module sync_sep (
     .result_fraction(fraction)
   );
 
-  // Gate the edge time until a fraction is ready
-  logic lead_clk;
-
-  clk_gate u_lead_gate (
-    .clk         (clk),
-    .enable      (fraction_valid),
-    .test_enable (scan_en),
-    .gclk        (lead_clk)
-  );
-
   // Add the fraction, doubled across a skipped sample
-  always_ff @(posedge lead_clk) begin
+  always_ff @(posedge clk) begin
     if (fraction_valid) begin
       lead_time <= {fraction_base, 4'd0} + (fraction_skip ? {23'd0, fraction, 1'b0} : {24'd0, fraction});
     end
