@@ -474,7 +474,7 @@ check-clock-tree:
 	done
 	CLOCK_OUT=$(CLOCK_CHECK_DIR) CLOCK_DEF=$(BUILD)/final/afd.def CLOCK_SPEF=$(CLOCK_CHECK_DIR)/afd_%CORNER%.spef \
 	  $(call clock_check_run,$(CLOCK_CHECK_DIR)/check.log) || { tail -40 $(CLOCK_CHECK_DIR)/check.log; exit 1; }
-	@tail -14 $(CLOCK_CHECK_DIR)/check.log
+	@grep -v "^check_clock_tree: sram " $(CLOCK_CHECK_DIR)/check.log | tail -30
 
 check-clock-self-test:
 	tests/clock/cut_sram_clock.sh $(BUILD)/final/afd.def $(CHECK_DIR)/clock-self-test

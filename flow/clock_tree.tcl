@@ -3,7 +3,8 @@
 # The tree is built by query from the placed sinks: a trunk of strong buffers from the root beside the clock mux
 # up the channel east of the level macros, branches from each trunk station to the taps of its band, and leaf
 # buffers at clusters of sinks. Every clock gate hangs on a branch as a tap of its own, so a gated register sees
-# the gate in place of a tap buffer. Taps that come out early are padded with delay cells at their inputs.
+# the gate in place of a tap buffer. Each SRAM gate stands beside its macro clock pin on a trunk of its own. Taps
+# that come out early are padded with delay cells at their inputs.
 
 proc tree_dbu {} {
   return [[ord::get_db_block] getDefUnits]
@@ -147,13 +148,57 @@ proc tree_legal_point {point} {
   return [list $x $y]
 }
 
+# Return {{x y} side} for a cell of the given master just outside the halo of a macro, on the edge nearest a pin
+# A side whose spot lies in a hard blockage or outside the core is skipped, since the legalizer would move the
+# cell far from it. The corner macros' port 1 pins face the die edge strip, so their gates go round the corner.
+proc tree_macro_side {pin master} {
+  global tree_macro_halo
+  set block [ord::get_db_block]
+  set dbu [tree_dbu]
+  set box [[$pin getInst] getBBox]
+  set core [$block getCoreArea]
+  lassign [tree_point $pin] x y
+  set half_width [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  set clear [expr {round($tree_macro_halo * $dbu) + $dbu}]
+  set along_x [expr {min(max($x, [$box xMin] + $half_width), [$box xMax] - $half_width)}]
+  set along_y [expr {min(max($y, [$box yMin] + $half_height), [$box yMax] - $half_height)}]
+  set sides [list [list west [expr {$x - [$box xMin]}]] [list east [expr {[$box xMax] - $x}]] \
+    [list south [expr {$y - [$box yMin]}]] [list north [expr {[$box yMax] - $y}]]]
+  foreach item [lsort -integer -index 1 $sides] {
+    set side [lindex $item 0]
+    switch $side {
+      west { set point [list [expr {[$box xMin] - $clear - $half_width}] $along_y] }
+      east { set point [list [expr {[$box xMax] + $clear + $half_width}] $along_y] }
+      south { set point [list $along_x [expr {[$box yMin] - $clear - $half_height}]] }
+      north { set point [list $along_x [expr {[$box yMax] + $clear + $half_height}]] }
+    }
+    lassign $point px py
+    set x0 [expr {$px - $half_width}]
+    set x1 [expr {$px + $half_width}]
+    set y0 [expr {$py - $half_height}]
+    set y1 [expr {$py + $half_height}]
+    set legal [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax] && $y0 >= [$core yMin] && $y1 <= [$core yMax]}]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {![$blockage isSoft] && $x1 > [$area xMin] && $x0 < [$area xMax] && $y1 > [$area yMin] && $y0 < [$area yMax]} {
+        set legal 0
+      }
+    }
+    if {$legal} {
+      return [list $point $side]
+    }
+  }
+  error "tree: no legal spot beside [[$pin getInst] getName] for the gate of its [[$pin getMTerm] getName] pin"
+}
+
 # Build the det_clk tree below the root pin
 # Returns the region items {pin x y sinks}: the inputs of the region drivers, where delay cells can go.
 proc build_det_clk_tree {root_pin} {
   global tree_leaf_master tree_leaf_count tree_leaf_span tree_tap_master tree_gate_leaves tree_trunk_master
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
-  global tree_main_roots
+  global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -176,15 +221,34 @@ proc build_det_clk_tree {root_pin} {
   }
   puts "tree: [llength $sinks] sinks and [llength $gates] clock gates on [$root_net getName]"
 
+  # Find the SRAM gates, whose output drives a macro clock pin
+  set ::tree_sram_gates {}
+  set register_gates {}
+  set sram_pins [dict create]
+  foreach gate $gates {
+    set macro_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+    if {$macro_pin eq ""} {
+      lappend register_gates $gate
+    } else {
+      dict set sram_pins $gate $macro_pin
+      lappend ::tree_sram_gates [list [$gate getName] "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+    }
+  }
+
   # Put leaf buffers on the ungated sinks
   set leaves [tree_leaves det_tree_root $sinks $root_net $tree_leaf_master $tree_leaf_count $tree_leaf_span]
 
   # Build leaves under each clock gate, and move the gate to their centre
-  # A gate with many leaves drives one buffer beside it, which drives the leaves through mid-level buffers, so
-  # that the weak gate sees a short wire.
+  # A gate with many leaves, or with leaves far apart, drives one buffer beside it, which drives the leaves
+  # through mid-level buffers, so that the weak gate sees a short wire.
   set gate_items {}
   set index 0
-  foreach gate $gates {
+  foreach gate $register_gates {
     set gate_net [[$gate findITerm GCLK] getNet]
     set gated {}
     foreach iterm [$gate_net getITerms] {
@@ -195,7 +259,12 @@ proc build_det_clk_tree {root_pin} {
     set gate_leaves [tree_leaves det_tree_gate${index} $gated $gate_net $tree_leaf_master $tree_leaf_count $tree_leaf_span]
     set point [tree_legal_point [tree_centroid $gate_leaves]]
     set levels 0
-    if {[llength $gate_leaves] > $tree_gate_leaves} {
+    set wire 0
+    foreach leaf $gate_leaves {
+      set wire [expr {$wire + abs([lindex $leaf 1] - [lindex $point 0]) + abs([lindex $leaf 2] - [lindex $point 1])}]
+    }
+    set wire [expr {$wire / double($dbu)}]
+    if {[llength $gate_leaves] > $tree_gate_leaves || $wire > $tree_gate_wire} {
       set outs [expr {int(ceil(double([llength $gate_leaves]) / ($tree_gate_grow_count * $tree_gate_grow_fanout)))}]
       set out_index 0
       foreach group [tree_split $gate_leaves [expr {int(ceil(double([llength $gate_leaves]) / $outs))}] 1e9] {
@@ -212,9 +281,50 @@ proc build_det_clk_tree {root_pin} {
     set master [$gate getMaster]
     lassign $point x y
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2 - 3 * $dbu}]
-    lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated]]
-    puts "tree: [$gate getName] clocks [llength $gated] sinks through [llength $gate_leaves] leaves and $levels levels"
+    lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated] \
+      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2}]]
+    puts [format "tree: %s clocks %d sinks through %d leaves (%.0f um away) and %d levels" [$gate getName] \
+      [llength $gated] [llength $gate_leaves] $wire $levels]
     incr index
+  }
+
+  # Place each SRAM gate beside its macro clock pin, and feed it like a leaf buffer
+  # The gate drives the pin directly, so the pin sits one gate behind the leaf inputs of its region, about as late
+  # as the registers there. The port 1 pins of the corner macros lie in the die-edge strips, so their gates stand
+  # round the corner, about 430 um from the pin. Each of them gets a stronger gate for the longer wire and a trunk
+  # of its own, which reaches it earlier than a region would.
+  dict for {gate macro_pin} $sram_pins {
+    lassign [tree_macro_side $macro_pin [$gate getMaster]] point side
+    lassign $point x y
+    lassign [tree_point $macro_pin] pin_x pin_y
+    set far [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $tree_sram_gate_reach}]
+    if {$far} {
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $tree_sram_far_gate]
+      $gate setDoNotTouch $kept
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    if {$far} {
+      lappend gate_items [list [$gate findITerm CLK] $x $y 1 1]
+    } else {
+      lappend leaves [list [$gate findITerm CLK] $x $y 1]
+    }
+
+    # Join the region that holds the point, since the legalizer keeps every other cell out of it
+    set region none
+    foreach group [$block getGroups] {
+      foreach box [[$group getRegion] getBoundaries] {
+        if {$region eq "none" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $group addInst $gate
+          set region [$group getName]
+        }
+      }
+    }
+    puts [format "tree: SRAM gate %s (%s) at (%.1f, %.1f) on the %s edge of %s, %.1f um from its %s pin, region %s" \
+      [$gate getName] [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $side [[$macro_pin getInst] getName] \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] [[$macro_pin getMTerm] getName] $region]
   }
 
   # Put one buffer on the root, which drives a root buffer for each trunk beside it
@@ -227,48 +337,61 @@ proc build_det_clk_tree {root_pin} {
 
   # Give each large gate a trunk of its own from the root
   # A gate clocks its registers through a buffer and two more levels, so a large one needs det_clk earlier than
-  # the leaves around it. Its chain starts at a root buffer of its own and has an even number of inverters.
+  # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels. Each
+  # chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
   set drivers {}
   set small_gates {}
   set trunk 1
+  set late_root_net ""
+  set gates_start [list $root_x [expr {$root_y + 4 * $dbu}]]
+  lassign [tree_buffer det_tree_root_gates $tree_trunk_master $gates_start $root_net] gates_buffer gates_net
   foreach item $gate_items {
-    if {[lindex $item 3] < $tree_trunk_gate_sinks} {
-      lappend small_gates $item
+    if {[lindex $item 4] == 0} {
+      lappend small_gates [lrange $item 0 3]
       continue
     }
+
+    # Hang the trunks of the smaller gates on one buffer of their own
+    # Every trunk buffer on the root buffer delays every sink, and these gates end before the latest sinks.
+    set source_net $root_net
+    if {[lindex $item 3] < $tree_trunk_gate_sinks} {
+      if {$late_root_net eq ""} {
+        lassign [tree_buffer det_tree_root_late $tree_trunk_master [list $root_x $root_y] $root_net] \
+          late_root late_root_net
+      }
+      set source_net $late_root_net
+    }
     set start [list [expr {$root_x + $trunk * 6 * $dbu}] [expr {$root_y + 4 * $dbu}]]
-    lassign [tree_buffer det_tree_root_$trunk $tree_trunk_master $start $root_net] trunk_buffer trunk_net
+    lassign [tree_buffer det_tree_root_$trunk $tree_trunk_master $start $source_net] trunk_buffer trunk_net
     lassign [tree_chain $trunk_net $start 0 [lrange $item 1 2] 0] end_net end_point
     tree_move [lindex $item 0] $end_net
     lappend drivers [list [lindex $item 0] {*}[lrange $item 1 3]]
-    puts "tree: [[[lindex $item 0] getInst] getName] on trunk $trunk"
+    puts "tree: [[[lindex $item 0] getInst] getName] on trunk $trunk, $::tree_chain_count chain inverters so far"
     incr trunk
   }
 
   # Group the leaves and the other gates into regions
-  set regions [concat [tree_split $leaves $tree_region_count $tree_region_span] \
-    [tree_split $small_gates $tree_gate_region_count $tree_gate_region_span]]
+  set leaf_regions [tree_split $leaves $tree_region_count $tree_region_span]
+  set regions [concat $leaf_regions [tree_split $small_gates $tree_gate_region_count $tree_gate_region_span]]
   set region_items {}
   set gate_region_items {}
   set index 0
   foreach region $regions {
     set item [list $index {*}[tree_legal_point [tree_centroid $region]] [llength $region]]
-    if {[string match *dlclkp* [[[[lindex $region 0 0] getInst] getMaster] getName]]} {
+    if {$index >= [llength $leaf_regions]} {
       lappend gate_region_items [list {*}$item 1]
     } else {
       lappend region_items [list {*}$item 0]
     }
     incr index
   }
-  puts "tree: [llength $leaves] leaves and [llength $gates] gates in [llength $regions] regions"
+  puts "tree: [llength $leaves] leaves and [llength $small_gates] gates in [llength $regions] regions"
 
   # Run a trunk of its own to the centre of the other gates, and chains from there
-  set start [list [expr {$root_x + $trunk * 6 * $dbu}] [expr {$root_y + 4 * $dbu}]]
-  lassign [tree_buffer det_tree_root_$trunk $tree_trunk_master $start $root_net] trunk_buffer trunk_net
   lassign [tree_extent $gate_region_items] gx0 gy0 gx1 gy1
   set hub [tree_legal_point [list [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]]]
-  lassign [tree_chain $trunk_net $start 0 $hub] hub_net hub_point hub_polarity
+  lassign [tree_chain $gates_net $gates_start 0 $hub] hub_net hub_point hub_polarity
   set ends [tree_route $hub_net $hub_point $hub_polarity $gate_region_items]
 
   # Run inverter chains to every region, from a root buffer for each part of the die
@@ -283,7 +406,7 @@ proc build_det_clk_tree {root_pin} {
     lassign $end region_index net point polarity
     set members [lindex $regions $region_index]
     set name det_tree_region_$region_index
-    if {[string match *dlclkp* [[[[lindex $members 0 0] getInst] getMaster] getName]]} {
+    if {$region_index >= [llength $leaf_regions]} {
       foreach member $members {
         tree_move [lindex $member 0] $net
         lappend drivers $member
@@ -582,5 +705,23 @@ proc tree_report_taps {taps} {
     set sinks [tree_sinks_below $pin]
     lassign [tree_arrivals [tree_sample $sinks 12]] low high
     puts [format "tree: tap %-48s %5d sinks %.3f to %.3f ns" [[$pin getInst] getName] [llength $sinks] $low $high]
+  }
+}
+
+# Report each SRAM gate: its place, and the arrival at its input and at its macro pin at ss
+proc tree_report_sram_gates {} {
+  set block [ord::get_db_block]
+  set dbu [tree_dbu]
+  foreach item $::tree_sram_gates {
+    lassign $item gate_name pin_name
+    set gate [$block findInst $gate_name]
+    lassign [tree_point [$gate findITerm GCLK]] x y
+    set macro_pin [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+    lassign [tree_point $macro_pin] pin_x pin_y
+    lassign [tree_arrivals [list "$gate_name/CLK"]] gate_arrival
+    lassign [tree_arrivals [list $pin_name]] pin_arrival
+    puts [format "tree: SRAM gate %s at (%.1f, %.1f), %.1f um from %s, input %.3f ns, pin %.3f ns" $gate_name \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] \
+      $pin_name $gate_arrival $pin_arrival]
   }
 }

@@ -54,7 +54,7 @@ foreach root_pin $cts_builder_roots {
   lappend builder_nets [$net getName]
   foreach load [$net getITerms] {
     if {![$load isOutputSignal] && [string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
-      lappend builder_nets [[[$load getInst] findITerm GCLK] getNet] getName]
+      lappend builder_nets [[[[$load getInst] findITerm GCLK] getNet] getName]
     }
   }
 }
@@ -207,6 +207,7 @@ if {$padded > 0} {
   estimate_parasitics -placement
 }
 tree_report_taps $det_taps
+tree_report_sram_gates
 lassign [clock_latency det_clk] early late det_source
 lassign $det_clk_window low high
 if {$early < $low || $late > $high} {
@@ -273,6 +274,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_scenes cts-repaired
 report_design_area
+tree_report_sram_gates
 
 # Save the stage
 write_db $out/afd.odb

@@ -134,6 +134,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set b [expr {2.0 * $m * (1.0 + $a)}]
   set die_width [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
   set die_width [expr {ceil($die_width / 0.01) * 0.01}]
+  if {[info exists frozen_die_width]} {
+    set die_width $frozen_die_width
+  }
   set die_height [snap [expr {$die_width * $die_aspect}] $manufacturing_grid]
   set core_x0 [expr {ceil($m / $site_width) * $site_width}]
   set core_y0 [expr {ceil($m / $row_height) * $row_height}]

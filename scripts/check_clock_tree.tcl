@@ -15,6 +15,13 @@ set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 s
 set modes {acq mon shift}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set root_pin u_clocks/u_det_tmux/u_nand_out/Y
+set sram_instances {
+  u_engine.u_hist_line0.u_sram u_engine.u_hist_line1.u_sram u_engine.u_hist_line2.u_sram u_engine.u_hist_line3.u_sram
+  u_engine.u_hist_level0.u_sram u_engine.u_hist_level1.u_sram u_engine.u_event0.u_sram u_engine.u_event1.u_sram
+}
+# No SRAM clock pin is tied, since port 1 of the line and event macros is clocked with port 0. A pin listed here
+# must be tied low and off the tree.
+set sram_tied_pins {}
 set skew_limit 0.6
 set duty_limit 0.070
 set out [expr {[info exists env(CLOCK_OUT)] ? $env(CLOCK_OUT) : "$project/build/checks/clock_tree"}]
@@ -121,6 +128,8 @@ if {![info exists env(CLOCK_MODE)]} {
   set table {}
   set tsv_rows {}
   set slew_lines {}
+  set sram_lines {}
+  set tied_seen {}
   lassign $window window_min window_max
   foreach mode $modes {
     foreach corner $corners {
@@ -141,9 +150,22 @@ if {![info exists env(CLOCK_MODE)]} {
         lappend failures "$mode $corner result unreadable"
         continue
       }
+      if {[catch {dict get $result sram_problems}] || [catch {dict get $result sram_held}]} {
+        lappend failures "$mode $corner result has no SRAM clock pins"
+        continue
+      }
       dict with result {
-        puts [format "check_clock_tree: %-5s %-13s %5d sinks (%d SRAM clk0) insertion %.3f to %.3f ns skew %.3f ns duty distortion %.0f ps" \
+        puts [format "check_clock_tree: %-5s %-13s %5d sinks (%d SRAM) insertion %.3f to %.3f ns skew %.3f ns duty distortion %.0f ps" \
           $mode $corner $sinks $srams $insertion_min $insertion_max $skew [expr {$duty * 1000}]]
+        foreach item $sram_gated {
+          lassign $item pin gate gate_time pin_time
+          lappend sram_lines [format "check_clock_tree: sram %s %s %s behind %s input %.3f ns pin %.3f ns" \
+            $mode $corner $pin $gate $gate_time $pin_time]
+        }
+        foreach problem $sram_problems {
+          lappend failures "$mode $corner: $problem"
+        }
+        set tied_seen $sram_tied
         lappend table [list $mode $corner $sinks $insertion_min $insertion_max $skew $duty $parasitics]
         set gate_range {-- --}
         if {$gates > 0} {
@@ -151,8 +173,15 @@ if {![info exists env(CLOCK_MODE)]} {
         }
         lappend tsv_rows [list $mode $corner $sinks $srams [format %.3f $insertion_min] [format %.3f $insertion_max] \
           [format %.3f $skew] $gates $gates_unreached {*}$gate_range [format %.0f [expr {$duty * 1000}]] $parasitics]
-        if {$srams != 8} {
-          lappend failures "$mode $corner: det_clk reaches $srams SRAM clk0 pins, not 8"
+        set expected [expr {2 * [llength $sram_instances] - [llength $sram_tied_pins]}]
+        if {[llength $sram_held] > 0} {
+          lappend sram_lines "check_clock_tree: $mode $corner: [llength $sram_held] gated SRAM clock pins held low by their gates under the $mode constants, so left out"
+        }
+        if {$mode ne "shift" && [llength $sram_held] > 0} {
+          lappend failures "$mode $corner: gated SRAM clock pins held low: [join $sram_held {, }]"
+        }
+        if {$srams + [llength $sram_held] != $expected} {
+          lappend failures "$mode $corner: [expr {$srams + [llength $sram_held]}] gated SRAM clock pins measured or held, not $expected"
         }
         if {$skew > $skew_limit} {
           lappend failures [format "%s %s: skew %.3f ns over %.1f ns" $mode $corner $skew $skew_limit]
@@ -185,6 +214,12 @@ if {![info exists env(CLOCK_MODE)]} {
   foreach line $slew_lines {
     puts "check_clock_tree: $line"
   }
+  foreach line $sram_lines {
+    puts $line
+  }
+  foreach pin $tied_seen {
+    puts "check_clock_tree: tied $pin is tied low and not clocked, so it is left out of the window and skew"
+  }
 
   # Write the table
   set stream [open $out/clock_tree.rst w]
@@ -210,7 +245,7 @@ if {![info exists env(CLOCK_MODE)]} {
   # Write the table for the hand-off report
   # A mode and corner that gave no result has no row.
   set stream [open $out/clock_tree.tsv w]
-  puts $stream [join {mode corner sinks sram_clk0 insertion_min_ns insertion_max_ns skew_ns gates gates_unreached
+  puts $stream [join {mode corner sinks sram_pins insertion_min_ns insertion_max_ns skew_ns gates gates_unreached
     gate_min_ns gate_max_ns duty_ps parasitics} "\t"]
   foreach row $tsv_rows {
     puts $stream [join $row "\t"]
@@ -310,15 +345,76 @@ if {[llength $root] != 1} {
   stop "no det_clk root $root_pin"
 }
 lassign [walk_tree $root] tree_pins sinks
-set sram_pins 0
-foreach sink $sinks {
-  if {[string match sky130_sram_* [get_property [$sink instance] ref_name]] && [get_property $sink lib_pin_name] eq "clk0"} {
-    incr sram_pins
-  }
-}
-puts "check_clock_tree: [llength $sinks] det_clk sinks, $sram_pins of them SRAM clk0 pins"
 if {[llength $sinks] == 0} {
   stop "the det_clk root drives no sinks"
+}
+set sink_names [dict create]
+foreach sink $sinks {
+  dict set sink_names [get_full_name $sink] 1
+}
+
+# Sort the SRAM clock pins into gated and tied
+# Every SRAM clock pin that is not tied low must be a sink of the tree, behind a clock gate that drives it alone.
+# A tied pin must be driven by a tie-low cell and must not be on the tree.
+set sram_gated {}
+set sram_tied {}
+set sram_problems {}
+foreach name $sram_instances {
+  set cell [get_cells -quiet [list $name [string map {. /} $name]]]
+  if {[llength $cell] != 1} {
+    lappend sram_problems "no SRAM $name"
+    continue
+  }
+  set cell_name [get_full_name $cell]
+  foreach port {clk0 clk1} {
+    set pin_name $name/$port
+    set pin [get_pins -quiet $cell_name/$port]
+    if {[llength $pin] != 1} {
+      lappend sram_problems "no pin $pin_name"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers {}
+    if {[llength $net] == 1} {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    set driver_cell ""
+    set driver_port ""
+    if {[llength $drivers] == 1} {
+      set driver_cell [get_property [[lindex $drivers 0] instance] ref_name]
+      set driver_port [get_property [lindex $drivers 0] lib_pin_name]
+    }
+    if {$pin_name in $sram_tied_pins} {
+      if {![string match *conb* $driver_cell] || $driver_port ne "LO"} {
+        lappend sram_problems "$pin_name should be tied low but is driven by '$driver_cell $driver_port'"
+      } elseif {[dict exists $sink_names [get_full_name $pin]]} {
+        lappend sram_problems "$pin_name is tied low but on the tree"
+      } else {
+        lappend sram_tied $pin_name
+      }
+      continue
+    }
+    if {![dict exists $sink_names [get_full_name $pin]]} {
+      lappend sram_problems "gated SRAM clock pin $pin_name is not a sink of the det_clk tree"
+      continue
+    }
+    if {![string match *dlclkp* $driver_cell] || $driver_port ne "GCLK"} {
+      lappend sram_problems "$pin_name is driven by '$driver_cell $driver_port', not by a clock gate"
+      continue
+    }
+    set gate [[lindex $drivers 0] instance]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      lappend sram_problems "the gate [get_full_name $gate] of $pin_name drives [llength $loads] pins"
+      continue
+    }
+    lappend sram_gated [list $pin_name [get_full_name $gate] $pin [get_pins [get_full_name $gate]/CLK]]
+  }
+}
+puts "check_clock_tree: [llength $sinks] det_clk sinks, [llength $sram_gated] of them gated SRAM clock pins"
+puts "check_clock_tree: [llength $sram_tied] SRAM clock pins tied low and not clocked: [join $sram_tied {, }]"
+foreach problem $sram_problems {
+  puts "check_clock_tree: $problem"
 }
 
 # Measure insertion delay and skew at the sinks
@@ -327,14 +423,24 @@ set low inf
 set high -inf
 set low_name ""
 set high_name ""
+# In shift scan_en deselects every SRAM port, and the constants hold each SRAM gate output low. Such a pin is left
+# out in shift alone.
+set held [dict create]
+if {$mode eq "shift"} {
+  foreach item $sram_gated {
+    lassign $item pin_name gate_name pin gate_pin
+    if {[sta::pin_sim_logic_value [get_pins $gate_name/GCLK]] eq "0"} {
+      dict set held [get_full_name $pin] $pin_name
+    }
+  }
+}
 set unreached 0
 foreach sink $sinks {
   set times [arrival $sink $clock rise]
+  if {$times eq "" && [dict exists $held [get_full_name $sink]]} {
+    continue
+  }
   if {$times eq ""} {
-    if {[string match sky130_sram_* [get_property [$sink instance] ref_name]] \
-      && [string match *clk1 [get_full_name $sink]]} {
-      continue
-    }
     incr unreached
     if {$unreached <= 5} {
       puts "check_clock_tree: $clock does not reach [get_full_name $sink]"
@@ -361,6 +467,26 @@ if {$low == inf} {
 set skew [expr {$high - $low}]
 puts [format "check_clock_tree: insertion %.3f ns at %s" $low $low_name]
 puts [format "check_clock_tree: insertion %.3f ns at %s" $high $high_name]
+
+# Read each gated SRAM pin and its gate input
+set sram_times {}
+foreach item $sram_gated {
+  lassign $item pin_name gate_name pin gate_pin
+  if {[dict exists $held [get_full_name $pin]]} {
+    puts "check_clock_tree: $pin_name is held low by $gate_name under the $mode constants"
+    continue
+  }
+  set pin_times [arrival $pin $clock rise]
+  set gate_times [arrival $gate_pin $clock rise]
+  if {$pin_times eq "" || $gate_times eq ""} {
+    lappend sram_problems "$clock does not reach $pin_name through $gate_name"
+    continue
+  }
+  set pin_time [expr {([lindex $pin_times 0] + [lindex $pin_times 1]) / 2.0}]
+  set gate_time [expr {([lindex $gate_times 0] + [lindex $gate_times 1]) / 2.0}]
+  lappend sram_times [list $pin_name $gate_name $gate_time $pin_time]
+  puts [format "check_clock_tree: %s behind %s, gate input %.3f ns, pin %.3f ns" $pin_name $gate_name $gate_time $pin_time]
+}
 
 # Read the clock-gate inputs for the hand-off table
 # A clock gate stands ahead of its registers, so its input is not one of the sinks judged above.
@@ -438,7 +564,8 @@ if {$clock_path_slew_limit ne ""} {
 
 # Write the result of this mode and corner
 set stream [open $out/$mode-$corner.result w]
-puts $stream [list sinks [llength $sinks] srams $sram_pins insertion_min $low insertion_max $high skew $skew \
+puts $stream [list sinks [llength $sinks] srams [llength $sram_times] sram_gated $sram_times sram_tied $sram_tied \
+  sram_held [dict values $held] sram_problems $sram_problems insertion_min $low insertion_max $high skew $skew \
   duty $duty parasitics $parasitics slew_limit $clock_path_slew_limit worst_slew $worst_slew \
   tree_pins $tree_count slew_over $slew_over gates $gate_count gates_unreached $gate_unreached gate_min $gate_low \
   gate_max $gate_high]

@@ -8,7 +8,7 @@ if {$argc != 4} {
 lassign $argv table_file log_file report_file rst_file
 set modes {acq pll_clk mon xtal_clk}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set sram_count 8
+set sram_count 16
 
 proc stop {message} {
   puts "insertion_report: $message"
@@ -50,13 +50,13 @@ dict for {mode source} $modes {
       stop "no measurement of $mode at $corner"
     }
     set row [dict get $rows $mode,$corner]
-    foreach key {sinks sram_clk0 insertion_min_ns insertion_max_ns skew_ns gates gates_unreached gate_min_ns gate_max_ns} {
+    foreach key {sinks sram_pins insertion_min_ns insertion_max_ns skew_ns gates gates_unreached gate_min_ns gate_max_ns} {
       if {![dict exists $row $key] || ![string is double -strict [dict get $row $key]]} {
         stop "$mode $corner: no figure for $key"
       }
     }
-    if {[dict get $row sram_clk0] != $sram_count} {
-      stop "$mode $corner: [dict get $row sram_clk0] SRAM clock pins measured, not $sram_count"
+    if {[dict get $row sram_pins] != $sram_count} {
+      stop "$mode $corner: [dict get $row sram_pins] SRAM clock pins measured, not $sram_count"
     }
     if {[dict get $row gates_unreached] != 0} {
       stop "$mode $corner: [dict get $row gates_unreached] clock-gate inputs not reached by det_clk"
@@ -70,17 +70,40 @@ dict for {mode source} $modes {
 # Read the verdict of the clock tree check
 set verdict ""
 set fail_lines {}
+set sram_rows [dict create]
+set tied_pins {}
 set stream [open $log_file]
 while {[gets $stream line] >= 0} {
   if {[regexp {^CLOCK TREE CHECK (PASS|FAIL)$} $line]} {
     set verdict $line
   } elseif {[regexp {^check_clock_tree: FAIL (.*)$} $line -> text]} {
     lappend fail_lines $text
+  } elseif {[regexp {^check_clock_tree: sram (\S+) (\S+) (\S+) behind (\S+) input (\S+) ns pin (\S+) ns$} $line -> \
+    mode corner pin gate gate_time pin_time]} {
+    dict set sram_rows $pin gate $gate
+    dict set sram_rows $pin $mode,$corner [list $gate_time $pin_time]
+  } elseif {[regexp {^check_clock_tree: tied (\S+) is tied low and not clocked} $line -> pin]} {
+    lappend tied_pins $pin
   }
 }
 close $stream
 if {$verdict eq ""} {
   stop "no verdict in $log_file, so the clock tree check did not finish"
+}
+
+# Hold the SRAM gates to a figure in acq and mon at ss
+if {[dict size $sram_rows] != $sram_count} {
+  stop "[dict size $sram_rows] gated SRAM clock pins in $log_file, not $sram_count"
+}
+dict for {pin row} $sram_rows {
+  foreach mode {acq mon} {
+    if {![dict exists $row $mode,ss_100C_1v60]} {
+      stop "no figure for $pin in $mode at ss_100C_1v60"
+    }
+  }
+}
+if {[llength $tied_pins] != 0} {
+  stop "[llength $tied_pins] tied SRAM clock pins in $log_file, where every SRAM clock pin is gated"
 }
 
 # Ranges of one row
@@ -105,7 +128,7 @@ puts $stream ""
 puts $stream "Insertion delay is the arrival of the rising edge at a sink, from the source pin (pll_clk in acq,"
 puts $stream "xtal_clk in mon) through the clock mux, midway between the early and the late arrival of the"
 puts $stream "constraints' 5% derate, with the source pin driven by a buf_4. The sinks are $registers registers and"
-puts $stream "latches, the $sram_count SRAM clock pins (clk0) and the [dict get $first gates] clock-gate inputs. Skew is the spread over the"
+puts $stream "latches, the $sram_count gated SRAM clock pins and the [dict get $first gates] clock-gate inputs. Skew is the spread over the"
 puts $stream "registers and SRAM pins, which the clock gates stand ahead of. The SRAMs have a typical view only, so"
 puts $stream "their clock pin loads at ss and ff are estimates."
 puts $stream ""
@@ -118,6 +141,20 @@ dict for {mode source} $modes {
     puts $stream [format "%-5s %-8s %-13s %-22s %-6.3f %-22s %s" $mode $source $corner [range $row] \
       [dict get $row skew_ns] [range $row gate_] [every_sink $row]]
   }
+}
+puts $stream ""
+puts $stream ""
+puts $stream "Each SRAM clock pin has a clock gate of its own beside the macro. Arrival at ss_100C_1v60:"
+puts $stream ""
+puts $stream [format "%-36s %-42s %-19s %s" "SRAM clock pin" "Clock gate" "acq input, pin" "mon input, pin"]
+puts $stream [format "%-36s %-42s %-19s %s" "" "" "(ns)" "(ns)"]
+dict for {pin row} $sram_rows {
+  set figures {}
+  foreach mode {acq mon} {
+    lassign [dict get $row $mode,ss_100C_1v60] gate_time pin_time
+    lappend figures [format "%.3f, %.3f" $gate_time $pin_time]
+  }
+  puts $stream [format "%-36s %-42s %-19s %s" $pin [dict get $row gate] {*}$figures]
 }
 puts $stream ""
 puts $stream "Specification: 3.0 to 3.6 ns at ss_100C_1v60 in acq and mon, skew at most 0.6 ns in every mode."

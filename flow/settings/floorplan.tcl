@@ -5,6 +5,10 @@ set die_aspect 1.5
 set start_utilization 0.46
 set core_margin 5.0
 
+# Keep the outline of the RTL freeze
+# Later RTL changes leave the die as it was derived then, so the starting utilization moves a little instead.
+set frozen_die_width 1886.29
+
 # Macros
 set macro_halo 10.0
 set edge_strip 20.0
