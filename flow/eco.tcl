@@ -55,6 +55,39 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $leaf_pads det_clk leaves padded below [format %.2f $det_clk_leaf_floor] ns"
 
+# Pad the early SRAM gates
+# A gate far from its macro pin, round a corner macro, comes out up to 0.37 ns earlier routed than the placement
+# estimate. Each SRAM gate whose pin arrives below the floor gets a pad driver at its input in the same way.
+set gate_pads 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$macro_pin eq ""} {
+    continue
+  }
+  lassign [tree_arrivals [list $macro_pin]] low high
+  if {$low >= $det_clk_leaf_floor} {
+    continue
+  }
+  lassign [tree_point [$inst findITerm CLK]] x y
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  insert_buffer -load_pins [list "[$inst getName]/CLK"] -buffer_cell $tree_pad_driver -buffer_name det_tree_gate_pad \
+    -net_name det_tree_gate_pad -location [list [expr {$x / double([$block getDefUnits])}] \
+    [expr {$y / double([$block getDefUnits]) + 5.0}]]
+  $inst setDoNotTouch $kept
+  puts [format "eco: SRAM gate %s from %.3f ns at %s gets a pad driver" [$inst getName] $low $macro_pin]
+  incr gate_pads
+}
+puts "eco: $gate_pads SRAM gates padded below [format %.2f $det_clk_leaf_floor] ns"
+
 # Note where every cell stands before the repair
 proc cell_places {block} {
   set places [dict create]

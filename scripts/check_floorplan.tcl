@@ -229,7 +229,8 @@ foreach {setting range} [list signal_layers $signal_layers clock_layers $clock_l
 
 # Trace the scan chains
 # Each chain is followed from its scan_in pin through scan data pins and lockup latches to its scan_out pin. Timing
-# repair may have put buffers or inverter pairs on a link, so those are followed too and the inversions counted.
+# repair may have put buffers, delay cells or inverters (bufinv among them) on a link, so those are followed too
+# and the inversions counted.
 proc chain_next {net {inverted 0}} {
   global lockup_master
   set found {}
@@ -242,12 +243,13 @@ proc chain_next {net {inverted 0}} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD" || ($master eq $lockup_master && $pin eq "D")} {
       lappend found [list cell $inst $inverted]
-    } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} $master] && $pin eq "A"} {
+    } elseif {[regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master] \
+      && $pin eq "A"} {
       set out [[$inst findITerm X] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[chain_next $out $inverted]
       }
-    } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master] && $pin eq "A"} {
+    } elseif {[regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master] && $pin eq "A"} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[chain_next $out [expr {!$inverted}]]
