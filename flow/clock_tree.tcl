@@ -282,7 +282,7 @@ proc build_det_clk_tree {root_pin} {
     lassign $point x y
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2 - 3 * $dbu}]
     lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated] \
-      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 1}]]
+      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2}]]
     puts [format "tree: %s clocks %d sinks through %d leaves (%.0f um away) and %d levels" [$gate getName] \
       [llength $gated] [llength $gate_leaves] $wire $levels]
     incr index
@@ -337,8 +337,8 @@ proc build_det_clk_tree {root_pin} {
 
   # Give each large gate a trunk of its own from the root
   # A gate clocks its registers through a buffer and two more levels, so a large one needs det_clk earlier than
-  # the leaves around it, and so does a smaller one that drives its leaves through a buffer. Each chain starts at
-  # a root buffer of its own and has an even number of inverters.
+  # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels. Each
+  # chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
   set drivers {}
   set small_gates {}
