@@ -198,7 +198,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_leaf_master tree_leaf_count tree_leaf_span tree_tap_master tree_gate_leaves tree_trunk_master
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
-  global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate
+  global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -282,7 +282,7 @@ proc build_det_clk_tree {root_pin} {
     lassign $point x y
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2 - 3 * $dbu}]
     lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated] \
-      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2}]]
+      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2 || ($levels >= 1 && $wire > $tree_trunk_gate_wire)}]]
     puts [format "tree: %s clocks %d sinks through %d leaves (%.0f um away) and %d levels" [$gate getName] \
       [llength $gated] [llength $gate_leaves] $wire $levels]
     incr index
@@ -337,8 +337,8 @@ proc build_det_clk_tree {root_pin} {
 
   # Give each large gate a trunk of its own from the root
   # A gate clocks its registers through a buffer and two more levels, so a large one needs det_clk earlier than
-  # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels. Each
-  # chain starts at a root buffer of its own and has an even number of inverters.
+  # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels, or for one
+  # level over a long spread. Each chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
   set drivers {}
   set small_gates {}

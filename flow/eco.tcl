@@ -88,6 +88,31 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $gate_pads SRAM gates padded below [format %.2f $det_clk_leaf_floor] ns"
 
+# Strengthen the late register gates
+# The small gates on the shared hub set the late end of the tree. A gate whose registers arrive after the ceiling
+# at ss in acquisition becomes the stronger gate, which drives its leaves or its buffer sooner.
+set gate_swaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_2"} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  lassign [tree_arrivals [tree_sinks_below [$inst findITerm GCLK]]] low high
+  if {$high <= $det_clk_gate_ceiling} {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $tree_sram_far_gate]
+  $inst setDoNotTouch $kept
+  puts [format "eco: gate %s with registers up to %.3f ns becomes %s" [$inst getName] $high $tree_sram_far_gate]
+  incr gate_swaps
+}
+puts "eco: $gate_swaps register gates strengthened above [format %.2f $det_clk_gate_ceiling] ns"
+
 # Note where every cell stands before the repair
 proc cell_places {block} {
   set places [dict create]

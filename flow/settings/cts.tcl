@@ -54,13 +54,14 @@ set tree_leaf_master sky130_fd_sc_hd__clkbuf_16
 set tree_leaf_count 30
 set tree_leaf_span 150
 set tree_tap_master sky130_fd_sc_hd__clkbuf_16
-set tree_gate_leaves 6
+set tree_gate_leaves 3
 set tree_gate_wire 300
 set tree_sram_gate_reach 50
 set tree_sram_far_gate sky130_fd_sc_hd__sdlclkp_4
 set tree_region_count 24
 set tree_region_span 1000
 set tree_trunk_gate_sinks 100
+set tree_trunk_gate_wire 1000
 set tree_main_roots 3
 set tree_gate_region_count 8
 set tree_gate_region_span 600

@@ -5,3 +5,6 @@ set eco_hold_margin 0.05
 
 # det_clk leaves whose routed sinks arrive earlier than this at ss in acquisition get a pad driver
 set det_clk_leaf_floor 3.06
+
+# Register clock gates whose registers arrive later than this at ss in acquisition become sdlclkp_4
+set det_clk_gate_ceiling 3.48
