@@ -307,7 +307,7 @@ proc build_det_clk_tree {root_pin} {
     set master [$gate getMaster]
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     if {$far} {
-      lappend gate_items [list [$gate findITerm CLK] $x $y 1 1]
+      lappend gate_items [list [$gate findITerm CLK] $x $y 1 2]
     } else {
       lappend leaves [list [$gate findITerm CLK] $x $y 1]
     }
@@ -352,10 +352,10 @@ proc build_det_clk_tree {root_pin} {
       continue
     }
 
-    # Hang the trunks of the smaller gates on one buffer of their own
+    # Hang the trunks of the far SRAM gates on one buffer of their own
     # Every trunk buffer on the root buffer delays every sink, and these gates end before the latest sinks.
     set source_net $root_net
-    if {[lindex $item 3] < $tree_trunk_gate_sinks} {
+    if {[lindex $item 4] == 2} {
       if {$late_root_net eq ""} {
         lassign [tree_buffer det_tree_root_late $tree_trunk_master [list $root_x $root_y] $root_net] \
           late_root late_root_net
