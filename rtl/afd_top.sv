@@ -164,7 +164,8 @@ module afd_top #(
     .csr_wstrb     (csr_wstrb),
     .csr_done      (csr_done),
     .csr_rdata     (csr_rdata),
-    .csr_err       (csr_err)
+    .csr_err       (csr_err),
+    .scan_en       (scan_en)
   );
 
   // run the engine

@@ -32,7 +32,10 @@ module axi_slave (
   output logic [3:0]  csr_wstrb,
   input  logic        csr_done,
   input  logic [31:0] csr_rdata,
-  input  logic        csr_err
+  input  logic        csr_err,
+
+  // clock-gate test enable
+  input  logic        scan_en
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -151,8 +154,6 @@ module axi_slave (
       req_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
-      resp_q <= RESP_OKAY;
-      rdata_q <= '0;
     end else begin
       wr_ready_q <= 1'b0;
       rd_ready_q <= 1'b0;
@@ -170,15 +171,11 @@ module axi_slave (
         ST_WAIT: begin
           if (det_flag_seen) begin
             req_q <= 1'b0;
-            resp_q <= RESP_SLVERR;
-            rdata_q <= '0;
             bvalid_q <= write_q;
             rvalid_q <= !write_q;
             state_q <= ST_RESP;
           end else if (ack_seen && ack_seen_q) begin
             req_q <= 1'b0;
-            resp_q <= rsp_err_q ? RESP_SLVERR : RESP_OKAY;
-            rdata_q <= (write_q || rsp_err_q) ? 32'd0 : rsp_rdata_q;
             bvalid_q <= write_q;
             rvalid_q <= !write_q;
             state_q <= ST_RESP;
@@ -195,8 +192,43 @@ module axi_slave (
     end
   end
 
+  // Gate the response while no request waits, open in reset
+  logic response_clk;
+
+  clk_gate u_response_gate (
+    .clk         (axi_clk),
+    .enable      ((state_q == ST_WAIT) | !axi_rst_n),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      resp_q <= RESP_OKAY;
+      rdata_q <= '0;
+    end else if (state_q == ST_WAIT) begin
+      if (det_flag_seen) begin
+        resp_q <= RESP_SLVERR;
+        rdata_q <= '0;
+      end else if (ack_seen && ack_seen_q) begin
+        resp_q <= rsp_err_q ? RESP_SLVERR : RESP_OKAY;
+        rdata_q <= (write_q || rsp_err_q) ? 32'd0 : rsp_rdata_q;
+      end
+    end
+  end
+
+  // Gate the request hold outside the handshake cycles
+  logic request_clk;
+
+  clk_gate u_request_gate (
+    .clk         (axi_clk),
+    .enable      (wr_ready_q | rd_ready_q),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
   // hold the request while it crosses
-  always_ff @(posedge axi_clk) begin
+  always_ff @(posedge request_clk) begin
     if (wr_handshake) begin
       write_q <= 1'b1;
       addr_q <= s_axi_awaddr;
@@ -284,7 +316,25 @@ module axi_slave (
     end
   end
 
-  always_ff @(posedge det_clk) begin
+  // Gate the register request and its response between requests
+  logic take_clk;
+  logic done_clk;
+
+  clk_gate u_take_gate (
+    .clk         (det_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clk)
+  );
+
+  clk_gate u_done_gate (
+    .clk         (det_clk),
+    .enable      (busy_q),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
     if (take) begin
       csr_write_q <= write_q;
       csr_addr_q <= addr_q;
@@ -293,7 +343,7 @@ module axi_slave (
     end
   end
 
-  always_ff @(posedge det_clk) begin
+  always_ff @(posedge done_clk) begin
     if (busy_q && csr_done) begin
       rsp_rdata_q <= csr_rdata;
       rsp_err_q <= csr_err;

@@ -98,6 +98,14 @@ from = ["*u_fifo.wr_gray_q", "*u_fifo.rd_gray_q", "*u_fifo.flush_q", "*u_fifo.ac
 to = ["*stage_q[0]"]
 reason = "bit synchronizers for the Gray pointers, the FIFO reset requests and acknowledges, and the AXI request, acknowledge and reset flag"
 
+# In monitor det_clk runs from the crystal, so the PLL leg's enable reaches det_clk through a bit synchronizer
+# that tells the engine which leg is active.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_det_mux.pll_en_q[1]"]
+to = ["*u_pll_active_sync.stage_q[0]"]
+reason = "the PLL leg's enable, taken into det_clk by the bit synchronizer that selects the monitor mode"
+
 # A reset that reaches another domain sets a flag there asynchronously, which that domain synchronizes before use
 # and clears.
 [[crossing]]
