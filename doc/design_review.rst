@@ -142,3 +142,114 @@ Second review
        acknowledge.
      - The ``resets`` run (``smp_rst_n`` alone in mid-traffic) and the
        ``reset_sweep`` run across a FIFO transfer.
+
+Review of the power change
+--------------------------
+
+The plan of the release 1.1 power change (clock gates on every SRAM clock
+pin, register clock gates, and the ``det_clk`` tree branches for them) was
+reviewed separately from its design, with the specification, the plan and
+the RTL in hand. Besides working each case through cycle by cycle, the review
+read the macros' transistor netlist (control logic, select and address
+flops), ran the gated wrappers beside ungated copies in a scratch simulation
+(power-up clear, increments at the two- and three-cycle cadences, register
+reads and dwell-end scans, five seeds, no difference), and ran one bit cell
+of the level macro in SPICE with an assumed bitline load (60 and 150 fF) and
+write pulse (0.3 to 1.5 ns). The SPICE figures rest on those assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A port keeps the word line of its last selected row on until its own
+       next rising edge. With each level port gated by its own select, a
+       read on port 1 at e+4 and the write of an earlier event on port 0 at
+       e+5 leave port 1 open on its row, with one bitline at 0 V, while
+       port 0 writes. Two bins share a row, so the write can be lost (the
+       one-cell SPICE run lost it at ss and tt). The same holds for the last
+       zero writes of every level scan and after a skipped sample.
+     - serious
+     - Both clock pins of a level macro take every edge that selects either
+       port, so an edge that writes on port 0 also closes port 1.
+     - ``make check-sram-ports`` (open-row model) and its self-test, which
+       sees 143 open-row errors on a level wrapper whose gates follow their
+       own port's select.
+   * - P2
+     - With ``clk1`` held low on the line and event macros, port 1's select
+       flop, which has no reset, keeps its power-up value for good. If it
+       powers up selected, a random row stays open on port 1 and every
+       port-0 write into it meets P1, from the power-up clear on.
+       ``det_rst_n`` cannot clear it.
+     - serious
+     - ``clk1`` runs with ``clk0`` (a second gate with the same enable at
+       the ``clk1`` corner), so port 1 captures ``csb1`` high at the first
+       edge. Port 1 is still never selected.
+     - ``make check-sram-ports`` and its self-test, which sees 1,262
+       open-row errors on a line wrapper with ``clk1`` held low.
+   * - P3
+     - Fed like a large gate, with a trunk of its own, an SRAM gate that
+       drives one pin would put the macro pin about 1.7 to 2.5 ns after the
+       source at ss, below the 3.0 ns floor (estimate from the tree budget
+       and the gate's Liberty).
+     - serious
+     - Each SRAM gate is placed at its pin and fed as a member of its
+       region, like a leaf buffer. The gates of the corner port-1 pins,
+       which must stand about 430 um from their pin, are ``sdlclkp_4``
+       cells on trunks of their own, and the ECO pads any SRAM gate whose
+       pin arrives below 3.06 ns.
+     - The clock tree check on the routed layout of run s11, with all 16
+       SRAM clock pins measured behind their gates (3.05 to 3.53 ns in acq
+       at ss), and its self-test, which cuts two of them.
+   * - P4
+     - A port stays open between accesses, which the macros' Liberty does
+       not describe.
+     - hazard
+     - Stated in the specification (SRAM clocks). The state is static and
+       the next edge precharges as usual.
+     - Not covered by a test. No transistor-level run of a whole macro was
+       made.
+   * - P5
+     - A capture cycle can write a macro at the pattern's address, and test
+       leaves the controllers and the macros' port flops arbitrary.
+     - hazard
+     - The specification (Scan) and the integration notes require
+       ``det_rst_n`` after ``test_mode`` returns to 0 and before the first
+       dwell.
+     - The ``crystal_start`` run checks the power-up clear after
+       ``det_rst_n``. No run goes from capture back to function.
+   * - P6
+     - The plan gave the 2 KB macro's figures (13.8 pJ, 0.978 ns pulse
+       width) for every macro, and the saving rests on a Liberty that charges
+       every edge alike, selected or not.
+     - minor
+     - Figures given per macro, and every saving marked as an estimate from
+       the typical Liberty.
+     - None needed.
+   * - P7
+     - A register gate's input is reached 0.6 to 1.5 ns before its
+       registers, so its enable has that much less than a cycle, and an
+       enable from across the die may miss.
+     - hazard
+     - Each gate's enable is a register or one or two gates from one, in
+       the same unit as the gate.
+     - The clock gating checks of sign-off timing at ss in acq, mon and
+       shift.
+   * - P8
+     - A four-state simulation that starts with the reset low and the clock
+       running gives one edge from 0 to X on a gated SRAM clock, and the
+       model captures an unknown select, which makes no access.
+     - none
+     - None.
+     - None.
+
+Every other case of the review was worked and found sound: the power-up
+clear, an increment and the next event to the same bin on both port types,
+a register-interface read during a dwell, a dwell end with its scans, the
+switch to the crystal and back in mid-access, a phase cut short by
+``det_rst_n``, each reset alone, and scan shift and capture.

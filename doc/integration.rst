@@ -8,6 +8,13 @@ holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
 names the run that made it. Run s06 is a ``make signoff`` of commit 7a93975
 from a clean checkout, and its views are the hand-off set of release 1.0.1.
 
+The power change that follows release 1.0.1 on ``main`` is not released.
+It gates every SRAM clock pin and some register groups, which changes what
+the SRAMs do in scan (see Resets and Scan shift model below) and the power
+per mode (79.3 mW in acquisition, 54.4 mW in monitor and 69.4 mW in shift at
+tt, run s11). Its views and figures will replace release 1.0.1's here once it
+is signed off.
+
 Block and power
 ---------------
 
@@ -206,6 +213,12 @@ engine clears every SRAM in 1,024 ``det_clk`` cycles and starts its first
 dwell. Hold ``test_mode`` low in functional use. In scan test it bypasses the
 reset synchronizers, so each reset then acts straight from its pin.
 
+After scan test, hold ``det_rst_n`` low for at least its minimum length once
+``test_mode`` is back at 0, and before the first dwell. Test leaves the
+controllers, the SRAM contents and the macros' own port registers arbitrary,
+and a capture cycle can write a macro, so only the power-up clear that follows
+``det_rst_n`` makes the histograms valid again.
+
 Port budgets, drivers and loads
 -------------------------------
 
@@ -310,6 +323,15 @@ Ports                                   Arcs             Against ``scan_clk``
 
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` reach no register and have no
 arc in any mode.
+
+The SRAMs take no clock in shift. ``scan_en`` holds every SRAM select high
+and closes every SRAM clock gate, so the macros keep their contents and draw
+no clock power while the chains shift, and the shift models have no SRAM arc.
+In capture (``scan_en`` low, ``test_mode`` high) the SRAM gates follow the
+selects that the loaded pattern gives, as in function, so a macro may be read
+or written at the capture edge. Its read data reaches only a controller's
+read-data register at the next edge, which is a shift edge, so your patterns
+should treat the SRAM outputs as unknown.
 
 Timing models against flat timing
 ---------------------------------

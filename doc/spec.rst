@@ -359,6 +359,91 @@ generated through the mux from ``pll_clk`` or ``xtal_clk``, and disable the
 other leg by case analysis on its enable. In shift, ``det_clk`` is
 ``scan_clk``.
 
+SRAM clocks
+-----------
+
+Each macro clock pin is driven by a clock gate in its SRAM wrapper
+(``u_clk0_gate`` at ``clk0`` and ``u_clk1_gate`` at ``clk1``, which lie at
+opposite corners of the macro). Both gates of a macro share one enable, the
+select of the macro: ``csb0`` low on the line and event macros, ``csb0`` or
+``csb1`` low on the level macros. A macro is therefore clocked in exactly the
+``det_clk`` cycles whose rising edge selects one of its ports: lane
+increments, the power-up clear, dwell-end scans and register-interface reads.
+The gate's latch is open while ``det_clk`` is low and holds the enable from
+the rising edge, so an enabled cycle passes the whole high phase and the
+falling edge, at which the macro reads and writes. Between accesses the
+clocks stay low, and the read data keeps its value, as it did before when the
+port was deselected at an edge. The controllers register the read data only
+in the cycle after a read, so they see no difference.
+
+============ ====== ==================== ===================================
+Macro        Port   Use                  Clock enabled by
+============ ====== ==================== ===================================
+line (4)     0      read and write       ``csb0`` low
+line (4)     1      never selected       ``csb0`` low
+level (2)    0      write                ``csb0`` or ``csb1`` low
+level (2)    1      read                 ``csb0`` or ``csb1`` low
+event (2)    0      read and write       ``csb0`` low
+event (2)    1      never selected       ``csb0`` low
+============ ====== ==================== ===================================
+
+A port of these macros captures its select, through a flop without reset, and
+its address at each rising edge of its own clock, and keeps the word line of
+the captured row on for as long as the clock then stays low. A port that was
+selected at its last edge therefore keeps its row open until its next edge,
+and a write by the other port into that row can fail. Both ports of a macro
+take every edge for that reason. An edge that writes on port 0 also makes
+port 1 capture ``csb1`` high, so port 1 is closed before the write. On the
+line and event macros the clock of port 1, whose ``csb1`` is tied high, runs
+with port 0 so that its select flop is loaded at the first edge after
+power-up whatever it powered up with. Holding that clock low would have left
+a random row open on port 1 for good.
+
+A port that stays open between accesses is a state that the macros' Liberty
+does not describe. The word line stays on over a row whose cells hold their
+data against bitlines that are no longer driven, which is static, and the
+next edge precharges as usual. That rests on the macro's transistor netlist,
+not on a characterized view.
+
+The Liberty of every macro charges 13.8 pJ (2 KB macro) or 9.4 to 9.6 pJ
+(1 KB macros) on every rise and fall of a clock pin, selected or not, which
+is why the gates pay. The saving is an estimate from that typical view only.
+Outside scan shift ``scan_en`` is 0, so selects, addresses and data reach the
+macros as they did before the gates.
+
+Register clock gates
+--------------------
+
+Register groups that load on the sample cadence or less often, and that sit
+close together, are clocked through a clock gate (``clk_gate``) enabled by
+the group's own load condition, with ``scan_en`` as its test enable, so they
+change exactly as before. A gate over registers with an asynchronous reset is
+also open while the reset is asserted, so a reset that is already low when
+the clock starts still clears them.
+
+============================ ========================================= ==========================================
+Unit (gate)                  Registers                                 Enable
+============================ ========================================= ==========================================
+scheduler (slip)             slip counters of the eight channels       a marked entry popped, or reset
+scheduler (count, per lane)  remaining samples and done flag           dwell load or a lane sample, or reset
+register interface           request and answer holds                  request; answer pending
+AXI slave (four gates)       request and response holds, both sides    handshake or transfer in flight
+sample FIFO (16 per FIFO)    one entry each                            its write slot
+============================ ========================================= ==========================================
+
+These groups stay ungated:
+
+* The histogram controllers' pipelines, the input stages and the scheduler's
+  state load every cycle.
+* The sync separator's state and stream registers, the edge-fraction
+  divider, the line-period registers, the lane result and the arbiter's held
+  results load one cycle in three or less often, but they sit at their
+  consumers across the die. Each of their gates would need a buffer and two
+  more levels behind it and a trunk of its own, and with them the ``det_clk``
+  tree could not be held in its window.
+* The FIFO pointers and synchronizers, and the counters, are small or load
+  most cycles.
+
 Resets
 ------
 
@@ -455,8 +540,8 @@ det_clk tree
 ``det_clk`` must reach every register and SRAM clock pin 3.0 to 3.6 ns after
 ``pll_clk`` or ``xtal_clk`` at the slow corner, with no more than 0.6 ns
 between the earliest and the latest of them. These are about 7,600 clock
-pins, 16 of them on the SRAMs, and 23 clock gates stand in front of some of
-them. The two correlator gates clock 946 registers each. A gate's own input
+pins, 16 of them on the SRAMs. 30 clock gates stand in front of registers,
+and 16 in front of the SRAM clock pins, one at each pin. The two correlator gates clock 946 registers each. A gate's own input
 is reached 0.6 to 1.5 ns before its registers, since the gate and its buffers
 stand between them, so the window is held at the registers. The farthest registers are the north line-histogram
 controllers, about 2,600 um from the clock pins in the south.
@@ -484,14 +569,30 @@ Total                                       3.52
 A large clock gate adds itself, a buffer beside it and a mid-level buffer to
 its branch (about 1.5 ns from the gate input to its registers, against 0.9 ns
 from a region driver), so each gate with 100 registers or more gets a trunk of
-its own, and the smaller gates share one trunk to the middle of the die, where
-short chains end directly on their inputs. Every other region is padded with
+its own, and so does a smaller gate whose registers lie far enough apart to
+need two levels, or one level over more than 1,000 um of leaf wire. The other
+small gates share one trunk to the middle of the die, where short chains end
+directly on their inputs, in regions of up to eight gates within 600 um.
+
+An SRAM gate drives its pin alone and takes about 0.3 ns at ss. It is placed
+just outside the macro halo on the nearest macro edge with a legal spot, and
+its input is fed as a member of its region, like a leaf buffer, so the pin
+lands about as late as the registers there. The port 1 pins of the corner
+line macros face the die-edge strips, so their gates stand about 430 um away,
+round the macro corner. Those gates, and the event port 1 gates (65 um
+away), are ``sdlclkp_4`` cells on trunks of their own, which hang on one
+buffer behind the root buffer. They come out up to 0.37 ns earlier once
+routed than the placement estimate says.
+
+Every other region is padded with
 delay cells at its driver up to 0.2 ns below the latest region, behind a
 buffer that drives the region driver's input, which keeps the spread near
 0.5 ns. A leaf of a few sinks in a padded region comes out up to 0.19 ns
 earlier once routed than the placement estimate says, and such leaves set the
 early end of the tree, so the ECO gives every leaf whose routed sinks reach
-below 3.06 ns at ss a pad driver at its input. That lifts the early end about
+below 3.06 ns at ss a pad driver at its input, and every SRAM gate whose pin
+does so gets one too. The ECO also makes every register gate whose registers
+arrive after 3.48 ns at ss a ``sdlclkp_4``. That lifts the early end about
 0.08 ns and narrows the spread to about 0.4 ns. The two leg enable flops of each clock-mux leg share one delay chain,
 so each leg, which also carries every ``det_clk`` sink, drives a single extra
 input.
@@ -518,6 +619,19 @@ and no chain ends on a synchronizer stage. ``scan_en`` is the test enable of
 every clock gate and drives the scan-enable pins through a buffer tree. In
 acquisition and monitor ``scan_en`` is 0, so ``scan_in`` reaches no register
 and is held at 0 by case analysis.
+
+The SRAM gates take no test enable. In shift ``scan_en`` forces every SRAM
+select high and closes every SRAM gate, so no port is selected and no SRAM
+clock pulses while the chains carry random data, and the scan shift check
+asserts both through every chain. In capture (``scan_en`` = 0,
+``test_mode`` = 1) the SRAM gates follow the selects that the loaded pattern
+gives, as in function. A selected port then makes one access at the capture
+edge: a write of the pattern's address and data, or a read whose data appears
+after the falling edge and reaches only a controller's read-data register at
+the next edge, which is a shift edge. The macro contents are therefore
+undefined after test mode, as after power-up, and the return to function goes
+through ``det_rst_n``, whose power-up clear writes every word of every macro
+before the first dwell.
 
 Timing budget
 -------------

@@ -302,7 +302,7 @@ Project checks
 
 These scripts cover what the sign-off command does not measure. Each prints
 its verdict on its last line, and each has a test on a bad input:
-``--self-test`` for the first two, ``tests/check_floorplan_faults.sh`` for the
+``--self-test`` for the first three, ``tests/check_floorplan_faults.sh`` for the
 floorplan check, and the trees in ``tests/clock`` for the clock tree check.
 
 .. list-table::
@@ -314,9 +314,20 @@ floorplan check, and the trees in ``tests/clock`` for the clock tree check.
    * - ``scripts/check_xprop.sh``
      - Four-state simulation from X: no control output is unknown after
        reset. The self-test runs it on RTL with an output reset removed.
+   * - ``scripts/check_sram_ports.sh``
+     - Drives the three SRAM wrappers, with their clock gates, against a
+       model of the macros in which a port keeps its row open from a
+       selected edge to its own next edge. A port-0 write into a row that
+       port 1 holds open, or may hold open, fails, and so does a read that
+       differs from a reference memory or an access that is lost. The
+       self-test runs it on a level wrapper whose gates follow their own
+       port's select and on a line wrapper with ``clk1`` held low.
    * - ``scripts/check_scan_shift.sh``
      - Shifts patterns through every scan chain of the placed netlist in
-       shift mode and compares them at ``scan_out``.
+       shift mode and compares them at ``scan_out``. Through the whole
+       shift, every select pin of the eight SRAMs must stay high and none of
+       their 16 clock pins may change. The self-test runs it on a chain file
+       in the wrong order and on a netlist with one SRAM gate held open.
    * - ``scripts/check_clock_tree.tcl``
      - ``det_clk`` insertion delay (3.0 to 3.6 ns at the slow corner), skew
        (0.6 ns), duty-cycle distortion at the root (70 ps) and clock slew,
@@ -460,6 +471,15 @@ What is not covered
   the 48-cycle latency limit, so a change there that keeps the limit is not
   detected.
 * Only ``CH_PAR`` = 2 is simulated.
+* The register clock gates were shown to change no function by the bench
+  and by induction proofs of each changed unit against its ungated RTL, made
+  once outside the flow. No test in the project repeats those proofs.
+* The SRAM port check drives the wrappers with traffic shaped like the
+  controllers', not with the controllers themselves, and its model follows
+  the rule of the macros' netlist (a port is open until its next edge), not a
+  transistor-level simulation. A read and a write of one row in the same
+  cycle on the level macros, which the controllers make as release 1.0.1
+  did, is outside that rule and is not judged.
 * STATUS is taken over, not predicted, for the dwell in progress at an
   ``smp_rst_n`` or an overflow, and ``SLIPS`` counts in the ppm runs are
   checked only as zero or non-zero.

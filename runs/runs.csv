@@ -31,3 +31,13 @@ b09-4,final,0.942,3.092,3.655,0.000,0.092,126,0,not measured,not measured,"b09-1
 s04,signoff,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"clean checkout of 1811cc8 by make signoff; SIGNOFF FAIL on one unlisted crossing in mon (PLL leg enable into u_pll_active_sync), switching checks stopped at a bench name clash; final DEF identical to b09-4"
 s06,signoff,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"clean checkout of 7a93975 by make signoff; SIGNOFF PASS, 29 passed with lock; every project check passed; det_clk 3.060-3.470 ns acq, 3.106-3.517 ns mon, skew 0.410 ns; no lockup latch borrows; overflow is the last global route, 126 tracks over on 101 edges, none short"
 r101,release,1.074,3.147,3.778,0.000,0.082,126,0,533218,44412,"signoff run --release in the working tree at commit 8454348 on the build of s06; SIGNOFF PASS, 30 passed, lock and record included; mutants 26 of 30 and 18 of 20"
+b10-1,cts,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"ten SRAM gates (port 1 of line and event held low) as small gates on the shared gate trunk, commit cf11be4; regions padded to 3.874 ns, tree 3.436-4.279 ns by the flow's line"
+b10-2,cts,0.311,3.634,3.140,0.000,-0.871,not routed,not run,not measured,not measured,"16 SRAM gates and 37 register gates (9ebab52), tree of 1.0.1; padded to 4.356 ns, tree 3.747-4.787 ns; hold before repair"
+b10-6,cts,0.720,3.687,2.240,0.000,-0.627,not routed,not run,not measured,42920,"lane and arbiter register gates left out (80f8771), SRAM gates at leaf level, far ones on trunks; padded to 3.635 ns; arbiter gates latest"
+b10-9,cts,0.840,2.669,1.328,0.000,0.100,not routed,not run,not measured,42920,"gate regions within 600 um, small-gate trunks on a buffer of their own (e4439f0); padded to 3.345 ns, tree 2.977-3.724 ns; SRAM pins 3.18-3.35 ns"
+s07,signoff,0.671,2.514,0.459,0.000,0.111,not read,not run,not measured,42920,"clean checkout of e4439f0 by make signoff; stopped after the switching checks: clock tree check failed (2.918-3.605 ns acq, 2.983-3.670 ns mon, skew 0.687 ns: corner port-1 SRAM pins early, lane 0 vsync-match registers late), floorplan check lost chain 4 at a bufinv_8; every other project check before them passed"
+s08,signoff,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"clean checkout of 480e48c, stopped after its clock tree stage: every one-level gate on a trunk padded the regions to 3.522 ns (csr request gate 3.722 ns)"
+s09,signoff,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"clean checkout of 8440550, stopped after its clock tree stage: six leaves per gate made the arbiter gates latest, padded to 3.437 ns"
+s10,signoff,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"clean checkout of eb745cd, stopped during the switching checks: det_clk 3.073-3.545 ns acq, 3.136-3.609 ns mon, skew 0.472 ns, 9 ps over the window in mon (register interface request gate); every project check before it passed"
+s11,signoff,0.361,2.515,0.478,0.000,0.111,not read,not read,not measured,42920,"clean checkout of d384256 by make signoff; every project check passed (det_clk 3.053-3.530 ns acq, 3.117-3.594 ns mon, skew 0.477 ns; power 79.3 mW acq, 54.4 mon, 69.4 shift); SIGNOFF FAIL on crossings (PLL enable entry matched nothing) and clocks (axi_clk port skew 0.759 ns against 0.741); slacks are the final stage's own, instances after placement"
+f01,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"working tree at c2df5cc (AXI gates and the crossing entry removed), flow to final and signoff --only crossings,clocks: the crossing is back unlisted, det_clk 3.068-3.712 ns acq, 3.085-3.728 ns mon; reverted by 2ab03f3"
