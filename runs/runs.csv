@@ -39,5 +39,5 @@ s07,signoff,0.671,2.514,0.459,0.000,0.111,not read,not run,not measured,42920,"c
 s08,signoff,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"clean checkout of 480e48c, stopped after its clock tree stage: every one-level gate on a trunk padded the regions to 3.522 ns (csr request gate 3.722 ns)"
 s09,signoff,not recorded,not recorded,not recorded,not recorded,not recorded,not routed,not run,not measured,not measured,"clean checkout of 8440550, stopped after its clock tree stage: six leaves per gate made the arbiter gates latest, padded to 3.437 ns"
 s10,signoff,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"clean checkout of eb745cd, stopped during the switching checks: det_clk 3.073-3.545 ns acq, 3.136-3.609 ns mon, skew 0.472 ns, 9 ps over the window in mon (register interface request gate); every project check before it passed"
-s11,signoff,0.361,2.515,0.478,0.000,0.111,not read,not read,not measured,42920,"clean checkout of d384256 by make signoff; every project check passed (det_clk 3.053-3.530 ns acq, 3.117-3.594 ns mon, skew 0.477 ns; power 79.3 mW acq, 54.4 mon, 69.4 shift); SIGNOFF FAIL on crossings (PLL enable entry matched nothing) and clocks (axi_clk port skew 0.759 ns against 0.741); slacks are the final stage's own, instances after placement"
-f01,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"working tree at c2df5cc (AXI gates and the crossing entry removed), flow to final and signoff --only crossings,clocks: the crossing is back unlisted, det_clk 3.068-3.712 ns acq, 3.085-3.728 ns mon; reverted by 2ab03f3"
+s11,signoff,0.624,2.646,0.649,0.000,0.096,not read,0,545496,45037,"clean checkout of d384256 by make signoff; every project check passed (det_clk 3.053-3.530 ns acq, 3.117-3.594 ns mon, skew 0.477 ns; power 79.3 mW acq, 54.4 mon, 69.4 shift); SIGNOFF FAIL on crossings (PLL enable entry matched nothing) and clocks (axi_clk port skew 0.759 ns against 0.741); DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 97.7% branches"
+f01,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"working tree at c2df5cc (AXI gates and the crossing entry removed), flow to final and signoff --only crossings,clocks: clocks 27 of 27 (port skew met), the crossing is back unlisted, det_clk 3.068-3.712 ns acq, 3.085-3.728 ns mon; reverted by 2ab03f3"
