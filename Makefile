@@ -127,11 +127,11 @@ cell-counts:
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any step did.
 CI_DIR := $(BUILD)/ci
-.PHONY: ci-signoff ci-structure ci-early ci-floorplan
+.PHONY: ci-signoff ci-structure ci-structure-faults ci-early ci-floorplan
 ci:
 	@mkdir -p $(CI_DIR)
 	@failed=""; \
-	for step in ci-signoff place ci-structure equivalence ci-early ci-floorplan; do \
+	for step in ci-signoff place ci-structure ci-structure-faults equivalence ci-early ci-floorplan; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "ci: $$step passed"; else echo "ci: $$step FAILED"; failed="$$failed $$step"; fi; \
 	done; \
@@ -145,6 +145,10 @@ ci-structure: place
 	@mkdir -p $(CI_DIR)
 	PLACE_DIR=$(BUILD)/place STAGE_INPUT=$(BUILD)/place/afd.odb \
 	  $(call layout_run,$(THREADS),$(CI_DIR)/check.log,flow/check.tcl) > /dev/null
+
+# The structure check fails on spoiled copies of the shift timing report
+ci-structure-faults: place
+	LAYOUT="$(LAYOUT)" THREADS=$(THREADS) tests/check_structure_faults.sh $(BUILD)/place $(CI_DIR)/structure_faults
 
 ci-early: place
 	signoff run signoff/afd.toml -j $(THREADS) --early $(BUILD)/place/afd.def --out build/signoff/afd.early

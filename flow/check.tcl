@@ -10,6 +10,11 @@ proc fail {message} {
   incr failures
 }
 
+# The cells' timing arcs serve to trace unconstrained endpoints to their starts
+read_liberty $env(LIB_SLOW)
+foreach lib $env(MACRO_LIBS) {
+  read_liberty $lib
+}
 read_db $env(STAGE_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -70,6 +75,67 @@ foreach net {VPWR VGND} {
   }
 }
 
+# The pins listed under one warning of check_setup -verbose
+# A count that differs from the lines listed under it fails.
+proc report_list {text title mode} {
+  set lines [split $text "\n"]
+  set index [lsearch -regexp $lines "There are \[0-9\]+ $title"]
+  if {$index < 0} {
+    return {}
+  }
+  regexp {There are ([0-9]+) } [lindex $lines $index] -> count
+  set pins {}
+  foreach line [lrange $lines [expr {$index + 1}] end] {
+    if {![regexp {^  (\S+)$} $line -> pin]} {
+      break
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != $count} {
+    fail "$mode: $count $title announced, [llength $pins] listed"
+  }
+  return $pins
+}
+
+# Why an unconstrained endpoint is not behind held clocks ("" when it is)
+proc held_endpoint {endpoint unclocked} {
+  global block
+  if {![regexp {^(.+)/([^/]+)$} $endpoint -> inst_name pin_name]} {
+    return "not a pin"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return "no instance $inst_name"
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set clocks {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+        lappend clocks "$inst_name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $clocks] == 0} {
+      return "macro input with no clock pin"
+    }
+    foreach clock $clocks {
+      if {$clock ni $unclocked} {
+        return "macro clock $clock is not held"
+      }
+    }
+    return ""
+  }
+  set starts [get_fanin -to [get_pins $endpoint] -startpoints_only -flat]
+  if {[llength $starts] == 0} {
+    return "no startpoint"
+  }
+  foreach start $starts {
+    if {[get_full_name $start] ni $unclocked} {
+      return "launched from [get_full_name $start], which is not held"
+    }
+  }
+  return ""
+}
+
 # Check every mode for unmatched constraints and unconstrained endpoints
 foreach mode {acq mon shift} {
   set log $place_dir/timing-$mode.log
@@ -102,13 +168,28 @@ foreach mode {acq mon shift} {
   if {![regexp {timing: [a-z]+ setup WNS} $log_text]} {
     fail "$mode: the timing report did not finish"
   }
-  if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count]} {
-    fail "$mode: $count unconstrained endpoints"
+  # Clock pins held constant or left unclocked in this mode
+  set unclocked [report_list $text {unclocked register/latch pins} $mode]
+  if {[llength $unclocked] > 0} {
+    puts "check: $mode: note: [llength $unclocked] clock pins unclocked or held constant"
   }
-  # Report clock pins held constant or left unclocked
-  # Their registers would also show as unconstrained endpoints, which fail above.
-  if {[regexp {There are ([0-9]+) unclocked register/latch pins} $text -> count]} {
-    puts "check: $mode: note: $count clock pins unclocked or held constant"
+  # An unconstrained endpoint stands only where the mode holds the clock of
+  # both its ends: an input of a macro whose clock pins are all unclocked, or
+  # a register input whose every startpoint is such a clock pin.  In shift the
+  # SRAM clocks are gated off by scan_en, so their inputs and the registers
+  # that capture their read data carry no timing check there.
+  set endpoints [report_list $text {unconstrained endpoints} $mode]
+  set held 0
+  foreach endpoint $endpoints {
+    set reason [held_endpoint $endpoint $unclocked]
+    if {$reason ne ""} {
+      fail "$mode: unconstrained endpoint $endpoint: $reason"
+    } else {
+      incr held
+    }
+  }
+  if {$held > 0} {
+    puts "check: $mode: note: $held unconstrained endpoints, all behind clocks that the mode holds"
   }
   puts "check: $mode constraints checked"
 }
