@@ -17,8 +17,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is held low outside shift, so only functional paths are timed here.
 set_case_analysis 0 [get_ports scan_en]
 
-# The engine runs from xtal_clk, so the PLL leg of the clock mux is held off at its enable.
-set_case_analysis 0 [clock_pin u_clocks/u_det_mux/u_gate_pll/B]
+# The engine runs from xtal_clk, so the PLL leg of the clock mux is held off at its gate's output.
+# The hold stands on the leg gate's output, whose net feeds only the mux's output gate. Held at the gate's
+# enable input, it also held whatever net the repairs shared with that pin, so a buffer placed by timing
+# repair decided whether the leg enable's crossing into det_clk was seen at all.
+set_case_analysis 1 [clock_pin u_clocks/u_det_mux/u_gate_pll/Y]
 
 # Derive det_clk at the clock mux output
 # det_clk is generated once, at the test mux after the glitch-free mux, so that every det_clk sink has one clock.

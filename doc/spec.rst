@@ -356,8 +356,12 @@ dwell.
 
 In acquisition and monitor the constraints define ``det_clk`` once, as a clock
 generated through the mux from ``pll_clk`` or ``xtal_clk``, and disable the
-other leg by case analysis on its enable. In shift, ``det_clk`` is
-``scan_clk``.
+other leg by case analysis on the output of its leg gate (held at 1, which
+the NAND gives when its enable is low). The hold stands on the gate's output
+rather than on its enable input, so that the leg enable itself stays live in
+the crossing analysis: in monitor the PLL leg's enable reaches ``det_clk``
+through the bit synchronizer ``u_pll_active_sync``, whatever buffers timing
+repair puts on the enable's net. In shift, ``det_clk`` is ``scan_clk``.
 
 SRAM clocks
 -----------
