@@ -640,7 +640,7 @@ proc tree_sample {pins count} {
 # The first cell in front of a tap is a buffer that drives the tap's heavy input. Delay cells then go in front of
 # that buffer, where they see a light load and add what their tables say. Each round puts one cell in front of
 # every tap still short by more than the smallest step, chosen by the shortfall, and then estimates the wires again.
-proc tree_pad_taps {taps target} {
+proc tree_pad_taps {taps target {name det_tree_delay}} {
   global tree_delay_cells tree_pad_driver tree_pad_driver_step
   set dbu [tree_dbu]
   set tap_sinks {}
@@ -675,11 +675,11 @@ proc tree_pad_taps {taps target} {
         continue
       }
       set inst [$pin getInst]
-      set name "[$inst getName]/[[$pin getMTerm] getName]"
+      set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      insert_buffer -load_pins [list $name] -buffer_cell $master -buffer_name det_tree_delay \
-        -net_name det_tree_delay -location [list [expr {[lindex $tap 1] / double($dbu)}] \
+      insert_buffer -load_pins [list $pin_name] -buffer_cell $master -buffer_name $name \
+        -net_name $name -location [list [expr {[lindex $tap 1] / double($dbu)}] \
         [expr {[lindex $tap 2] / double($dbu) + 5.0}]]
       $inst setDoNotTouch $kept
       if {$pin eq [lindex $tap 0]} {
@@ -724,4 +724,90 @@ proc tree_report_sram_gates {} {
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] \
       $pin_name $gate_arrival $pin_arrival]
   }
+}
+
+# Delay the free sinks of a builder's tree to its gated branches
+# The tree builder balances each gated branch apart from the root net, so registers clocked straight from the
+# root's tree come out a gate and a leaf buffer early. Walking down from the root through clock buffers, every
+# group of registers on one net that arrives more than the tolerance before the mean of the gated branches gets a
+# buffer of its own, and delay cells go in front of that buffer until the group reaches that mean. The gates keep
+# their place on the tree, so the gated branches do not move. Returns the number of cells added.
+proc tree_balance_gated {clock root_pin tolerance buffer} {
+  set block [ord::get_db_block]
+  set dbu [tree_dbu]
+  lassign [split $root_pin /] root_name root_term
+  set root_net [[[$block findInst $root_name] findITerm $root_term] getNet]
+  set gates {}
+  set groups [dict create]
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *dlclkp* $master]} {
+        lappend gates $load
+      } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *clkdlybuf* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        dict lappend groups [$net getName] "[$inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $gates] == 0} {
+    puts "cts: $clock has no clock gate on its tree, and is left as built"
+    return 0
+  }
+  set middles {}
+  foreach gate $gates {
+    lassign [tree_arrivals [tree_sample [tree_sinks_below $gate] 12]] low high
+    lappend middles [expr {($low + $high) / 2.0}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$middles] / double([llength $middles])}]
+  set taps {}
+  set added 0
+  dict for {net_name pins} $groups {
+    lassign [tree_arrivals [tree_sample $pins 12]] low high
+    set middle [expr {($low + $high) / 2.0}]
+    if {$middle >= $target - $tolerance} {
+      continue
+    }
+    set items {}
+    foreach pin $pins {
+      lappend items [concat [list $pin] [tree_point [$block findITerm $pin]]]
+    }
+    lassign [tree_centroid $items] x y
+    # Scan lockup latches on the net are under dont_touch and move with the registers that launch into them
+    set kept {}
+    foreach pin $pins {
+      set inst [[$block findITerm $pin] getInst]
+      lappend kept [list $inst [$inst isDoNotTouch]]
+      $inst setDoNotTouch 0
+    }
+    insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name ${clock}_balance -net_name ${clock}_balance \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach item $kept {
+      [lindex $item 0] setDoNotTouch [lindex $item 1]
+    }
+    incr added
+    set group_buffer [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    lappend taps [list [$group_buffer findITerm A] $x $y [llength $pins]]
+    puts [format "cts: %s: %d registers on %s at %.3f ns, %.3f ns before the gated branches" $clock \
+      [llength $pins] $net_name $middle [expr {$target - $middle}]]
+  }
+  if {$added == 0} {
+    return 0
+  }
+  estimate_parasitics -placement
+  incr added [tree_pad_taps $taps $target ${clock}_balance_delay]
+  puts [format "cts: %s: free registers delayed to %.3f ns with %d cells" $clock $target $added]
+  return $added
 }

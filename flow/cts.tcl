@@ -239,6 +239,19 @@ set leg_target [expr {$latest - $det_clk_pad_below - $leg_enable_early}]
 set padded [tree_pad_taps $leg_flops $leg_target]
 puts [format "cts: leg enable clocks of %d legs padded with %d delay cells to %.3f ns" [llength $leg_flops] $padded $leg_target]
 
+# Delay the free registers of the gated builder trees to their gated branches
+# The AXI slave's request and response registers sit behind clock gates and its state and handshake registers do
+# not, and the tree builder left the latter a gate and a leaf buffer early: a spread of 0.76 ns among the port
+# registers of axi_clk at ss, where the port budgets allow 0.74.
+set balanced 0
+foreach {clock root_pin} $cts_balanced_trees {
+  incr balanced [tree_balance_gated $clock $root_pin $cts_balance_tolerance $cts_balance_buffer]
+}
+if {$balanced > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Pad the trees behind the other test muxes to the det_clk tree
 # In shift scan_clk enters every tree at its test mux, and the port registers of all trees must arrive within 1.5 ns
 # of their mean. The det_clk tree is the deepest, so the smp_clk and axi_clk trees are delayed at their roots

@@ -34,6 +34,13 @@ set leg_enable_buffer sky130_fd_sc_hd__clkbuf_2
 # Clock roots left to the tree builder
 set cts_builder_roots {u_clocks.u_smp_tmux.u_nand_out/Y u_clocks.u_axi_tmux.u_nand_out/Y}
 
+# Builder trees whose registers outside the clock gates are delayed to the gated branches, by their root pins
+set cts_balanced_trees {
+  axi_clk u_clocks.u_axi_tmux.u_nand_out/Y
+}
+set cts_balance_tolerance 0.15
+set cts_balance_buffer sky130_fd_sc_hd__clkbuf_4
+
 # Trees matched to the det_clk tree for shift, by their root pins
 set shift_matched_trees {
   smp_clk u_clocks.u_smp_tmux.u_nand_out/Y
