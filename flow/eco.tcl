@@ -113,6 +113,86 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $gate_swaps register gates strengthened above [format %.2f $det_clk_gate_ceiling] ns"
 
+# Feed the latest register gates from above the last inverter pair of their chain
+# A gate whose registers lie far apart clocks them through a buffer and a leaf level, and one that hangs at the end
+# of the gates' chain is the latest sink of the tree even when strengthened: it set the top of the window in monitor
+# (3.621 ns in run s12, by the arbiter's channel gates). Each det_clk gate driven by an inverter that an inverter
+# drives, and whose registers arrive after the feed ceiling with room above the floor, moves to a buffer beside the
+# first inverter of that pair, fed from the pair's input. That net has the polarity of the pair's output, and the
+# buffer takes the place of two inverters on the gate's path. The gates that share a pair share its buffer.
+set feeds [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$gate_net eq "NULL" || $clock_net eq "NULL"} {
+    continue
+  }
+  set macro 0
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  if {$macro} {
+    continue
+  }
+  set pair {}
+  set net $clock_net
+  foreach step {1 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver [$driver getInst]
+    if {![string match det_tree_* [$driver getName]] || ![string match *clkinv* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend pair $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $pair] != 2 || $net eq "NULL"} {
+    continue
+  }
+  lassign [tree_arrivals [tree_sinks_below [$inst findITerm GCLK]]] low high
+  if {$high <= $det_clk_gate_feed_ceiling || $low < $det_clk_leaf_floor + $det_clk_gate_feed_room} {
+    continue
+  }
+  dict lappend feeds [$net getName] [list $inst [lindex $pair 1] $low $high]
+}
+set gate_feeds 0
+dict for {source_name items} $feeds {
+  set source_net [$block findNet $source_name]
+  set first [lindex [lindex $items 0] 1]
+  lassign [tree_point [$first findITerm A]] x y
+  set pins {}
+  set kept {}
+  foreach item $items {
+    set inst [lindex $item 0]
+    lappend pins "[$inst getName]/CLK"
+    lappend kept [list $inst [$inst isDoNotTouch]]
+    $inst setDoNotTouch 0
+  }
+  insert_buffer -load_pins $pins -buffer_cell $det_clk_gate_feed_buffer -buffer_name det_tree_gate_feed \
+    -net_name det_tree_gate_feed -location [list [expr {$x / double([$block getDefUnits])}] \
+    [expr {$y / double([$block getDefUnits]) + 5.0}]]
+  foreach item $kept {
+    [lindex $item 0] setDoNotTouch [lindex $item 1]
+  }
+  set feed [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  set feed_input [$feed findITerm A]
+  $feed_input disconnect
+  $feed_input connect $source_net
+  foreach item $items {
+    puts [format "eco: gate %s with registers at %.3f to %.3f ns fed beside %s by %s" [[lindex $item 0] getName] \
+      [lindex $item 2] [lindex $item 3] [$first getName] [$feed getName]]
+  }
+  incr gate_feeds
+}
+puts "eco: $gate_feeds buffers feed register gates from above their last inverter pair"
+
 # Note where every cell stands before the repair
 proc cell_places {block} {
   set places [dict create]

@@ -8,3 +8,9 @@ set det_clk_leaf_floor 3.06
 
 # Register clock gates whose registers arrive later than this at ss in acquisition become sdlclkp_4
 set det_clk_gate_ceiling 3.48
+
+# Register clock gates at the end of an inverter chain whose registers arrive later than this at ss in acquisition,
+# and no earlier than the leaf floor plus the room, are fed from above the chain's last inverter pair
+set det_clk_gate_feed_ceiling 3.50
+set det_clk_gate_feed_room 0.35
+set det_clk_gate_feed_buffer sky130_fd_sc_hd__clkbuf_16
