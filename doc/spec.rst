@@ -597,7 +597,14 @@ early end of the tree, so the ECO gives every leaf whose routed sinks reach
 below 3.06 ns at ss a pad driver at its input, and every SRAM gate whose pin
 does so gets one too. The ECO also makes every register gate whose registers
 arrive after 3.48 ns at ss a ``sdlclkp_4``. That lifts the early end about
-0.08 ns and narrows the spread to about 0.4 ns. The two leg enable flops of each clock-mux leg share one delay chain,
+0.08 ns and narrows the spread to about 0.4 ns. A gate whose registers lie
+far apart clocks them through a buffer and a leaf level, and one that hangs at
+the end of the gates' inverter chain can still be the latest sink once
+strengthened (the arbiter's channel gates, 3.621 ns in monitor before this
+step). So the ECO moves every gate that an inverter pair drives, and whose
+registers still arrive after 3.50 ns at ss with 0.35 ns of room above the
+leaf floor, onto a buffer beside the pair's first inverter, fed from the
+pair's input: one buffer in place of two inverters, about 0.2 ns earlier. The two leg enable flops of each clock-mux leg share one delay chain,
 so each leg, which also carries every ``det_clk`` sink, drives a single extra
 input.
 
@@ -605,6 +612,12 @@ The tree is built by the clock tree stage from the placed sinks (leaves of up
 to 30 sinks, regions of up to 24 leaves within 1,000 um, chains halved by the
 longer side of the regions' spread), so it follows the placement and needs no
 hand edits. ``smp_clk`` and ``axi_clk`` trees come from the tree builder.
+The builder balances each gated branch apart from its root net, which left
+the AXI slave's ungated state and handshake registers about 0.95 ns before
+its gated request and response registers. The clock tree stage therefore
+gives each early group of ungated ``axi_clk`` registers on one net a buffer
+of its own and pads it with delay cells to the mean of the gated branches, so
+that the port registers of ``axi_clk`` stay within their port skew.
 
 Scan
 ----

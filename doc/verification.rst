@@ -303,7 +303,8 @@ Project checks
 These scripts cover what the sign-off command does not measure. Each prints
 its verdict on its last line, and each has a test on a bad input:
 ``--self-test`` for the first three, ``tests/check_floorplan_faults.sh`` for the
-floorplan check, and the trees in ``tests/clock`` for the clock tree check.
+floorplan check, ``tests/check_structure_faults.sh`` for the structure check,
+and the trees in ``tests/clock`` for the clock tree check.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +336,18 @@ floorplan check, and the trees in ``tests/clock`` for the clock tree check.
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design against the floorplan settings.
+   * - ``flow/check.tcl``
+     - Structure of the placed design (``make ci``): macros fixed and apart,
+       every supply pin on its supply net, the power grid, and in each mode
+       no warning while the constraints are read and no unconstrained
+       endpoint except behind clocks that the mode holds. In shift,
+       ``scan_en`` gates off all 16 SRAM clock pins, so the SRAM inputs and
+       the registers that capture SRAM read data (510 endpoints) carry no
+       timing check there; each of them is traced to held clock pins, and
+       any other fails. ``tests/check_structure_faults.sh`` runs it on three
+       spoiled shift reports: a timed register among the unconstrained
+       endpoints, one SRAM clock pin no longer held, and a count that differs
+       from the pins listed.
    * - ``scripts/check_models.tcl``
      - Each hand-off timing model (acq, mon and shift at ss, tt and ff)
        against flat timing of the hand-off netlist with that corner's SPEF,
