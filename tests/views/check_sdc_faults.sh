@@ -65,7 +65,7 @@ make_case as_written cat
 expect as_written pass ""
 
 # Name a pin that the netlist lacks
-make_case unmatched_pin sed -e 's|u_clocks\.u_det_mux\.u_gate_xtal/B|u_clocks.u_det_mux.u_gate_xtal/C|'
+make_case unmatched_pin sed -e 's|u_clocks\.u_det_mux\.u_gate_xtal/Y|u_clocks.u_det_mux.u_gate_xtal/C|'
 expect unmatched_pin fail "get_pins u_clocks.u_det_mux.u_gate_xtal/C matches nothing"
 
 # Source a file of this machine
