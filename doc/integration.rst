@@ -5,15 +5,13 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s06 is a ``make signoff`` of commit 7a93975
-from a clean checkout, and its views are the hand-off set of release 1.0.1.
+names the run that made it. Run s14 is a ``make signoff`` of commit f5d1f8a
+from a clean checkout, and its views are the hand-off set of release 1.1.
 
-The power change that follows release 1.0.1 on ``main`` is not released.
-It gates every SRAM clock pin and some register groups, which changes what
-the SRAMs do in scan (see Resets and Scan shift model below) and the power
-per mode (79.3 mW in acquisition, 54.4 mW in monitor and 69.4 mW in shift at
-tt, run s11). Its views and figures will replace release 1.0.1's here once it
-is signed off.
+Release 1.1 gates every SRAM clock pin and some register groups, which
+changes what the SRAMs do in scan (see Resets and Scan shift model below) and
+the power per mode. Release 1.0.1 took 111.9 mW in acquisition, 66.4 mW in
+monitor and 76.2 mW in shift at tt (run s06).
 
 Block and power
 ---------------
@@ -38,7 +36,7 @@ two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is at most 1.37 mV (0.076% of
+The static IR drop inside the block is at most 1.00 mV (0.055% of
 1.8 V), in acquisition. Each mode was measured on a workload of its own, with
 5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
 Your drop up to the straps adds to the block's, and both together must stay
@@ -47,13 +45,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   111.9      0.076% (1.37 mV)   test=workload, seed 2
-Monitor       66.4       0.052% (0.94 mV)   test=monitor_power, seed 13
-Scan shift    76.2       0.049% (0.88 mV)   test=shift_power, seed 14
+Acquisition   79.2       0.055% (1.00 mV)   test=workload, seed 2
+Monitor       54.5       0.049% (0.88 mV)   test=monitor_power, seed 13
+Scan shift    69.6       0.041% (0.73 mV)   test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s06. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s14. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -76,9 +74,9 @@ delays, so glitch power is not counted.
 ============= ========= ========= ======= ===== ========== ============= =====
 Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
 ============= ========= ========= ======= ===== ========== ============= =====
-Acquisition   60.0      11.8      0.1     18.6  21.5       1.5           70.3
-Monitor       21.8      4.5       0.1     7.1   8.7        0.4           50.2
-Scan shift    23.9      12.2      0.1     6.9   12.9       8.8           47.6
+Acquisition   28.0      11.1      0.1     17.1  18.1       1.6           42.3
+Monitor       10.4      4.0       0.1     6.4   6.5        0.5           41.2
+Scan shift    16.9      12.5      0.1     7.5   13.0       8.9           40.1
 ============= ========= ========= ======= ===== ========== ============= =====
 
 All figures are in mW. The last four columns add up to the mode's power. The
@@ -137,21 +135,21 @@ of your own between these clocks.
 
 The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
-spread over the registers and SRAM clock pins, and the 23 clock-gate inputs,
+spread over the registers and SRAM clock pins, and the 46 clock-gate inputs,
 which stand ahead of their registers, are listed apart. The figures come from
-``make views`` on the final layout of run s06. The SRAM clock pins rest on a
+``make views`` on the final layout of run s14. The SRAM clock pins rest on a
 typical view at every corner, so the ss and ff figures are estimates there.
 
 ===== ============== ==================== ========= ==================== ====================
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.060 to 3.470       0.410     1.788 to 2.701       1.788 to 3.470
-acq   tt_025C_1v80   1.701 to 1.954       0.253     0.985 to 1.495       0.985 to 1.954
-acq   ff_n40C_1v95   1.145 to 1.340       0.194     0.665 to 1.014       0.665 to 1.340
-mon   ss_100C_1v60   3.106 to 3.517       0.410     1.835 to 2.748       1.835 to 3.517
-mon   tt_025C_1v80   1.726 to 1.979       0.253     1.010 to 1.521       1.010 to 1.979
-mon   ff_n40C_1v95   1.162 to 1.357       0.194     0.682 to 1.031       0.682 to 1.357
+acq   ss_100C_1v60   3.080 to 3.512       0.433     1.878 to 3.131       1.878 to 3.512
+acq   tt_025C_1v80   1.717 to 1.976       0.259     1.037 to 1.757       1.037 to 1.976
+acq   ff_n40C_1v95   1.138 to 1.342       0.204     0.700 to 1.192       0.700 to 1.342
+mon   ss_100C_1v60   3.141 to 3.574       0.433     1.940 to 3.193       1.940 to 3.574
+mon   tt_025C_1v80   1.748 to 2.007       0.259     1.068 to 1.788       1.068 to 2.007
+mon   ff_n40C_1v95   1.158 to 1.362       0.204     0.720 to 1.212       0.720 to 1.362
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -160,7 +158,7 @@ decoders, and for at most 0.6 ns of skew. Both are met at the registers and
 SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
 clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
 because the gate and the buffers behind it stand between them. The midpoint
-of the registers at ss is about 3.27 ns in acq and 3.31 ns in mon. The ECO
+of the registers at ss is about 3.30 ns in acq and 3.36 ns in mon. The ECO
 pads every ``det_clk`` leaf whose routed sinks reach below 3.06 ns, so the
 early end of the window is set by design and not by where the placement puts
 the smallest leaves.
@@ -255,19 +253,19 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s06):
+(``make views`` on the final layout of run s14):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   0.942             0.513
-mon   3.092             0.513
-shift 3.655             0.522
+acq   1.137             0.448
+mon   2.237             0.448
+shift 2.574             0.525
 ===== ================= ================
 
-The sign-off command's own timing of run s06 gives a worst setup slack at
-ss_100C_1v60 of +1.074 ns in acq, +3.147 ns in mon and +3.778 ns in shift, and no scan lockup latch borrows time in any
-mode. Hold at ff_n40C_1v95 is the tighter figure, 0.082 ns in run s06. Every timing
+The sign-off command's own timing of run s14 gives a worst setup slack at
+ss_100C_1v60 of +1.259 ns in acq, +2.306 ns in mon and +2.667 ns in shift, and no scan lockup latch borrows time in any
+mode. Hold at ff_n40C_1v95 is the tighter figure, 0.115 ns in run s14. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -292,7 +290,7 @@ arcs. The stand-alone constraints bound these inputs with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model can't hold. Applied to the
 model pin, that bound leaves out the insertion delay (in acq at
 ss_100C_1v60, ``det_rst_n`` shows 12.66 ns of slack on the model against
-9.55 ns in flat timing), so time these inputs against the model's setup arcs,
+9.55 ns in flat timing, run s06), so time these inputs against the model's setup arcs,
 or bound them in flat timing.
 
 Scan shift model
@@ -371,20 +369,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s06:
+on the safe side there. The worst difference, model less flat, in run s14:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0015  -0.0012  +0.0100  -0.0046
-acq   tt_025C_1v80   -0.0005  +0.0006  +0.0044  -0.0021
-acq   ff_n40C_1v95   +0.0004  +0.0004  +0.0020  -0.0011
-mon   ss_100C_1v60   +0.0015  -0.0012  +0.0100  -0.0045
-mon   tt_025C_1v80   -0.0005  +0.0006  +0.0043  -0.0020
-mon   ff_n40C_1v95   +0.0004  +0.0004  +0.0021  -0.0011
-shift ss_100C_1v60   -0.0014  +0.0016  +0.0109  -0.0043
-shift tt_025C_1v80   -0.0007  +0.0007  +0.0043  -0.0014
-shift ff_n40C_1v95   -0.0005  +0.0005  +0.0024  -0.0010
+acq   ss_100C_1v60   +0.0007  +0.0008  +0.0094  -0.0045
+acq   tt_025C_1v80   -0.0004  +0.0005  +0.0043  -0.0024
+acq   ff_n40C_1v95   -0.0002  +0.0003  +0.0020  -0.0009
+mon   ss_100C_1v60   +0.0007  +0.0008  +0.0087  -0.0048
+mon   tt_025C_1v80   -0.0004  +0.0005  +0.0046  -0.0024
+mon   ff_n40C_1v95   -0.0002  +0.0003  +0.0021  -0.0009
+shift ss_100C_1v60   -0.0014  +0.0016  +0.0099  -0.0044
+shift tt_025C_1v80   -0.0007  +0.0008  +0.0043  -0.0017
+shift ff_n40C_1v95   -0.0004  +0.0005  +0.0024  -0.0009
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also
@@ -427,7 +425,9 @@ View                                Content
 ``afd_ss.spef`` (tt, ff)            extracted parasitics at each corner
 ``afd_acq.sdc`` (mon, shift)        stand-alone constraints of each mode
 ``det_clk_insertion.rpt``           measured ``det_clk`` insertion delay and skew by mode
-                                    and corner, with the clock tree check's verdict
+                                    and corner, each SRAM clock gate with the arrival at its
+                                    input and at its SRAM pin, and the clock tree check's
+                                    verdict
 =================================== =========================================================
 
 The abstract check compares the pins, their sides and layers, the supply
