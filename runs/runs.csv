@@ -45,4 +45,4 @@ s12,signoff,1.261,2.306,2.665,0.000,0.116,not read,0,547868,45059,"clean checkou
 e01,final,1.137,2.237,2.574,0.000,0.120,not read,not run,not measured,not measured,"copy of s12's finished block through the ECO of ddd3595 and the final stage (flow figures): the eight arbiter gates fed from one buffer above their last inverter pair; clock tree check passed, 3.080-3.512 ns acq, 3.141-3.574 ns mon, skew 0.433 ns"
 f02,final,0.569,2.240,2.395,0.000,0.109,not read,not run,485217,40405,"working tree at 0111172 with each FIFO entry gated by its own load enable (branch fifo-enable), flow to final (flow figures, instances at placement): synthesis 33,183 cells; clock tree check failed, 3.170-3.731 ns acq (register interface gates, lane correlator gates); not taken"
 s13,signoff,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clean checkout of ddd3595, stopped at its clock tree stage once the SDC fault test was found to need f5d1f8a; a clean checkout of the FIFO variant on it was stopped with it"
-s14,signoff,1.259,2.306,2.667,0.000,0.115,not read,0,547939,45071,"clean checkout of f5d1f8a by make signoff --record; every project check passed (det_clk 3.080-3.512 ns acq, 3.141-3.574 ns mon, skew 0.433 ns; power 79.2 mW acq, 54.5 mon, 69.6 shift); SIGNOFF PASS afd, 29 passed; DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 97.7% branches; release run of 1.1"
+s14,signoff,1.259,2.306,2.667,0.000,0.115,not read,0,547939,45071,"clean checkout of f5d1f8a by make signoff --record; every project check passed (det_clk 3.080-3.512 ns acq, 3.141-3.574 ns mon, skew 0.433 ns; power 79.2 mW acq, 54.5 mon, 69.6 shift); SIGNOFF PASS afd, 29 passed; DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 97.7% branches; release run of 1.1; release bars on its build at f3ecd4c: SIGNOFF PASS afd, 30 passed"

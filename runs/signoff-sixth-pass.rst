@@ -125,6 +125,26 @@ Scan shift    69.57  0.11, 40.00           8.58  12.99      7.89
 Every power goal is met (85.0, 57.0 and 70.0 mW); the shift margin is
 0.43 mW. The placed count is 45,071, 659 over release 1.0.1, which
 ``signoff/pending`` lists as a miss of the release's count target. Its record
-is ``runs/signoff.csv``. The release bars were then run in the working tree
-on this build (``build/signoff/afd.release``); the README's release list gives
-their verdict.
+is ``runs/signoff.csv``. Release bars
+------------
+
+With the record committed (release commit f3ecd4c), ``signoff run
+signoff/afd.toml --release`` in the working tree on run s14's build
+(``build/signoff/afd.release``) gave:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS afd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own row in ``signoff/pending`` (the placed count) names no
+check of the command, and the bars ran every check.
+
+While the bars ran, a ``make ci-structure ci-structure-faults`` in run s14's
+clean checkout, with four threads in place of eight, wrote the synthesis,
+floorplan and power grid stages of the same build again, since the thread
+count is one of their inputs. The three outputs came out byte for byte equal
+to those of run s12 (the same RTL and settings), no later stage ran again,
+and the structure check and its fault test passed on s14's placement. Only
+the placement's timing reports and picture were rewritten, which no sign-off
+check reads.
