@@ -148,3 +148,17 @@ to those of run s12 (the same RTL and settings), no later stage ran again,
 and the structure check and its fault test passed on s14's placement. Only
 the placement's timing reports and picture were rewritten, which no sign-off
 check reads.
+
+Noticed and not changed
+-----------------------
+
+* The ECO's gate strengthening takes every ``sdlclkp_2`` whose registers
+  arrive after 3.48 ns at ss, whatever its clock, so in s12 and s14 it also
+  made the AXI slave's two ``axi_clk`` gates ``sdlclkp_4``. The ``axi_clk``
+  port skew passed with them (0.076 ns), and the step was left as it is.
+* Monitor runs about 0.06 ns behind acquisition at every ``det_clk`` sink:
+  the crystal leg of the mux reaches the tree's root that much later (0.687
+  against 0.627 ns at ss in s12). The window's top is therefore set in
+  monitor, with 26 ps to spare in s14.
+* The shift power goal is met by 0.43 mW, and the all-logic mutant bar by
+  one mutant (26 of 30).
