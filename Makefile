@@ -459,6 +459,14 @@ check-sram-ports:
 check-sram-self-test:
 	scripts/check_sram_ports.sh --self-test --out $(CHECK_DIR)/sram-self-test
 
+# Write a level macro bit cell in SPICE with port 1's row open and closed
+# Outside CI and sign-off. The open-row results are reported. The target fails
+# when a run cannot be read or when a write is lost with port 1 closed.
+SRAM_OPEN_ROW_PULSES ?= 0.3 0.6 0.9 1.2 1.5
+.PHONY: sram-open-row
+sram-open-row:
+	scripts/run_sram_open_row.sh --jobs $(THREADS) --pulses "$(SRAM_OPEN_ROW_PULSES)" --out $(CHECK_DIR)/sram-open-row
+
 # Shift through every chain of the final netlist
 check-scan-shift:
 	scripts/check_scan_shift.sh --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan-shift
