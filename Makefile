@@ -127,11 +127,11 @@ cell-counts:
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any step did.
 CI_DIR := $(BUILD)/ci
-.PHONY: ci-signoff ci-structure ci-structure-faults ci-early ci-floorplan
+.PHONY: ci-signoff ci-structure ci-structure-faults ci-early ci-floorplan check-gating check-gating-faults
 ci:
 	@mkdir -p $(CI_DIR)
 	@failed=""; \
-	for step in ci-signoff place ci-structure ci-structure-faults equivalence ci-early ci-floorplan; do \
+	for step in ci-signoff place ci-structure ci-structure-faults equivalence ci-early ci-floorplan check-gating-faults; do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "ci: $$step passed"; else echo "ci: $$step FAILED"; failed="$$failed $$step"; fi; \
 	done; \
@@ -398,7 +398,8 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test \
-  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes signoff
+  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes gating gating-faults \
+  signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
 signoff: final views
@@ -458,6 +459,14 @@ check-sram-ports:
 
 check-sram-self-test:
 	scripts/check_sram_ports.sh --self-test --out $(CHECK_DIR)/sram-self-test
+
+# Prove each unit with register clock gates equal to its ungated reference
+# The proofs take about three minutes, so CI runs only the fault test.
+check-gating:
+	scripts/check_gating_equivalence.sh --out $(CHECK_DIR)/gating --jobs $(THREADS)
+
+check-gating-faults:
+	tests/equivalence/check_gating_faults.sh --out $(CHECK_DIR)/gating-faults
 
 # Write a level macro bit cell in SPICE with port 1's row open and closed
 # Outside CI and sign-off. The open-row results are reported. The target fails
