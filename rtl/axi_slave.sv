@@ -334,13 +334,12 @@ module axi_slave (
     .gclk        (done_clk)
   );
 
+  // The take gate passes only take edges, so the request loads without a condition.
   always_ff @(posedge take_clk) begin
-    if (take) begin
-      csr_write_q <= write_q;
-      csr_addr_q <= addr_q;
-      csr_wdata_q <= wdata_q;
-      csr_wstrb_q <= wstrb_q;
-    end
+    csr_write_q <= write_q;
+    csr_addr_q <= addr_q;
+    csr_wdata_q <= wdata_q;
+    csr_wstrb_q <= wstrb_q;
   end
 
   always_ff @(posedge done_clk) begin

@@ -373,9 +373,8 @@ module chan_sched #(
         done <= ~lane_used[k];
         left <= target;
       end else begin
-        if (lane_sample_valid[k]) begin
-          left <= (lane_mark[k] == 2'd1) ? remaining_less_two[k] : remaining_less_one[k];
-        end
+        // Outside LOAD the gate passes only sample edges, so the count needs no valid check.
+        left <= (lane_mark[k] == 2'd1) ? remaining_less_two[k] : remaining_less_one[k];
         if (finishing[k]) begin
           done <= 1'b1;
         end

@@ -120,13 +120,14 @@ module csr #(
     .gclk        (request_gclk)
   );
 
+  // The gate passes only request edges, so the fields need no load condition.
   always_ff @(posedge request_gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       addr_q <= '0;
       wdata_q <= '0;
       wstrb_q <= '0;
-    end else if (csr_req) begin
+    end else begin
       write_q <= csr_write;
       addr_q <= {csr_addr[15:2], 2'b00};
       wdata_q <= csr_wdata;

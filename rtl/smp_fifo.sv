@@ -158,18 +158,17 @@ module smp_fifo (
     logic        entry_clk;
     logic [11:0] entry_q;
 
-    // Gate the entry outside its own write slot
+    // Clock the entry only when it is written
+    // The gate's enable is the entry's load enable, so the entry needs no hold multiplexer.
     clk_gate u_entry_gate (
       .clk         (wr_clk),
-      .enable      (valid_q && wr_bin_q[3:0] == 4'(e)),
+      .enable      (write_now && wr_bin_q[3:0] == 4'(e)),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (write_now && wr_bin_q[3:0] == 4'(e)) begin
-        entry_q <= {mark_q, data_q};
-      end
+      entry_q <= {mark_q, data_q};
     end
 
     assign mem_q[e] = entry_q;

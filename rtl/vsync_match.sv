@@ -63,13 +63,14 @@ module vsync_match (
   assign width_code = (stream_width[11:10] != 2'd0) ? 7'd127 : stream_width[9:3];
 
   // Advance the index and the run counters
+  // The gate passes only pulse and clear edges, so any edge without clear is a pulse.
   always_ff @(posedge gated_clk) begin
     if (clear) begin
       index <= 9'd0;
       in_run <= 1'b0;
       run_count <= 3'd0;
       last_run <= 3'd0;
-    end else if (pulse) begin
+    end else begin
       if (!index_used[8]) begin
         index <= index_used + 9'd1;
       end else begin
