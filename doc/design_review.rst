@@ -154,8 +154,29 @@ read the macros' transistor netlist (control logic, select and address
 flops), ran the gated wrappers beside ungated copies in a scratch simulation
 (power-up clear, increments at the two- and three-cycle cadences, register
 reads and dwell-end scans, five seeds, no difference), and ran one bit cell
-of the level macro in SPICE with an assumed bitline load (60 and 150 fF) and
-write pulse (0.3 to 1.5 ns). The SPICE figures rest on those assumptions.
+of the level macro in SPICE.
+
+That bit-cell case is kept as the deck ``tests/cases/sram_open_row.spice``,
+which ``make sram-open-row`` runs outside CI with the kit's models and the
+macro's own bit cell, precharge, column mux and write driver, taken from the
+installed kit. Port 0 writes the cell against its stored value, once with
+port 1's word line on and its bitline on the cell's low side at 0 V, and once
+with port 1 closed. Every bitline carries an assumed 60 or 150 fF, the write
+enable lasts an assumed 0.3 to 1.5 ns, and port 0's word line stays on after
+it, as in the macro. The cell is read 20 ns after the write at tt (1.80 V,
+25 C), ss (1.60 V, 100 C) and ff (1.95 V, -40 C). In the run of commit
+b3c8b2b (``make sram-open-row``, 60 runs in 182 s), with port 1 open the
+write was lost at tt from 0.3 to 0.9 ns on 150 fF and at 0.3 ns on 60 fF. At ss the cell was left between its states
+from 0.6 to 1.2 ns on 60 fF and from 0.9 to 1.5 ns on 150 fF, and lost below
+that. At ff it was lost below 0.9 ns on 150 fF. It held at the longer pulses
+on 60 fF and at every ff 60 fF point. With port 1 closed every write held,
+except at 0.3 ns (tt 150 fF, and ss) and 0.6 ns (ss 150 fF), where the write
+driver does not pull the bitline down in time. Those points say nothing
+about P1, but the target fails on them and stays so, as a listed miss. A cell
+left between its states is not safe: in a 200 ns run (open, ss, 150 fF,
+1.5 ns) it sat near 0.7 V for 80 ns and then fell back to its old value. All
+these figures rest on the assumed load and pulse, and no whole macro was
+run.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +193,17 @@ write pulse (0.3 to 1.5 ns). The SPICE figures rest on those assumptions.
        read on port 1 at e+4 and the write of an earlier event on port 0 at
        e+5 leave port 1 open on its row, with one bitline at 0 V, while
        port 0 writes. Two bins share a row, so the write can be lost (the
-       one-cell SPICE run lost it at ss and tt). The same holds for the last
+       one-cell SPICE run lost it, or left it undecided, at ss and tt). The
+       same holds for the last
        zero writes of every level scan and after a skipped sample.
      - serious
      - Both clock pins of a level macro take every edge that selects either
        port, so an edge that writes on port 0 also closes port 1.
      - ``make check-sram-ports`` (open-row model) and its self-test, which
        sees 143 open-row errors on a level wrapper whose gates follow their
-       own port's select.
+       own port's select. At transistor level, ``make sram-open-row``
+       (outside CI) runs one bit cell with the assumed load and pulse. It
+       fails at the shortest pulses, where neither case writes.
    * - P2
      - With ``clk1`` held low on the line and event macros, port 1's select
        flop, which has no reset, keeps its power-up value for good. If it
