@@ -588,25 +588,49 @@ away), are ``sdlclkp_4`` cells on trunks of their own, which hang on one
 buffer behind the root buffer. They come out up to 0.37 ns earlier once
 routed than the placement estimate says.
 
-Every other region is padded with
-delay cells at its driver up to 0.2 ns below the latest region, behind a
-buffer that drives the region driver's input, which keeps the spread near
-0.5 ns. A leaf of a few sinks in a padded region comes out up to 0.19 ns
-earlier once routed than the placement estimate says, and such leaves set the
-early end of the tree, so the ECO gives every leaf whose routed sinks reach
-below 3.06 ns at ss a pad driver at its input, and every SRAM gate whose pin
-does so gets one too. The ECO also makes every register gate whose registers
-arrive after 3.48 ns at ss a ``sdlclkp_4``. That lifts the early end about
-0.08 ns and narrows the spread to about 0.4 ns. A gate whose registers lie
-far apart clocks them through a buffer and a leaf level, and one that hangs at
-the end of the gates' inverter chain can still be the latest sink once
-strengthened (the arbiter's channel gates, 3.621 ns in monitor before this
-step). So the ECO moves every gate that an inverter pair drives, and whose
-registers still arrive after 3.50 ns at ss with 0.35 ns of room above the
-leaf floor, onto a buffer beside the pair's first inverter, fed from the
-pair's input: one buffer in place of two inverters, about 0.2 ns earlier. The two leg enable flops of each clock-mux leg share one delay chain,
-so each leg, which also carries every ``det_clk`` sink, drives a single extra
-input.
+The two legs of the clock mux reach the root through different pins of its
+output NAND, and the placer left the crystal leg with longer wires on its weak
+cells, so monitor ran about 60 ps behind acquisition (release 1.1). The clock
+tree stage therefore places each leg's test mux NANDs and gate in a column of
+its own, 4.6 um either side of the midpoint between the two clock pins, row by
+row above them, with the shared NANDs on the midpoint above, and locks them.
+It then steps the gate of the leg that reaches the root earlier outward by
+four sites at a time, which lengthens both its wires by about 3 ps a step,
+until the two modes reach the root within 5 ps at ss. Every ``det_clk`` sink
+then sees monitor and acquisition within 20 ps.
+
+The tree is built to the middle of the window, 3.30 ns at ss. The release
+aims inside the specification's window, at 3.06 to 3.54 ns. A tap (a region
+driver, a large gate on its trunk, a far SRAM gate or a gate at the end of the
+gates' trunk) has its own delay from its input to its sinks: about 0.7 to
+0.9 ns for a region driver with its branches and leaves, 0.9 to 1.4 ns for a
+gate with its buffer and mid-level, and 1.5 to 1.6 ns for a correlator gate.
+That delay sets where the tap's branch must leave the tree. The stage first
+repairs slew and load, since the repair buffers long tree wires and moves
+their sinks by up to 0.1 ns. It then brings every tap's sinks into a band of
+0.17 ns either side of the middle, judged over all of them. A tap whose latest
+sink comes after the band is moved up its own branch: a buffer beside the
+first inverter of the pair above it feeds it from the pair's input, in place
+of the two inverters (about 0.2 ns), for up to four rounds. A tap whose
+earliest sink comes before the band is padded with delay cells at its input,
+behind a buffer that drives the tap's heavy input, as long as its latest sink
+stays inside the band. A tap whose sinks spread wider than the band keeps a
+few leaves near the window's bottom, and every leaf whose earliest sink is
+within 0.04 ns of it gets a pad driver at its input. The stage writes the
+window over every sink in acquisition and monitor at ss to
+``cts/window.rpt``. The two leg enable flops of each clock-mux leg share one
+delay chain, so each leg, which also carries every ``det_clk`` sink, drives a
+single extra input. Those chains are built before the legs are balanced,
+since taking the enable flops' wires off the legs moves the root by about
+0.15 ns.
+
+Routing makes some leaves earlier than the placement estimate of the tree
+stage: a leaf with few sinks in a padded region by up to 0.19 ns, and an SRAM
+gate far from its macro pin by up to 0.37 ns. The ECO walks ``det_clk`` down
+from its root and gives every cell that drives a register, latch or macro
+clock pin, and whose routed sinks arrive before 3.10 ns at ss, a pad driver at
+its input. That is the ECO's only change to the tree, and its step report
+counts the pads.
 
 The tree is built by the clock tree stage from the placed sinks (leaves of up
 to 30 sinks, regions of up to 24 leaves within 1,000 um, chains halved by the

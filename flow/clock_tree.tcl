@@ -636,17 +636,19 @@ proc tree_sample {pins count} {
   return $sample
 }
 
-# Pad the taps with delay cells until the middle of each tap's sinks reaches the target
+# Pad the taps with delay cells until the middle of each tap's sinks, or its earliest sink, reaches the target
 # The first cell in front of a tap is a buffer that drives the tap's heavy input. Delay cells then go in front of
 # that buffer, where they see a light load and add what their tables say. Each round puts one cell in front of
 # every tap still short by more than the smallest step, chosen by the shortfall, and then estimates the wires again.
-proc tree_pad_taps {taps target {name det_tree_delay}} {
+# Padded by its earliest sink, a tap keeps its latest sink below the ceiling.
+proc tree_pad_taps {taps target {name det_tree_delay} {by middle} {ceiling 1e9}} {
   global tree_delay_cells tree_pad_driver tree_pad_driver_step
   set dbu [tree_dbu]
   set tap_sinks {}
   set pad_pins {}
   foreach tap $taps {
-    lappend tap_sinks [tree_sample [tree_sinks_below [lindex $tap 0]] 12]
+    set sinks [tree_sinks_below [lindex $tap 0]]
+    lappend tap_sinks [expr {$by eq "middle" ? [tree_sample $sinks 12] : $sinks}]
     lappend pad_pins [lindex $tap 0]
   }
   set added 0
@@ -657,7 +659,7 @@ proc tree_pad_taps {taps target {name det_tree_delay}} {
       set pin [lindex $pad_pins $index]
       incr index
       lassign [tree_arrivals $sinks] low high
-      set short [expr {$target - ($low + $high) / 2.0}]
+      set short [expr {min($target - ($by eq "middle" ? ($low + $high) / 2.0 : $low), $ceiling - $high)}]
       set master ""
       if {$pin eq [lindex $tap 0]} {
         if {$short >= $tree_pad_driver_step} {
@@ -810,4 +812,241 @@ proc tree_balance_gated {clock root_pin tolerance buffer} {
   incr added [tree_pad_taps $taps $target ${clock}_balance_delay]
   puts [format "cts: %s: free registers delayed to %.3f ns with %d cells" $clock $target $added]
   return $added
+}
+
+# Return the middle of early and late arrival of the rising clock edge at a pin, in a scene
+# Behind an odd number of inverters the rising clock edge arrives as a falling one.
+proc tree_edge_arrival {pin {scene acq_ss}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> rise_early rise_late fall_early fall_late]} {
+      continue
+    }
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        return [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  error "tree: no clock arrival at $pin"
+}
+
+# Walk the ungated part of a tree from a driver pin
+# Returns {net driver polarity sinks} for every net reached through clock buffers, inverters and delay cells, where
+# sinks counts the loads that are not such cells (registers, macros and clock gates).
+proc tree_nets {driver} {
+  set found {}
+  set queue [list [list $driver 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] output polarity
+    set queue [lrange $queue 1 end]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *clkinv* $master]} {
+        lappend queue [list [$inst findITerm Y] [expr {1 - $polarity}]]
+      } elseif {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
+        lappend queue [list [$inst findITerm X] $polarity]
+      } else {
+        incr sinks
+      }
+    }
+    lappend found [list $net $output $polarity $sinks]
+  }
+  return $found
+}
+
+# Return the cells of a tree that drive its sinks, as {instance sink_pins}
+# Clock gates are passed through. A cell whose output reaches a register, latch or macro clock pin is a leaf.
+proc tree_leaf_cells {driver} {
+  set leaves {}
+  set queue [list $driver]
+  while {[llength $queue] > 0} {
+    set output [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *clkinv* $master] || [string match *clkbuf* $master] || [string match *clkdlybuf* $master] \
+        || [string match *dlclkp* $master]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue $pin
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend leaves [list [$output getInst] $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Feed the late taps from higher up their own branch
+# A tap's own delay, from its input to the middle of its sinks, is a gate, its buffer and mid-levels, or a region
+# driver and its branches, and it sets where the tap's branch must leave the tree. A tap whose latest sink comes out
+# after the ceiling is fed by a buffer beside the first inverter of the pair above it, from
+# that pair's input: the buffer takes the place of two inverters, about 0.2 ns. A tap still late in the next round
+# moves its buffer up by one more pair. Slew and load are repaired after each round, since the repair buffers the
+# long wires that a feed buffer drives. Returns the number of moves.
+proc tree_feed_taps {taps ceiling master rounds} {
+  set dbu [tree_dbu]
+  if {![info exists ::tree_feed_count]} {
+    set ::tree_feed_count 0
+  }
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set late 0
+    foreach tap $taps {
+      set pin [lindex $tap 0]
+      lassign [tree_arrivals [tree_sinks_below $pin]] low high
+      set middle [expr {($low + $high) / 2.0}]
+      if {$high <= $ceiling} {
+        continue
+      }
+      set inst [$pin getInst]
+      set input [tree_edge_arrival "[$inst getName]/[[$pin getMTerm] getName]"]
+
+      # Climb two inverters above the tap, or above its feed buffer
+      set net [$pin getNet]
+      set feed ""
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match det_tree_feed_* [$driver getName]]} {
+        set feed $driver
+        set net [[$feed findITerm A] getNet]
+      }
+      set pair {}
+      set above $net
+      foreach step {1 2} {
+        set output [$above getFirstOutput]
+        if {$output eq "NULL"} {
+          break
+        }
+        set driver [$output getInst]
+        if {![string match det_tree_* [$driver getName]] || ![string match *clkinv* [[$driver getMaster] getName]]} {
+          break
+        }
+        lappend pair $driver
+        set above [[$driver findITerm A] getNet]
+      }
+      if {[llength $pair] != 2} {
+        puts [format "tree: tap %s at %.3f ns (own delay %.3f ns) has no inverter pair above it" \
+          [$inst getName] $middle [expr {$middle - $input}]]
+        continue
+      }
+      set net $above
+      lassign [tree_point [[lindex $pair 1] findITerm A]] x y
+      set point [list $x [expr {$y + 5 * $dbu}]]
+      if {$feed eq ""} {
+        lassign [tree_buffer det_tree_feed_$::tree_feed_count $master $point $net] feed feed_net
+        incr ::tree_feed_count
+        tree_move $pin $feed_net
+      } else {
+        set feed_input [$feed findITerm A]
+        $feed_input disconnect
+        $feed_input connect $net
+        set width [[$feed getMaster] getWidth]
+        set height [[$feed getMaster] getHeight]
+        $feed setLocation [expr {$x - $width / 2}] [expr {[lindex $point 1] - $height / 2}]
+      }
+      puts [format "tree: tap %s at %.3f ns (own delay %.3f ns) fed by %s above %s" [$inst getName] $middle \
+        [expr {$middle - $input}] [$feed getName] [[lindex $pair 1] getName]]
+      incr late
+    }
+    if {$late == 0} {
+      break
+    }
+    incr moved $late
+    tree_remove_idle
+    detailed_placement
+    repair_design
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $moved
+}
+
+# Remove the tree cells that drive nothing, as long as there are any
+proc tree_remove_idle {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match det_tree_* [$inst getName]]} {
+        continue
+      }
+      set output ""
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {$output eq "" || $output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      puts "tree: [$inst getName] drives nothing and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+
+# Write the window of every sink below the root in each scene, and return {low high} over them
+proc tree_window {root_pin scenes report} {
+  set block [ord::get_db_block]
+  lassign [split $root_pin /] root_name root_term
+  set net [[[$block findInst $root_name] findITerm $root_term] getNet]
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend sinks {*}[tree_sinks_below $load]
+    }
+  }
+  set stream [open $report w]
+  set all_low 1e9
+  set all_high -1e9
+  foreach scene $scenes {
+    set low 1e9
+    set high -1e9
+    foreach sink $sinks {
+      set arrival [tree_edge_arrival $sink $scene]
+      if {$arrival < $low} {
+        set low $arrival
+        set low_pin $sink
+      }
+      if {$arrival > $high} {
+        set high $arrival
+        set high_pin $sink
+      }
+    }
+    set line [format "%s: %d sinks %.3f to %.3f ns, skew %.3f ns, earliest %s, latest %s" $scene [llength $sinks] \
+      $low $high [expr {$high - $low}] $low_pin $high_pin]
+    puts "tree: window $line"
+    puts $stream $line
+    set all_low [expr {min($all_low, $low)}]
+    set all_high [expr {max($all_high, $high)}]
+  }
+  close $stream
+  return [list $all_low $all_high]
 }

@@ -32,6 +32,57 @@ foreach port {pll_clk xtal_clk} {
   }
 }
 
+# Place the det_clk legs as mirror images
+# Each leg's test mux and gate stand in a column either side of the midpoint between the two clock pins, row by row
+# above them, and the shared cells stand on the midpoint above both, so that the legs see the same wires. The cells
+# are locked there, and the legalizer moves their neighbours.
+set middle [expr {([[[$block findBTerm pll_clk] getBBox] xCenter] + [[[$block findBTerm xtal_clk] getBBox] xCenter]) / 2}]
+set leg_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $middle && [$box xMax] > $middle} {
+    lappend leg_rows [list [$box yMin] $row]
+  }
+}
+set leg_rows [lsort -integer -index 0 $leg_rows]
+proc leg_spot_taken {block row x width} {
+  set y [[$row getBBox] yMin]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      return 1
+    }
+  }
+  return 0
+}
+set offset [expr {round($det_clk_leg_offset * $dbu)}]
+set row_index 0
+foreach {pll_cell xtal_cell shared_cell} $det_clk_leg_rows {
+  set row [lindex $leg_rows $row_index 1]
+  set site_width [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  foreach cell [list $pll_cell $xtal_cell $shared_cell] centre [list [expr {$middle - $offset}] [expr {$middle + $offset}] $middle] {
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [$block findInst $cell]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$row_x + round(($centre - $width / 2 - $row_x) / double($site_width)) * $site_width}]
+    set step [expr {$centre < $middle ? -$site_width : $site_width}]
+    while {[leg_spot_taken $block $row $x $width]} {
+      set x [expr {$x + $step}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus LOCKED
+    puts [format "cts: %s placed at (%.2f, %.2f)" $cell [expr {$x / double($dbu)}] [expr {[[$row getBBox] yMin] / double($dbu)}]]
+  }
+  incr row_index
+}
+
 # Buffer the ports
 # Sign-off wants a cell between every switching port and the logic. Clock inputs and ports held constant are left out.
 buffer_ports
@@ -192,27 +243,15 @@ proc pad_root {clock root_pin target master limit} {
   return $added
 }
 
-# Pad the det_clk regions to the latest one
-# Every region that comes out early gets delay cells at its driver, up to a little below the latest region, so the
-# spread stays well inside the skew limit and the whole tree sits as early as its latest branch allows.
-set latest 0.0
-foreach tap $det_taps {
-  lassign [tree_arrivals [tree_sample [tree_sinks_below [lindex $tap 0]] 12]] low high
-  set latest [expr {max($latest, $high)}]
-}
-set padded [tree_pad_taps $det_taps [expr {$latest - $det_clk_pad_below}]]
-puts [format "cts: det_clk regions padded with %d delay cells to %.3f ns" $padded [expr {$latest - $det_clk_pad_below}]]
-if {$padded > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-tree_report_taps $det_taps
-tree_report_sram_gates
-lassign [clock_latency det_clk] early late det_source
+# Repair slew and load on the tree's long wires first
+# The repair buffers long wires, which moves their sinks by up to 0.1 ns, so the tree is judged on the wires it
+# keeps.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 lassign $det_clk_window low high
-if {$early < $low || $late > $high} {
-  puts [format "cts: det_clk insertion %.3f to %.3f ns is outside %.1f to %.1f ns" $early $late $low $high]
-}
+set det_target [expr {($low + $high) / 2.0}]
 
 # Delay the leg enable clocks to the det_clk tree
 # In shift the leg enable flops open chains 0 and 1, so they are port registers of scan_in and must be clocked
@@ -235,9 +274,98 @@ foreach {gate prefix} $cts_leg_enables {
   set buffer [[[[$flop findITerm CLK_N] getNet] getFirstOutput] getInst]
   lappend leg_flops [list [$buffer findITerm A] $x $y [llength $pins]]
 }
-set leg_target [expr {$latest - $det_clk_pad_below - $leg_enable_early}]
+set leg_target [expr {$det_target - $leg_enable_early}]
 set padded [tree_pad_taps $leg_flops $leg_target]
 puts [format "cts: leg enable clocks of %d legs padded with %d delay cells to %.3f ns" [llength $leg_flops] $padded $leg_target]
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the det_clk legs
+# Acquisition takes det_clk from the PLL leg and monitor from the crystal leg, and the legs reach the root through
+# different pins of the mux. The gate of the leg that arrives earlier steps away from its neighbours, which lengthens
+# both of its wires, until the two modes reach the root together. They are balanced again after the repairs that
+# feeding the taps brings.
+proc balance_legs {root_pin gates tolerance step limit} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set steps 0
+  while 1 {
+    set acq_root [tree_edge_arrival $root_pin acq_ss]
+    set mon_root [tree_edge_arrival $root_pin mon_ss]
+    set lead [expr {$mon_root - $acq_root}]
+    puts [format "cts: det_clk root at %.3f ns in acq and %.3f ns in mon at ss, after %d leg steps" $acq_root \
+      $mon_root $steps]
+    if {abs($lead) <= $tolerance || $steps >= $limit} {
+      break
+    }
+    set gate [$block findInst [lindex $gates [expr {$lead > 0 ? 0 : 1}]]]
+    lassign [$gate getLocation] x y
+    $gate setPlacementStatus PLACED
+    $gate setLocation [expr {$x + ($lead > 0 ? -1 : 1) * $step * $site_width}] $y
+    $gate setPlacementStatus LOCKED
+    detailed_placement
+    estimate_parasitics -placement
+    incr steps
+  }
+  if {abs($lead) > $tolerance} {
+    puts [format "cts: det_clk legs still %.3f ns apart at the root" $lead]
+  }
+  return $steps
+}
+set leg_gates [list [lindex $cts_leg_enables 0] [lindex $cts_leg_enables 2]]
+balance_legs $det_clk_root $leg_gates $det_clk_leg_tolerance $det_clk_leg_step $det_clk_leg_steps
+
+# Build the det_clk tree to the middle of its window
+# Every tap's sinks are brought into a band round the middle: a tap whose latest sink comes out after the band is fed
+# from higher up its branch, and one whose earliest sink comes out before it is padded with delay cells at its input.
+set floor [expr {$det_target - $det_clk_band}]
+set ceiling [expr {$det_target + $det_clk_band}]
+set fed [tree_feed_taps $det_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
+set padded [tree_pad_taps $det_taps $floor det_tree_delay low $ceiling]
+puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns" \
+  $fed $padded $floor $ceiling]
+if {$padded > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Pad the early leaves
+# A tap whose sinks spread wider than the band can keep some leaves near the window's bottom once its latest sink has
+# reached the ceiling. Each leaf whose earliest sink lies within the margin of the window's bottom gets a pad driver
+# at its input, where its latest sink stays below the ceiling.
+set early_leaves {}
+lassign [split $det_clk_root /] root_name root_term
+foreach item [tree_leaf_cells [[$block findInst $root_name] findITerm $root_term]] {
+  lassign $item leaf sinks
+  lassign [tree_arrivals $sinks] leaf_low leaf_high
+  if {$leaf_low < $low + $det_clk_leaf_margin && $leaf_high + $tree_pad_driver_step <= $ceiling} {
+    lappend early_leaves $leaf
+  }
+}
+set leaf_pads 0
+foreach leaf $early_leaves {
+  foreach pin [$leaf getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+      lassign [tree_point $pin] x y
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      insert_buffer -load_pins [list "[$leaf getName]/[[$pin getMTerm] getName]"] -buffer_cell $tree_pad_driver \
+        -buffer_name det_tree_leaf_pad -net_name det_tree_leaf_pad -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu) + 5.0}]]
+      $leaf setDoNotTouch $kept
+      incr leaf_pads
+    }
+  }
+}
+puts [format "cts: %d det_clk leaves below %.2f ns get a pad driver" $leaf_pads [expr {$low + $det_clk_leaf_margin}]]
+if {$leaf_pads > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+tree_report_taps $det_taps
+tree_report_sram_gates
+balance_legs $det_clk_root $leg_gates $det_clk_leg_tolerance $det_clk_leg_step $det_clk_leg_steps
+lassign [clock_latency det_clk] early late det_source
 
 # Delay the free registers of the gated builder trees to their gated branches
 # The AXI slave's request and response registers sit behind clock gates and its state and handshake registers do
@@ -288,6 +416,12 @@ estimate_parasitics -placement
 report_scenes cts-repaired
 report_design_area
 tree_report_sram_gates
+
+# Report the det_clk window over every sink
+lassign [tree_window $det_clk_root {acq_ss mon_ss} $out/window.rpt] early late
+if {$early < $low || $late > $high} {
+  puts [format "cts: det_clk sinks at %.3f to %.3f ns, outside %.2f to %.2f ns" $early $late $low $high]
+}
 
 # Save the stage
 write_db $out/afd.odb

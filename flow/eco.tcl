@@ -32,166 +32,47 @@ read_parasitics $spef_dir
 report_scenes eco-before
 
 # Pad the early det_clk leaves
-# A leaf with few sinks in a padded region comes out up to 0.19 ns earlier routed than the placement estimate of
-# the clock tree stage, and such leaves set the early end of the tree. Every leaf whose sinks reach below the floor
-# at ss in acquisition gets a pad driver at its input, placed and routed with the repairs below.
+# Routing makes some leaves earlier than the placement estimate of the clock tree stage: a leaf with few sinks in a
+# padded region by up to 0.19 ns, and an SRAM gate far from its macro pin by up to 0.37 ns. The leaves are found by
+# walking det_clk down from its root: every cell that drives a register, latch or macro clock pin. Each one whose
+# sinks reach below the floor at ss in acquisition gets a pad driver at its input, placed and routed with the
+# repairs below.
 source [file join $flow clock_tree.tcl]
-set leaf_pads 0
-foreach inst [$block getInsts] {
-  if {![string match det_tree_*_leaf_* [$inst getName]]} {
-    continue
+lassign [split $det_clk_root /] root_name root_term
+set det_root [[$block findInst $root_name] findITerm $root_term]
+set steps {}
+set before_count [llength [$block getInsts]]
+set early_leaves {}
+set leaf_count 0
+foreach item [tree_leaf_cells $det_root] {
+  lassign $item inst sinks
+  incr leaf_count
+  lassign [tree_arrivals $sinks] low high
+  if {$low < $det_clk_leaf_floor} {
+    lappend early_leaves [list $inst $low]
   }
-  set pin [$inst findITerm A]
-  lassign [tree_arrivals [tree_sinks_below $pin]] low high
-  if {$low >= $det_clk_leaf_floor} {
-    continue
+}
+set leaf_pads 0
+foreach item $early_leaves {
+  lassign $item inst low
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set pin $iterm
+    }
   }
   lassign [tree_point $pin] x y
-  insert_buffer -load_pins [list "[$inst getName]/A"] -buffer_cell $tree_pad_driver -buffer_name det_tree_leaf_pad \
-    -net_name det_tree_leaf_pad -location [list [expr {$x / double([$block getDefUnits])}] \
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  insert_buffer -load_pins [list "[$inst getName]/[[$pin getMTerm] getName]"] -buffer_cell $tree_pad_driver \
+    -buffer_name det_tree_leaf_pad -net_name det_tree_leaf_pad -location [list [expr {$x / double([$block getDefUnits])}] \
     [expr {$y / double([$block getDefUnits]) + 5.0}]]
-  puts [format "eco: leaf %s from %.3f ns gets a pad driver" [$inst getName] $low]
+  $inst setDoNotTouch $kept
+  puts [format "eco: leaf %s (%s) from %.3f ns gets a pad driver" [$inst getName] [[$inst getMaster] getName] $low]
   incr leaf_pads
 }
-puts "eco: $leaf_pads det_clk leaves padded below [format %.2f $det_clk_leaf_floor] ns"
-
-# Pad the early SRAM gates
-# A gate far from its macro pin, round a corner macro, comes out up to 0.37 ns earlier routed than the placement
-# estimate. Each SRAM gate whose pin arrives below the floor gets a pad driver at its input in the same way.
-set gate_pads 0
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set macro_pin ""
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {$macro_pin eq ""} {
-    continue
-  }
-  lassign [tree_arrivals [list $macro_pin]] low high
-  if {$low >= $det_clk_leaf_floor} {
-    continue
-  }
-  lassign [tree_point [$inst findITerm CLK]] x y
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  insert_buffer -load_pins [list "[$inst getName]/CLK"] -buffer_cell $tree_pad_driver -buffer_name det_tree_gate_pad \
-    -net_name det_tree_gate_pad -location [list [expr {$x / double([$block getDefUnits])}] \
-    [expr {$y / double([$block getDefUnits]) + 5.0}]]
-  $inst setDoNotTouch $kept
-  puts [format "eco: SRAM gate %s from %.3f ns at %s gets a pad driver" [$inst getName] $low $macro_pin]
-  incr gate_pads
-}
-puts "eco: $gate_pads SRAM gates padded below [format %.2f $det_clk_leaf_floor] ns"
-
-# Strengthen the late register gates
-# The small gates on the shared hub set the late end of the tree. A gate whose registers arrive after the ceiling
-# at ss in acquisition becomes the stronger gate, which drives its leaves or its buffer sooner.
-set gate_swaps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_2"} {
-    continue
-  }
-  set gate_net [[$inst findITerm GCLK] getNet]
-  if {$gate_net eq "NULL"} {
-    continue
-  }
-  lassign [tree_arrivals [tree_sinks_below [$inst findITerm GCLK]]] low high
-  if {$high <= $det_clk_gate_ceiling} {
-    continue
-  }
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $tree_sram_far_gate]
-  $inst setDoNotTouch $kept
-  puts [format "eco: gate %s with registers up to %.3f ns becomes %s" [$inst getName] $high $tree_sram_far_gate]
-  incr gate_swaps
-}
-puts "eco: $gate_swaps register gates strengthened above [format %.2f $det_clk_gate_ceiling] ns"
-
-# Feed the latest register gates from above the last inverter pair of their chain
-# A gate whose registers lie far apart clocks them through a buffer and a leaf level, and one that hangs at the end
-# of the gates' chain is the latest sink of the tree even when strengthened: it set the top of the window in monitor
-# (3.621 ns in run s12, by the arbiter's channel gates). Each det_clk gate driven by an inverter that an inverter
-# drives, and whose registers arrive after the feed ceiling with room above the floor, moves to a buffer beside the
-# first inverter of that pair, fed from the pair's input. That net has the polarity of the pair's output, and the
-# buffer takes the place of two inverters on the gate's path. The gates that share a pair share its buffer.
-set feeds [dict create]
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_net [[$inst findITerm GCLK] getNet]
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$gate_net eq "NULL" || $clock_net eq "NULL"} {
-    continue
-  }
-  set macro 0
-  foreach iterm [$gate_net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set macro 1
-    }
-  }
-  if {$macro} {
-    continue
-  }
-  set pair {}
-  set net $clock_net
-  foreach step {1 2} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set driver [$driver getInst]
-    if {![string match det_tree_* [$driver getName]] || ![string match *clkinv* [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend pair $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  if {[llength $pair] != 2 || $net eq "NULL"} {
-    continue
-  }
-  lassign [tree_arrivals [tree_sinks_below [$inst findITerm GCLK]]] low high
-  if {$high <= $det_clk_gate_feed_ceiling || $low < $det_clk_leaf_floor + $det_clk_gate_feed_room} {
-    continue
-  }
-  dict lappend feeds [$net getName] [list $inst [lindex $pair 1] $low $high]
-}
-set gate_feeds 0
-dict for {source_name items} $feeds {
-  set source_net [$block findNet $source_name]
-  set first [lindex [lindex $items 0] 1]
-  lassign [tree_point [$first findITerm A]] x y
-  set pins {}
-  set kept {}
-  foreach item $items {
-    set inst [lindex $item 0]
-    lappend pins "[$inst getName]/CLK"
-    lappend kept [list $inst [$inst isDoNotTouch]]
-    $inst setDoNotTouch 0
-  }
-  insert_buffer -load_pins $pins -buffer_cell $det_clk_gate_feed_buffer -buffer_name det_tree_gate_feed \
-    -net_name det_tree_gate_feed -location [list [expr {$x / double([$block getDefUnits])}] \
-    [expr {$y / double([$block getDefUnits]) + 5.0}]]
-  foreach item $kept {
-    [lindex $item 0] setDoNotTouch [lindex $item 1]
-  }
-  set feed [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
-  set feed_input [$feed findITerm A]
-  $feed_input disconnect
-  $feed_input connect $source_net
-  foreach item $items {
-    puts [format "eco: gate %s with registers at %.3f to %.3f ns fed beside %s by %s" [[lindex $item 0] getName] \
-      [lindex $item 2] [lindex $item 3] [$first getName] [$feed getName]]
-  }
-  incr gate_feeds
-}
-puts "eco: $gate_feeds buffers feed register gates from above their last inverter pair"
+puts "eco: $leaf_pads of $leaf_count det_clk leaves padded below [format %.2f $det_clk_leaf_floor] ns"
+lappend steps [list "det_clk leaf pads" $leaf_pads [expr {[llength [$block getInsts]] - $before_count}]]
 
 # Note where every cell stands before the repair
 proc cell_places {block} {
@@ -218,8 +99,13 @@ set before [cell_places $block]
 # Repair setup and hold
 # Cells that stand are locked, so that legalizing moves only the new and resized ones.
 global_route -start_incremental
+set before_count [llength [$block getInsts]]
 repair_design
+lappend steps [list "slew and load repair" {} [expr {[llength [$block getInsts]] - $before_count}]]
+set before_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $eco_setup_margin
+lappend steps [list "setup repair" {} [expr {[llength [$block getInsts]] - $before_count}]]
+set before_count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Repair the slew that the hold buffers bring
@@ -227,6 +113,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # are repaired once more and hold after that.
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
+lappend steps [list "hold repair" {} [expr {[llength [$block getInsts]] - $before_count}]]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -265,6 +152,20 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: $changed_cells cells added or changed, [dict size $changed_nets] nets to route again"
+
+# Write what each step changed
+set stream [open $out/steps.rpt w]
+foreach step $steps {
+  lassign $step name changed added
+  set line [format "eco: %-22s %s cells added" $name $added]
+  if {$changed ne ""} {
+    append line ", $changed cells padded"
+  }
+  puts $line
+  puts $stream $line
+}
+puts $stream "eco: $changed_cells cells added or changed in all, [dict size $changed_nets] nets routed again"
+close $stream
 global_route -end_incremental
 
 # Route the changes

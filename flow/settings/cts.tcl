@@ -22,10 +22,36 @@ set cts_leg_enables {
 set cts_direct_ports {pll_clk xtal_clk}
 
 # det_clk insertion delay at ss_100C_1v60, from the source pins through the mux
+# The tree is built to the middle of the window.
 set det_clk_root u_clocks.u_det_tmux.u_nand_out/Y
-set det_clk_window {3.0 3.6}
-set det_clk_pad_below 0.2
+set det_clk_window {3.06 3.54}
 set det_clk_delay_limit 8
+
+# Band round the middle of the window for every tap's sinks at the tree stage
+# Routing moves leaves by up to 0.04 ns either way, and the ECO pads the ones that fall below its floor.
+set det_clk_band 0.17
+
+# Leaves whose earliest sink lies less than this above the window's bottom get a pad driver at the tree stage
+set det_clk_leaf_margin 0.04
+set det_clk_feed_buffer sky130_fd_sc_hd__clkbuf_16
+set det_clk_feed_rounds 4
+
+# det_clk legs, by row above the clock pins: the PLL leg's cell, the crystal leg's cell, and the shared cell
+set det_clk_leg_rows {
+  u_clocks.u_pll_tmux.u_nand_func u_clocks.u_xtal_tmux.u_nand_func {}
+  u_clocks.u_pll_tmux.u_nand_out u_clocks.u_xtal_tmux.u_nand_out {}
+  u_clocks.u_det_mux.u_gate_pll u_clocks.u_det_mux.u_gate_xtal {}
+  {} {} u_clocks.u_det_mux.u_nand_out
+  {} {} u_clocks.u_det_tmux.u_nand_func
+  {} {} u_clocks.u_det_tmux.u_nand_out
+}
+set det_clk_leg_offset 4.6
+
+# Acquisition and monitor must reach the det_clk root within this; the earlier leg's gate steps away from its
+# neighbours until they do
+set det_clk_leg_tolerance 0.005
+set det_clk_leg_step 4
+set det_clk_leg_steps 24
 
 # Leg enable flops, clocked this much before the det_clk regions in acq, which puts them near the mean in shift
 set leg_enable_early 0.2
