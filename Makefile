@@ -397,7 +397,7 @@ SIGNOFF_OUT := build/signoff/afd
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
-SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test \
+SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test clock-leg-self-test \
   floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes gating gating-faults \
   signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
@@ -484,9 +484,11 @@ check-scan-self-test:
 	scripts/check_scan_shift.sh --self-test --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan-self-test
 
 # Measure the det_clk tree on the final DEF and its extracted parasitics
-# The check names each SPEF by the full corner name.
+# The check names each SPEF by the full corner name. It holds the tree to the
+# release's window, which lies inside the specification's 3.0 to 3.6 ns.
 CLOCK_CHECK_DIR := $(CHECK_DIR)/clock-tree
 CLOCK_CORNERS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+CLOCK_TARGET_WINDOW := 3.06 3.54
 check-clock-tree:
 	@rm -rf $(CLOCK_CHECK_DIR) && mkdir -p $(CLOCK_CHECK_DIR)
 	@for pair in $(CLOCK_CORNERS); do \
@@ -494,11 +496,15 @@ check-clock-tree:
 	  ln -s $(abspath $(BUILD)/final)/afd_$${pair%%:*}.spef $(CLOCK_CHECK_DIR)/afd_$${pair##*:}.spef; \
 	done
 	CLOCK_OUT=$(CLOCK_CHECK_DIR) CLOCK_DEF=$(BUILD)/final/afd.def CLOCK_SPEF=$(CLOCK_CHECK_DIR)/afd_%CORNER%.spef \
+	  CLOCK_WINDOW="$(CLOCK_TARGET_WINDOW)" \
 	  $(call clock_check_run,$(CLOCK_CHECK_DIR)/check.log) || { tail -40 $(CLOCK_CHECK_DIR)/check.log; exit 1; }
 	@grep -v "^check_clock_tree: sram " $(CLOCK_CHECK_DIR)/check.log | tail -30
 
 check-clock-self-test:
 	tests/clock/cut_sram_clock.sh $(BUILD)/final/afd.def $(CHECK_DIR)/clock-self-test
+
+check-clock-leg-self-test:
+	tests/clock/slow_crystal_leg.sh $(BUILD)/final/afd.def $(CHECK_DIR)/clock-leg-self-test
 
 # Hold the placed block and the settings to the floorplan and scan targets
 check-floorplan:

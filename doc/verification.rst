@@ -330,9 +330,19 @@ and the trees in ``tests/clock`` for the clock tree check.
        their 16 clock pins may change. The self-test runs it on a chain file
        in the wrong order and on a netlist with one SRAM gate held open.
    * - ``scripts/check_clock_tree.tcl``
-     - ``det_clk`` insertion delay (3.0 to 3.6 ns at the slow corner), skew
-       (0.6 ns), duty-cycle distortion at the root (70 ps) and clock slew,
-       per mode and corner, on the routed and extracted layout.
+     - ``det_clk`` insertion delay at the slow corner (the specification's
+       3.0 to 3.6 ns by default, the release's 3.06 to 3.54 ns in ``make
+       check-clock-tree``), skew (0.6 ns), duty-cycle distortion at the root
+       (70 ps) and clock slew, per mode and corner, on the routed and
+       extracted layout, and monitor against acquisition at every sink
+       (20 ps at the slow corner). ``tests/clock/cut_sram_clock.sh`` runs it
+       on a tree with two SRAM clock pins cut, and
+       ``tests/clock/slow_crystal_leg.sh`` on a tree whose crystal leg has
+       its test mux NANDs swapped for the weakest NAND.
+   * - ``scripts/check_gating_equivalence.sh``
+     - Every unit with register clock gates against its ungated reference,
+       by an unbounded proof (see below). ``tests/equivalence/check_gating_faults.sh``
+       runs it on three spoiled copies.
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design against the floorplan settings.
@@ -355,6 +365,79 @@ and the trees in ``tests/clock`` for the clock tree check.
        within 5 ps and every output's clock-to-output within 25 ps
        (``make views-compare``). ``tests/views/check_model_faults.sh`` shows
        it failing on faulty copies of a model.
+
+Register clock gates
+--------------------
+
+A register clock gate may change when a register group is clocked, never what
+it holds. The gating check proves this for every unit with register gates,
+against a copy of the unit in which each gate is replaced by a plain load
+enable and every register runs on the unit's own clock port.
+
+.. code-block:: sh
+
+   make check-gating            # every unit, four at a time (make signoff)
+   make check-gating-faults     # the check on spoiled gates (make ci too)
+
+``scripts/check_gating_equivalence.sh`` builds one miter per unit from the
+file in ``rtl/`` and its reference in ``tests/equivalence/ref/``, and proves
+it by k-induction in SymbiYosys (prove mode, ``multiclock on``) on
+``smtbmc z3``. Both sides share every input. Every clock (both clocks of
+``smp_fifo`` and of ``axi_slave``) and every reset is a free input that can
+change at any step, ``scan_en`` is tied to 0, ``test_mode`` is free, and
+``CH_PAR`` is 2. Both sides start from one arbitrary register state with the
+clocks low. At every step the miter asserts that the outputs are equal and
+that every register equals its twin. Each unit has a budget of 900 s on one
+thread. A time-out, an unknown result, a model that does not build or a log
+that cannot be read fails the unit, and the script ends with
+``GATING EQUIVALENCE PASS`` only when every unit is proved. It also fails when
+a file in ``rtl/`` other than the listed units and the SRAM wrappers
+instantiates a clock gate.
+
+The references are the units of release 1.0.1. For ``axi_slave``,
+``chan_sched``, ``smp_fifo`` and the request and answer registers of ``csr``,
+that is the code before gating. ``burst_corr``, ``vsync_match``,
+``hyp_arbiter`` and the register and dwell copy gates of ``csr`` were gated
+from their first version, so their references replace each gate by a load
+enable equal to its enable. The leaf modules without gates are read from
+``rtl/`` by both sides, so a gate added inside one of them would not be seen.
+
+The gate cell is modelled in ``tests/equivalence/sky130_fd_sc_hd__sdlclkp_2.sv``:
+a latch, transparent while ``CLK`` is low, holds ``GATE`` or ``SCE``, and
+``GCLK`` is ``CLK`` ANDed with it. The formal flow takes a reset released at a
+clock edge as released after it, as a synchronized reset is. The internal
+assertions of ``burst_corr`` are left out, so its proof holds for any input
+sequence.
+
+The SRAM wrappers are not in this check. Their gates drive the macros' clock
+pins, not registers with load enables, and ``make check-sram-ports`` checks
+them.
+
+Results of ``make check-gating`` on the working tree of release 1.2, at a load
+average of 10 to 16:
+
+============= ==== ============= ========
+Unit          k    Base case     Time (s)
+============= ==== ============= ========
+burst_corr    1    depth 2       190
+chan_sched    1    depth 8       79
+smp_fifo      1    depth 8       66
+csr           1    depth 8       39
+hyp_arbiter   1    depth 8       16
+axi_slave     1    depth 8       4
+vsync_match   1    depth 8       1
+============= ==== ============= ========
+
+Yices did not finish the base case of ``burst_corr`` in 900 s, so every unit
+runs on z3. The base case of ``burst_corr`` stops at depth 2, because each
+further step takes over a minute.
+
+``tests/equivalence/check_gating_faults.sh`` runs the check on spoiled copies
+and passes only when each one ends in a counterexample on the outputs. The
+FIFO entry gate opened on every valid sample (the release 1.1 enable, behind
+the entry that no longer has a load condition), the ``csr`` answer gate
+without its request term, and a gate model without its latch each gave one,
+with the outputs apart at the first clock edge.
 
 Coverage and mutants
 --------------------
@@ -484,9 +567,8 @@ What is not covered
   the 48-cycle latency limit, so a change there that keeps the limit is not
   detected.
 * Only ``CH_PAR`` = 2 is simulated.
-* The register clock gates were shown to change no function by the bench
-  and by induction proofs of each changed unit against its ungated RTL, made
-  once outside the flow. No test in the project repeats those proofs.
+* The gating check proves function with ``scan_en`` at 0. Whether the gate
+  enables meet setup at the latch is left to static timing.
 * The SRAM port check drives the wrappers with traffic shaped like the
   controllers', not with the controllers themselves, and its model follows
   the rule of the macros' netlist (a port is open until its next edge), not a

@@ -5,6 +5,7 @@
 #   CLOCK_SPEF                   parasitics; %CORNER% is replaced by the corner name
 #   CLOCK_OUT                    folder for the per-run results and the tables (clock_tree.rst, clock_tree.tsv)
 #   CLOCK_WINDOW                 insertion window in ns at the slow corner (default "3.0 3.6")
+#   CLOCK_LEG_LIMIT              largest difference in ns between monitor and acquisition at a sink (default 0.020)
 #   CLOCK_TIMEOUT                seconds for one mode and corner (default 900)
 #   CLOCK_MODE, CLOCK_CORNER     set by the script itself for each session it starts
 
@@ -23,6 +24,8 @@ set sram_instances {
 # must be tied low and off the tree.
 set sram_tied_pins {}
 set skew_limit 0.6
+# Monitor against acquisition at any det_clk sink, at the slow corner
+set leg_limit [expr {[info exists env(CLOCK_LEG_LIMIT)] ? $env(CLOCK_LEG_LIMIT) : 0.020}]
 set duty_limit 0.070
 set out [expr {[info exists env(CLOCK_OUT)] ? $env(CLOCK_OUT) : "$project/build/checks/clock_tree"}]
 set window [expr {[info exists env(CLOCK_WINDOW)] ? $env(CLOCK_WINDOW) : "3.0 3.6"}]
@@ -107,7 +110,7 @@ if {![info exists env(CLOCK_MODE)]} {
   foreach mode $modes {
     puts "check_clock_tree: mode $mode at [join $corners {, }]"
     foreach corner $corners {
-      file delete -force $out/$mode-$corner.result $out/$mode-$corner.status
+      file delete -force $out/$mode-$corner.result $out/$mode-$corner.status $out/$mode-$corner.arrivals
       set command "CLOCK_MODE=$mode CLOCK_CORNER=$corner timeout $limit $executable $flags [info script]"
       append command " > $out/$mode-$corner.log 2>&1; echo \$? > $out/$mode-$corner.status"
       exec sh -c $command &
@@ -188,7 +191,7 @@ if {![info exists env(CLOCK_MODE)]} {
         }
         if {$mode ne "shift" && $corner eq "ss_100C_1v60"} {
           if {$insertion_min < $window_min || $insertion_max > $window_max} {
-            lappend failures [format "%s %s: insertion %.3f to %.3f ns outside %.1f to %.1f ns" \
+            lappend failures [format "%s %s: insertion %.3f to %.3f ns outside %.2f to %.2f ns" \
               $mode $corner $insertion_min $insertion_max $window_min $window_max]
           }
         }
@@ -211,6 +214,54 @@ if {![info exists env(CLOCK_MODE)]} {
       }
     }
   }
+  # Compare monitor with acquisition at every sink
+  # Both modes clock the same tree from different legs of the clock mux, so the legs must reach the root together.
+  foreach corner $corners {
+    set files [list $out/acq-$corner.arrivals $out/mon-$corner.arrivals]
+    if {![file exists [lindex $files 0]] || ![file exists [lindex $files 1]]} {
+      lappend failures "$corner: no sink arrivals to compare monitor with acquisition"
+      continue
+    }
+    set times [dict create]
+    foreach file $files mode {acq mon} {
+      set stream [open $file]
+      foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] eq ""} {
+          continue
+        }
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+          lappend failures "$corner: unreadable arrival line '$line' in $file"
+          continue
+        }
+        dict set times [lindex $line 0] $mode [lindex $line 1]
+      }
+      close $stream
+    }
+    set worst 0.0
+    set worst_pin ""
+    set unmatched 0
+    dict for {pin pair} $times {
+      if {![dict exists $pair acq] || ![dict exists $pair mon]} {
+        incr unmatched
+        continue
+      }
+      set difference [expr {[dict get $pair mon] - [dict get $pair acq]}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_pin $pin
+      }
+    }
+    puts [format "check_clock_tree: %s monitor against acquisition at %d sinks, at most %+.1f ps (%s)" $corner \
+      [dict size $times] [expr {$worst * 1000}] $worst_pin]
+    if {$unmatched > 0 || [dict size $times] == 0} {
+      lappend failures "$corner: $unmatched sinks measured in one of acq and mon only"
+    }
+    if {$corner eq "ss_100C_1v60" && abs($worst) > $leg_limit} {
+      lappend failures [format "%s: monitor against acquisition %+.1f ps at %s, over %.0f ps" $corner \
+        [expr {$worst * 1000}] $worst_pin [expr {$leg_limit * 1000}]]
+    }
+  }
+
   foreach line $slew_lines {
     puts "check_clock_tree: $line"
   }
@@ -435,6 +486,7 @@ if {$mode eq "shift"} {
   }
 }
 set unreached 0
+set sink_arrivals {}
 foreach sink $sinks {
   set times [arrival $sink $clock rise]
   if {$times eq "" && [dict exists $held [get_full_name $sink]]} {
@@ -449,6 +501,7 @@ foreach sink $sinks {
   }
   lassign $times early late
   set middle [expr {($early + $late) / 2.0}]
+  lappend sink_arrivals [format "%s %.5f" [get_full_name $sink] $middle]
   if {$middle < $low} {
     set low $middle
     set low_name [get_full_name $sink]
@@ -561,6 +614,11 @@ if {$clock_path_slew_limit ne ""} {
   puts [format "check_clock_tree: %d clock-tree pins, worst slew %.3f ns, limit %s ns" $tree_count $worst_slew \
     $clock_path_slew_limit]
 }
+
+# Write the arrival at every sink, for the comparison of the modes
+set stream [open $out/$mode-$corner.arrivals w]
+puts $stream [join $sink_arrivals "\n"]
+close $stream
 
 # Write the result of this mode and corner
 set stream [open $out/$mode-$corner.result w]
