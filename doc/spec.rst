@@ -616,12 +616,15 @@ That delay sets where the tap's branch must leave the tree. The stage first
 repairs slew and load, since the repair buffers long tree wires and moves
 their sinks by up to 0.1 ns. It then brings every tap's sinks into a band of
 0.17 ns either side of the middle (3.13 to 3.47 ns), judged over all of them.
-The small gates at the end of the gates' trunk drive their leaves straight,
-and routing made their branches up to 0.13 ns later than the estimate while
-they were ``sdlclkp_2`` cells (run s15), so they are ``sdlclkp_4`` cells. A tap whose latest
-sink comes after the band is moved up its own branch: a buffer beside the
-first inverter of the pair above it feeds it from the pair's input, in place
-of the two inverters (about 0.2 ns), for up to four rounds. A tap whose
+Routing put the sinks behind the register and SRAM gates 0.11 to 0.22 ns
+later than the stage's estimate, and most other sinks within 0.05 ns of it
+(run s15), so a gate tap is judged 0.15 ns later than its estimate. A tap
+whose latest sink comes after the band is moved up its own branch: a
+buffer beside the first inverter of the pair above it feeds it from the
+pair's input, in place of the two inverters (about 0.2 ns), for up to four
+rounds. A large gate on a trunk of its own stays where it is, since its pairs
+span the long wires from the root and a buffer on such a wire came out later
+in a trial. A tap whose
 earliest sink comes before the band is padded with delay cells at its input,
 behind a buffer that drives the tap's heavy input, as long as its latest sink
 stays inside the band. A tap whose sinks spread wider than the band keeps a
