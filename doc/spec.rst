@@ -432,15 +432,8 @@ scheduler (slip)             slip counters of the eight channels       a marked 
 scheduler (count, per lane)  remaining samples and done flag           dwell load or a lane sample, or reset
 register interface           request and answer holds                  request; answer pending
 AXI slave (four gates)       request and response holds, both sides    handshake or transfer in flight
-sample FIFO (16 per FIFO)    one entry each                            a sample written into its slot
+sample FIFO (16 per FIFO)    one entry each                            its write slot
 ============================ ========================================= ==========================================
-
-Where a gate's enable is exactly the load condition of the registers behind
-it (the FIFO entries, the register interface's request fields, the AXI
-slave's request copy, the lane counts and the vertical-sync matcher's index
-and run counters), the registers load on every edge that the gate passes and
-keep no hold multiplexer. ``make check-gating`` proves every gated unit equal
-to its ungated reference.
 
 These groups stay ungated:
 
@@ -615,16 +608,10 @@ gate with its buffer and mid-level, and 1.5 to 1.6 ns for a correlator gate.
 That delay sets where the tap's branch must leave the tree. The stage first
 repairs slew and load, since the repair buffers long tree wires and moves
 their sinks by up to 0.1 ns. It then brings every tap's sinks into a band of
-0.17 ns either side of the middle (3.13 to 3.47 ns), judged over all of them.
-Routing put the sinks behind the register and SRAM gates 0.11 to 0.22 ns
-later than the stage's estimate, and most other sinks within 0.05 ns of it
-(run s15), so a gate tap is judged 0.15 ns later than its estimate. A tap
-whose latest sink comes after the band is moved up its own branch: a
-buffer beside the first inverter of the pair above it feeds it from the
-pair's input, in place of the two inverters (about 0.2 ns), for up to four
-rounds. A large gate on a trunk of its own stays where it is, since its pairs
-span the long wires from the root and a buffer on such a wire came out later
-in a trial. A tap whose
+0.17 ns either side of the middle, judged over all of them. A tap whose latest
+sink comes after the band is moved up its own branch: a buffer beside the
+first inverter of the pair above it feeds it from the pair's input, in place
+of the two inverters (about 0.2 ns), for up to four rounds. A tap whose
 earliest sink comes before the band is padded with delay cells at its input,
 behind a buffer that drives the tap's heavy input, as long as its latest sink
 stays inside the band. A tap whose sinks spread wider than the band keeps a

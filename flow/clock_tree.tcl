@@ -340,7 +340,6 @@ proc build_det_clk_tree {root_pin} {
   # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels, or for one
   # level over a long spread. Each chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
-  set ::tree_trunk_taps {}
   set drivers {}
   set small_gates {}
   set trunk 1
@@ -368,7 +367,6 @@ proc build_det_clk_tree {root_pin} {
     lassign [tree_chain $trunk_net $start 0 [lrange $item 1 2] 0] end_net end_point
     tree_move [lindex $item 0] $end_net
     lappend drivers [list [lindex $item 0] {*}[lrange $item 1 3]]
-    lappend ::tree_trunk_taps [[[lindex $item 0] getInst] getName]
     puts "tree: [[[lindex $item 0] getInst] getName] on trunk $trunk, $::tree_chain_count chain inverters so far"
     incr trunk
   }
@@ -643,7 +641,7 @@ proc tree_sample {pins count} {
 # that buffer, where they see a light load and add what their tables say. Each round puts one cell in front of
 # every tap still short by more than the smallest step, chosen by the shortfall, and then estimates the wires again.
 # Padded by its earliest sink, a tap keeps its latest sink below the ceiling.
-proc tree_pad_taps {taps target {name det_tree_delay} {by middle} {ceiling 1e9} {gate_allowance 0.0}} {
+proc tree_pad_taps {taps target {name det_tree_delay} {by middle} {ceiling 1e9}} {
   global tree_delay_cells tree_pad_driver tree_pad_driver_step
   set dbu [tree_dbu]
   set tap_sinks {}
@@ -661,10 +659,6 @@ proc tree_pad_taps {taps target {name det_tree_delay} {by middle} {ceiling 1e9} 
       set pin [lindex $pad_pins $index]
       incr index
       lassign [tree_arrivals $sinks] low high
-      if {[string match *dlclkp* [[[[lindex $tap 0] getInst] getMaster] getName]]} {
-        set low [expr {$low + $gate_allowance}]
-        set high [expr {$high + $gate_allowance}]
-      }
       set short [expr {min($target - ($by eq "middle" ? ($low + $high) / 2.0 : $low), $ceiling - $high)}]
       set master ""
       if {$pin eq [lindex $tap 0]} {
@@ -912,10 +906,9 @@ proc tree_leaf_cells {driver} {
 # driver and its branches, and it sets where the tap's branch must leave the tree. A tap whose latest sink comes out
 # after the ceiling is fed by a buffer beside the first inverter of the pair above it, from
 # that pair's input: the buffer takes the place of two inverters, about 0.2 ns. A tap still late in the next round
-# moves its buffer up by one more pair. A tap on a trunk of its own stays, since its pairs span the long wires from
-# the root, and a buffer on such a wire came out later in a trial. Slew and load are repaired after each round, since
-# the repair buffers the long wires that a feed buffer drives. Returns the number of moves.
-proc tree_feed_taps {taps ceiling master rounds {gate_allowance 0.0}} {
+# moves its buffer up by one more pair. Slew and load are repaired after each round, since the repair buffers the
+# long wires that a feed buffer drives. Returns the number of moves.
+proc tree_feed_taps {taps ceiling master rounds} {
   set dbu [tree_dbu]
   if {![info exists ::tree_feed_count]} {
     set ::tree_feed_count 0
@@ -927,19 +920,11 @@ proc tree_feed_taps {taps ceiling master rounds {gate_allowance 0.0}} {
       set pin [lindex $tap 0]
       lassign [tree_arrivals [tree_sinks_below $pin]] low high
       set middle [expr {($low + $high) / 2.0}]
-      if {[string match *dlclkp* [[[$pin getInst] getMaster] getName]]} {
-        set high [expr {$high + $gate_allowance}]
-      }
       if {$high <= $ceiling} {
         continue
       }
       set inst [$pin getInst]
       set input [tree_edge_arrival "[$inst getName]/[[$pin getMTerm] getName]"]
-      if {[$inst getName] in $::tree_trunk_taps} {
-        puts [format "tree: tap %s at %.3f ns (own delay %.3f ns) is on a trunk of its own and stays" [$inst getName] \
-          $middle [expr {$middle - $input}]]
-        continue
-      }
 
       # Climb two inverters above the tap, or above its feed buffer
       set net [$pin getNet]

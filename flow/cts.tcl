@@ -318,11 +318,10 @@ balance_legs $det_clk_root $leg_gates $det_clk_leg_tolerance $det_clk_leg_step $
 # Build the det_clk tree to the middle of its window
 # Every tap's sinks are brought into a band round the middle: a tap whose latest sink comes out after the band is fed
 # from higher up its branch, and one whose earliest sink comes out before it is padded with delay cells at its input.
-# A gate's sinks are judged as routing will put them, later by the allowance.
-set floor [expr {$det_target - $det_clk_band_below}]
-set ceiling [expr {$det_target + $det_clk_band_above}]
-set fed [tree_feed_taps $det_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_gate_allowance]
-set padded [tree_pad_taps $det_taps $floor det_tree_delay low $ceiling $det_clk_gate_allowance]
+set floor [expr {$det_target - $det_clk_band}]
+set ceiling [expr {$det_target + $det_clk_band}]
+set fed [tree_feed_taps $det_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
+set padded [tree_pad_taps $det_taps $floor det_tree_delay low $ceiling]
 puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns" \
   $fed $padded $floor $ceiling]
 if {$padded > 0} {
