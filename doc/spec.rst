@@ -618,7 +618,10 @@ stays inside the band. A tap whose sinks spread wider than the band keeps a
 few leaves near the window's bottom, and every leaf whose earliest sink is
 within 0.04 ns of it gets a pad driver at its input. The stage writes the
 window over every sink in acquisition and monitor at ss to
-``cts/window.rpt``. The two leg enable flops of each clock-mux leg share one
+``cts/window.rpt``. Routing moved the sinks behind the register and SRAM
+gates 0.11 to 0.22 ns later than that estimate, and most other sinks by less
+than 0.05 ns (run s15), which the band does not allow for, so the routed top
+came out at 3.567 ns. The two leg enable flops of each clock-mux leg share one
 delay chain, so each leg, which also carries every ``det_clk`` sink, drives a
 single extra input. Those chains are built before the legs are balanced,
 since taking the enable flops' wires off the legs moves the root by about

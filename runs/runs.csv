@@ -46,3 +46,8 @@ e01,final,1.137,2.237,2.574,0.000,0.120,not read,not run,not measured,not measur
 f02,final,0.569,2.240,2.395,0.000,0.109,not read,not run,485217,40405,"working tree at 0111172 with each FIFO entry gated by its own load enable (branch fifo-enable), flow to final (flow figures, instances at placement): synthesis 33,183 cells; clock tree check failed, 3.170-3.731 ns acq (register interface gates, lane correlator gates); not taken"
 s13,signoff,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clean checkout of ddd3595, stopped at its clock tree stage once the SDC fault test was found to need f5d1f8a; a clean checkout of the FIFO variant on it was stopped with it"
 s14,signoff,1.259,2.306,2.667,0.000,0.115,not read,0,547939,45071,"clean checkout of f5d1f8a by make signoff --record; every project check passed (det_clk 3.080-3.512 ns acq, 3.141-3.574 ns mon, skew 0.433 ns; power 79.2 mW acq, 54.5 mon, 69.6 shift); SIGNOFF PASS afd, 29 passed; DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 97.7% branches; release run of 1.1; release bars on its build at f3ecd4c: SIGNOFF PASS afd, 30 passed"
+p12,place,0.690,not recorded,not recorded,0.000,0.140,not routed,not run,483620,40447,"1.2 RTL (FIFO entries and four groups without hold multiplexers, synthesis 32,983 cells) placed in a build beside the working tree at 77c2099; ideal clocks"
+t14,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clock tree stage of 651f1e8 on run s14's placement (1.1 RTL), 4 threads: det_clk 3.068-3.450 ns acq, 3.072-3.454 ns mon over every sink at the tree stage (cts/window.rpt); figures of the trial stages before it are in runs/b11-area-and-centred-tree.rst"
+s15,signoff,0.480,2.452,2.250,0.000,0.100,"269 tracks over the adjusted capacity on 214 gcell edges, 0 edges short of tracks",0,518899,43008,"clean checkout of 651f1e8 by make signoff --record; SIGNOFF FAIL afd, 28 passed, antenna failed (1 net into an SRAM address pin, side-area ratio 1341 against 400); project checks all passed except the clock tree check: det_clk 3.101-3.567 ns in acq and mon against 3.06-3.54 (tree stage 3.070-3.451), monitor within 0.2 ps of acq, skew 0.465 ns; ECO 48 leaf pads and 80 hold buffers; power 80.0/54.6/68.9 mW; synthesis 32,975 cells; flow's acq WNS at finish 0.266"
+s16,views,0.271,2.429,2.242,0.000,0.107,"279 tracks over the adjusted capacity on 219 gcell edges",not run,not measured,not measured,"clean checkout of 1ad0008 (gates at the end of the gates' trunk made sdlclkp_4), flow figures at finish; det_clk 3.096-3.637 ns routed (clock tree check failed even the specification's 3.0-3.6); stopped during the project checks"
+s17,views,0.258,2.430,1.960,0.000,0.110,"287 tracks over the adjusted capacity on 228 gcell edges",not run,not measured,not measured,"clean checkout of eaac93f (gate taps judged 0.15 ns later; 28 taps fed from higher up the gates' trunk), flow figures at finish; tree stage 3.006-3.451 ns, routed 3.029-3.699 ns with skew 0.670 ns; ECO 43 leaf pads and 203 hold buffers; stopped after its clock tree check"
