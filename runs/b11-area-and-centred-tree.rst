@@ -201,7 +201,8 @@ The sign-off command gave SIGNOFF FAIL with 28 passed: ``antenna`` failed on
 net ``_00682_`` into ``u_engine.u_hist_line1.u_sram/addr0[0]``, whose met4
 side area is 1341 times the pin's gate area against a limit of 400. The
 layout tool's own antenna check, by which the routing and ECO stages repair,
-found no violation on that layout, so no diode went in. The worst setup
+computes the same ratio on that net (1347) but allows 2778 there, so it found
+no violation and no diode went in. The worst setup
 slack in acquisition fell from +1.259 ns to +0.480 ns. In the flow's final
 timing the worst path lies inside a correlator, from its multiplier product
 to its accumulator, launched at 3.62 ns and captured at 3.29 ns with the
