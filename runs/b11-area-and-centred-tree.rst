@@ -155,7 +155,11 @@ later than the estimate, while half of all sinks moved by less than 0.03 ns
 and nine in ten by less than 0.13 ns. The weak gates at the end of the gates'
 trunk drive their leaves straight, and their trunk's inverters drove up to
 46% more capacitance once routed (det_tree_chain_27: 0.160 pF estimated,
-0.234 pF routed).
+0.234 pF routed). That trunk's nets were routed round the crowded middle of
+the die: ``det_tree_chain_27_clk`` took 1,043 um and ``det_tree_chain_26_clk``
+957 um, where the chain's inverters stand about 650 um apart. Keeping the
+trunks straight in routing, or allowing for the detour at the tree stage, is
+not done.
 
 Two fixes were tried, each in a clean run of its own, and both routed worse:
 
