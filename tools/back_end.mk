@@ -24,6 +24,12 @@ picture_run = QT_QPA_PLATFORM=offscreen STAGE_DIR=$(1) openroad -exit -no_init -
 # Smaller copy of a picture: $(call picture_resize,INPUT,OUTPUT,HEIGHT,COMMENT)
 picture_resize = convert $(1) -resize x$(3) -strip -set comment '$(4)' $(2)
 
+# Antenna check of a routed DEF, which the ECO runs on its result
+# The layout tool's own check passed a net into an SRAM address pin that the DEF-based check fails, so this
+# session reads the DEF in OpenROAD.
+ANTENNA_CHECK := openroad -exit -no_init -no_splash -threads 4
+export ANTENNA_CHECK
+
 # Clock tree check: $(call clock_check_run,LOG), with its settings in CLOCK_* variables
 # The script starts one session for each mode and corner with the same program.
 clock_check_run = openroad -no_init -no_splash -exit -threads 1 scripts/check_clock_tree.tcl > $(1) 2>&1
