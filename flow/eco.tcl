@@ -189,9 +189,76 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   global_connect
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_args
 }
+
+# Check the antennas as read from the DEF, and put a diode beside each failing pin
+# The layout tool's own check allowed a met4 side-area ratio of 2778 on an SRAM address pin where the DEF-based
+# check allows 400 (run s15), so it never repaired that net. The failing pins of the DEF-based check each get a
+# diode at the nearest legal spot, and their nets are routed again.
+set antenna_def $out/antenna.def
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  write_def $antenna_def
+  set ::env(ANTENNA_DEF) $antenna_def
+  set ::env(ANTENNA_REPORT) $out/antenna-def-$round.rpt
+  exec {*}$::env(ANTENNA_CHECK) [file join $flow antenna_check.tcl] > $out/antenna-def-$round.log 2>@1
+  set stream [open $out/antenna-def-$round.rpt]
+  set pins {}
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+      set pin [list $net_name $pin_name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  puts "eco: DEF antenna round $round, [llength $pins] pins in violation"
+  lappend steps [list "DEF antenna round $round" [llength $pins] [llength $pins]]
+  if {[llength $pins] == 0} {
+    break
+  }
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  foreach item $pins {
+    lassign $item net_name pin_name
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    lassign [tree_point $iterm] x y
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_def_diode_[incr ::antenna_def_count]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: diode [$diode getName] on $net_name beside $pin_name"
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+  filler_placement [concat $decap_cells $fill_cells]
+  clear_tie_sides $decap_cells $fill_cells
+  global_connect
+  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_args
+}
 check_placement -verbose
 
 # Save the patched block
+set stream [open $out/steps.rpt a]
+foreach step $steps {
+  lassign $step name changed added
+  if {[string match "DEF antenna*" $name]} {
+    puts $stream [format "eco: %-22s %s pins in violation, %s diodes added" $name $changed $added]
+  }
+}
+close $stream
 write_db $out/afd.odb
 write_def $out/afd.def
 puts "eco: written $out/afd.odb"
