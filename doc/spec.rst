@@ -633,7 +633,11 @@ gate far from its macro pin by up to 0.37 ns. The ECO walks ``det_clk`` down
 from its root and gives every cell that drives a register, latch or macro
 clock pin, and whose routed sinks arrive before 3.10 ns at ss, a pad driver at
 its input. That is the ECO's only change to the tree, and its step report
-counts the pads.
+counts the pads. After routing, the ECO writes its DEF and checks the
+antennas on it in an OpenROAD session, because the layout tool's own check
+allowed a side-area ratio of 2778 on an SRAM address pin where the DEF-based
+check allows 400 (run s15). Each failing pin gets a diode at the nearest legal
+spot, and its net is routed again, for up to three rounds.
 
 The tree is built by the clock tree stage from the placed sinks (leaves of up
 to 30 sinks, regions of up to 24 leaves within 1,000 um, chains halved by the

@@ -206,7 +206,12 @@ net ``_00682_`` into ``u_engine.u_hist_line1.u_sram/addr0[0]``, whose met4
 side area is 1341 times the pin's gate area against a limit of 400. The
 layout tool's own antenna check, by which the routing and ECO stages repair,
 computes the same ratio on that net (1347) but allows 2778 there, so it found
-no violation and no diode went in. The worst setup
+no violation and no diode went in. OpenROAD's check on run s15's final DEF
+found that one net and no other in 25 s. Commit 5f178b7 makes the ECO run that
+check on its own DEF and put a diode beside each failing pin. On run s15's
+finish database the ECO then added one diode on ``_00682_``, routed it again
+with no router marker, and its second round found no violation (121 s for the
+whole ECO). No clean run has been made with it yet. The worst setup
 slack in acquisition fell from +1.259 ns to +0.480 ns. In the flow's final
 timing the worst path lies inside a correlator, from its multiplier product
 to its accumulator, launched at 3.62 ns and captured at 3.29 ns with the
