@@ -51,3 +51,4 @@ t14,cts,not read,not read,not read,not read,not read,not routed,not run,not meas
 s15,signoff,0.480,2.452,2.250,0.000,0.100,"269 tracks over the adjusted capacity on 214 gcell edges, 0 edges short of tracks",0,518899,43008,"clean checkout of 651f1e8 by make signoff --record; SIGNOFF FAIL afd, 28 passed, antenna failed (1 net into an SRAM address pin, side-area ratio 1341 against 400); project checks all passed except the clock tree check: det_clk 3.101-3.567 ns in acq and mon against 3.06-3.54 (tree stage 3.070-3.451), monitor within 0.2 ps of acq, skew 0.465 ns; ECO 48 leaf pads and 80 hold buffers; power 80.0/54.6/68.9 mW; synthesis 32,975 cells; flow's acq WNS at finish 0.266"
 s16,views,0.271,2.429,2.242,0.000,0.107,"279 tracks over the adjusted capacity on 219 gcell edges",not run,not measured,not measured,"clean checkout of 1ad0008 (gates at the end of the gates' trunk made sdlclkp_4), flow figures at finish; det_clk 3.096-3.637 ns routed (clock tree check failed even the specification's 3.0-3.6); stopped during the project checks"
 s17,views,0.258,2.430,1.960,0.000,0.110,"287 tracks over the adjusted capacity on 228 gcell edges",not run,not measured,not measured,"clean checkout of eaac93f (gate taps judged 0.15 ns later; 28 taps fed from higher up the gates' trunk), flow figures at finish; tree stage 3.006-3.451 ns, routed 3.029-3.699 ns with skew 0.670 ns; ECO 43 leaf pads and 203 hold buffers; stopped after its clock tree check"
+a01,eco,not read,not read,not read,not read,not read,not read,0,not measured,not measured,"ECO of 5f178b7 on run s15's finish database, 8 threads, 121 s: 48 leaf pads and 80 hold buffers as in s15, then the DEF antenna check found _00682_ into u_engine.u_hist_line1.u_sram/addr0[0], put one diode beside it and routed it again; second round 0 violations, 0 router markers"
