@@ -211,7 +211,10 @@ found that one net and no other in 25 s. Commit 5f178b7 makes the ECO run that
 check on its own DEF and put a diode beside each failing pin. On run s15's
 finish database the ECO then added one diode on ``_00682_``, routed it again
 with no router marker, and its second round found no violation (121 s for the
-whole ECO). No clean run has been made with it yet. The worst setup
+whole ECO). In run s18, a clean checkout of 2f67b3e, the ECO did the same
+(one diode, then no violation), and the sign-off command's antenna check found
+no violation. That check still failed, on the pending row that listed the net
+(nothing failed under it), and the row was then removed. The worst setup
 slack in acquisition fell from +1.259 ns to +0.480 ns. In the flow's final
 timing the worst path lies inside a correlator, from its multiplier product
 to its accumulator, launched at 3.62 ns and captured at 3.29 ns with the
