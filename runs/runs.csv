@@ -52,4 +52,4 @@ s15,signoff,0.480,2.452,2.250,0.000,0.100,"269 tracks over the adjusted capacity
 s16,views,0.271,2.429,2.242,0.000,0.107,"279 tracks over the adjusted capacity on 219 gcell edges",not run,not measured,not measured,"clean checkout of 1ad0008 (gates at the end of the gates' trunk made sdlclkp_4), flow figures at finish; det_clk 3.096-3.637 ns routed (clock tree check failed even the specification's 3.0-3.6); stopped during the project checks"
 s17,views,0.258,2.430,1.960,0.000,0.110,"287 tracks over the adjusted capacity on 228 gcell edges",not run,not measured,not measured,"clean checkout of eaac93f (gate taps judged 0.15 ns later; 28 taps fed from higher up the gates' trunk), flow figures at finish; tree stage 3.006-3.451 ns, routed 3.029-3.699 ns with skew 0.670 ns; ECO 43 leaf pads and 203 hold buffers; stopped after its clock tree check"
 a01,eco,not read,not read,not read,not read,not read,not read,0,not measured,not measured,"ECO of 5f178b7 on run s15's finish database, 8 threads, 121 s: 48 leaf pads and 80 hold buffers as in s15, then the DEF antenna check found _00682_ into u_engine.u_hist_line1.u_sram/addr0[0], put one diode beside it and routed it again; second round 0 violations, 0 router markers"
-s18,signoff,not read,not read,not read,not read,not read,"as s15",not read,not measured,not measured,"clean checkout of 2f67b3e (s15's flow with the ECO's DEF antenna check) by make signoff --record: ECO put one diode on _00682_ and found no violation after; clock tree as s15 (3.101-3.567 ns); the sign-off command's antenna check found no violating net but failed on the now stale pending row afd:antenna; the rest of its sign-off had not ended when this row was written"
+s18,signoff,not read,not read,not read,not read,not read,"as s15",not read,not measured,not measured,"clean checkout of 2f67b3e (s15's flow with the ECO's DEF antenna check) by make signoff --record: ECO put one diode on _00682_ and found no violation after; clock tree as s15 (3.101-3.567 ns); the sign-off command's antenna check found no violating net but failed on the now stale pending row afd:antenna; lock, design, size, structure, equiv, bench, grid, crossings, placement, routing, parasitics, electrical, slack, corners, coverage, power, rtl, macros, lvs and ir passed; clocks, exceptions, constrained, sdc, gatesim, drc, mutants and goals had not reported when this row was written"
