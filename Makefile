@@ -191,7 +191,7 @@ endef
 FINISH_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/finish/afd_$(corner).spef)
 FINAL_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/final/afd_$(corner).spef)
 $(eval $(call backend_stage,cts,$(BUILD)/place/afd.odb,cts,cts,flow/clock_tree.tcl))
-$(eval $(call backend_stage,route,$(BUILD)/cts/afd.odb,route,cts route,))
+$(eval $(call backend_stage,route,$(BUILD)/cts/afd.odb,route,cts route,flow/clock_tree.tcl))
 $(eval $(call backend_stage,finish,$(BUILD)/route/afd.odb,finish,finish,))
 $(eval $(call backend_stage,eco,$(BUILD)/finish/afd.odb,eco,cts route eco,$(FINISH_SPEFS) flow/clock_tree.tcl \
   flow/antenna_check.tcl tools/back_end.mk))

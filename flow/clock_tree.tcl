@@ -16,6 +16,13 @@ proc tree_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Whether a cell passes the clock on: a clock gate, or a buffer, inverter or delay cell of the tree or of a repair
+# Repairs put plain buffers on long clock nets, and a walk that stopped there would take the buffer for a sink.
+proc tree_passes {master} {
+  return [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|bufinv|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|s?dlclkp)_[0-9]+$} \
+    $master]
+}
+
 # Return the bounding box {xmin ymin xmax ymax} of items {ref x y ...}
 proc tree_extent {items} {
   set first [lindex $items 0]
@@ -983,6 +990,48 @@ proc tree_feed_taps {taps ceiling master rounds} {
     estimate_parasitics -placement
   }
   return $moved
+}
+
+# Return the nets of the tree below a driver pin, through clock buffers, inverters and gates, whose pins span at
+# least the given half-perimeter (um)
+proc tree_long_nets {driver span} {
+  set dbu [tree_dbu]
+  set long {}
+  set queue [list $driver]
+  while {[llength $queue] > 0} {
+    set output [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [tree_point $output] x0 y0
+    set x1 $x0
+    set y1 $y0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [tree_point $load] x y
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[tree_passes $master]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue $pin
+          }
+        }
+      }
+    }
+    if {($x1 - $x0) + ($y1 - $y0) >= $span * $dbu} {
+      lappend long $net
+    }
+  }
+  return $long
 }
 
 # Remove the tree cells that drive nothing, as long as there are any

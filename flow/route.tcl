@@ -16,6 +16,22 @@ set_dont_use $cts_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
+# Keep the long nets of the det_clk tree apart from their neighbours
+# The tree stage prices a wire by its layer's own capacitance. Routed in the crowded channels between the macros,
+# long tree nets took on more than that (run s15: det_tree_chain_27_clk 0.120 pF of wire estimated, 0.193 pF
+# routed), which made the sinks at the end of the gates' trunk late by up to 0.22 ns. At double spacing on the
+# clock layers they take on less coupling, so routing moves taps earlier rather than later; the ECO pads the early
+# ones, and nothing after the tree stage mends late ones.
+source [file join $flow clock_tree.tcl]
+lassign [split $det_clk_root /] root_name root_term
+create_ndr -name $det_clk_ndr -spacing [list [string map {- :} $clock_layers] $det_clk_ndr_spacing]
+set spaced 0
+foreach net [tree_long_nets [[$block findInst $root_name] findITerm $root_term] $det_clk_ndr_span] {
+  assign_ndr -ndr $det_clk_ndr -net [$net getName]
+  incr spaced
+}
+puts "route: $spaced det_clk nets of $det_clk_ndr_span um or more routed at $det_clk_ndr_spacing spacing"
+
 # Route globally
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -19,3 +19,8 @@ set antenna_rounds 3
 # Decap and fill
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# det_clk tree nets whose pins span this half-perimeter (um) or more, and their rule on the clock layers
+set det_clk_ndr det_clk_spaced
+set det_clk_ndr_span 200
+set det_clk_ndr_spacing *2
