@@ -205,7 +205,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_leaf_master tree_leaf_count tree_leaf_span tree_tap_master tree_gate_leaves tree_trunk_master
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
-  global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire
+  global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire tree_hub_gate
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -355,6 +355,15 @@ proc build_det_clk_tree {root_pin} {
   lassign [tree_buffer det_tree_root_gates $tree_trunk_master $gates_start $root_net] gates_buffer gates_net
   foreach item $gate_items {
     if {[lindex $item 4] == 0} {
+      # Make the gates on the shared trunk strong ones
+      # They drive their leaves straight, and as weak gates their branches routed up to 0.13 ns later than the
+      # estimate (run s15). Stronger gates alone routed worse (run s16), since they load the trunk's last inverter
+      # more; with the tree's long nets spaced in routing they brought the top of the window in (trial r03).
+      set gate [[lindex $item 0] getInst]
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $tree_hub_gate]
+      $gate setDoNotTouch $kept
       lappend small_gates [lrange $item 0 3]
       continue
     }

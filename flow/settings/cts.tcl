@@ -28,7 +28,7 @@ set det_clk_window {3.06 3.54}
 set det_clk_delay_limit 8
 
 # Band round the middle of the window for every tap's sinks at the tree stage
-# Routing moves leaves by up to 0.04 ns either way, and the ECO pads the ones that fall below its floor.
+# Routing moves most leaves by a few tens of ps either way, and the ECO pads the ones that fall below its floor.
 set det_clk_band 0.17
 
 # Leaves whose earliest sink lies less than this above the window's bottom get a pad driver at the tree stage
@@ -91,6 +91,7 @@ set tree_gate_leaves 3
 set tree_gate_wire 300
 set tree_sram_gate_reach 50
 set tree_sram_far_gate sky130_fd_sc_hd__sdlclkp_4
+set tree_hub_gate sky130_fd_sc_hd__sdlclkp_4
 set tree_region_count 24
 set tree_region_span 1000
 set tree_trunk_gate_sinks 100
