@@ -186,21 +186,27 @@ $(BUILD)/$(1)/afd.odb: $(BUILD)/$(1)/inputs.sha256
 	@test -s $$@
 endef
 
-# The ECO repairs the routed block on the parasitics of the finish stage, and
-# the final stage checks and extracts the result with the finish script.
+# The ECO repairs the routed block on the parasitics of the finish stage. Its
+# own routing moves some clock leaves, so its result is extracted again with
+# the finish script (eco_check) and the ECO runs once more on those parasitics
+# (eco_again). The final stage checks and extracts the result.
 FINISH_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/finish/afd_$(corner).spef)
+ECO_CHECK_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/eco_check/afd_$(corner).spef)
 FINAL_SPEFS := $(foreach corner,ss tt ff,$(BUILD)/final/afd_$(corner).spef)
 $(eval $(call backend_stage,cts,$(BUILD)/place/afd.odb,cts,cts,flow/clock_tree.tcl))
 $(eval $(call backend_stage,route,$(BUILD)/cts/afd.odb,route,cts route,flow/clock_tree.tcl))
 $(eval $(call backend_stage,finish,$(BUILD)/route/afd.odb,finish,finish,))
 $(eval $(call backend_stage,eco,$(BUILD)/finish/afd.odb,eco,cts route eco,$(FINISH_SPEFS) flow/clock_tree.tcl \
   flow/antenna_check.tcl tools/back_end.mk))
-$(eval $(call backend_stage,final,$(BUILD)/eco/afd.odb,finish,finish,))
+$(eval $(call backend_stage,eco_check,$(BUILD)/eco/afd.odb,finish,finish,))
+$(eval $(call backend_stage,eco_again,$(BUILD)/eco_check/afd.odb,eco,cts route eco,$(ECO_CHECK_SPEFS) \
+  flow/clock_tree.tcl flow/antenna_check.tcl tools/back_end.mk))
+$(eval $(call backend_stage,final,$(BUILD)/eco_again/afd.odb,finish,finish,))
 
 cts: $(BUILD)/cts/afd.odb
 route: $(BUILD)/route/afd.odb
 finish: $(BUILD)/finish/afd.odb
-eco: $(BUILD)/eco/afd.odb
+eco: $(BUILD)/eco_again/afd.odb
 final: $(BUILD)/final/afd.gds $(BUILD)/final/afd.png $(BUILD)/final/afd_routed.png
 
 # Merge the kit's cell and SRAM layouts into the final DEF

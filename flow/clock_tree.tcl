@@ -604,7 +604,7 @@ proc tree_sinks_below {iterm} {
     set queue [lrange $queue 1 end]
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    if {![string match *clkbuf* $master] && ![string match *clkinv* $master] && ![string match *clkdlybuf* $master] && ![string match *dlclkp* $master]} {
+    if {![tree_passes $master]} {
       lappend found "[$inst getName]/[[$pin getMTerm] getName]"
       continue
     }
@@ -899,8 +899,7 @@ proc tree_leaf_cells {driver} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
-      if {[string match *clkinv* $master] || [string match *clkbuf* $master] || [string match *clkdlybuf* $master] \
-        || [string match *dlclkp* $master]} {
+      if {[tree_passes $master]} {
         foreach pin [$inst getITerms] {
           if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
             lappend queue $pin

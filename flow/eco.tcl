@@ -18,7 +18,8 @@ set_dont_use $cts_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# Time on the parasitics of the final stage, or on those of ECO_SPEF_DIR
+# Time on the parasitics of the stage that is read (finish, or eco_check for the second pass), or on those of
+# ECO_SPEF_DIR
 set spef_dir [expr {[info exists env(ECO_SPEF_DIR)] ? $env(ECO_SPEF_DIR) : $final}]
 proc read_parasitics {spef_dir} {
   foreach corner {ss ff} {
