@@ -577,6 +577,7 @@ its own, and so does a smaller gate whose registers lie far enough apart to
 need two levels, or one level over more than 1,000 um of leaf wire. The other
 small gates share one trunk to the middle of the die, where short chains end
 directly on their inputs, in regions of up to eight gates within 600 um.
+These gates drive their leaves straight, so they are ``sdlclkp_4`` cells.
 
 An SRAM gate drives its pin alone and takes about 0.3 ns at ss. It is placed
 just outside the macro halo on the nearest macro edge with a legal spot, and
@@ -618,10 +619,14 @@ stays inside the band. A tap whose sinks spread wider than the band keeps a
 few leaves near the window's bottom, and every leaf whose earliest sink is
 within 0.04 ns of it gets a pad driver at its input. The stage writes the
 window over every sink in acquisition and monitor at ss to
-``cts/window.rpt``. Routing moved the sinks behind the register and SRAM
-gates 0.11 to 0.22 ns later than that estimate, and most other sinks by less
-than 0.05 ns (run s15), which the band does not allow for, so the routed top
-came out at 3.567 ns. The two leg enable flops of each clock-mux leg share one
+``cts/window.rpt``. The estimate prices each wire by its layer's own
+capacitance. Routed in the crowded channels between the macros at the
+default spacing, the long trunk nets took on up to 60% more, and the sinks
+behind the gates at the end of the gates' trunk came out 0.11 to 0.22 ns
+later than the estimate (run s15). The routing stage therefore gives every
+``det_clk`` net whose pins span 200 um or more a rule of double spacing on
+met3 and met4, which keeps their coupling low, so that routing moves a tap
+earlier rather than later, and the ECO pads what comes early. The two leg enable flops of each clock-mux leg share one
 delay chain, so each leg, which also carries every ``det_clk`` sink, drives a
 single extra input. Those chains are built before the legs are balanced,
 since taking the enable flops' wires off the legs moves the root by about
@@ -633,7 +638,11 @@ gate far from its macro pin by up to 0.37 ns. The ECO walks ``det_clk`` down
 from its root and gives every cell that drives a register, latch or macro
 clock pin, and whose routed sinks arrive before 3.10 ns at ss, a pad driver at
 its input. That is the ECO's only change to the tree, and its step report
-counts the pads. After routing, the ECO writes its DEF and checks the
+counts the pads. The ECO's own routing moves some leaves again (a far SRAM
+gate by 72 ps in trial r03), so its result is extracted once more and the ECO
+runs a second time on those parasitics, with a step report of its own. Each
+walk down ``det_clk`` passes through clock gates and through every buffer,
+inverter and delay cell, those of the repairs included. After routing, the ECO writes its DEF and checks the
 antennas on it in an OpenROAD session, because the layout tool's own check
 allowed a side-area ratio of 2778 on an SRAM address pin where the DEF-based
 check allows 400 (run s15). Each failing pin gets a diode at the nearest legal

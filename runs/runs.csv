@@ -53,3 +53,10 @@ s16,views,0.271,2.429,2.242,0.000,0.107,"279 tracks over the adjusted capacity o
 s17,views,0.258,2.430,1.960,0.000,0.110,"287 tracks over the adjusted capacity on 228 gcell edges",not run,not measured,not measured,"clean checkout of eaac93f (gate taps judged 0.15 ns later; 28 taps fed from higher up the gates' trunk), flow figures at finish; tree stage 3.006-3.451 ns, routed 3.029-3.699 ns with skew 0.670 ns; ECO 43 leaf pads and 203 hold buffers; stopped after its clock tree check"
 a01,eco,not read,not read,not read,not read,not read,not read,0,not measured,not measured,"ECO of 5f178b7 on run s15's finish database, 8 threads, 121 s: 48 leaf pads and 80 hold buffers as in s15, then the DEF antenna check found _00682_ into u_engine.u_hist_line1.u_sram/addr0[0], put one diode beside it and routed it again; second round 0 violations, 0 router markers"
 s18,signoff,not read,not read,not read,not read,not read,"as s15",not read,not measured,not measured,"clean checkout of 2f67b3e (s15's flow with the ECO's DEF antenna check) by make signoff --record: ECO put one diode on _00682_ and found no violation after; clock tree as s15 (3.101-3.567 ns); the sign-off command's antenna check found no violating net but failed on the now stale pending row afd:antenna; lock, design, size, structure, equiv, bench, grid, crossings, placement, routing, parasitics, electrical, slack, corners, coverage, power, rtl, macros, lvs and ir passed; clocks, exceptions, constrained, sdc, gatesim, drc, mutants and goals had not reported when this row was written"
+t19,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clock tree stage on run s15's placement with chain stages along a path round the macros (count from the straight distance), 6 threads: det_clk 3.102-3.583 ns acq; the lane 0 correlator gate fed from above its only inverter pair; not committed (runs/b12-spaced-clock-nets.rst)"
+r01,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"t19 routed to the final stage, 8 threads: det_clk 3.105-3.944 ns at ss, skew 0.839 ns; the fed correlator gate latest, the register interface's request registers at 3.567 ns"
+r02,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"run s15's clock tree stage database routed with det_clk nets of 200 um or more at double spacing on met3 and met4 (129 nets): det_clk 3.049-3.555 ns at ss; ECO 54 leaf pads; u_engine.u_hist_line2.u_sram/clk1 lowest"
+r03,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"r02 with the gates on the gates' shared trunk made sdlclkp_4 (tree stage 3.070-3.451 ns): det_clk 3.047-3.520 ns at ss, skew 0.473 ns; ECO 60 leaf pads; u_engine.u_hist_line2.u_sram/clk1 3.119 ns at finish and 3.047 ns after the ECO"
+r04,final,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"r03 with a second ECO pass on the ECO's extracted result: the pass padded trunk buffer det_tree_root_6, whose repair buffer the leaf walk took for a sink; det_clk 3.098-3.662 ns at ss"
+r05,final,0.255,2.407,2.303,0.000,0.107,"299 tracks over the adjusted capacity on 234 gcell edges, 0 edges short of tracks",not run,not measured,not measured,"flow of 2b8de0c from run s15's placement, 8 threads, flow figures at the final stage: tree stage 3.070-3.451 ns (122 leaf pads), ECO passes 59 and 8 leaf pads, 87 and 28 hold buffers; det_clk 3.098-3.521 ns acq, 3.098-3.520 ns mon at ss, skew 0.423 ns, monitor within 0.8 ps of acq; clock tree check passed"
+s19,signoff,0.480,2.452,2.250,0.000,0.100,"as s15",0,518901,43009,"clean checkout of 2a25263 (s15's flow with the ECO's DEF antenna check) by make signoff --record: SIGNOFF PASS afd, 29 passed; every project check passed but the clock tree check, det_clk 3.101-3.567 ns at ss as in s15; power 80.0 mW acq; not a release, record not committed"
