@@ -100,6 +100,112 @@ set before [cell_places $block]
 # Repair setup and hold
 # Cells that stand are locked, so that legalizing moves only the new and resized ones.
 global_route -start_incremental
+
+# Give each pin behind a buffered tie net a tie cell of its own
+# Repairs at placement buffered the long nets of some tie cells (the test enables of the SRAM clock gates). Timing
+# sees no transition on a constant net, so only the sign-off command's slew check saw those buffers drive their
+# routed wires (run s20: 0.97 ns against 0.75 ns). Each load behind such buffers gets a tie cell beside it, and the
+# buffers go. A tie net with an inverter on it is left as it is, and so are the kept cells.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tie_cell} {
+    lappend ties $inst
+  }
+}
+set tie_added 0
+set tie_buffers_removed 0
+foreach tie $ties {
+  set touched 0
+  foreach output [$tie getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set tie_net [$output getNet]
+    set buffers {}
+    set loads {}
+    set inverted 0
+    set queue [list [list $tie_net 0]]
+    while {[llength $queue] > 0} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?inv} $master]} {
+          set inverted 1
+        } elseif {[regexp {__(clk)?buf_[0-9]+$} $master] && ![$inst isDoNotTouch] \
+          && [[$inst findITerm X] getNet] ne "NULL"} {
+          lappend buffers $inst
+          lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        } elseif {$depth > 0} {
+          lappend loads $load
+        }
+      }
+    }
+    if {[llength $buffers] == 0 || $inverted} {
+      continue
+    }
+    set touched 1
+    foreach load $loads {
+      lassign [tree_point $load] x y
+      set name eco_tie_$tie_added
+      set new_tie [odb::dbInst_create $block $tie_master $name]
+      $new_tie setLocation [expr {$x - [$tie_master getWidth] / 2}] [expr {$y + 3 * [$block getDefUnits]}]
+      $new_tie setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${name}_net]
+      set load_inst [$load getInst]
+      set kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+      $load connect $new_net
+      $load_inst setDoNotTouch $kept
+      incr tie_added
+    }
+    foreach buffer [lsort -unique $buffers] {
+      set buffer_net [[$buffer findITerm X] getNet]
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      if {$buffer_net ne "NULL" && [llength [$buffer_net getITerms]] == 0} {
+        odb::dbNet_destroy $buffer_net
+      }
+      incr tie_buffers_removed
+    }
+    set wire [$tie_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set driven [expr {!$touched}]
+  foreach output [$tie getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ([llength [[$output getNet] getITerms]] > 1 \
+      || [llength [[$output getNet] getBTerms]] > 0)} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    set nets {}
+    foreach output [$tie getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    $tie setDoNotTouch 0
+    odb::dbInst_destroy $tie
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "eco: $tie_added tie cells added in place of $tie_buffers_removed buffers on tie nets"
+lappend steps [list "tie cells ($tie_buffers_removed buffers removed)" {} $tie_added]
+
 set before_count [llength [$block getInsts]]
 repair_design
 lappend steps [list "slew and load repair" {} [expr {[llength [$block getInsts]] - $before_count}]]
