@@ -95,3 +95,37 @@ in acquisition and 3.098 to 3.520 ns in monitor at ss, with a skew of
 0.423 ns and monitor within 0.8 ps of acquisition at every sink; the clock
 tree check passed. The flow's own worst setup slack in acquisition at the
 finish of the final stage was +0.255 ns.
+
+Tie nets
+--------
+
+Run s20, a clean checkout of 5fba02c, passed every project check with the
+tree at 3.098 to 3.521 ns, but the sign-off command's electrical check failed
+on two pins: ``load_slew11404``, a buf_4 that the repair at placement had put
+on the tie net of the SRAM clock gates' test enables, drove 1,008 um of
+routed wire (580 um apart) at 0.97 ns of slew against 0.75 ns. The flow's
+timing sees no transition on a constant net, so none of its repairs saw it;
+in run s19 the same buffers drove shorter routes. Commit 65d3c6c makes the ECO
+give every load behind a buffered tie net a tie cell of its own and remove
+the buffers. On run s20's finish database (trial r06) it put in 14 tie cells
+for 13 buffers, the tree stayed at 3.098 to 3.520 ns, and the sign-off
+command's electrical check alone passed, 28 of 28.
+
+Both placements
+---------------
+
+The clock tree stage of the release flow (commit 5fba02c), with the same
+scripts on both placements, at ss over every sink:
+
+=================== ============================== ==============================
+Placement           Acquisition                    Monitor
+=================== ============================== ==============================
+1.1 RTL (trial t20) 3.068 to 3.450 ns, skew 0.382  3.072 to 3.454 ns, skew 0.382
+1.2 RTL (run s20)   3.070 to 3.451 ns, skew 0.381  3.074 to 3.454 ns, skew 0.381
+=================== ============================== ==============================
+
+On the 1.1 placement (run s14's, at 6 threads) the stage fed 2 taps and
+padded 35 taps and 108 leaves; on the 1.2 placement (run s20, at 8 threads)
+it fed 2 taps and padded 31 taps and 122 leaves. The legs took 3 steps of the
+crystal leg's gate on both. The routing, which the changes above are about,
+was run on the 1.2 placement only.
