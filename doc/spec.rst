@@ -642,7 +642,11 @@ counts the pads. The ECO's own routing moves some leaves again (a far SRAM
 gate by 72 ps in trial r03), so its result is extracted once more and the ECO
 runs a second time on those parasitics, with a step report of its own. Each
 walk down ``det_clk`` passes through clock gates and through every buffer,
-inverter and delay cell, those of the repairs included. After routing, the ECO writes its DEF and checks the
+inverter and delay cell, those of the repairs included. The ECO also gives
+every pin behind a buffered tie net a tie cell of its own and removes those
+buffers: timing sees no transition on a constant net, and in run s20 one such
+buffer drove a long routed wire at 0.97 ns of slew by the sign-off command's
+count. After routing, the ECO writes its DEF and checks the
 antennas on it in an OpenROAD session, because the layout tool's own check
 allowed a side-area ratio of 2778 on an SRAM address pin where the DEF-based
 check allows 400 (run s15). Each failing pin gets a diode at the nearest legal
