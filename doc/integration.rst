@@ -5,13 +5,18 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s14 is a ``make signoff`` of commit f5d1f8a
-from a clean checkout, and its views are the hand-off set of release 1.1.
+names the run that made it. Run s21 is a ``make signoff`` of commit 65d3c6c
+from a clean checkout, and its views are the hand-off set of release 1.2.
 
 Release 1.1 gates every SRAM clock pin and some register groups, which
 changes what the SRAMs do in scan (see Resets and Scan shift model below) and
 the power per mode. Release 1.0.1 took 111.9 mW in acquisition, 66.4 mW in
-monitor and 76.2 mW in shift at tt (run s06).
+monitor and 76.2 mW in shift at tt (run s06). Release 1.2 changes no port,
+mode or function: it takes 2,172 cells out of synthesis (the sample FIFOs and
+four register groups lose their hold multiplexers), and its ``det_clk`` tree
+reaches every clock pin at 3.097 to 3.520 ns at ss in both functional modes,
+against 3.080 to 3.574 ns in release 1.1, with monitor and acquisition within
+1 ps of each other.
 
 Block and power
 ---------------
@@ -45,13 +50,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   79.2       0.055% (1.00 mV)   test=workload, seed 2
-Monitor       54.5       0.049% (0.88 mV)   test=monitor_power, seed 13
-Scan shift    69.6       0.041% (0.73 mV)   test=shift_power, seed 14
+Acquisition   80.1       0.049% (0.88 mV)   test=workload, seed 2
+Monitor       54.7       0.049% (0.88 mV)   test=monitor_power, seed 13
+Scan shift    69.0       0.041% (0.73 mV)   test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s14. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s21. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -74,9 +79,9 @@ delays, so glitch power is not counted.
 ============= ========= ========= ======= ===== ========== ============= =====
 Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
 ============= ========= ========= ======= ===== ========== ============= =====
-Acquisition   28.0      11.1      0.1     17.1  18.1       1.6           42.3
-Monitor       10.4      4.0       0.1     6.4   6.5        0.5           41.2
-Scan shift    16.9      12.5      0.1     7.5   13.0       8.9           40.1
+Acquisition   28.9      11.1      0.1     18.3  18.1       1.4           42.3
+Monitor       10.6      3.9       0.1     6.7   6.5        0.3           41.2
+Scan shift    16.8      12.1      0.1     8.0   12.7       8.1           40.1
 ============= ========= ========= ======= ===== ========== ============= =====
 
 All figures are in mW. The last four columns add up to the mode's power. The
@@ -137,19 +142,19 @@ The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers and SRAM clock pins, and the 46 clock-gate inputs,
 which stand ahead of their registers, are listed apart. The figures come from
-``make views`` on the final layout of run s14. The SRAM clock pins rest on a
+``make views`` on the final layout of run s21. The SRAM clock pins rest on a
 typical view at every corner, so the ss and ff figures are estimates there.
 
 ===== ============== ==================== ========= ==================== ====================
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.080 to 3.512       0.433     1.878 to 3.131       1.878 to 3.512
-acq   tt_025C_1v80   1.717 to 1.976       0.259     1.037 to 1.757       1.037 to 1.976
-acq   ff_n40C_1v95   1.138 to 1.342       0.204     0.700 to 1.192       0.700 to 1.342
-mon   ss_100C_1v60   3.141 to 3.574       0.433     1.940 to 3.193       1.940 to 3.574
-mon   tt_025C_1v80   1.748 to 2.007       0.259     1.068 to 1.788       1.068 to 2.007
-mon   ff_n40C_1v95   1.158 to 1.362       0.204     0.720 to 1.212       0.720 to 1.362
+acq   ss_100C_1v60   3.098 to 3.520       0.422     1.831 to 2.979       1.831 to 3.520
+acq   tt_025C_1v80   1.702 to 1.941       0.239     1.012 to 1.673       1.012 to 1.941
+acq   ff_n40C_1v95   1.133 to 1.318       0.185     0.684 to 1.149       0.684 to 1.318
+mon   ss_100C_1v60   3.097 to 3.519       0.422     1.831 to 2.978       1.831 to 3.519
+mon   tt_025C_1v80   1.706 to 1.944       0.239     1.016 to 1.676       1.016 to 1.944
+mon   ff_n40C_1v95   1.137 to 1.322       0.185     0.689 to 1.153       0.689 to 1.322
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -253,19 +258,19 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s14):
+(``make views`` on the final layout of run s21):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   1.137             0.448
-mon   2.237             0.448
-shift 2.574             0.525
+acq   0.255             0.450
+mon   2.407             0.450
+shift 2.306             0.543
 ===== ================= ================
 
-The sign-off command's own timing of run s14 gives a worst setup slack at
-ss_100C_1v60 of +1.259 ns in acq, +2.306 ns in mon and +2.667 ns in shift, and no scan lockup latch borrows time in any
-mode. Hold at ff_n40C_1v95 is the tighter figure, 0.115 ns in run s14. Every timing
+The sign-off command's own timing of run s21 gives a worst setup slack at
+ss_100C_1v60 of +0.469 ns in acq, +2.444 ns in mon and +2.511 ns in shift, and no scan lockup latch borrows time in any
+mode. Hold at ff_n40C_1v95 is the tighter figure, 0.101 ns in run s21. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -369,20 +374,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s14:
+on the safe side there. The worst difference, model less flat, in run s21:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0007  +0.0008  +0.0094  -0.0045
-acq   tt_025C_1v80   -0.0004  +0.0005  +0.0043  -0.0024
-acq   ff_n40C_1v95   -0.0002  +0.0003  +0.0020  -0.0009
-mon   ss_100C_1v60   +0.0007  +0.0008  +0.0087  -0.0048
-mon   tt_025C_1v80   -0.0004  +0.0005  +0.0046  -0.0024
-mon   ff_n40C_1v95   -0.0002  +0.0003  +0.0021  -0.0009
-shift ss_100C_1v60   -0.0014  +0.0016  +0.0099  -0.0044
-shift tt_025C_1v80   -0.0007  +0.0008  +0.0043  -0.0017
-shift ff_n40C_1v95   -0.0004  +0.0005  +0.0024  -0.0009
+acq   ss_100C_1v60   +0.0021  -0.0018  +0.0093  -0.0043
+acq   tt_025C_1v80   +0.0015  -0.0013  +0.0043  -0.0018
+acq   ff_n40C_1v95   +0.0004  -0.0003  +0.0020  -0.0014
+mon   ss_100C_1v60   +0.0021  -0.0018  +0.0093  -0.0043
+mon   tt_025C_1v80   +0.0015  -0.0013  +0.0043  -0.0018
+mon   ff_n40C_1v95   +0.0004  -0.0003  +0.0020  -0.0014
+shift ss_100C_1v60   -0.0014  +0.0015  +0.0100  -0.0043
+shift tt_025C_1v80   +0.0011  -0.0009  +0.0041  -0.0011
+shift ff_n40C_1v95   -0.0004  +0.0005  +0.0023  -0.0013
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also

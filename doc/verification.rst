@@ -443,10 +443,11 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all twelve runs
-and draws mutants of the RTL. The figures below are from run s15 (``make
-signoff`` of commit 651f1e8), whose mutant list with each change and verdict
-is ``build/signoff/afd/mutants/mutants.csv`` of that run. The draw follows the
-RTL, so the area changes of that commit drew a new set.
+and draws mutants of the RTL. The figures below are from run s21 (``make
+signoff`` of commit 65d3c6c, the release run of 1.2), whose mutant list with
+each change and verdict is ``build/signoff/afd/mutants/mutants.csv`` of that
+run. The draw follows the RTL, so the area changes of commit 77c2099 drew a
+new set; runs s15, s20 and s21 have the same RTL and drew the same mutants.
 
 .. list-table::
    :header-rows: 1

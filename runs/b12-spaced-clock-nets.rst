@@ -129,3 +129,60 @@ padded 35 taps and 108 leaves; on the 1.2 placement (run s20, at 8 threads)
 it fed 2 taps and padded 31 taps and 122 leaves. The legs took 3 steps of the
 crystal leg's gate on both. The routing, which the changes above are about,
 was run on the 1.2 placement only.
+
+Run s21
+-------
+
+Run s21, ``make signoff SIGNOFF_ARGS=--record`` of commit 65d3c6c from a
+clean checkout beside the working tree, is the release run of 1.2. It passed
+every project check and the sign-off command:
+
+.. code-block:: text
+
+   SIGNOFF PASS afd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_clock_tree: acq ss_100C_1v60 7609 sinks (16 SRAM) insertion 3.098 to 3.520 ns skew 0.422 ns
+   check_clock_tree: mon ss_100C_1v60 7609 sinks (16 SRAM) insertion 3.097 to 3.519 ns skew 0.422 ns
+   check_clock_tree: ss_100C_1v60 monitor against acquisition at 7609 sinks, at most -0.8 ps
+
+===================================== ===================== =====================
+Figure                                Run s14 (release 1.1) Run s21 (release 1.2)
+===================================== ===================== =====================
+Synthesized cells (sign-off's count)  35,147                32,975
+Placed instances                      45,071                43,081
+Cell area                             547,939 um2           519,489 um2
+Power at tt, acq / mon / shift        79.2 / 54.5 / 69.6 mW 80.1 / 54.7 / 69.0 mW
+Setup at ss, acq / mon / shift        +1.259 / +2.306 /     +0.469 / +2.444 /
+                                      +2.667 ns             +2.511 ns
+Hold (ff)                             0.115 ns              0.101 ns
+``det_clk`` at ss, acq                3.080 to 3.512 ns     3.098 to 3.520 ns
+``det_clk`` at ss, mon                3.141 to 3.574 ns     3.097 to 3.519 ns
+Skew, ss / tt / ff                    0.433 / 0.259 / 0.204 0.422 / 0.239 / 0.185
+Global route, over adjusted capacity  369 tracks, 281 edges 299 tracks, 234 edges
+===================================== ===================== =====================
+
+The ECO's step reports of the run count what each step changed:
+
+.. code-block:: text
+
+   eco (first pass)
+   eco: det_clk leaf pads      59 cells added, 59 cells padded
+   eco: tie cells (13 buffers removed) 14 cells added
+   eco: slew and load repair   4 cells added
+   eco: setup repair           0 cells added
+   eco: hold repair            87 cells added
+   eco: 189 cells added or changed in all, 326 nets routed again
+   eco: DEF antenna round 1    0 pins in violation, 0 diodes added
+   eco_again (second pass)
+   eco: det_clk leaf pads      8 cells added, 8 cells padded
+   eco: tie cells (0 buffers removed) 0 cells added
+   eco: slew and load repair   0 cells added
+   eco: setup repair           0 cells added
+   eco: hold repair            28 cells added
+   eco: 40 cells added or changed in all, 73 nets routed again
+   eco: DEF antenna round 1    0 pins in violation, 0 diodes added
+
+Every power goal is met (85.0, 57.0 and 70.0 mW); the shift margin is about
+1 mW. The worst setup slack in acquisition is +0.469 ns (+0.480 ns in run
+s15); which path sets it in this run was not read. DRC found nothing, LVS matched 12 of 12, the antenna check found no violation,
+and the mutants check caught 26 of 30 and 17 of 20 in control logic, the same
+draw as s15. Its record is ``runs/signoff.csv``.

@@ -63,3 +63,4 @@ s19,signoff,0.480,2.452,2.250,0.000,0.100,"as s15",0,518901,43009,"clean checkou
 t20,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clock tree stage of 2f99e46 (flow of 5fba02c) on run s14's placement (1.1 RTL), 6 threads: det_clk 3.068-3.450 ns acq, 3.072-3.454 ns mon over every sink at the tree stage; 2 taps fed, 35 taps and 108 leaves padded, 3 leg steps"
 s20,signoff,0.469,2.444,2.508,0.000,0.101,"299 tracks over the adjusted capacity on 234 gcell edges, 0 edges short of tracks",0,519557,43078,"clean checkout of 5fba02c by make signoff --record: every project check passed (det_clk 3.098-3.521 ns acq, 3.098-3.520 ns mon at ss, skew 0.423 ns); SIGNOFF FAIL afd, 28 passed, electrical failed: 2 pins over the 0.75 ns slew limit (0.97 ns) on the buffered tie net of the SRAM gates' test enables; ECO passes 59 and 8 leaf pads, 87 and 28 hold buffers; power 80.1 mW acq; record not committed"
 r06,final,not read,not read,not read,not read,not read,"as s20",not run,not measured,not measured,"ECO of 65d3c6c and the stages after it on run s20's finish database, 8 threads: 14 tie cells in place of 13 buffers on tie nets; det_clk 3.098-3.520 ns acq, 3.097-3.519 ns mon at ss, skew 0.422 ns; the sign-off command's electrical check alone (--only electrical) passed, 28 of 28"
+s21,signoff,0.469,2.444,2.511,0.000,0.101,"299 tracks over the adjusted capacity on 234 gcell edges, 0 edges short of tracks",0,519489,43081,"clean checkout of 65d3c6c by make signoff --record; SIGNOFF PASS afd, 29 passed; every project check passed: det_clk 3.098-3.520 ns acq, 3.097-3.519 ns mon at ss (tree stage 3.070-3.451), monitor within 0.8 ps of acq, skew 0.422/0.239/0.185 ns; ECO passes 59 and 8 leaf pads, 14 tie cells for 13 buffers, 87 and 28 hold buffers; power 80.1/54.7/69.0 mW; DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 98.3% branches; release run of 1.2"
