@@ -186,3 +186,19 @@ Every power goal is met (85.0, 57.0 and 70.0 mW); the shift margin is about
 s15); which path sets it in this run was not read. DRC found nothing, LVS matched 12 of 12, the antenna check found no violation,
 and the mutants check caught 26 of 30 and 17 of 20 in control logic, the same
 draw as s15. Its record is ``runs/signoff.csv``.
+
+Release bars
+------------
+
+With the record committed (release commit 737d8b5), ``signoff run
+signoff/afd.toml --release`` in the working tree on run s21's build
+(``build/signoff/afd.release``, 8 threads) gave:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS afd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+While the bars ran, ``.ci/run`` passed in a clean checkout of f5f7274 (2
+passed, 0 failed), the last commit before the release commit, which
+changes only documents and records.
