@@ -166,7 +166,7 @@ foreach tie $ties {
       $load_inst setDoNotTouch $kept
       incr tie_added
     }
-    foreach buffer [lsort -unique $buffers] {
+    foreach buffer [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
       set buffer_net [[$buffer findITerm X] getNet]
       $buffer setDoNotTouch 0
       odb::dbInst_destroy $buffer

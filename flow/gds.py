@@ -84,5 +84,9 @@ for layer_number in metal_layers:
 print(f"gds: copied {copied} pin shapes to datatype {drawing_datatype}")
 
 # Write the merged layout
-layout.write(out)
+# The writer stamps the library and every cell with the time of the run, so
+# two builds of one DEF would differ. The stamps are written as zero.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: written {out}")
