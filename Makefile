@@ -79,10 +79,10 @@ $(SYNTH_DIR)/afd.v: $(SYNTH_DIR)/inputs.sha256 $(MACRO_LIBS) $(MACRO_LEFS)
 	  SRAM_LIBS="$(MACRO_LIBS)" SRAM_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" \
 	  $(call synthesis_run,$(SYNTH_DIR)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-# Layout stages: $(1) stage, $(2) input database, $(3) threads
+# Layout stages: $(1) stage, $(2) input database, $(3) threads, $(4) further inputs
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $(2) FORCE
-	$$(call hash_inputs,$(2) flow/$(1).tcl flow/settings/common.tcl flow/settings/$(1).tcl $(MACRO_LIBS) $(MACRO_LEFS) $(wildcard constraints/*),THREADS=$(3))
+	$$(call hash_inputs,$(2) $(4) flow/$(1).tcl flow/settings/common.tcl flow/settings/$(1).tcl $(MACRO_LIBS) $(MACRO_LEFS) $(wildcard constraints/*),THREADS=$(3))
 
 $(BUILD)/$(1)/afd.odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "build: $(1) stage"
@@ -94,7 +94,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/afd.v,$(THREADS)))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/afd.odb,$(THREADS)))
 $(eval $(call layout_stage,scan,$(BUILD)/pdn/afd.odb,$(LAYOUT_THREADS)))
-$(eval $(call layout_stage,place,$(BUILD)/scan/afd.odb,$(LAYOUT_THREADS)))
+$(eval $(call layout_stage,place,$(BUILD)/scan/afd.odb,$(LAYOUT_THREADS),flow/spares.tcl))
 
 floorplan: $(BUILD)/floorplan/afd.odb
 pdn: $(BUILD)/pdn/afd.odb

@@ -206,27 +206,31 @@ proc build_det_clk_tree {root_pin} {
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
   global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire tree_hub_gate
+  global tree_spare_gates
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
   set root_inst [$block findInst $root_name]
   set root_net [[$root_inst findITerm $root_term] getNet]
 
-  # Sort the loads of the root into registers, macros and clock gates
+  # Sort the loads of the root into registers, macros, clock gates and spare clock gates
   set sinks {}
   set gates {}
+  set spare_gates {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    if {[string match $tree_spare_gates [$inst getName]]} {
+      lappend spare_gates $inst
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
       lappend gates $inst
     } else {
       lappend sinks [list $iterm {*}[tree_point $iterm]]
     }
   }
-  puts "tree: [llength $sinks] sinks and [llength $gates] clock gates on [$root_net getName]"
+  puts "tree: [llength $sinks] sinks, [llength $gates] clock gates and [llength $spare_gates] spare gates on [$root_net getName]"
 
   # Find the SRAM gates, whose output drives a macro clock pin
   set ::tree_sram_gates {}
@@ -448,6 +452,24 @@ proc build_det_clk_tree {root_pin} {
     puts [format "tree: region %d at (%.1f, %.1f) with %d leaves and gates, %d levels" $region_index \
       [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] [llength $members] $levels]
   }
+
+  # Hang each spare gate beside its nearest leaf buffer, on the leaf's input net
+  # The gate then clocks its pair about as late as the leaf clocks its registers. As gates of their own on the
+  # gates' trunk, the spares doubled its regions and put the latest register at 3.92 ns.
+  foreach gate $spare_gates {
+    set pin [$gate findITerm CLK]
+    lassign [tree_point $pin] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_pin leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $leaf_pin $distance]
+      }
+    }
+    tree_move $pin [[lindex $nearest 0] getNet]
+  }
+  puts "tree: [llength $spare_gates] spare gates beside their nearest leaves"
   puts "tree: $::tree_chain_count chain inverters"
   return $drivers
 }

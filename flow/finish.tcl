@@ -22,6 +22,23 @@ puts "finish: $router_markers router markers"
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 puts "finish: $antenna_nets nets break the antenna rules"
 
+# Count the instances without physical-only cells, and the spares apart
+set count 0
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match *decap* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
+    incr count
+  }
+}
+puts [format "finish: %d instances with the macros and without physical-only cells or spares, %d spare cells (%.2f%%)" \
+  $count $spares [expr {100.0 * $spares / ($count + $spares)}]]
+
 # Save the database, the DEF and the netlist
 # Extraction drops the router's patches, so everything is written ahead of it.
 write_db $out/afd.odb

@@ -30,13 +30,15 @@ proc read_scenes {database} {
 }
 
 # Read the constraints of every mode
-# Reading them again after the tree puts the port budgets on the mean clock arrival. Every mode holds scan_en and
-# test_mode constant, and a constant net is neither timed nor repaired, so the drivers and limits are also read into
-# a mode of their own without case analysis, where repairs see the slew on those nets.
+# Reading them again after the tree puts the port budgets on the mean clock arrival. The spare clock gates count as
+# enabled. Every mode holds scan_en and test_mode constant, and a constant net is neither timed nor repaired, so the
+# drivers and limits are also read into a mode of their own without case analysis, where repairs see the slew on
+# those nets.
 proc read_modes {} {
   global env
   foreach mode {acq mon shift} {
     read_sdc -mode $mode $env(SDC_[string toupper $mode])
+    read_sdc -mode $mode [file join [file dirname $env(SDC_ACQ)] spare_gates.sdc]
   }
   read_sdc -mode electrical [file join [file dirname $env(SDC_ACQ)] electrical.sdc]
 }

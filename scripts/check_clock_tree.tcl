@@ -371,6 +371,7 @@ if {![file exists $sdc]} {
   stop "no constraints $sdc"
 }
 read_sdc $sdc
+read_sdc $project/constraints/spare_gates.sdc
 set_propagated_clock [all_clocks]
 
 # Read or estimate the parasitics
