@@ -6,6 +6,7 @@ if {[info exists env(FLOW_SETTINGS)]} {
 }
 source [file join $settings common.tcl]
 source [file join $settings floorplan.tcl]
+source [file join $settings place.tcl]
 
 set passed 0
 set failed 0
@@ -66,6 +67,7 @@ set cell_area 0.0
 set repair_area 0.0
 set repair_count 0
 set macro_area 0.0
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -78,15 +80,17 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  if {[$inst getSourceType] eq "TIMING"} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  } elseif {[$inst getSourceType] eq "TIMING"} {
     set repair_area [expr {$repair_area + $area}]
     incr repair_count
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "check_floorplan: %d macros, %d cells, %d of them from timing repair" \
-  [llength $macros] [llength $cells] $repair_count]
+puts [format "check_floorplan: %d macros, %d cells, %d of them from timing repair and %d spares" \
+  [llength $macros] [llength $cells] $repair_count [llength $spares]]
 
 # Check the starting utilization
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
@@ -315,6 +319,165 @@ if {[llength $lengths] > 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   result [expr {$shortest > 0 && $longest - $shortest <= 1}] "chain lengths $shortest to $longest flops"
+}
+
+# Check the spare cells
+# Every register needs a whole logic group within reach and two spare flops of its own clock within reach. The
+# clock of a register is found by walking up its clock net through gates and buffers to a clock mux.
+proc clock_domain {iterm} {
+  global spare_clock_roots
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    dict for {domain roots} $spare_clock_roots {
+      if {[$inst getName] in $roots} {
+        return $domain
+      }
+    }
+    set next ""
+    foreach name {CLK A} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set next $pin
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+}
+
+set registers {}
+set groups [dict create]
+set group_masters [dict create]
+set spare_flops {}
+set tie_faults {}
+set open_faults {}
+foreach inst $cells {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        set ok [expr {$driver ne "NULL" && $driver ne "" && [[[$driver getInst] getMaster] getName] eq $spare_tie_master}]
+        set pin [[$iterm getMTerm] getName]
+        set clock [expr {$pin eq "CLK" && $master in [list $spare_flop_master $spare_gate_master]}]
+        if {!$ok && !$clock} {
+          lappend tie_faults $name/$pin
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $master ni [list $spare_tie_master $spare_gate_master]} {
+        lappend open_faults "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[regexp {^spare_logic([0-9]+)_[0-9]+$} $name -> group]} {
+      dict lappend groups $group [centre $inst]
+      dict lappend group_masters $group $master
+    } elseif {[regexp {^spare_([a-z]+_clk)[0-9]+_flop[0-9]+$} $name -> named]} {
+      set domain [clock_domain [$inst findITerm CLK]]
+      if {$domain ne $named} {
+        result 0 "spare flop $name is clocked from [expr {$domain eq "" ? "no clock mux" : $domain}]"
+      }
+      lappend spare_flops [list {*}[centre $inst] $domain]
+    }
+    continue
+  }
+  if {![regexp {__s?df} $master]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+    set clock_pin [$inst findITerm CLK_N]
+  }
+  lappend registers [list $name {*}[centre $inst] [clock_domain $clock_pin]]
+}
+result [expr {[llength $tie_faults] == 0}] "spare inputs tied through tie cells ([llength $tie_faults] not: [lrange $tie_faults 0 4])"
+result [expr {[llength $open_faults] == 0}] "spare outputs open ([llength $open_faults] connected: [lrange $open_faults 0 4])"
+
+set mix [lsort $spare_logic_cells]
+set whole {}
+dict for {group masters} $group_masters {
+  if {[lsort $masters] eq $mix} {
+    lappend whole $group
+  }
+}
+result [expr {[llength $whole] == [dict size $groups] && [llength $whole] > 0}] \
+  "[llength $whole] of [dict size $groups] spare logic groups hold the whole mix of [llength $mix] cells"
+
+set taps [llength [lsearch -all -exact [lmap inst $cells {[$inst getMaster] getType}] CORE_WELLTAP]]
+set placed [expr {[llength $cells] + [llength $macros] - $taps}]
+set share [expr {100.0 * [llength $spares] / $placed}]
+result [expr {$share >= 1.0 && $share <= 3.0}] [format "%d spare cells, %.2f%% of %d placed instances, against 1%% to 3%%" \
+  [llength $spares] $share $placed]
+
+set no_domain 0
+set logic_short {}
+set flop_short {}
+foreach group [dict keys $groups] {
+  set alone($group) 0
+}
+foreach register $registers {
+  lassign $register name x y domain
+  if {$domain eq ""} {
+    incr no_domain
+    continue
+  }
+  set near_groups {}
+  foreach group $whole {
+    set reached 1
+    foreach point [dict get $groups $group] {
+      lassign $point px py
+      if {abs($px - $x) + abs($py - $y) > $spare_logic_reach} {
+        set reached 0
+        break
+      }
+    }
+    if {$reached} {
+      lappend near_groups $group
+    }
+  }
+  if {[llength $near_groups] == 0} {
+    lappend logic_short $name
+  } elseif {[llength $near_groups] == 1} {
+    incr alone([lindex $near_groups 0])
+  }
+  set near 0
+  foreach flop $spare_flops {
+    lassign $flop px py flop_domain
+    if {$flop_domain eq $domain && abs($px - $x) + abs($py - $y) <= $spare_flop_reach} {
+      incr near
+    }
+  }
+  if {$near < 2} {
+    lappend flop_short $name
+  }
+}
+result [expr {$no_domain == 0 && [llength $registers] > 0}] "[llength $registers] registers, $no_domain of no known clock"
+result [expr {[llength $logic_short] == 0}] [format "registers without a whole spare logic group within %.0f um: %d %s" \
+  $spare_logic_reach [llength $logic_short] [lrange $logic_short 0 2]]
+result [expr {[llength $flop_short] == 0}] [format "registers without two spare flops of their clock within %.0f um: %d %s" \
+  $spare_flop_reach [llength $flop_short] [lrange $flop_short 0 2]]
+set sole {}
+foreach group [array names alone] {
+  lappend sole [list $group $alone($group)]
+}
+set sole [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $sole]]
+if {[llength $sole] > 0} {
+  puts "check_floorplan: spare logic group spare_logic[lindex $sole 0 0] is the only one in reach of [lindex $sole 0 1] registers"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

@@ -64,5 +64,36 @@ if ! grep -q '^set signal_layers met1-met5$' "$work/settings/common.tcl"; then
 fi
 expect_failure routing_layer "signal_layers met1-met5" "$placed_def" "$work/settings"
 
+# Remove the spare logic group that is alone in reach of the most registers
+echo "floorplan faults: finding the spare logic group to remove"
+PLACED_DEF=$placed_def FLOW_SETTINGS=flow/settings openroad -exit -no_init -no_splash -threads "$threads" \
+  scripts/check_floorplan.tcl > "$work/placed.log" 2>&1 || true
+group=$(sed -n 's/^check_floorplan: spare logic group \(spare_logic[0-9]*\) is the only one in reach of [1-9][0-9]* registers$/\1/p' \
+  "$work/placed.log")
+if [[ -z $group ]]; then
+  echo "floorplan faults: no spare logic group is alone in reach of a register in $placed_def"
+  exit 1
+fi
+cat > "$work/remove_group.tcl" <<EOF
+read_lef \$::env(TECH_LEF)
+read_lef \$::env(CELL_LEF)
+foreach lef \$::env(MACRO_LEFS) {
+  read_lef \$lef
+}
+read_def $placed_def
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${group}_* [\$inst getName]]} {
+    odb::dbInst_destroy \$inst
+    incr removed
+  }
+}
+puts "floorplan faults: removed \$removed cells of $group"
+write_def $work/removed_group.def
+EOF
+openroad -exit -no_init -no_splash -threads "$threads" "$work/remove_group.tcl" > "$work/remove_group.log" 2>&1
+grep '^floorplan faults:' "$work/remove_group.log"
+expect_failure removed_group "registers without a whole spare logic group" "$work/removed_group.def" flow/settings
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
