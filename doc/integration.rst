@@ -400,6 +400,51 @@ clock-to-output. That lies beyond the 5 ps tolerance and is not checked by
 ``make views-compare``. Where you sign off the chip in such a timer, allow
 20 ps at the block's ports.
 
+Spare cells
+-----------
+
+The block keeps spare cells in its base layers, so that a late fix can be made
+in metal alone. Every spare instance name begins with ``spare_``:
+
+=================================== ===========================================
+Instances                           Content
+=================================== ===========================================
+``spare_logicN_0`` to ``_11``       a logic group: ``inv_2``, ``buf_8``,
+                                    ``nand2_2``, ``and2_2``, ``nor2_2``,
+                                    ``or2_2``, ``a21o_2``, ``o21a_2``,
+                                    ``xor2_2``, ``mux2_2`` and two
+                                    ``dlygate4sd3_1``, in that order
+``spare_logicN_tie``                the group's ``conb_1``
+``spare_CLOCKN_gate``               an ``sdlclkp_2`` whose clock pin is a sink of
+                                    the tree of CLOCK (``det_clk``, ``smp_clk``
+                                    or ``axi_clk``)
+``spare_CLOCKN_flop0``, ``_flop1``  ``sdfrtp_1`` flip-flops clocked by that gate
+``spare_CLOCKN_tie``                the pair's ``conb_1``
+=================================== ===========================================
+
+Every spare input is tied to its group's ``conb_1``: the resets high, all
+other inputs low. Every spare output is open. Each spare gate's ``GATE`` and
+``SCE`` are tied low, so its pair draws no clock power. Every register of
+the block has a whole logic group within 150 um and two spare flip-flops of
+its own clock within 200 um (Manhattan), which ``make ci-floorplan`` measures
+on the placed design. The spare flip-flops are not on the scan chains.
+
+A change reaches the spares as follows:
+
+1. Pick the nearest group, or pair, from the final DEF.
+2. Disconnect the used inputs from the tie net and connect them, and the
+   outputs, to the changed nets. To use a pair, move its gate's ``GATE`` to
+   the tie cell's ``HI`` net, and connect the flip-flops' ``D``, ``Q`` and,
+   where needed, ``RESET_B``.
+3. Leave the clock pins as they stand. The clock tree check and the timing
+   of the layout sessions already treat every spare gate as enabled (the
+   constraints file ``spare_gates.sdc``), so a used pair clocks inside the
+   ``det_clk`` window of the release. The sign-off constraints and the
+   hand-off views see the gates tied off, and they see a used pair clocked
+   once its ``GATE`` is on the ``HI`` net.
+4. Reroute the changed nets on the routed database, and run the sign-off
+   command with a ``[frozen]`` table that keeps ``base_layers``.
+
 Figures that are estimates
 --------------------------
 

@@ -538,6 +538,56 @@ Signal pins are on met2 (north and south) and met3 (west and east). Signals
 route on met1 to met4. The grid uses met1 rails, met4 vertical straps and
 met5 horizontal straps, which cross every macro and join its met4 supply pins.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a late fix can be made in metal
+alone. A spare logic group holds the cells that small fixes most often need:
+
+===================================== ======================================
+Cell                                  Use
+===================================== ======================================
+``inv_2``, ``buf_8``                  both polarities of a signal, and a
+                                      buffer strong enough for a long net
+``nand2_2``, ``and2_2``               two-input AND in both polarities
+``nor2_2``, ``or2_2``                 two-input OR in both polarities
+``a21o_2``, ``o21a_2``                an AND-OR and an OR-AND term
+``xor2_2``                            a compare or a parity bit
+``mux2_2``                            a select or a hold multiplexer
+``dlygate4sd3_1`` (2)                 hold fixes
+``conb_1``                            the group's tie cell
+===================================== ======================================
+
+The drive of 2 lets a changed gate drive a few loads across its group's
+neighbourhood. Every register has a whole group within 150 um (Manhattan, to
+every cell of the group) and at least two spare flip-flops of its own clock
+within 200 um. The spare flip-flops are ``sdfrtp_1``, the design's scan flop
+with reset, in pairs behind a spare ``sdlclkp_2`` clock gate. The gate's clock
+pin is a sink of the clock tree of ``det_clk``, ``smp_clk`` or ``axi_clk``,
+and its enable and test enable are tied low, so that the pair draws no clock
+power while unused. A change that uses a pair ties the gate's enable high in
+metal, and the pair then clocks inside the tree's window, since the tree
+builds to the gate like to any register clock gate. Every spare input is
+tied to the group's own ``conb_1``, and every spare output is left open.
+
+The spare flip-flops are not on the scan chains. On a chain, a spare's
+output would feed the next scan input and could not be left open, a change
+that uses the spare would have to restitch the chain, and a gate tied off
+passes no shift clock in any case. A change that uses a spare flip-flop can
+put it on a chain in the same metal change, since its scan input and scan
+enable are tied through metal.
+
+The placement stage places the spares after global placement and
+legalization. It finds the registers and their clocks by query, covers them
+with the fewest spots that bring each register within reach (planned 15 um
+short of the reach, and 30 um short for registers that a crowded group
+leaves out), and puts each cell on the free sites nearest its spot. Spares
+stay out of the macro halos, the placement blockages (the channel mouths
+included) and a 40 um band along the middle of each channel between macros,
+where the clock tree's trunks run. The spare logic and the tie cells are
+kept from timing repair. The spare flip-flops and gates are not, because the
+clock tree moves their clock pins.
+
 det_clk tree
 ------------
 
