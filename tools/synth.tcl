@@ -15,9 +15,11 @@ foreach lef $env(SRAM_LEFS) {
 }
 
 # Leave room for the clock tree and routing
-# Paths between registers are built 5% longer than the constraints' derate
-# asks, so that skew and detour after placement find slack to spend.
-set_layout_estimate -figures {derate 0.05}
+# Paths between registers are built 15% longer than the constraints' derate
+# asks, so that skew and detour after placement find slack to spend. At 5%
+# the correlators' multiplier and accumulator paths kept their margin in
+# acquisition only where repair happened to resize the whole block (run s14).
+set_layout_estimate -figures {derate 0.15}
 
 # Bar cells without a scan twin or a use here
 set_dont_use $env(DONT_USE)
