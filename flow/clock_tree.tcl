@@ -351,6 +351,7 @@ proc build_det_clk_tree {root_pin} {
   # the leaves around it, and so does a smaller one whose registers lie far enough apart for two levels, or for one
   # level over a long spread. Each chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
+  set ::tree_hub_taps {}
   set drivers {}
   set small_gates {}
   set trunk 1
@@ -430,6 +431,7 @@ proc build_det_clk_tree {root_pin} {
       foreach member $members {
         tree_move [lindex $member 0] $net
         lappend drivers $member
+        lappend ::tree_hub_taps [lindex $member 0]
       }
       puts [format "tree: gate region %d at (%.1f, %.1f) with %d gates" $region_index \
         [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] [llength $members]]

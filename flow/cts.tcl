@@ -318,12 +318,25 @@ balance_legs $det_clk_root $leg_gates $det_clk_leg_tolerance $det_clk_leg_step $
 # Build the det_clk tree to the middle of its window
 # Every tap's sinks are brought into a band round the middle: a tap whose latest sink comes out after the band is fed
 # from higher up its branch, and one whose earliest sink comes out before it is padded with delay cells at its input.
+# The gates on the gates' shared trunk end the band lower, since their long trunk nets route later than estimated.
 set floor [expr {$det_target - $det_clk_band}]
 set ceiling [expr {$det_target + $det_clk_band}]
-set fed [tree_feed_taps $det_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
-set padded [tree_pad_taps $det_taps $floor det_tree_delay low $ceiling]
-puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns" \
-  $fed $padded $floor $ceiling]
+set hub_ceiling [expr {$ceiling - $det_clk_hub_margin}]
+set hub_taps {}
+set other_taps {}
+foreach tap $det_taps {
+  if {[lindex $tap 0] in $::tree_hub_taps} {
+    lappend hub_taps $tap
+  } else {
+    lappend other_taps $tap
+  }
+}
+set fed [tree_feed_taps $hub_taps $hub_ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
+incr fed [tree_feed_taps $other_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
+set padded [tree_pad_taps $hub_taps $floor det_tree_delay low $hub_ceiling]
+incr padded [tree_pad_taps $other_taps $floor det_tree_delay low $ceiling]
+puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns, %.3f ns for %d gates on the gates' trunk" \
+  $fed $padded $floor $ceiling $hub_ceiling [llength $hub_taps]]
 if {$padded > 0} {
   detailed_placement
   estimate_parasitics -placement
