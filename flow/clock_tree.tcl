@@ -620,6 +620,7 @@ proc tree_grow {prefix net point items {count 0} {wire_limit 0} {fanout 0} {dept
 }
 
 # Return the register and macro clock pins below a tree pin, as STA pin names
+# Antenna diodes that repair put on tree nets are no sinks.
 proc tree_sinks_below {iterm} {
   set found {}
   set queue [list $iterm]
@@ -628,6 +629,9 @@ proc tree_sinks_below {iterm} {
     set queue [lrange $queue 1 end]
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
     if {![tree_passes $master]} {
       lappend found "[$inst getName]/[[$pin getMTerm] getName]"
       continue
@@ -906,6 +910,8 @@ proc tree_nets {driver} {
 
 # Return the cells of a tree that drive its sinks, as {instance sink_pins}
 # Clock gates are passed through. A cell whose output reaches a register, latch or macro clock pin is a leaf.
+# Antenna diodes are skipped: taken for sinks, a diode on a feed buffer's long net, timed at the net's 2.15 ns,
+# had the ECO pad that buffer twice and put its gate's registers at 3.66 ns.
 proc tree_leaf_cells {driver} {
   set leaves {}
   set queue [list $driver]
@@ -923,6 +929,9 @@ proc tree_leaf_cells {driver} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       if {[tree_passes $master]} {
         foreach pin [$inst getITerms] {
           if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
