@@ -954,9 +954,11 @@ proc tree_leaf_cells {driver} {
 # driver and its branches, and it sets where the tap's branch must leave the tree. A tap whose latest sink comes out
 # after the ceiling is fed by a buffer beside the first inverter of the pair above it, from
 # that pair's input: the buffer takes the place of two inverters, about 0.2 ns. A tap still late in the next round
-# moves its buffer up by one more pair. Slew and load are repaired after each round, since the repair buffers the
-# long wires that a feed buffer drives. Returns the number of moves.
-proc tree_feed_taps {taps ceiling master rounds} {
+# moves its buffer up by one more pair, unless the buffer would then stand beyond the reach from the tap: a buffer
+# two pairs up stood 1,900 um from its tap, whose routed wire reached it at 0.756 ns of slew against the 0.75 ns
+# limit (trial t25). Slew and load are repaired after each round, since the repair buffers the long wires that a
+# feed buffer drives. Returns the number of moves.
+proc tree_feed_taps {taps ceiling master rounds {reach 1e9}} {
   set dbu [tree_dbu]
   if {![info exists ::tree_feed_count]} {
     set ::tree_feed_count 0
@@ -1004,6 +1006,13 @@ proc tree_feed_taps {taps ceiling master rounds} {
       set net $above
       lassign [tree_point [[lindex $pair 1] findITerm A]] x y
       set point [list $x [expr {$y + 5 * $dbu}]]
+      lassign [tree_point $pin] tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$distance > $reach} {
+        puts [format "tree: tap %s at %.3f ns stays, a feed above %s would stand %.0f um from it" [$inst getName] \
+          $middle [[lindex $pair 1] getName] $distance]
+        continue
+      }
       if {$feed eq ""} {
         lassign [tree_buffer det_tree_feed_$::tree_feed_count $master $point $net] feed feed_net
         incr ::tree_feed_count

@@ -331,8 +331,8 @@ foreach tap $det_taps {
     lappend other_taps $tap
   }
 }
-set fed [tree_feed_taps $hub_taps $hub_ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
-incr fed [tree_feed_taps $other_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds]
+set fed [tree_feed_taps $hub_taps $hub_ceiling $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_feed_reach]
+incr fed [tree_feed_taps $other_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_feed_reach]
 set padded [tree_pad_taps $hub_taps $floor det_tree_delay low $hub_ceiling]
 incr padded [tree_pad_taps $other_taps $floor det_tree_delay low $ceiling]
 puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns, %.3f ns for %d gates on the gates' trunk" \

@@ -39,6 +39,9 @@ set det_clk_leaf_margin 0.04
 set det_clk_feed_buffer sky130_fd_sc_hd__clkbuf_16
 set det_clk_feed_rounds 4
 
+# Farthest a feed buffer may stand from its tap (um)
+set det_clk_feed_reach 1300
+
 # det_clk legs, by row above the clock pins: the PLL leg's cell, the crystal leg's cell, and the shared cell
 set det_clk_leg_rows {
   u_clocks.u_pll_tmux.u_nand_func u_clocks.u_xtal_tmux.u_nand_func {}
