@@ -21,8 +21,8 @@ gds_merge = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd out=$(2) -rd lyt=$(
 # The layout tool draws no pictures, so OpenROAD draws them.
 picture_run = QT_QPA_PLATFORM=offscreen STAGE_DIR=$(1) openroad -exit -no_init -no_splash -threads $(THREADS) $(2) > $(3) 2>&1
 
-# Smaller copy of a picture: $(call picture_resize,INPUT,OUTPUT,HEIGHT,COMMENT)
-picture_resize = convert $(1) -resize x$(3) -strip -set comment '$(4)' $(2)
+# Smaller copy of a picture: $(call picture_resize,INPUT,OUTPUT,HEIGHT,COMMENT), in 64 colours
+picture_resize = convert $(1) -resize x$(3) -colors 64 -strip -set comment '$(4)' $(2)
 
 # Antenna check of a routed DEF, which the ECO runs on its result
 # The layout tool's own check passed a net into an SRAM address pin that the DEF-based check fails, so this
