@@ -956,7 +956,7 @@ proc tree_leaf_cells {driver} {
 # that pair's input: the buffer takes the place of two inverters, about 0.2 ns. A tap still late in the next round
 # moves its buffer up by one more pair, unless the buffer would then stand beyond the reach from the tap: a buffer
 # two pairs up stood 1,900 um from its tap, whose routed wire reached it at 0.756 ns of slew against the 0.75 ns
-# limit (trial t25). Slew and load are repaired after each round, since the repair buffers the long wires that a
+# limit, while those of the arbiter's gates, about 1,650 um away, stayed inside it (trial t25). Slew and load are repaired after each round, since the repair buffers the long wires that a
 # feed buffer drives. Returns the number of moves.
 proc tree_feed_taps {taps ceiling master rounds {reach 1e9}} {
   set dbu [tree_dbu]

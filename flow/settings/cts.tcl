@@ -40,7 +40,7 @@ set det_clk_feed_buffer sky130_fd_sc_hd__clkbuf_16
 set det_clk_feed_rounds 4
 
 # Farthest a feed buffer may stand from its tap (um)
-set det_clk_feed_reach 1300
+set det_clk_feed_reach 1700
 
 # det_clk legs, by row above the clock pins: the PLL leg's cell, the crystal leg's cell, and the shared cell
 set det_clk_leg_rows {
