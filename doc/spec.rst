@@ -659,10 +659,15 @@ gate with its buffer and mid-level, and 1.5 to 1.6 ns for a correlator gate.
 That delay sets where the tap's branch must leave the tree. The stage first
 repairs slew and load, since the repair buffers long tree wires and moves
 their sinks by up to 0.1 ns. It then brings every tap's sinks into a band of
-0.17 ns either side of the middle, judged over all of them. A tap whose latest
+0.17 ns either side of the middle, judged over all of them. The band of the
+gates at the end of the gates' trunk ends 0.10 ns lower, at 3.37 ns, because
+their sinks routed 0.07 to 0.14 ns later than the estimate (run s21 and the
+trials of release 1.3). A tap whose latest
 sink comes after the band is moved up its own branch: a buffer beside the
 first inverter of the pair above it feeds it from the pair's input, in place
-of the two inverters (about 0.2 ns), for up to four rounds. A tap whose
+of the two inverters (about 0.2 ns), for up to four rounds, as long as the
+buffer stays within 1,700 um of the tap. Two pairs up, a feed buffer stood
+1,900 um from its tap, whose routed wire broke the 0.75 ns slew limit. A tap whose
 earliest sink comes before the band is padded with delay cells at its input,
 behind a buffer that drives the tap's heavy input, as long as its latest sink
 stays inside the band. A tap whose sinks spread wider than the band keeps a
@@ -692,7 +697,13 @@ counts the pads. The ECO's own routing moves some leaves again (a far SRAM
 gate by 72 ps in trial r03), so its result is extracted once more and the ECO
 runs a second time on those parasitics, with a step report of its own. Each
 walk down ``det_clk`` passes through clock gates and through every buffer,
-inverter and delay cell, those of the repairs included. The ECO also gives
+inverter and delay cell, those of the repairs included, and skips antenna
+diodes, which are no sinks.
+
+Each spare clock gate (see Spare cells) hangs beside its nearest leaf buffer,
+on the leaf's input net, so that its pair clocks about as late as the leaf's
+registers. The tree stage and the clock tree check time every spare gate as
+enabled, and its flip-flops count in the window. The ECO also gives
 every pin behind a buffered tie net a tie cell of its own and removes those
 buffers: timing sees no transition on a constant net, and in run s20 one such
 buffer drove a long routed wire at 0.97 ns of slew by the sign-off command's

@@ -345,7 +345,12 @@ and the trees in ``tests/clock`` for the clock tree check.
        runs it on three spoiled copies.
    * - ``scripts/check_floorplan.tcl``
      - Utilization, keep-outs, pin sides, macro orientation, scan chains and
-       routing layers of the placed design against the floorplan settings.
+       routing layers of the placed design against the floorplan settings,
+       and the spare cells: every register has a whole spare logic group
+       within 150 um and two spare flip-flops of its own clock within 200 um,
+       the spares are 1% to 3% of the placed instances, every spare input is
+       on a tie cell and every spare output is open. The fault test also
+       removes the spare logic group that alone reaches the most registers.
    * - ``flow/check.tcl``
      - Structure of the placed design (``make ci``): macros fixed and apart,
        every supply pin on its supply net, the power grid, and in each mode
