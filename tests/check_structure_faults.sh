@@ -52,9 +52,10 @@ prepare() {
 }
 
 # The shift report must list held SRAM clocks and endpoints behind them
-held=$(awk '/unclocked register\/latch pins/{f=1; next} f && /^  /{print $1; next} {f=0}' "$report" | head -1)
+# The list also holds the spare flops' clock pins, behind gates tied off, so an SRAM clock pin is picked by name.
+held=$(awk '/unclocked register\/latch pins/{f=1; next} f && /^  /{print $1; next} {f=0}' "$report" | grep -m1 '_sram/clk[01]$' || true)
 if [[ -z $held ]]; then
-  echo "structure faults: the shift report lists no held clock pin to spoil"
+  echo "structure faults: the shift report lists no held SRAM clock pin to spoil"
   exit 1
 fi
 
