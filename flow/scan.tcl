@@ -423,7 +423,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend runs $run
   set members {}
   foreach run $runs {
-    lappend members {*}[nearest_order $run]
+    set ordered [nearest_order $run]
+    if {[regexp $scan_end_exclude [plain_name [lindex $ordered end]]]} {
+      # Keep synchronizer stages off the end of a run
+      # A run that another tree follows, the chain's last flop included, ends on a lockup latch, which would be a
+      # second load on a synchronizer's first stage (run s22's crossing check failed on
+      # u_axi_flag_back_sync.stage_q[0]). The last flop of the run that is no such stage moves to the end.
+      for {set last [expr {[llength $ordered] - 2}]} {$last >= 0} {incr last -1} {
+        if {![regexp $scan_end_exclude [plain_name [lindex $ordered $last]]]} {
+          set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+          break
+        }
+      }
+    }
+    lappend members {*}$ordered
   }
   lappend members $chain_end($chain)
   set chains($chain) $members
