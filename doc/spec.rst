@@ -737,7 +737,9 @@ enable launches half a cycle ahead of the rising-edge flop after it, so no
 latch follows it: a latch there would open with the launch and borrow the whole
 path. Every chain ends on a ``det_clk`` flop with an asynchronous reset, so
 ``scan_out`` is a known ``det_clk`` output after reset in the functional modes,
-and no chain ends on a synchronizer stage. ``scan_en`` is the test enable of
+and no chain ends on a synchronizer stage. No lockup latch follows a
+synchronizer stage either, since the latch would be a second load on the
+stage. The spare flip-flops are on no chain (see Spare cells). ``scan_en`` is the test enable of
 every clock gate and drives the scan-enable pins through a buffer tree. In
 acquisition and monitor ``scan_en`` is 0, so ``scan_in`` reaches no register
 and is held at 0 by case analysis.
