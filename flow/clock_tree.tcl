@@ -352,7 +352,6 @@ proc build_det_clk_tree {root_pin} {
   # level over a long spread. Each chain starts at a root buffer of its own and has an even number of inverters.
   set ::tree_chain_count 0
   set ::tree_hub_taps {}
-  set ::tree_trunk_taps {}
   set drivers {}
   set small_gates {}
   set trunk 1
@@ -389,7 +388,6 @@ proc build_det_clk_tree {root_pin} {
     lassign [tree_chain $trunk_net $start 0 [lrange $item 1 2] 0] end_net end_point
     tree_move [lindex $item 0] $end_net
     lappend drivers [list [lindex $item 0] {*}[lrange $item 1 3]]
-    lappend ::tree_trunk_taps [lindex $item 0]
     puts "tree: [[[lindex $item 0] getInst] getName] on trunk $trunk, $::tree_chain_count chain inverters so far"
     incr trunk
   }

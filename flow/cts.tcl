@@ -318,34 +318,25 @@ balance_legs $det_clk_root $leg_gates $det_clk_leg_tolerance $det_clk_leg_step $
 # Build the det_clk tree to the middle of its window
 # Every tap's sinks are brought into a band round the middle: a tap whose latest sink comes out after the band is fed
 # from higher up its branch, and one whose earliest sink comes out before it is padded with delay cells at its input.
-# The gates on the gates' shared trunk and the gates on trunks of their own end the band lower, since their long
-# trunk nets route later than estimated.
+# The gates on the gates' shared trunk end the band lower, since their long trunk nets route later than estimated.
 set floor [expr {$det_target - $det_clk_band}]
 set ceiling [expr {$det_target + $det_clk_band}]
 set hub_ceiling [expr {$ceiling - $det_clk_hub_margin}]
-set trunk_ceiling [expr {$ceiling - $det_clk_trunk_margin}]
 set hub_taps {}
-set trunk_taps {}
 set other_taps {}
 foreach tap $det_taps {
   if {[lindex $tap 0] in $::tree_hub_taps} {
     lappend hub_taps $tap
-  } elseif {[lindex $tap 0] in $::tree_trunk_taps} {
-    lappend trunk_taps $tap
   } else {
     lappend other_taps $tap
   }
 }
-set fed 0
-set padded 0
-foreach taps [list $hub_taps $trunk_taps $other_taps] top [list $hub_ceiling $trunk_ceiling $ceiling] {
-  incr fed [tree_feed_taps $taps $top $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_feed_reach]
-}
-foreach taps [list $hub_taps $trunk_taps $other_taps] top [list $hub_ceiling $trunk_ceiling $ceiling] {
-  incr padded [tree_pad_taps $taps $floor det_tree_delay low $top]
-}
-puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns, %.3f ns for %d gates on the gates' trunk and %.3f ns for %d on trunks of their own" \
-  $fed $padded $floor $ceiling $hub_ceiling [llength $hub_taps] $trunk_ceiling [llength $trunk_taps]]
+set fed [tree_feed_taps $hub_taps $hub_ceiling $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_feed_reach]
+incr fed [tree_feed_taps $other_taps $ceiling $det_clk_feed_buffer $det_clk_feed_rounds $det_clk_feed_reach]
+set padded [tree_pad_taps $hub_taps $floor det_tree_delay low $hub_ceiling]
+incr padded [tree_pad_taps $other_taps $floor det_tree_delay low $ceiling]
+puts [format "cts: %d det_clk taps fed from earlier in the tree, %d delay cells on the early ones, band %.3f to %.3f ns, %.3f ns for %d gates on the gates' trunk" \
+  $fed $padded $floor $ceiling $hub_ceiling [llength $hub_taps]]
 if {$padded > 0} {
   detailed_placement
   estimate_parasitics -placement
