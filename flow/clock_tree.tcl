@@ -206,7 +206,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
   global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire tree_hub_gate
-  global tree_spare_gates
+  global tree_spare_gates tree_trunk_gate
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -371,6 +371,17 @@ proc build_det_clk_tree {root_pin} {
       $gate setDoNotTouch $kept
       lappend small_gates [lrange $item 0 3]
       continue
+    }
+
+    # Make the register gates on trunks of their own strong ones
+    # The lane 0 correlator gate's registers routed 0.085 ns later than the tree stage gave, 7 ps over the window
+    # (run s24), and feeding that gate from higher up its trunk made it later (run s25).
+    if {[lindex $item 4] == 1} {
+      set gate [[lindex $item 0] getInst]
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $tree_trunk_gate]
+      $gate setDoNotTouch $kept
     }
 
     # Hang the trunks of the far SRAM gates on one buffer of their own

@@ -98,6 +98,7 @@ set tree_gate_wire 300
 set tree_sram_gate_reach 50
 set tree_sram_far_gate sky130_fd_sc_hd__sdlclkp_4
 set tree_hub_gate sky130_fd_sc_hd__sdlclkp_4
+set tree_trunk_gate sky130_fd_sc_hd__sdlclkp_4
 set tree_spare_gates spare_*_gate
 set tree_region_count 24
 set tree_region_span 1000
