@@ -337,7 +337,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set net [$block findNet [string map {\\ {}} $net_name]]
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]
     lassign [tree_point $iterm] x y
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_def_diode_[incr ::antenna_def_count]]
+    # Skip the names of the first pass's diodes, since the second pass counts from one again
+    while {[$block findInst antenna_def_diode_[incr ::antenna_def_count]] ne "NULL"} {}
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_def_diode_$::antenna_def_count]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect $net
