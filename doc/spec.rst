@@ -624,7 +624,9 @@ A large clock gate adds itself, a buffer beside it and a mid-level buffer to
 its branch (about 1.5 ns from the gate input to its registers, against 0.9 ns
 from a region driver), so each gate with 100 registers or more gets a trunk of
 its own, and so does a smaller gate whose registers lie far enough apart to
-need two levels, or one level over more than 1,000 um of leaf wire. The other
+need two levels, or one level over more than 1,000 um of leaf wire. Those
+gates are ``sdlclkp_4`` cells, since the lane 0 correlator's registers,
+behind an ``sdlclkp_2``, routed 7 ps over the window (run s24). The other
 small gates share one trunk to the middle of the die, where short chains end
 directly on their inputs, in regions of up to eight gates within 600 um.
 These gates drive their leaves straight, so they are ``sdlclkp_4`` cells.
