@@ -64,3 +64,28 @@ t20,cts,not read,not read,not read,not read,not read,not routed,not run,not meas
 s20,signoff,0.469,2.444,2.508,0.000,0.101,"299 tracks over the adjusted capacity on 234 gcell edges, 0 edges short of tracks",0,519557,43078,"clean checkout of 5fba02c by make signoff --record: every project check passed (det_clk 3.098-3.521 ns acq, 3.098-3.520 ns mon at ss, skew 0.423 ns); SIGNOFF FAIL afd, 28 passed, electrical failed: 2 pins over the 0.75 ns slew limit (0.97 ns) on the buffered tie net of the SRAM gates' test enables; ECO passes 59 and 8 leaf pads, 87 and 28 hold buffers; power 80.1 mW acq; record not committed"
 r06,final,not read,not read,not read,not read,not read,"as s20",not run,not measured,not measured,"ECO of 65d3c6c and the stages after it on run s20's finish database, 8 threads: 14 tie cells in place of 13 buffers on tie nets; det_clk 3.098-3.520 ns acq, 3.097-3.519 ns mon at ss, skew 0.422 ns; the sign-off command's electrical check alone (--only electrical) passed, 28 of 28"
 s21,signoff,0.469,2.444,2.511,0.000,0.101,"299 tracks over the adjusted capacity on 234 gcell edges, 0 edges short of tracks",0,519489,43081,"clean checkout of 65d3c6c by make signoff --record; SIGNOFF PASS afd, 29 passed; every project check passed: det_clk 3.098-3.520 ns acq, 3.097-3.519 ns mon at ss (tree stage 3.070-3.451), monitor within 0.8 ps of acq, skew 0.422/0.239/0.185 ns; ECO passes 59 and 8 leaf pads, 14 tie cells for 13 buffers, 87 and 28 hold buffers; power 80.1/54.7/69.0 mW; DRC 0, LVS 12 of 12, mutants 26 of 30 and 17 of 20, coverage 99.6% lines and 98.3% branches; release run of 1.2"
+d01,final,as s21,as s21,as s21,as s21,as s21,as s21,not run,as s21,as s21,"clean checkout of 65d3c6c built to the final stage at the pinned threads in another folder: every stage's DEF, database, netlist and SPEF byte-identical to run s21's; only the GDS differed, in the time stamps of its library and 695 cells"
+t21,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"spare cells placed on run s21's placement (77 logic groups, 59 flop pairs, 1,237 cells), spare gates treated as register clock gates, 4 threads: the gates' trunk grew from 25 gates in 27 regions to 72 in 45, 180 taps fed; det_clk 3.072-3.916 ns acq at the tree stage; not taken"
+t22,final,0.214,2.603,1.818,0.000,0.108,"257 tracks over the adjusted capacity (met1 47, met2 187, met3 13, met4 10), 0 edges short of tracks",not run,not measured,43078,"t21 with each spare gate beside its nearest leaf buffer, 4 and 8 threads alike, flow figures at the finish stage, instances without the 1,237 spares: tree stage 3.061-3.450 ns; routed 3.104-3.586 ns acq (u_csr registers behind the gates' trunk 0.13 ns later than the tree stage); clock tree check failed"
+t23,final,1.388,3.018,3.050,0.000,0.094,not read,not run,not measured,"43,476 by the place stage's count","release 1.2 flow with synthesis paths built 15% long (no spares), 4 threads, sign-off command's slack item (84 of 84 passed): synthesis 33,783 cells; placed netlist equivalent to the RTL; det_clk 3.109-3.572 ns acq (u_axi and u_csr registers behind the gates' trunk), clock tree check failed"
+t24,final,1.016,3.081,2.090,0.000,0.102,"117 tracks on 102 gcell edges (met1 15, met2 92, met3 8, met4 2), 0 edges short of tracks",not run,not measured,43680,"spares, 15% synthesis paths and a 0.10 ns lower band for the gates on the gates' trunk, flow figures at the finish stage: tree stage 3.091-3.448 ns (36 taps fed); routed 3.111-3.673 ns (feed buffer padded twice by the ECO, which took an antenna diode on its net for a sink); clock tree check failed"
+t25,final,1.200,3.198,2.283,0.000,0.098,as t24,0 router markers,not measured,43604,"t24 with antenna diodes skipped in the tree walks; sign-off command's structure, slack, power (acq 80.3 mW) and electrical items: electrical failed on 0.756 ns of slew at the u_axi take gate's clock pin, whose feed buffer stood 1,900 um away; det_clk 3.111-3.509 ns acq, 3.112-3.510 mon, skew 0.398/0.257/0.186 ns; clock tree check passed"
+t26,final,1.148,3.204,2.101,0.000,0.099,"159 tracks on 138 gcell edges (met1 21, met2 131, met3 5, met4 2), 0 edges short of tracks",0 router markers,not measured,43563,"t25 with feed buffers kept within 1,700 um of their taps (commit aeab33a): sign-off command's structure, electrical, slack and clocks items passed; det_clk 3.111-3.513 ns acq, 3.112-3.514 mon, skew 0.402/0.245/0.183 ns; clock tree check passed; 1,251 spares (2.79%)"
+g01,global route,not read,not read,not read,not read,not read,"393 tracks on 279 edges (met1 309, met2 29, met3 54, met4 1)",not run,not measured,not measured,"run s21's flow with both level-event channels soft-blocked whole, 4 threads: tree stage skew 0.801 ns"
+g02,global route,not read,not read,not read,not read,not read,"109 tracks on 85 edges (met1 42, met2 55, met3 9, met4 3)",not run,not measured,not measured,"run s21's flow with the north level-event channel held to 25% density between its mouths: tree stage skew 0.539 ns, acq setup 0.457 ns after the tree"
+g03,global route,not read,not read,not read,not read,not read,"216 tracks on 143 edges (met1 78, met2 119, met3 13, met4 6)",not run,not measured,not measured,g02 with the box stopped at the event0 controller region: tree stage skew 0.645 ns
+g04,global route,not read,not read,not read,not read,not read,"242 tracks on 173 edges (met1 20, met2 207, met3 5, met4 10)",not run,not measured,not measured,g02 with the controller region cut out of the box: tree stage skew 0.482 ns
+g05,global route,not read,not read,not read,not read,not read,"97 tracks on 77 edges (met1 47, met2 39, met3 10, met4 1)",not run,not measured,not measured,"run s21's flow with both level macros 55.66 um west (channel 277.8 um): tree stage skew 0.549 ns, acq setup 1.080 ns after the tree"
+g06,global route,not read,not read,not read,not read,not read,"101 tracks on 86 edges (met1 41, met2 40, met3 17, met4 3)",not run,not measured,not measured,g05 with 30% density over 110 um at level0's north-east corner: tree stage skew 0.560 ns
+g07,global route,not read,not read,not read,not read,not read,"134 tracks on 106 edges (met1 57, met2 55, met3 17, met4 5)",not run,not measured,not measured,"t24's flow with g05's macro shift: tree stage 3.085-3.687 ns, skew 0.603 ns"
+g08,global route,not read,not read,not read,not read,not read,"433 tracks on 300 edges (met1 18, met2 407, met3 2, met4 6)",not run,not measured,not measured,t24's flow with 40% density over the crossing of the east channel and the middle band: tree stage 3.075-3.622 ns
+g09,global route,not read,not read,not read,not read,not read,"104 tracks on 88 edges (met1 38, met2 57, met3 7, met4 2)",not run,not measured,not measured,t24's tree stage database routed with met2 adjusted 0.30
+g10,global route,not read,not read,not read,not read,not read,"56 tracks on 46 edges (met1 33, met2 12, met3 8, met4 3)",not run,not measured,not measured,t24's tree stage database routed with met2 adjusted 0.25
+g11,global route,not read,not read,not read,not read,not read,as t24,not run,not measured,not measured,"t24's tree stage database routed with a limit of 150 congestion rounds: the router stopped after ten, once every edge had free tracks (GRT-9010)"
+s22,signoff,1.148,3.204,2.101,0.000,0.099,"159 tracks on 138 gcell edges (met1 21, met2 131, met3 5, met4 2), 0 edges short of tracks",0,532720,43563,"clean checkout of 87574ea by make signoff --record, same layout as t26: SIGNOFF FAIL afd, 28 passed, crossings failed (a scan lockup latch behind u_axi.u_axi_flag_back_sync.stage_q[0]); every project check passed (det_clk 3.111-3.513 ns acq, 3.112-3.514 mon; power 80.2/54.7/69.0 mW); 1,251 spares; a second clean build of the same flow (079005e, s23 and d02) gave the same final DEF and GDS"
+s23,signoff,as s22,as s22,as s22,as s22,as s22,as s22,not run,as s22,43563,clean checkout of 079005e (s22 with the structure check's fault test picking an SRAM clock pin by name) by make signoff --record: final DEF and GDS identical to s22's; stopped during the project checks once s22's crossing failure was read
+d02,final,as s22,as s22,as s22,as s22,as s22,as s22,not run,as s22,43563,"second clean build of 079005e to the final stage at the pinned threads: final DEF sha256 528b0bf9...a7331929 and GDS 99807710...ed96111bb, the same as s23's (and s22's)"
+s24,signoff,"0.951 (flow, finish stage)",2.653 (flow),3.094 (flow),0.000,not read,"133 tracks on 118 gcell edges (met1 11, met2 117, met3 2, met4 3), 0 edges short of tracks",not run,not measured,43695,"clean checkout of a55b0ff (no synchronizer stage before a lockup latch) by make signoff --record, stopped after the flow and views: det_clk 3.109-3.547 ns acq, 3.105-3.544 mon at ss (lane 0 correlator registers 0.085 ns later than the tree stage's 3.462), over the release window; crossings passed (signoff --only crossings, 13 of 13); 1,234 spares"
+s25,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clean checkout of 467b074 (gates on trunks of their own fed to a 3.42 ns ceiling), stopped at the tree stage: feeding made the lane 0 correlator gate later (3.399 to 3.525 ns), tree stage 3.078-3.589 ns"
+s26,signoff,not read,not read,not read,not read,not read,as s24,not read,not measured,43695,"clean checkout of 885d85c (467b074 taken back, the flow of s24) by make signoff --record, the fallback while s27 and s28 ran: same layout as s24; the clock tree check failed (3.109-3.547 ns acq) and every other project check that ran passed; stopped before the sign-off command once s28's tree passed"
+s27,eco,not read,not read,not read,not read,not read,"181 tracks on 161 gcell edges, 0 edges short of tracks",not run,not measured,not measured,"clean checkout of 58edd43 (register gates on trunks of their own made sdlclkp_4): tree stage 3.074-3.410 ns, skew 0.336 ns; stopped in the ECO's second pass, whose diode for a DEF antenna violation on an SRAM address pin took a name the first pass had used"
