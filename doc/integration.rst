@@ -5,18 +5,22 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s21 is a ``make signoff`` of commit 65d3c6c
-from a clean checkout, and its views are the hand-off set of release 1.2.
+names the run that made it. Run s28 is a ``make signoff`` of commit b54848c
+from a clean checkout, and its views are the candidate hand-off set of
+release 1.3. That release is not signed off: s28 failed the sign-off
+command's antenna check on one SRAM address net. The signed-off hand-off set
+is still that of release 1.2 (commit 737d8b5, run s21), whose notes are in
+that commit.
 
 Release 1.1 gates every SRAM clock pin and some register groups, which
 changes what the SRAMs do in scan (see Resets and Scan shift model below) and
-the power per mode. Release 1.0.1 took 111.9 mW in acquisition, 66.4 mW in
-monitor and 76.2 mW in shift at tt (run s06). Release 1.2 changes no port,
-mode or function: it takes 2,172 cells out of synthesis (the sample FIFOs and
-four register groups lose their hold multiplexers), and its ``det_clk`` tree
-reaches every clock pin at 3.097 to 3.520 ns at ss in both functional modes,
-against 3.080 to 3.574 ns in release 1.1, with monitor and acquisition within
-1 ps of each other.
+the power per mode. Release 1.2 changes no port, mode or function, and takes
+2,172 cells out of synthesis. Release 1.3 changes no port, mode or function
+either. It adds 1,234 spare cells to the base layers (see Spare cells
+below), so that a later fix can be made in metal alone, and its synthesis
+builds paths 15% long, which gives acquisition more than 1 ns of setup margin
+at ss. Its ``det_clk`` tree reaches every clock pin, the spare flip-flops'
+included, at 3.106 to 3.500 ns at ss in both functional modes.
 
 Block and power
 ---------------
@@ -41,7 +45,7 @@ two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is at most 1.00 mV (0.055% of
+The static IR drop inside the block is at most 0.93 mV (0.051% of
 1.8 V), in acquisition. Each mode was measured on a workload of its own, with
 5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
 Your drop up to the straps adds to the block's, and both together must stay
@@ -50,13 +54,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   80.1       0.049% (0.88 mV)   test=workload, seed 2
-Monitor       54.7       0.049% (0.88 mV)   test=monitor_power, seed 13
-Scan shift    69.0       0.041% (0.73 mV)   test=shift_power, seed 14
+Acquisition   81.0       0.051% (0.93 mV)   test=workload, seed 2
+Monitor       55.0       0.049% (0.88 mV)   test=monitor_power, seed 13
+Scan shift    69.3       0.041% (0.73 mV)   test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s21. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s28. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -79,9 +83,9 @@ delays, so glitch power is not counted.
 ============= ========= ========= ======= ===== ========== ============= =====
 Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
 ============= ========= ========= ======= ===== ========== ============= =====
-Acquisition   28.9      11.1      0.1     18.3  18.1       1.4           42.3
-Monitor       10.6      3.9       0.1     6.7   6.5        0.3           41.2
-Scan shift    16.8      12.1      0.1     8.0   12.7       8.1           40.1
+Acquisition   28.8      12.1      0.1     19.0  18.1       1.5           42.3
+Monitor       10.6      4.2       0.1     7.0   6.5        0.4           41.2
+Scan shift    16.8      12.4      0.1     8.1   12.7       8.4           40.1
 ============= ========= ========= ======= ===== ========== ============= =====
 
 All figures are in mW. The last four columns add up to the mode's power. The
@@ -140,21 +144,23 @@ of your own between these clocks.
 
 The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
-spread over the registers and SRAM clock pins, and the 46 clock-gate inputs,
-which stand ahead of their registers, are listed apart. The figures come from
-``make views`` on the final layout of run s21. The SRAM clock pins rest on a
-typical view at every corner, so the ss and ff figures are estimates there.
+spread over the registers, the SRAM clock pins and the spare flip-flops, and
+the clock-gate inputs (93, 47 of them spare gates), which stand ahead of
+their registers, are listed apart. The figures come from ``make views`` on
+the final layout of run s28, with every spare gate timed as enabled. The
+SRAM clock pins rest on a typical view at every corner, so the ss and ff
+figures are estimates there.
 
 ===== ============== ==================== ========= ==================== ====================
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.098 to 3.520       0.422     1.831 to 2.979       1.831 to 3.520
-acq   tt_025C_1v80   1.702 to 1.941       0.239     1.012 to 1.673       1.012 to 1.941
-acq   ff_n40C_1v95   1.133 to 1.318       0.185     0.684 to 1.149       0.684 to 1.318
-mon   ss_100C_1v60   3.097 to 3.519       0.422     1.831 to 2.978       1.831 to 3.519
-mon   tt_025C_1v80   1.706 to 1.944       0.239     1.016 to 1.676       1.016 to 1.944
-mon   ff_n40C_1v95   1.137 to 1.322       0.185     0.689 to 1.153       0.689 to 1.322
+acq   ss_100C_1v60   3.110 to 3.500       0.390     1.863 to 3.019       1.863 to 3.500
+acq   tt_025C_1v80   1.702 to 1.929       0.227     1.030 to 1.690       1.030 to 1.929
+acq   ff_n40C_1v95   1.136 to 1.298       0.161     0.696 to 1.146       0.696 to 1.298
+mon   ss_100C_1v60   3.106 to 3.496       0.390     1.859 to 3.015       1.859 to 3.496
+mon   tt_025C_1v80   1.704 to 1.931       0.227     1.032 to 1.692       1.032 to 1.931
+mon   ff_n40C_1v95   1.140 to 1.301       0.161     0.700 to 1.150       0.700 to 1.301
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -163,7 +169,7 @@ decoders, and for at most 0.6 ns of skew. Both are met at the registers and
 SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
 clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
 because the gate and the buffers behind it stand between them. The midpoint
-of the registers at ss is about 3.30 ns in acq and 3.36 ns in mon. The ECO
+of the registers at ss is about 3.30 ns in both modes. The ECO
 pads every ``det_clk`` leaf whose routed sinks reach below 3.06 ns, so the
 early end of the window is set by design and not by where the placement puts
 the smallest leaves.
@@ -258,19 +264,20 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s21):
+(``make views`` on the final layout of run s28):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   0.255             0.450
-mon   2.407             0.450
-shift 2.306             0.543
+acq   1.166             0.514
+mon   2.660             0.514
+shift 2.777             0.514
 ===== ================= ================
 
-The sign-off command's own timing of run s21 gives a worst setup slack at
-ss_100C_1v60 of +0.469 ns in acq, +2.444 ns in mon and +2.511 ns in shift, and no scan lockup latch borrows time in any
-mode. Hold at ff_n40C_1v95 is the tighter figure, 0.101 ns in run s21. Every timing
+The sign-off command's own timing of run s28 gives a worst setup slack at
+ss_100C_1v60 of +1.297 ns in acq, +2.767 ns in mon and +2.860 ns in shift, and no scan lockup
+latch borrows time in any mode. Hold at ff_n40C_1v95 is the tighter figure,
+0.104 ns in run s28. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -374,20 +381,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s21:
+on the safe side there. The worst difference, model less flat, in run s28:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0021  -0.0018  +0.0093  -0.0043
-acq   tt_025C_1v80   +0.0015  -0.0013  +0.0043  -0.0018
-acq   ff_n40C_1v95   +0.0004  -0.0003  +0.0020  -0.0014
-mon   ss_100C_1v60   +0.0021  -0.0018  +0.0093  -0.0043
-mon   tt_025C_1v80   +0.0015  -0.0013  +0.0043  -0.0018
-mon   ff_n40C_1v95   +0.0004  -0.0003  +0.0020  -0.0014
-shift ss_100C_1v60   -0.0014  +0.0015  +0.0100  -0.0043
-shift tt_025C_1v80   +0.0011  -0.0009  +0.0041  -0.0011
-shift ff_n40C_1v95   -0.0004  +0.0005  +0.0023  -0.0013
+acq   ss_100C_1v60   +0.0023  -0.0019  +0.0090  -0.0048
+acq   tt_025C_1v80   +0.0015  -0.0013  +0.0040  -0.0022
+acq   ff_n40C_1v95   +0.0005  +0.0003  +0.0021  -0.0010
+mon   ss_100C_1v60   +0.0023  -0.0019  +0.0091  -0.0049
+mon   tt_025C_1v80   +0.0015  -0.0013  +0.0040  -0.0022
+mon   ff_n40C_1v95   +0.0005  +0.0003  +0.0021  -0.0010
+shift ss_100C_1v60   +0.0015  +0.0016  +0.0099  -0.0046
+shift tt_025C_1v80   +0.0013  -0.0011  +0.0039  -0.0015
+shift ff_n40C_1v95   -0.0004  +0.0005  +0.0025  -0.0010
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also

@@ -176,8 +176,13 @@ pinned threads) gave the same final DEF and GDS, and so did run s22 of
     final/afd.def  528b0bf983faf8e57f8b3d58606101e43a785968ae6eb47eaad796ff7a331929
     final/afd.gds  99807710e7501322974efd45ede7bfe65fd0d90c6ff2252f0fd1604ed96111bb
 
-A second clean build of b54848c (d03) was running when this record was
-written.
+Two clean builds of b54848c, the release run s28 and d03 in another folder,
+gave the same final DEF and GDS:
+
+.. code-block:: text
+
+    final/afd.def  21c1825b63f495c52c5c734540520651dbf81e697bed20bee309b9823497772c
+    final/afd.gds  ef72a7a798dcc60f7f76948661c03c909104aa1c644fd2a58685b5f4db978b96
 
 Release runs
 ------------
@@ -221,8 +226,40 @@ to 3.410 ns, and the routed tree 3.110 to 3.500 ns in acquisition and 3.106
 to 3.496 ns in monitor, with skew 0.390, 0.227 and 0.161 ns at ss, tt and ff
 and monitor within 3.8 ps of acquisition. It placed 1,234 spares (2.90% of
 the placed instances at placement, 2.76% of 44,745 at the final stage) and
-43,511 other instances. Its project checks and the sign-off command were
-still running when this record was written.
+43,511 other instances. Every project check passed (19 of 19), and the
+sign-off command gave SIGNOFF FAIL afd with 28 passed, failing on antenna:
+
+.. code-block:: text
+
+    fail nets: 1 nets break an antenna rule: _00681_ on met4 at u_engine.u_hist_line1.u_sram/addr0[0]
+    (ratio 724.67, at most 400.00)
+
+Both ECO passes found that pin with their DEF-based check and put three
+diodes beside it each, without effect: the diodes raise the pin's gate-area
+allowance on via3 (from 52.95 to 99.90), but the met4 rule that fails is the
+side-area ratio, whose limit of 400 takes no diode into account. The met4
+wire that reaches the pin must get shorter, by a buffer beside the pin or by
+a route that reaches it from a lower layer; that change is not made, so
+release 1.3 is not released and the release bars were not run. The record of
+run s28 was not committed, and ``runs/signoff.csv`` stays that of release
+1.2. Its other figures, at ss unless named:
+
+.. code-block:: text
+
+    Figure                                   1.2 (s21)                1.3 build (s28)
+    Synthesized cells (sign-off's count)     32,975                   33,775
+    Placed instances without spares          43,081                   43,511
+    Spare cells                              none                     1,234 (2.76% of 44,745)
+    det_clk, acq / mon                       3.098-3.520 / 3.097-3.519 3.110-3.500 / 3.106-3.496 ns
+    det_clk skew, ss / tt / ff               0.422 / 0.239 / 0.185    0.390 / 0.227 / 0.161 ns
+    Setup, acq / mon / shift                 +0.469 / +2.444 / +2.511 +1.297 / +2.767 / +2.860 ns
+    Hold (ff)                                0.101 ns                 0.104 ns
+    Global route, tracks / edges             299 / 234                181 / 161
+    Power at tt, acq / mon / shift           80.1 / 54.7 / 69.0 mW    81.0 / 55.0 / 69.3 mW
+    Mutants caught, all / control            26 of 30 / 17 of 20      26 of 30 / 17 of 20
+
+The control survivors of run s28 are 101, 104 and 110, against 101, 110 and
+111 in run s21. They have not been analysed one by one.
 
 Not run or not checked
 ----------------------

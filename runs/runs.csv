@@ -89,3 +89,5 @@ s24,signoff,"0.951 (flow, finish stage)",2.653 (flow),3.094 (flow),0.000,not rea
 s25,cts,not read,not read,not read,not read,not read,not routed,not run,not measured,not measured,"clean checkout of 467b074 (gates on trunks of their own fed to a 3.42 ns ceiling), stopped at the tree stage: feeding made the lane 0 correlator gate later (3.399 to 3.525 ns), tree stage 3.078-3.589 ns"
 s26,signoff,not read,not read,not read,not read,not read,as s24,not read,not measured,43695,"clean checkout of 885d85c (467b074 taken back, the flow of s24) by make signoff --record, the fallback while s27 and s28 ran: same layout as s24; the clock tree check failed (3.109-3.547 ns acq) and every other project check that ran passed; stopped before the sign-off command once s28's tree passed"
 s27,eco,not read,not read,not read,not read,not read,"181 tracks on 161 gcell edges, 0 edges short of tracks",not run,not measured,not measured,"clean checkout of 58edd43 (register gates on trunks of their own made sdlclkp_4): tree stage 3.074-3.410 ns, skew 0.336 ns; stopped in the ECO's second pass, whose diode for a DEF antenna violation on an SRAM address pin took a name the first pass had used"
+d03,final,as s28,as s28,as s28,as s28,as s28,as s28,not run,as s28,43511,"second clean build of b54848c to the final stage at the pinned threads, in another folder: final DEF sha256 21c1825b...3497772c and GDS ef72a7a7...97b96, the same as run s28's"
+s28,signoff,1.297,2.767,2.860,0.000,0.104,"181 tracks on 161 gcell edges (met1 24, met2 145, met3 9, met4 3), 0 edges short of tracks",0,537560,43511,"clean checkout of b54848c by make signoff --record: every project check passed (19 of 19; det_clk 3.110-3.500 ns acq, 3.106-3.496 mon, skew 0.390/0.227/0.161 ns; power 81.0/55.0/69.3 mW); SIGNOFF FAIL afd, 28 passed, antenna failed on _00681_ at u_hist_line1's addr0[0] (met4 side-area ratio 724.67 against 400) despite six ECO diodes; 1,234 spares; record not committed; a second build (d03) gave the same DEF and GDS"
