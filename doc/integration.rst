@@ -187,7 +187,9 @@ reprogram the PLL for another format family:
    ``CTRL.MON_CH``.
 3. Reprogram the PLL and wait for it to lock.
 4. Drive ``clk_sel`` high. The engine leaves monitor and restarts the dwell
-   rotation with the group that was aborted.
+   rotation with the group that was aborted. If none was aborted, it
+   continues with the group after the last one that reported, or with group 0
+   if none has reported since ``det_rst_n``.
 
 ``xtal_clk`` must run whenever ``clk_sel`` is low, and ``pll_clk`` must run
 until the switch away from it has completed. A stop of ``pll_clk`` for 2 us

@@ -126,8 +126,8 @@ any request accepted before ``det_rst_n`` is seen     SLVERR, data 0
 ==================================================== ========================
 
 The unmapped addresses are 0x0014 to 0x001C, 0x0038 to 0x003C, 0x0090 to
-0x3FFF, 0x6800 to 0x7FFF, and 0xA000 and above. Read-write registers read back
-their fields, with every other bit 0.
+0x3FFF, 0x6800 to 0x7FFF, and 0xA000 and above. Every register reads 0 outside
+its fields.
 
 Latency. With both clocks running and no reset or clock switch in progress,
 ``rvalid`` or ``bvalid`` rises at most 48 ``axi_clk`` cycles after the address
@@ -167,7 +167,9 @@ Offset  Name            Kind Reset        Fields
                                           entries, each wrapping
 0x0080  MODE            RO   0            [0] monitor, [1] dwell running, [4:2] group index
 0x0084  LANE_SAMPLES    RO   0            samples taken by all lanes in acquisition dwells, wrapping
-0x0088  DWELL_CYCLES    RO   0            det_clk cycles in which acquisition lanes take samples, wrapping
+0x0088  DWELL_CYCLES    RO   0            det_clk cycles of acquisition dwells, from the first sample slot until
+                                          every lane has taken its last sample (waits on an empty FIFO and
+                                          aborted dwells included), wrapping
 0x008C  CONFIG          RO   --           [1:0] CH_PAR
 ======= =============== ==== ============ ===================================================
 
@@ -180,7 +182,8 @@ least 333.
 A change of ``DWELL``, ``SYNC``, ``BURST`` or ``NCO_INC`` takes effect at the
 next dwell start. A change of ``CTRL.MON_CH`` takes effect at the next entry
 to monitor. Clearing ``CTRL.ENABLE`` lets the running dwell finish and starts
-no new one.
+no new one. Setting it again continues the rotation with the next group.
+Monitor dwells start and stop with ``CTRL.ENABLE`` in the same way.
 
 Memory window
 -------------

@@ -72,7 +72,7 @@ crystal) is removed on the write side:
   interval stays exact.
 * If the FIFO is full (16 entries seen), the sample is lost and the next
   written entry is marked ``LOST``. The lane then bins no interval that spans
-  it.
+  it. This rule goes before the skip rule.
 * The entry written first after a reset of either side is marked ``LOST``.
 
 The read side always pops one entry per sample, so a slip never moves the read
@@ -97,6 +97,8 @@ Sync separator
 The sync separator of a lane receives the lane's samples and keeps the lane's
 sample count (24 bits, wrapping), which advances by one per sample and by two
 for a ``SKIPPED`` entry. A lane restart (dwell start) clears all state below.
+A restart sets the count to all ones, so the first sample is at count 0, or 1
+for a ``SKIPPED`` entry.
 
 Level tracking:
 
@@ -120,7 +122,9 @@ A ``LOST`` entry anywhere from one accepted leading edge to the next, both
 ends included, voids the interval between them. The width of a pulse is the number of low samples, counted in sample-count
 units, so a ``SKIPPED`` entry inside a pulse adds two. Across a ``SKIPPED``
 entry the earlier sample stands two counts back, and the edge time is
-``16*(n-2) + 2f``. A sample is sliced with the levels as they stood before it
+``16*(n-2) + 2f``. The edge time is undefined when ``S`` changes between ``a``
+and ``b``, and a pulse's width is undefined by one count when a ``SKIPPED``
+entry is its first or last sample. A sample is sliced with the levels as they stood before it
 updates them. The first sample after a restart cannot make an edge, so a pulse
 already running at a restart is never accepted. A pulse narrower than 8
 samples is ignored. A pulse is accepted at its trailing edge, and the sync
@@ -134,10 +138,11 @@ monitor, raises a level event for bin ``sample[9:4]`` (64 bins).
 Burst gate. After an accepted pulse of width below ``BROAD_MIN`` whose first
 low sample is at sample count ``L``, the samples at counts ``L + BURST_START`` to
 ``L + BURST_START + 63`` (64 samples) are the burst gate. A gate never opens
-for a broad pulse, and a new leading edge closes an open gate without a
-result. Only samples after the pulse has been accepted are gated. A ``LOST``
+for a broad pulse, and a new leading edge drops an armed or open gate without
+a result. Only samples after the pulse has been accepted are gated. A ``LOST``
 entry drops an armed or open gate, and a gate still open at the end of the
-dwell is dropped.
+dwell is dropped. A gate whose ``BURST_START`` does not exceed its pulse's
+width by more than 8 samples gives undefined scores.
 
 Line-period unit
 ----------------
@@ -211,12 +216,12 @@ accepted pulse that is not broad. The matcher keeps the length of the last
 complete run in the dwell (saturating at 7, 0 if none). A ``LOST`` entry does
 not end a run, and a run still going at the end of the dwell does not count.
 
-Each accepted pulse writes one slicer event byte
+Each accepted pulse of an acquisition dwell writes one slicer event byte
 ``{broad, min(width >> 3, 127)}`` into the event memory of its channel at the
 channel's event index. The index is set to 0 at a lane restart and at the
 first broad pulse of a run, and advances by one per event. Events past index
 255 are not written, so the memory holds one field of events from the start of
-the last vertical interval.
+the last vertical interval. Monitor dwells write no slicer events.
 
 Templates (expected run length by line class): HD classes 5, NTSC 6, PAL 5.
 
@@ -227,7 +232,8 @@ At the end of each acquisition dwell the arbiter forms the hypothesis ``H``
 for the channel:
 
 1. The line class is the class whose nominal bin lies within 1 of the peak
-   bin, if the peak count is at least ``DWELL_LINES / 2``. Otherwise ``H = 0``.
+   bin, if the peak count is at least ``DWELL_LINES / 2``, rounded down.
+   Otherwise ``H = 0``.
 2. For an HD class, the best candidate must have a score of at least
    ``BURST_MIN`` and the resolution of the class (candidates 0, 2, 4 are 720p
    and 1, 3, 5 are 1080p), and the run length must equal 5. ``H`` is then the
@@ -285,7 +291,9 @@ Monitor dwells on ``MON_CH`` then run on lane 0 with the same length. The
 level histogram counts the first sample of a monitor dwell and every second
 one after it. A monitor dwell updates only the peak bin in ``STATUS``. On the
 return to ``pll_clk`` the monitor dwell is aborted the same way, and the
-rotation restarts with the group whose dwell was aborted.
+rotation restarts with the group whose dwell was aborted. If none was
+aborted, it continues with the group after the last one that reported, or
+with group 0 if none has reported since ``det_rst_n``.
 
 Histogram controllers
 ---------------------
