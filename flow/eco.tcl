@@ -297,11 +297,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_args
 }
 
-# Check the antennas as read from the DEF, and put a diode beside each failing pin
-# The layout tool's own check allowed a met4 side-area ratio of 2778 on an SRAM address pin where the DEF-based
-# check allows 400 (run s15), so it never repaired that net. The failing pins of the DEF-based check each get a
-# diode at the nearest legal spot, and their nets are routed again.
+# Check the antennas as read from the DEF, and cure each failing pin
+# The layout tool's own check allows far longer wires into an SRAM pin than the DEF-based check, so it never
+# repairs them. A macro input lies on met4 and gets no diffusion allowance there, so any met4 run over about
+# 15 um on its net fails and a diode does not help: the pin is buffered from just outside the halo, which moves
+# the long wire to the buffer's input. A failing pin of a standard cell gets a diode at the nearest legal spot.
 set antenna_def $out/antenna.def
+set antenna_buffer_master [[ord::get_db] findMaster $antenna_macro_buffer]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   write_def $antenna_def
   set ::env(ANTENNA_DEF) $antenna_def
@@ -311,46 +313,111 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set pins {}
   set pin ""
   foreach line [split [read $stream] "\n"] {
+    regexp {^\s*Layer:\s+(\S+)} $line -> layer_name
+    regexp {area ratio:\s+([0-9.]+)\s*$} $line -> ratio
     if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} {
       set pin ""
     } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
       set pin [list $net_name $pin_name]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && ![dict exists $pins $pin]} {
+      set violation [string trim $line]
+      if {[regexp {Required ratio:\s+([0-9.]+)\s+\(([^)]+)\)} $line -> limit rule]} {
+        set violation [format "%s %s ratio %s, at most %s" $layer_name [string tolower $rule] $ratio $limit]
+      }
+      dict set pins $pin $violation
     }
   }
   close $stream
-  puts "eco: DEF antenna round $round, [llength $pins] pins in violation"
-  lappend steps [list "DEF antenna round $round" [llength $pins] [llength $pins]]
-  if {[llength $pins] == 0} {
+  puts "eco: DEF antenna round $round, [dict size $pins] pins in violation"
+  if {[dict size $pins] == 0} {
+    lappend steps [list "DEF antenna round $round" 0 {0 0}]
     break
   }
+
+  # Clear fill and decap, and lock the cells that stand
   remove_fillers
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $decap_cells} {
       odb::dbInst_destroy $inst
     }
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   global_route -start_incremental
-  foreach item $pins {
+  set diodes 0
+  set buffers 0
+  dict for {item violation} $pins {
     lassign $item net_name pin_name
     set net [$block findNet [string map {\\ {}} $net_name]]
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    lassign [tree_point $iterm] x y
-    # Skip the names of the first pass's diodes, since the second pass counts from one again
-    while {[$block findInst antenna_def_diode_[incr ::antenna_def_count]] ne "NULL"} {}
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_def_diode_$::antenna_def_count]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      # Buffer the macro pin from the spot beside it, inside any controller region there
+      lassign [tree_macro_side $iterm $antenna_buffer_master] point side
+      lassign $point x y
+      set dbu [$block getDefUnits]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      insert_buffer -load_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"] -buffer_cell $antenna_macro_buffer \
+        -buffer_name antenna_macro_buffer -net_name antenna_macro_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      $inst setDoNotTouch $kept
+      set pin_net [$iterm getNet]
+      set buffer ""
+      foreach net_iterm [$pin_net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set buffer [$net_iterm getInst]
+        }
+      }
+      $buffer setLocation [expr {$x - [$antenna_buffer_master getWidth] / 2}] \
+        [expr {$y - [$antenna_buffer_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set box [$buffer getBBox]
+      foreach region [$block getRegions] {
+        foreach region_box [$region getBoundaries] {
+          if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] \
+            && [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+            [lindex [$region getGroups] 0] addInst $buffer
+          }
+        }
+      }
+      foreach touched [list $net $pin_net] {
+        set wire [$touched getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco: buffer [$buffer getName] on $net_name, $side of $pin_name ($violation)"
+      incr buffers
+    } else {
+      lassign [tree_point $iterm] x y
+      # Skip the names of the first pass's diodes, since the second pass counts from one again
+      while {[$block findInst antenna_def_diode_[incr ::antenna_def_count]] ne "NULL"} {}
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] antenna_def_diode_$::antenna_def_count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: diode [$diode getName] on $net_name beside $pin_name ($violation)"
+      incr diodes
     }
-    puts "eco: diode [$diode getName] on $net_name beside $pin_name"
   }
+  lappend steps [list "DEF antenna round $round" [dict size $pins] [list $diodes $buffers]]
+
+  # Legalize the new cells and route the touched nets
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
   filler_placement [concat $decap_cells $fill_cells]
   clear_tie_sides $decap_cells $fill_cells
@@ -364,7 +431,8 @@ set stream [open $out/steps.rpt a]
 foreach step $steps {
   lassign $step name changed added
   if {[string match "DEF antenna*" $name]} {
-    puts $stream [format "eco: %-22s %s pins in violation, %s diodes added" $name $changed $added]
+    lassign $added diodes buffers
+    puts $stream [format "eco: %-22s %s pins in violation, %s diodes and %s buffers added" $name $changed $diodes $buffers]
   }
 }
 close $stream
