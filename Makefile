@@ -405,7 +405,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test clock-leg-self-test \
-  floorplan floorplan-self-test switch-rtl switch-netlist views-compare views-self-test power-modes gating gating-faults \
+  floorplan floorplan-self-test switch-rtl switch-netlist switch-netlist-timed switch-timed-self-test views-compare views-self-test power-modes gating gating-faults \
   signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
@@ -536,6 +536,46 @@ check-switch-netlist:
 	test -n "$$root" || { echo "switch: no plain net name on the det_clk test mux output in $(FINAL_NETLIST)"; exit 1; }; \
 	echo "switch: det_clk root net $$root"; \
 	AFD_BUILD=$(SWITCH_NETLIST_DIR) scripts/run_switch.sh --netlist $(SWITCH_NETLIST_DIR)/netlist.f --probe dut.$$root
+
+# Switch the clock source on the final netlist with the routed delays of each corner
+# A session of its own writes each corner's delay file from the final database
+# and that corner's parasitics. The slow corner simulates its late delays and
+# the fast corner its early ones. Both corners run even when one fails.
+SWITCH_TIMED_DIR := $(CHECK_DIR)/switch-netlist-timed
+SWITCH_TIMED_CORNERS := ss:max ff:min
+SWITCH_TIMED_TARGETS := $(foreach pair,$(SWITCH_TIMED_CORNERS),switch-timed-$(firstword $(subst :, ,$(pair))))
+.PHONY: $(SWITCH_TIMED_TARGETS)
+
+# Write a corner's delay file: $(call write_sdf,CORNER,FOLDER)
+define write_sdf
+	@echo "switch: writing the $(1) delays of the final layout"
+	SDF_CORNER=$(1) SDF_DATABASE=$(BUILD)/final/afd.odb SDF_SPEF=$(BUILD)/final/afd_$(1).spef SDF_OUT=$(2)/afd_$(1).sdf \
+	  $(call layout_run,$(THREADS),$(2)/sdf.log,scripts/write_sdf.tcl) > /dev/null
+	@grep -q '^write_sdf: written ' $(2)/sdf.log && test -s $(2)/afd_$(1).sdf
+endef
+
+$(SWITCH_TIMED_TARGETS): switch-timed-%:
+	@rm -rf $(SWITCH_TIMED_DIR)/$* && mkdir -p $(SWITCH_TIMED_DIR)/$*
+	$(call write_sdf,$*,$(SWITCH_TIMED_DIR)/$*)
+	scripts/check_switch_timed.sh --netlist $(FINAL_NETLIST) --sdf $(SWITCH_TIMED_DIR)/$*/afd_$*.sdf --corner $* \
+	  --delays $(lastword $(subst :, ,$(filter $*:%,$(SWITCH_TIMED_CORNERS)))) --out $(SWITCH_TIMED_DIR)/$* \
+	  | tee $(SWITCH_TIMED_DIR)/$*/check.log
+
+check-switch-netlist-timed:
+	@failed=""; \
+	for target in $(SWITCH_TIMED_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $${target#switch-timed-}"; \
+	done; \
+	grep -h '^check_switch_timed: .* \(shortest\|took\)' $(foreach pair,$(SWITCH_TIMED_CORNERS),$(SWITCH_TIMED_DIR)/$(firstword $(subst :, ,$(pair)))/check.log) 2> /dev/null || true; \
+	if [ -n "$$failed" ]; then echo "switch: timed netlist FAIL at$$failed"; exit 1; fi; \
+	echo "switch: timed netlist PASS at $(foreach pair,$(SWITCH_TIMED_CORNERS),$(firstword $(subst :, ,$(pair))))"
+
+# Show the timed check failing on a delay file with a slowed clock mux leg
+SWITCH_FAULT_DIR := $(CHECK_DIR)/switch-timed-self-test
+check-switch-timed-self-test:
+	@rm -rf $(SWITCH_FAULT_DIR) && mkdir -p $(SWITCH_FAULT_DIR)
+	$(call write_sdf,ss,$(SWITCH_FAULT_DIR))
+	tests/switch/slow_mux_leg.sh $(FINAL_NETLIST) $(SWITCH_FAULT_DIR)/afd_ss.sdf $(SWITCH_FAULT_DIR)
 
 # Power and static IR drop in monitor and scan shift
 # Each mode has its own configuration, which shares every setting but the

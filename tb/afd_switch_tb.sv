@@ -31,6 +31,12 @@ module afd_switch_tb;
   int rising_edges = 0;
   wire det_clk_root = `AFD_DET_CLK_ROOT;
 
+  // Each phase also counts toward the direction of the last switch, from its clk_sel change to the next one.
+  int direction = -1;
+  realtime switch_high[2] = '{1.0e9, 1.0e9};
+  realtime switch_low[2] = '{1.0e9, 1.0e9};
+  int switch_phases[2] = '{0, 0};
+
   always @(det_clk_root) begin
     realtime now;
     realtime width;
@@ -44,6 +50,13 @@ module afd_switch_tb;
         shortest_high = width;
       if (det_clk_root === 1'b1 && width < shortest_low)
         shortest_low = width;
+      if (direction >= 0) begin
+        switch_phases[direction]++;
+        if (det_clk_root === 1'b0 && width < switch_high[direction])
+          switch_high[direction] = width;
+        if (det_clk_root === 1'b1 && width < switch_low[direction])
+          switch_low[direction] = width;
+      end
       if (width < MIN_PHASE_NS)
         fail($sformatf("det_clk %s phase of %0.3f ns, at least %0.1f ns required",
                        det_clk_root ? "low" : "high", width, MIN_PHASE_NS));
@@ -67,6 +80,7 @@ module afd_switch_tb;
     realtime limit;
     #($urandom_range(0, 37036) / 1000.0);
     clk_sel = select;
+    direction = select;
     edges = rising_edges;
     limit = $realtime + 3000.0;
     while (rising_edges < edges + 4 && $realtime < limit)
@@ -88,6 +102,7 @@ module afd_switch_tb;
     smp_period = SMP_PERIOD * (1.0 - ppm * 1.0e-6);
     #1;
     note($sformatf("switching bench, seed %0d, %0d switches each way, smp_clk at %0d ppm", seed, switches, ppm));
+    note($sformatf("det_clk phases of at least %0.3f ns required", MIN_PHASE_NS));
 
     // lock every channel first
     power_on(8, 1);
@@ -124,8 +139,13 @@ module afd_switch_tb;
         expect_read(16'h0030, 32'h4000, '1, "NCO_INC4 on the PLL");
     end
     check_latency = 1;
+    direction = -1;
     note($sformatf("%0d phases measured, shortest high %0.3f ns, shortest low %0.3f ns",
                    phases, shortest_high, shortest_low));
+    note($sformatf("switching to the crystal: %0d phases measured, shortest high %0.3f ns, shortest low %0.3f ns",
+                   switch_phases[0], switch_high[0], switch_low[0]));
+    note($sformatf("switching to the PLL: %0d phases measured, shortest high %0.3f ns, shortest low %0.3f ns",
+                   switch_phases[1], switch_high[1], switch_low[1]));
 
     // check that no state was lost
     foreach (registers.value[address])

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# Netlist instances against the delay file
+
+import argparse
+import collections
+import re
+import sys
+
+
+def fail(message):
+    print(f"check_sdf_coverage: {message}")
+    print("SDF COVERAGE FAIL")
+    sys.exit(1)
+
+
+def netlist_instances(path):
+    """Return {instance: (cell, {pin: net})} of the one flat module in a netlist."""
+    instances = {}
+    modules = 0
+    statement = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("module "):
+                modules += 1
+            if statement is None:
+                match = re.match(r"\s+(\w+)\s+(\\\S+|\w+)\s*\(", line)
+                if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                    continue
+                statement = [match.group(1), match.group(2).lstrip("\\"), line[match.end():]]
+            else:
+                statement[2] += line
+            if statement[2].rstrip().endswith(";"):
+                pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)", statement[2])}
+                instances[statement[1]] = (statement[0], pins)
+                statement = None
+    if modules != 1:
+        fail(f"{path} holds {modules} modules, not one flat module")
+    return instances
+
+
+def sdf_instances(path, pick):
+    """Return {instance: cell type} of every CELL below the top, and the delay rows with negative picked values."""
+    instances = {}
+    negative = []
+    cell_type = None
+    instance = ""
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*\(CELLTYPE "([^"]+)"\)', line)
+            if match:
+                cell_type = match.group(1)
+                continue
+            match = re.match(r"\s*\(INSTANCE\s*([^)]*)\)", line)
+            if match:
+                instance = match.group(1).strip().replace("\\", "")
+                if instance:
+                    instances[instance] = cell_type
+                continue
+            match = re.match(r"\s*\((DELAY|TIMINGCHECK)\s*$", line)
+            if match:
+                section = match.group(1)
+                continue
+            if section == "DELAY" and re.search(r"[(:]-\d", line):
+                values = sum(float(pair[pick]) < 0 for pair in re.findall(r"\((-?[\d.]+)::(-?[\d.]+)\)", line))
+                negative.append((instance, cell_type, line.strip(), values))
+    return instances, negative
+
+
+def timed_cells(paths):
+    """Return the set of cells with a specify block in any of their models."""
+    timed = set()
+    for path in paths:
+        module = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*module\s+(\w+)", line)
+                if match:
+                    module = match.group(1)
+                elif module and re.match(r"\s*specify\b", line):
+                    timed.add(module)
+                elif re.match(r"\s*endmodule\b", line):
+                    module = None
+    return timed
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--sdf", required=True)
+parser.add_argument("--models", nargs="+", required=True, help="cell models with their specify blocks")
+parser.add_argument("--macros", nargs="*", default=[], help="cells timed at their pins, with no specify block")
+parser.add_argument("--delays", choices=["min", "max"], required=True, help="the delay of each value that is simulated")
+arguments = parser.parse_args()
+
+netlist = netlist_instances(arguments.netlist)
+annotated, negative = sdf_instances(arguments.sdf, 0 if arguments.delays == "min" else 1)
+timed = timed_cells(arguments.models) | set(arguments.macros)
+print(f"check_sdf_coverage: {len(netlist)} instances in {arguments.netlist}, {len(annotated)} in {arguments.sdf}")
+if not netlist or not annotated:
+    fail("no instances read")
+
+# Every delay file cell must be a netlist instance of the same cell
+strangers = [name for name in annotated if name not in netlist]
+mismatched = [name for name in annotated if name in netlist and netlist[name][0] != annotated[name]]
+for name in strangers[:10]:
+    print(f"check_sdf_coverage: {name} is in the delay file but not in the netlist")
+for name in mismatched[:10]:
+    print(f"check_sdf_coverage: {name} is a {netlist[name][0]} in the netlist and a {annotated[name]} in the delay file")
+
+# Every instance left out must be of a cell without timing
+left_out = collections.Counter(netlist[name][0] for name in netlist if name not in annotated)
+unexplained = {cell: count for cell, count in left_out.items() if cell in timed}
+for cell, count in sorted(left_out.items()):
+    reason = "has timing in its model" if cell in timed else "no specify block in its models"
+    print(f"check_sdf_coverage: {count:7d} {cell} not annotated, {reason}")
+for cell, count in sorted(collections.Counter(annotated.values()).items()):
+    if cell not in timed:
+        print(f"check_sdf_coverage: {count:7d} {cell} annotated, but its models have no specify block")
+
+# A negative delay is clamped to zero by the simulator, which is harmless only on an output that drives no net
+harmful = 0
+for name, cell, row, values in negative:
+    match = re.match(r"\(IOPATH \S+ (\w+) ", row)
+    net = netlist.get(name, (None, {}))[1].get(match.group(1)) if match else "?"
+    if net:
+        harmful += 1
+    where = f"drives {net}" if net else "drives no net"
+    print(f"check_sdf_coverage: negative delay on {name} ({cell}), {row}, {where}")
+print(f"check_sdf_coverage: negative delay values {sum(values for _, _, _, values in negative)}")
+
+if strangers or mismatched or unexplained or harmful:
+    fail(f"{len(strangers)} unknown and {len(mismatched)} mismatched delay file cells, "
+         f"{sum(unexplained.values())} timed instances not annotated, {harmful} negative delays on driven nets")
+print(f"check_sdf_coverage: every timed instance is annotated, {sum(left_out.values())} untimed instances are not")
+print("SDF COVERAGE PASS")
