@@ -92,10 +92,32 @@ All ``dec_*`` outputs are driven from registers and are 0 while ``det_rst_n``
 is active and after it. They change only at the end of a dwell of their
 channel.
 
+Decisions follow the hypothesis arbiter of the specification. With broadcast
+video of a listed format and the reset settings, at ``CH_PAR`` 2 or 3, a
+channel is locked by the end of its third acquisition dwell and
+``dec_burst_lock_en`` rises by the end of its fourth. The channel then stays
+locked, with both enables, while the input stays valid, through dwells with
+and without a vertical interval. A dwell whose peak bin lies from 33 to 37
+(the half-line pulses of an SD vertical interval), or whose complete vertical
+run of 2 or more pulses is shorter than the template of its line class (a
+dwell that starts inside the vertical interval), leaves the format, the lock
+and the enables as they are, and updates only the measurements in ``STATUS``. Any other dwell
+that gives no format (a peak count below ``DWELL_LINES / 2`` rounded down, a
+peak bin of no line class, a failed burst test, or a complete vertical run
+longer than the template) clears the lock and both enables at once, whatever
+``HYST`` is.
+
 Samples
 -------
 
 A sample is taken at a rising edge of ``smp_clk`` where ``smp_valid[n]`` is 1.
+``smp_valid[n]`` may stay low for good, as for an unused input or a
+powered-down front end. A dwell on such a channel ends after
+``DWELL_LINES * 1836`` sample slots (``DWELL_LINES`` * 68 us at 27 MSPS)
+instead of ``DWELL_LINES * 1728`` samples, and gives no format, so the
+channel is not locked. An input that stops in mid-dwell ends its lane's part
+of the dwell 131,072 slots (4.85 ms) after its last sample. The other
+channels go on being detected at the pace of the rotation.
 Samples that arrive while ``smp_rst_n`` or ``det_rst_n`` is active, or while
 the FIFO is still being released from either, are dropped. The FIFO overflow
 and slip behaviour is given in the specification.
@@ -122,7 +144,7 @@ read of a read-only register or of a memory window    OKAY
 write to a read-only register or a memory window      SLVERR, nothing changes
 read of an unmapped address                           SLVERR, data 0
 write to an unmapped address                          SLVERR, nothing changes
-any request accepted before ``det_rst_n`` is seen     SLVERR, data 0
+any request still waiting when ``det_rst_n`` is seen  SLVERR, data 0
 ==================================================== ========================
 
 The unmapped addresses are 0x0014 to 0x001C, 0x0038 to 0x003C, 0x0090 to
@@ -136,14 +158,17 @@ response waits for ``det_clk`` to run again.
 
 Reset. ``awready``, ``wready`` and ``arready`` are low while ``axi_rst_n`` is
 active, while ``det_rst_n`` is active, until the engine side has come out of
-either reset, and while the response of a request is still in progress. A
-request that was accepted and not yet answered when ``det_rst_n`` asserts is
-answered with SLVERR. The ready outputs can still rise for up to 5
-``axi_clk`` cycles after ``det_rst_n`` asserts, because the reset reaches the
-bus side through a synchronizer, and a request accepted then is answered with
-SLVERR too. A write that was accepted before ``axi_rst_n`` asserts
-may or may not take effect, and it gets no response. The first request after
-any reset is accepted as soon as the ready outputs rise.
+either reset, and while the response of a request is still in progress, with
+one exception. The bus side sees ``det_rst_n`` through a synchronizer, so in
+the first 3 ``axi_clk`` cycles after ``det_rst_n`` asserts (4 if the
+synchronizer resolves late) a ready output can still rise and a request can
+still be accepted. Such a request is answered with SLVERR. A request that was
+waiting for the engine when the reset is seen is answered with SLVERR too,
+but one whose response had already reached the bus side is answered normally,
+with OKAY and its data, up to 3 ``axi_clk`` cycles after the assertion. A
+write that was accepted before ``axi_rst_n`` asserts may or may not take
+effect, and it gets no response. The first request after any reset is
+accepted as soon as the ready outputs rise.
 
 Registers
 ---------
@@ -168,8 +193,8 @@ Offset  Name            Kind Reset        Fields
 0x0080  MODE            RO   0            [0] monitor, [1] dwell running, [4:2] group index
 0x0084  LANE_SAMPLES    RO   0            samples taken by all lanes in acquisition dwells, wrapping
 0x0088  DWELL_CYCLES    RO   0            det_clk cycles of acquisition dwells, from the first sample slot until
-                                          every lane has taken its last sample (waits on an empty FIFO and
-                                          aborted dwells included), wrapping
+                                          every lane has taken its last sample or stopped (waits on an empty
+                                          FIFO and aborted dwells included), wrapping
 0x008C  CONFIG          RO   --           [1:0] CH_PAR
 ======= =============== ==== ============ ===================================================
 
@@ -235,7 +260,7 @@ Where requests meet
    * - AXI request during a ``det_clk`` switch
      - Answered after ``det_clk`` runs again.
    * - AXI request during ``det_rst_n``
-     - Not accepted (ready low). An accepted one gets SLVERR.
+     - Not accepted (ready low), except in the first 3 ``axi_clk`` cycles (4 if the synchronizer resolves late), where an accepted one gets SLVERR.
    * - AXI request during ``axi_rst_n``
      - Not accepted. An accepted write may or may not take effect.
    * - Register write and dwell start in one cycle

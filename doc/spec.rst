@@ -231,23 +231,37 @@ Hypothesis arbiter
 At the end of each acquisition dwell the arbiter forms the hypothesis ``H``
 for the channel:
 
-1. The line class is the class whose nominal bin lies within 1 of the peak
-   bin, if the peak count is at least ``DWELL_LINES / 2``, rounded down.
-   Otherwise ``H = 0``.
-2. For an HD class, the best candidate must have a score of at least
+1. If the peak count is below ``DWELL_LINES / 2``, rounded down, ``H = 0``.
+2. A peak bin from 33 to 37 comes from the half-line pulses of an SD vertical
+   interval (NTSC 858 samples, bin 34, and PAL 864 samples, bin 36), which
+   outnumber the line intervals in a short dwell. Such a dwell gives no
+   hypothesis, and the channel's ``F``, ``C``, ``N`` and enables stay as they
+   are. ``STATUS`` still takes the dwell's peak bin, run length and best
+   candidate.
+3. Otherwise the line class is the class whose nominal bin lies within 1 of
+   the peak bin. With no class, ``H = 0``.
+4. A complete run longer than the template of the class gives ``H = 0``. A
+   complete run of 2 or more that is shorter than the template, which a dwell
+   that starts inside the vertical interval sees, gives no hypothesis, as in
+   step 2. A dwell without a complete run, which is most dwells on broadcast
+   video, is decided on its line class alone, and so is a dwell whose run is a
+   single pulse. A dwell that starts in the burst of an HD line with a dark
+   picture (active video near the blanking level) slices the rest of that line
+   as one broad pulse, before the sync tip has set ``T``.
+5. For an HD class, the best candidate must have a score of at least
    ``BURST_MIN`` and the resolution of the class (candidates 0, 2, 4 are 720p
-   and 1, 3, 5 are 1080p), and the run length must equal 5. ``H`` is then the
-   candidate's format code (candidate *k* gives code *k* + 1).
-3. For NTSC, ``H`` is 7 if the run length is 6. For PAL, ``H`` is 8 if the run
-   length is 5.
-4. In every other case ``H = 0``.
+   and 1, 3, 5 are 1080p). ``H`` is then the candidate's format code
+   (candidate *k* gives code *k* + 1), and 0 otherwise. For NTSC ``H`` is 7,
+   and for PAL it is 8.
 
-At the end of a monitor dwell on channel ``MON_CH`` only the line class is
-measured: ``H`` is the current format if the class agrees with that format's
-resolution and family (720p, 1080p, NTSC or PAL), otherwise 0.
+At the end of a monitor dwell on channel ``MON_CH``, which measures no run,
+steps 1 and 2 apply as above. Otherwise ``H`` is the current format if the peak bin's class agrees
+with that format's resolution and family (720p, 1080p, NTSC or PAL), and 0 if
+it does not.
 
 Each channel keeps its format ``F``, a candidate ``C`` and a count ``N``
-(0 to 15). All are 0 after reset. With ``HYST`` from the ``DWELL`` register:
+(0 to 15). All are 0 after reset. With ``HYST`` from the ``DWELL`` register,
+a dwell that gives ``H`` updates them:
 
 * If ``H = C``, ``N`` rises by one (saturating at 15). Otherwise ``C = H`` and
   ``N = 1``.
@@ -258,6 +272,18 @@ Each channel keeps its format ``F``, a candidate ``C`` and a count ``N``
   line loop.
 
 A channel that no dwell visits keeps its outputs.
+
+Lock time. Broadcast video of a listed format gives ``H`` equal to its format
+in every dwell except those on the half-line pulses and those that start
+inside the vertical interval, which give none. With the
+reset settings (``DWELL_LINES`` 16, ``HYST`` 2) and ``CH_PAR`` 2 or 3, the
+rotation returns to a channel within 64 lines, so four successive dwells of
+one channel lie within 208 lines. That is less than a field (262.5 or 312.5
+lines) less its vertical interval, so at most one of them holds an SD vertical
+interval. A channel that carries such video is therefore locked by the end of
+its third acquisition dwell, and ``dec_burst_lock_en`` follows by the end of
+its fourth. It then stays locked, with both enables, while the input stays
+valid.
 
 Channel scheduler
 -----------------
@@ -271,9 +297,22 @@ nor more than two of one level-histogram macro.
 
 A dwell starts with a lane restart on every lane, once no dwell-end scan is
 running on a macro that the group uses. It ends when every lane has counted
-``DWELL_LINES * 1728`` samples. The results then go to the arbiter as soon as
-each lane's line-histogram scan has finished, and the level histograms of the
-group's channels are cleared by a scan of their own.
+``DWELL_LINES * 1728`` samples or has stopped. The results then go to the
+arbiter as soon as each lane's line-histogram scan has finished, and the
+level histograms of the group's channels are cleared by a scan of their own.
+
+An input may deliver no samples, as an unused input or a powered-down front
+end does. A lane stops when it has taken no sample of its dwell after
+``DWELL_LINES * 1836`` sample slots, or no sample for 131,072 slots
+(4.85 ms at 27 MSPS) after its last one. A slot is one cadence round in
+acquisition and one cycle in monitor. The first limit lies 1/16 above the
+dwell's sample count, far beyond the 200 ppm offset of a delivering input,
+and the second is longer than any pause of an input that delivers. A lane
+that stops takes no more samples and reports what it has taken, like a lane
+that finished, and its histograms are scanned. A dwell on a channel without
+samples has a peak count of 0, so ``H = 0`` and the channel is not locked.
+Each visit to such a channel costs the rotation one dwell at the first
+limit, and the other channels are detected at the pace of the rotation.
 
 A FIFO that a group is about to use stops being drained when its dwell is set
 up, so a sample waits at the lane's first slot. A dwell counts a ``SKIPPED``
@@ -501,8 +540,16 @@ used.
 
 AXI reset. The AXI slave holds ``awready``, ``wready`` and ``arready`` low
 while ``axi_rst_n`` or the synchronized ``det_rst_n`` flag is active, and while
-an acknowledge from the engine side is still high. A request accepted before
-``det_rst_n`` is seen is answered with ``SLVERR`` (and read data 0). After its
+an acknowledge from the engine side is still high. The flag is set at once by
+``det_rst_n`` but reaches the ready logic through a two-stage synchronizer, so
+a ready output can still rise, and a request can still be accepted, up to 3
+``axi_clk`` cycles after ``det_rst_n`` asserts, or 4 where the first stage
+resolves late. This misses the requirement that no port accepts a transfer
+while the logic behind it is in reset. A request that is waiting for the
+engine when the flag is seen, or accepted after that, is answered with
+``SLVERR`` (and read data 0). A request whose acknowledge the bus side saw
+before the flag is answered normally, so an ``OKAY`` response with its data
+can still appear up to 3 ``axi_clk`` cycles after the assertion. After its
 own reset, the engine side takes no request until it has seen the request line
 low, so a request from before the reset is never performed twice.
 
