@@ -218,8 +218,15 @@ axi_rst_n   2 cycles of 24.691 ns  AXI slave and its side of the request crossin
                                    or may not take effect.
 =========== ====================== ==========================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI
-ready outputs stay low, and samples are dropped. After ``det_rst_n`` the
+Samples are dropped while the logic behind the sample FIFO is in reset, and
+the AXI ready outputs stay low in every reset but one case. The slave sees
+``det_rst_n`` through a synchronizer, so a request can still be accepted in
+the first 3 ``axi_clk`` cycles after ``det_rst_n`` asserts (4 if the
+synchronizer resolves late), and it is answered with SLVERR. A request whose
+response had already reached the bus side is answered normally, with OKAY and
+its data, up to 3 ``axi_clk`` cycles after the assertion. This misses the
+requirement that no port accepts a transfer while the logic behind it is in
+reset, and it is listed as open in the README. After ``det_rst_n`` the
 engine clears every SRAM in 1,024 ``det_clk`` cycles and starts its first
 dwell. Hold ``test_mode`` low in functional use. In scan test it bypasses the
 reset synchronizers, so each reset then acts straight from its pin.
