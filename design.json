@@ -91,12 +91,12 @@
       "+test=formats_hd +seed=3",
       "+test=formats_sd +seed=4",
       "+test=histogram +seed=5",
-      "+test=monitor +seed=6",
+      "+test=monitor,idle_input,stopped_input +seed=6",
       "+test=switching +seed=7",
       "+test=ppm_fast +seed=8",
       "+test=ppm_slow +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11",
+      "+test=reset_sweep,det_reset_axi +seed=11",
       "+test=crystal_start +seed=12"
     ]
   },

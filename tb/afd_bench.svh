@@ -543,8 +543,8 @@
   endfunction
 
   task automatic hold_group(int group);
-    for (int k = 0; k < 2; k++)
-      channel_hold[(2 * group + k) % 8] = 1;
+    for (int k = 0; k < LANES; k++)
+      channel_hold[group_channel(group, k)] = 1;
   endtask
 
   // Pick a random start shortly ahead of a field
@@ -556,8 +556,8 @@
 
   // Start each channel of a running group at its planned start, or at a random one
   task automatic release_group(int group);
-    for (int k = 0; k < 2; k++) begin
-      int c = (2 * group + k) % 8;
+    for (int k = 0; k < LANES; k++) begin
+      int c = group_channel(group, k);
       longint phase = planned_phase[c] >= 0 ? planned_phase[c] : field_phase(source[c]);
       planned_phase[c] = -1;
       source_index[c] = phase;
@@ -602,8 +602,8 @@
     int h;
     register_model settings = started[group];
     #30000;
-    for (int k = 0; k < 2; k++) begin
-      int c = (2 * group + k) % 8;
+    for (int k = 0; k < LANES; k++) begin
+      int c = group_channel(group, k);
       if (!uncertain[c] && source[c] != null) begin
         if (dwell_phase[c] >= 0) begin
           result = run_dwell_with(source[c], dwell_phase[c], settings, first_lost[c] ? 2 : 0, skip_index[c]);

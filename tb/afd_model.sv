@@ -2,7 +2,26 @@
 
 `timescale 1ns/1ps
 
+`ifndef AFD_CH_PAR
+`define AFD_CH_PAR 2
+`endif
+
 package afd_model;
+
+  // lanes of the bench's build and the channels of each dwell group
+  localparam int LANES = `AFD_CH_PAR;
+
+  function automatic int group_channel(int group, int lane);
+    return (group * LANES + lane) % 8;
+  endfunction
+
+  // groups in one rotation, until the channel sequence wraps
+  function automatic int group_count();
+    int groups = 1;
+    while ((groups * LANES) % 8 != 0)
+      groups++;
+    return groups;
+  endfunction
 
   // format codes and line classes
   localparam int FORMATS = 8;
@@ -18,6 +37,16 @@ package afd_model;
   // line period used by the stimulus for each format code 1..8
   localparam int FORMAT_LINE[9] = '{0, 1200, 800, 1440, 960, 1200, 800, 1716, 1728};
   localparam int FORMAT_RUN[9] = '{0, 5, 5, 5, 5, 5, 5, 6, 5};
+
+  // lines of one HD frame, which is also its field
+  localparam int FRAME_LINES[9] = '{0, 750, 1125, 750, 1125, 750, 1125, 0, 0};
+
+  // peak bins of the half-line pulses of an SD vertical interval
+  localparam int HALF_LINE_LOW = 33;
+  localparam int HALF_LINE_HIGH = 37;
+
+  // hypothesis of a dwell that leaves the channel as it stands
+  localparam int NO_HYPOTHESIS = -1;
 
   localparam logic [31:0] RESET_CTRL = 32'h0000_0001;
   localparam logic [31:0] RESET_DWELL = 32'h0000_0210;
@@ -134,7 +163,7 @@ package afd_model;
       logic [15:0] word;
       word = {address[15:2], 2'b00};
       if (word == 16'h0000) return 32'h4146_4401;
-      if (word == 16'h008C) return 32'h0000_0002;
+      if (word == 16'h008C) return 32'(LANES);
       if (value.exists(word)) return value[word];
       return 32'h0;
     endfunction
@@ -185,6 +214,14 @@ package afd_model;
     int active;
     int flat;
 
+    // broadcast field timing
+    bit broadcast;
+    int field_length;
+    int vertical_length;
+    int half_line;
+    int pulse_count;
+    int equalizing_width;
+
     function new(int format_code = 0, int burst_candidate = -2, int run_length = -1);
       code = format_code;
       flat = (format_code == 0);
@@ -210,11 +247,63 @@ package afd_model;
       return run + normal_lines;
     endfunction
 
+    // Switch to broadcast timing at 27 MSPS. An SD field opens with equalizing, broad and equalizing
+    // pulses at half-line spacing, an HD frame with five broad lines. The HD lines keep the synthetic
+    // sync, broad pulse and burst, at the broadcast levels.
+    function void use_broadcast();
+      broadcast = 1;
+      flat = 0;
+      tip = 40;
+      blank = 300;
+      active = 600;
+      if (code == 7 || code == 8) begin
+        half_line = line / 2;
+        pulse_count = code == 7 ? 6 : 5;
+        equalizing_width = code == 7 ? 62 : 63;
+        broad_width = code == 7 ? 731 : 737;
+        sync_width = 127;
+        field_length = code == 7 ? 450450 : 540000;
+        vertical_length = 3 * pulse_count * half_line;
+      end else begin
+        field_length = line * FRAME_LINES[code];
+        vertical_length = run * line;
+      end
+    endfunction
+
+    function int broadcast_sample(longint index);
+      int position = int'(index % field_length);
+      int offset;
+      int pulse;
+      if (position < vertical_length) begin
+        if (code == 7 || code == 8) begin
+          pulse = position / half_line;
+          offset = position % half_line;
+          return offset < (pulse / pulse_count == 1 ? broad_width : equalizing_width) ? tip : blank;
+        end
+        return position % line < broad_width ? tip : blank;
+      end
+
+      // The last NTSC line of a field is a half line, so the field ends 858 samples after its sync.
+      offset = (position - vertical_length) % line;
+      if (offset < sync_width)
+        return tip;
+      if (candidate >= 0 && offset >= 120 && offset < 300)
+        return blank + burst_offset
+               + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * offset / 64.0));
+      if (offset < 360)
+        return blank;
+      if (offset < line - 24)
+        return active;
+      return blank;
+    endfunction
+
     function int sample(longint index);
       longint field_samples;
       int line_index;
       int position;
       int broad;
+      if (broadcast)
+        return broadcast_sample(index);
       if (flat)
         return blank;
       field_samples = longint'(line) * field_lines();
@@ -539,21 +628,38 @@ package afd_model;
     return CLASS_NONE;
   endfunction
 
+  function automatic bit half_line_bin(int bin);
+    return bin >= HALF_LINE_LOW && bin <= HALF_LINE_HIGH;
+  endfunction
+
+  // A peak on the half-line pulses of an SD vertical interval, or a complete run shorter than the template of
+  // the class (a dwell that started inside the vertical interval), gives NO_HYPOTHESIS. A longer run gives 0,
+  // and a dwell without a complete run is decided on its class.
   function automatic int hypothesis(dwell_result result, int dwell_lines, int burst_min);
-    int cls = line_class(result, dwell_lines);
+    int cls;
+    int template_run;
+    if (result.peak_count < dwell_lines / 2)
+      return 0;
+    if (half_line_bin(result.peak_bin))
+      return NO_HYPOTHESIS;
+    cls = line_class(result, dwell_lines);
+    if (cls == CLASS_NONE)
+      return 0;
+    template_run = cls == CLASS_NTSC ? 6 : 5;
+    if (result.run_length > template_run)
+      return 0;
+    if (result.run_length > 1 && result.run_length < template_run)
+      return NO_HYPOTHESIS;
     case (cls)
       CLASS_720, CLASS_1080: begin
         if (result.best_score < burst_min)
           return 0;
         if ((result.best % 2 == 1) != (cls == CLASS_1080))
           return 0;
-        if (result.run_length != 5)
-          return 0;
         return result.best + 1;
       end
-      CLASS_NTSC: return result.run_length == 6 ? 7 : 0;
-      CLASS_PAL: return result.run_length == 5 ? 8 : 0;
-      default: return 0;
+      CLASS_NTSC: return 7;
+      default: return 8;
     endcase
   endfunction
 
@@ -575,6 +681,17 @@ package afd_model;
         mark = 1;
       lane.take(source.sample(phase + i), mark);
     end
+    return lane.finish();
+  endfunction
+
+  // Run the dwell of a lane that takes a given number of samples and then stops
+  function automatic dwell_result run_stopped_dwell(video_source source, longint phase, longint taken,
+                                                    register_model settings);
+    lane_model lane = new(settings.broad_min(), settings.burst_start());
+    foreach (lane.increment[k])
+      lane.increment[k] = settings.read(16'h0020 + 16'(4 * k)) & 16'hFFFF;
+    for (longint i = 0; i < taken; i++)
+      lane.take(source.sample(phase + i));
     return lane.finish();
   endfunction
 
@@ -609,6 +726,8 @@ package afd_model;
 
     // The flags follow the HYST of the dwell that updated the channel, and hold until its next update
     function void update(int h, int hyst);
+      if (h == NO_HYPOTHESIS)
+        return;
       if (h == candidate) begin
         if (count < 15)
           count++;

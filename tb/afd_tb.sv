@@ -1624,6 +1624,937 @@ module afd_tb;
     end
   endtask
 
+  // Locked channels under watch, whose format and lock outputs must hold in every cycle
+
+  bit [7:0] lock_watch = '0;
+  int watch_format[8];
+
+  always @(dec_format or dec_locked or dec_line_lock_en or dec_burst_lock_en or lock_watch)
+    for (int c = 0; c < 8; c++)
+      if (lock_watch[c] && (dec_format[4 * c +: 4] !== 4'(watch_format[c]) || dec_locked[c] !== 1'b1
+                            || dec_line_lock_en[c] !== 1'b1 || dec_burst_lock_en[c] !== 1'b1)) begin
+        fail($sformatf("ch%0d lost its lock: dec_format %0d (expected %0d), locked %b, line %b, burst %b", c,
+                       dec_format[4 * c +: 4], watch_format[c], dec_locked[c], dec_line_lock_en[c],
+                       dec_burst_lock_en[c]));
+        lock_watch[c] = 1'b0;
+      end
+
+  function automatic string format_name(int code);
+    case (code)
+      1: return "AHD 720p30";
+      2: return "AHD 1080p30";
+      3: return "TVI 720p25";
+      4: return "TVI 1080p25";
+      5: return "CVI 720p30";
+      6: return "CVI 1080p30";
+      7: return "NTSC";
+      8: return "PAL";
+      default: return "no format";
+    endcase
+  endfunction
+
+  // Samples of the vertical intervals that lie between two sample indices, both included
+  function automatic longint vertical_samples(video_source s, longint first, longint last);
+    longint total = 0;
+    if (first < 0)
+      first = 0;
+    for (longint field = first / s.field_length; field * s.field_length <= last; field++) begin
+      longint low = field * s.field_length;
+      longint high = low + s.vertical_length - 1;
+      if (low < first)
+        low = first;
+      if (high > last)
+        high = last;
+      if (high >= low)
+        total += high - low + 1;
+    end
+    return total;
+  endfunction
+
+  // Broadcast video with the reset settings
+
+  // The bench sees a dwell start up to a few microseconds late, so the dwell's samples are known to this margin
+  localparam int START_MARGIN = 300;
+
+  // Check one dwell of a channel against the arbiter rules. A half-line peak or a complete run shorter than the
+  // template leaves the channel as it stands, and every other dwell of broadcast video of a listed format gives
+  // its format.
+  task automatic broadcast_dwell(int channel, int code, int dwell, longint first, ref int counts[4]);
+    logic [31:0] data;
+    logic [31:0] expected;
+    string kind;
+    longint length = longint'(registers.dwell_lines()) * 1728;
+    longint held;
+    bit undecided;
+    string problems = "";
+    video_source s = source[channel];
+    axi_read(16'h0040 + 16'(4 * channel), data);
+    undecided = half_line_bin(data[23:16]) || (data[26:24] > 1 && data[26:24] < FORMAT_RUN[code]);
+    state[channel].update(undecided ? NO_HYPOTHESIS : code, registers.hysteresis());
+    state[channel].peak_bin = data[23:16];
+    state[channel].run_length = data[26:24];
+    state[channel].best = data[29:27];
+    expected = state[channel].status();
+
+    // name the part of a vertical interval that the dwell holds
+    held = vertical_samples(s, first - START_MARGIN, first + length + START_MARGIN);
+    if (held == 0)
+      kind = "no vertical interval";
+    else if (vertical_samples(s, first, first + length - START_MARGIN) == s.vertical_length)
+      kind = "a whole vertical interval";
+    else
+      kind = "part of a vertical interval";
+    note($sformatf("ch%0d dwell %0d from sample %0d of its field: STATUS 0x%08h, peak bin %0d, run %0d, %s", channel,
+                   dwell, first % s.field_length, data, data[23:16], data[26:24], kind));
+    if (dwell > 4) begin
+      if (held == 0)
+        counts[0]++;
+      else
+        counts[1]++;
+      if (undecided)
+        counts[2]++;
+      if (data[26:24] != 0)
+        counts[3]++;
+    end
+
+    // Check the lock time and the arbiter's rules, and report every miss of the dwell on one line, so that
+    // the lock time is still reported after wrong decisions on every channel.
+    if (dwell >= 3 && (data[3:0] != 4'(code) || !data[4] || !data[5]
+                       || dec_format[4 * channel +: 4] !== 4'(code) || dec_locked[channel] !== 1'b1
+                       || dec_line_lock_en[channel] !== 1'b1))
+      problems = {problems, $sformatf(", not locked to %s by the end of this dwell", format_name(code))};
+    if (dwell >= 4 && (!data[6] || dec_burst_lock_en[channel] !== 1'b1))
+      problems = {problems, ", no burst lock by the end of this dwell"};
+    if (data[15:0] !== expected[15:0])
+      problems = {problems, $sformatf(", format, flags, N and C differ from 0x%08h", expected)};
+    if (data[26:24] > FORMAT_RUN[code])
+      problems = {problems, $sformatf(", run length %0d", data[26:24])};
+    if (code <= 6 && !half_line_bin(data[23:16]) && data[29:27] != 3'(code - 1))
+      problems = {problems, $sformatf(", best candidate %0d", data[29:27])};
+    if (dec_format[4 * channel +: 4] !== 4'(state[channel].format) || dec_locked[channel] !== state[channel].locked()
+        || dec_line_lock_en[channel] !== state[channel].locked() || dec_burst_lock_en[channel] !== state[channel].burst_lock())
+      problems = {problems, $sformatf(", outputs format %0d, locked %b, line %b, burst %b", dec_format[4 * channel +: 4],
+                                      dec_locked[channel], dec_line_lock_en[channel], dec_burst_lock_en[channel])};
+    if (problems != "")
+      fail($sformatf("ch%0d dwell %0d: STATUS 0x%08h%s", channel, dwell, data, problems));
+
+    // watch the outputs from the fourth dwell on
+    if (dwell == 4) begin
+      watch_format[channel] = code;
+      lock_watch[channel] = 1'b1;
+    end
+  endtask
+
+  task automatic test_broadcast(int code);
+    int groups = group_count();
+    int dwells[8] = '{default: 0};
+    longint first[8];
+    int counts[4] = '{default: 0};
+    int wanted = 8;
+    int monitor, running, group, previous;
+    bit waiting;
+    realtime change;
+
+    // every channel free-running from its own phase
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(code);
+      source[c].use_broadcast();
+      source_index[c] = $urandom_range(0, source[c].field_length - 1);
+      script[c].delete();
+    end
+    channel_hold = '{default: 0};
+
+    // +dark draws the active picture at the blanking level
+    if ($test$plusargs("dark")) begin
+      for (int c = 0; c < 8; c++)
+        source[c].active = source[c].blank;
+      note("dark picture: active video at the blanking level");
+    end
+
+    // Aim two channels so that their sixth and seventh dwells start 8,000 samples ahead of a field, because
+    // the watched dwells of an HD frame hold its vertical interval only by chance. A group's dwell takes
+    // its samples and about 180 more for its scans and result.
+    begin
+      int aimed = $urandom_range(0, 7);
+      for (int i = 0; i < 2; i++) begin
+        int c = (aimed + 3 * i) % 8;
+        int seen = 0;
+        longint elapsed = -1;
+        for (int slot = 0; elapsed < 0; slot++)
+          for (int k = 0; k < LANES; k++)
+            if (group_channel(slot % groups, k) == c) begin
+              seen++;
+              if (seen == 6 + i)
+                elapsed = 400 + longint'(slot) * (16 * 1728 + 180);
+            end
+        source_index[c] = ((source[c].field_length - 8000 - elapsed) % source[c].field_length
+                           + source[c].field_length) % source[c].field_length;
+        note($sformatf("ch%0d starts at sample %0d of its field, so that its dwell %0d starts ahead of a field",
+                       c, source_index[c], 6 + i));
+      end
+    end
+    note($sformatf("%s broadcast timing on every channel: %0d samples a line, %0d a field, vertical interval %0d",
+                   format_name(code), source[0].line, source[0].field_length, source[0].vertical_length));
+    power_on(16, 2, 16'h1000, 0);
+    expect_read(16'h008C, 32'(LANES), '1, "CONFIG against the lane count of the bench");
+
+    // follow the rotation and check every dwell as its group ends
+    read_mode(monitor, running, previous);
+    waiting = 1;
+    change = $realtime;
+    forever begin
+      bit short = 0;
+      #4000;
+      read_mode(monitor, running, group);
+      if (waiting && running) begin
+        for (int k = 0; k < LANES; k++)
+          first[group_channel(group, k)] = source_index[group_channel(group, k)];
+        waiting = 0;
+      end
+      if (group != previous) begin
+        #2000;
+        for (int k = 0; k < LANES; k++) begin
+          int c = group_channel(previous, k);
+          dwells[c]++;
+          broadcast_dwell(c, code, dwells[c], first[c], counts);
+        end
+        for (int k = 0; k < LANES; k++)
+          first[group_channel(group, k)] = source_index[group_channel(group, k)];
+        previous = group;
+        change = $realtime;
+        foreach (dwells[c])
+          short |= dwells[c] < wanted;
+        if (!short)
+          break;
+      end
+      if ($realtime - change > 3000000.0) begin
+        fail($sformatf("group %0d still running 3 ms after the last group change", group));
+        return;
+      end
+    end
+    lock_watch = '0;
+    note($sformatf("%s: dwells 5 to %0d of every channel, %0d with no vertical interval and %0d with all or part of one,",
+                   format_name(code), wanted, counts[0], counts[1]));
+    note($sformatf("%s: %0d that decided nothing (half-line peak or short run) and %0d with a complete run",
+                   format_name(code), counts[2], counts[3]));
+    if (counts[0] == 0 || counts[1] == 0)
+      fail("the watched dwells do not include both dwells with and without a vertical interval");
+  endtask
+
+  // A long dwell without a vertical interval keeps the lock
+
+  // Channel 0 carries broadcast video and is sent from chosen points, so that each of its dwells is predicted
+  // exactly. Two 40-line dwells that hold a field start lock it with HYST 1, then a 255-line dwell from 30,000
+  // samples into a field holds no vertical interval.
+  task automatic test_long_dwell(int code);
+    logic [31:0] data;
+    int finished;
+    int field;
+    longint phase;
+    dwell_result result;
+    register_model settings;
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(0);
+      script[c].delete();
+    end
+    source[0] = new(code);
+    source[0].use_broadcast();
+    field = source[0].field_length;
+    channel_hold = '{default: 0};
+    hold_group(0);
+    note($sformatf("%s broadcast timing on ch0, blanking on the other channels", format_name(code)));
+    power_on(40, 1);
+
+    for (int visit = 0; visit < 3; visit++) begin
+      phase = visit < 2 ? longint'(visit + 1) * field - 2 * source[0].line - 100 : 3 * longint'(field) + 30000;
+      wait_group_running(0, 20000);
+      planned_phase[0] = phase;
+      planned_phase[1] = 0;
+      release_group(0);
+      settings = started[0];
+      note($sformatf("ch0 dwell %0d: %0d lines from sample %0d of its field", visit + 1, settings.dwell_lines(),
+                     phase % field));
+
+      // the groups after group 0 take one line
+      axi_write(16'h0008, 32'h0101);
+      wait_group_end(finished, 20000);
+      if (finished != 0) begin
+        fail($sformatf("group %0d ended, expected group 0", finished));
+        return;
+      end
+      hold_group(0);
+      result = run_dwell_with(source[0], phase, settings, first_lost[0] ? 2 : 0);
+      note($sformatf("model: ch0 dwell %0d gives %s", visit + 1, result.text()));
+      check_group(0);
+      if (visit == 1) begin
+        if (!state[0].locked() || !state[0].burst_lock() || state[0].format != code)
+          fail($sformatf("the model has ch0 unlocked after two dwells that hold a field start: 0x%08h",
+                         state[0].status()));
+        watch_format[0] = code;
+        lock_watch[0] = 1'b1;
+        note("ch0 locked with both enables, now watched in every cycle");
+      end
+      if (visit == 2) begin
+        if (result.run_length != 0 || result.peak_bin != (FORMAT_LINE[code] - 720) >> 2)
+          fail($sformatf("the long dwell is not the intended stimulus: %s", result.text()));
+        break;
+      end
+
+      // set the next length while group 3 runs
+      run_groups(2);
+      wait_group_running(3, 2000);
+      axi_write(16'h0008, visit == 0 ? 32'h0128 : 32'h01FF);
+      run_groups(1);
+    end
+    #20000;
+    lock_watch = '0;
+    axi_read(16'h0040, data);
+    note($sformatf("ch0 after the long dwell: STATUS0 0x%08h, format %0d, C %0d, N %0d", data, data[3:0], data[15:12],
+                   data[11:8]));
+    if (data[3:0] != 4'(code) || data[15:12] != 4'(code) || data[6:4] != 3'b111)
+      fail($sformatf("ch0 did not keep %s with both enables through the long dwell", format_name(code)));
+  endtask
+
+  // An input without samples
+
+  // The idle channel's dwell ends at the slot limit, and the rotation goes on. Every other channel carries
+  // 1080p30 lines. The sync separator misses the first sync after a restart that falls outside a sync pulse,
+  // so a one-line dwell holds no line interval from most start phases, and the dwells take two lines. A start
+  // in the burst slices the rest of that line low, up to the next sync, so BROAD_MIN stands above that width
+  // and the pulse is not taken for a run of one.
+  task automatic idle_trial(int lane);
+    int groups = group_count();
+    int group = $urandom_range(0, groups - 1);
+    int idle = group_channel(group, lane);
+    int rounds = 2;
+    int ends[8] = '{default: 0};
+    int monitor, running, current, previous;
+    int h;
+    logic [31:0] cycles_before, cycles_after, samples_before, samples_after;
+    longint slots;
+    realtime change;
+    dwell_result result;
+    for (int c = 0; c < 8; c++) begin
+      if (c == idle)
+        source[c] = null;
+      else
+        source[c] = new(HD_SET[c], -2, 0);
+      source_index[c] = $urandom_range(0, 5000);
+      script[c].delete();
+    end
+    channel_hold = '{default: 0};
+    note($sformatf("ch%0d idle from reset on, timed in lane %0d of group %0d of %0d", idle, lane, group, groups));
+    power_on(2, 1, 16'h0200);
+    axi_write(16'h000C, 32'h0000_0300);
+    take_first_settings();
+    expect_read(16'h008C, 32'(LANES), '1, "CONFIG against the lane count of the bench");
+    for (int c = 0; c < 8; c++)
+      if (c != idle) begin
+        h = expected_h(source[c], registers, result);
+        if (h != source[c].code)
+          fail($sformatf("ch%0d: format %0d gives H %0d in a %0d-line dwell", c, source[c].code, h,
+                         registers.dwell_lines()));
+      end
+
+    // check the dwell from every eighth start phase of a line, since the rotation meets any of them
+    for (int i = 0; i < 2; i++)
+      for (int phase = 0; phase < FORMAT_LINE[HD_SET[i]]; phase += 8) begin
+        video_source lines = new(HD_SET[i], -2, 0);
+        dwell_result other = run_dwell_with(lines, phase, registers);
+        if (other.peak_bin != 20 || other.run_length != 0 || other.best != HD_SET[i] - 1
+            || hypothesis(other, registers.dwell_lines(), registers.burst_min()) != HD_SET[i])
+          fail($sformatf("format %0d from phase %0d: %s", HD_SET[i], phase, other.text()));
+      end
+
+    // every group must end in turn, the idle one included
+    read_mode(monitor, running, previous);
+    change = $realtime;
+    forever begin
+      bit short = 0;
+      #4000;
+      read_mode(monitor, running, current);
+      if (current != previous) begin
+        started[current] = registers.copy();
+        if (current != (previous + 1) % groups)
+          fail($sformatf("group %0d followed group %0d", current, previous));
+        ends[previous]++;
+        #2000;
+        for (int k = 0; k < LANES; k++) begin
+          int c = group_channel(previous, k);
+          if (c == idle) begin
+            h = 0;
+            result = new();
+          end else begin
+            h = expected_h(source[c], started[previous], result);
+          end
+          state[c].update(h, started[previous].hysteresis());
+          state[c].peak_bin = result.peak_bin;
+          state[c].run_length = result.run_length;
+          state[c].best = result.best;
+          idle_status(c, $sformatf("group %0d end %0d", previous, ends[previous]));
+        end
+        previous = current;
+        change = $realtime;
+        for (int g = 0; g < groups; g++)
+          short |= ends[g] < rounds;
+        if (!short)
+          break;
+      end
+      if ($realtime - change > 1000000.0) begin
+        fail($sformatf("rotation stopped at group %0d (dwell running %0d) with ch%0d idle", current, running, idle));
+        return;
+      end
+    end
+    note($sformatf("every group ended %0d times with ch%0d idle", rounds, idle));
+    for (int c = 0; c < 8; c++)
+      if (c == idle ? dec_locked[c] !== 1'b0 || dec_format[4 * c +: 4] !== 0
+                    : dec_locked[c] !== 1'b1 || dec_format[4 * c +: 4] !== 4'(source[c].code))
+        fail($sformatf("ch%0d: dec_format %0d, locked %b", c, dec_format[4 * c +: 4], dec_locked[c]));
+
+    // stop with the group ahead of the idle one, then run the idle group's dwell alone
+    wait_group_running((group + groups - 1) % groups, 2000);
+    axi_write(16'h0004, 32'h0);
+    wait_dwell_stopped();
+    axi_read(16'h0088, cycles_before);
+    axi_read(16'h0084, samples_before);
+    axi_write(16'h0004, 32'h1);
+    wait_group_running(group, 200);
+    axi_write(16'h0004, 32'h0);
+    wait_dwell_stopped();
+    axi_read(16'h0088, cycles_after);
+    axi_read(16'h0084, samples_after);
+    slots = longint'(registers.dwell_lines()) * 1836;
+    note($sformatf("idle group %0d: DWELL_CYCLES rose by %0d (slot limit %0d slots, %0d cycles), LANE_SAMPLES by %0d",
+                   group, cycles_after - cycles_before, slots, 3 * slots, samples_after - samples_before));
+    if (cycles_after - cycles_before < 3 * slots - 3 || cycles_after - cycles_before > 3 * slots + 3)
+      fail($sformatf("the idle group's dwell ran %0d cycles, expected %0d slots of 3 cycles", cycles_after - cycles_before,
+                     slots));
+    if (samples_after - samples_before != 32'((LANES - 1) * 1728 * registers.dwell_lines()))
+      fail($sformatf("LANE_SAMPLES rose by %0d over the idle group's dwell, expected %0d from the other lanes",
+                     samples_after - samples_before, (LANES - 1) * 1728 * registers.dwell_lines()));
+    axi_write(16'h0004, 32'h1);
+  endtask
+
+  // Compare STATUS and the outputs of a channel with the model in one line, so that a wrong decision on
+  // every channel still leaves room in the error count for a stopped rotation
+  task automatic idle_status(int channel, string when);
+    logic [31:0] data;
+    axi_read(16'h0040 + 16'(4 * channel), data);
+    if (data !== state[channel].status() || dec_format[4 * channel +: 4] !== 4'(state[channel].format)
+        || dec_locked[channel] !== state[channel].locked() || dec_line_lock_en[channel] !== state[channel].locked()
+        || dec_burst_lock_en[channel] !== state[channel].burst_lock())
+      fail($sformatf("%s: ch%0d STATUS 0x%08h, format %0d, locked %b, line %b, burst %b, expected 0x%08h, %0d, %b, %b, %b",
+                     when, channel, data, dec_format[4 * channel +: 4], dec_locked[channel], dec_line_lock_en[channel],
+                     dec_burst_lock_en[channel], state[channel].status(), state[channel].format, state[channel].locked(),
+                     state[channel].locked(), state[channel].burst_lock()));
+  endtask
+
+  task automatic wait_dwell_stopped();
+    int monitor, running, group;
+    for (int i = 0; i < 400; i++) begin
+      read_mode(monitor, running, group);
+      if (!running)
+        return;
+      #2000;
+    end
+    fail("dwell still running 800 us after CTRL.ENABLE was cleared");
+  endtask
+
+  task automatic test_idle_input();
+    for (int lane = 0; lane < LANES; lane++)
+      idle_trial(lane);
+  endtask
+
+  // An input that stops in mid-dwell
+
+  // slots that a lane waits after its last sample before it stops
+  localparam longint GAP_SLOTS = 131072;
+
+  // channel of an ending group whose dwell result the test gives, and that result
+  int given_channel = -1;
+  dwell_result given_result;
+
+  // Apply the model to a group that has reported and compare its channels. Every channel but the given one
+  // carries lines without a vertical interval, whose dwell result does not depend on the start phase.
+  task automatic stopped_group_end(int group, string when);
+    for (int k = 0; k < LANES; k++) begin
+      int c = group_channel(group, k);
+      dwell_result result;
+      int h;
+      if (c == given_channel) begin
+        result = given_result;
+        h = hypothesis(result, registers.dwell_lines(), registers.burst_min());
+        note($sformatf("model: ch%0d gives H %0d (%s)", c, h, result.text()));
+      end else begin
+        h = expected_h(source[c], registers, result);
+      end
+      state[c].update(h, registers.hysteresis());
+      state[c].peak_bin = result.peak_bin;
+      state[c].run_length = result.run_length;
+      state[c].best = result.best;
+      idle_status(c, $sformatf("%s, group %0d end", when, group));
+    end
+    given_channel = -1;
+  endtask
+
+  // Check every group that ends, in rotation order, until the wanted group is running
+  task automatic follow_until(int wanted, string when);
+    int monitor, running, group, previous;
+    realtime limit = $realtime + 3000000.0;
+    read_mode(monitor, running, previous);
+    while (!running || previous != wanted) begin
+      #4000;
+      read_mode(monitor, running, group);
+      if (group != previous) begin
+        if (group != (previous + 1) % group_count())
+          fail($sformatf("%s: group %0d followed group %0d", when, group, previous));
+        #2000;
+        stopped_group_end(previous, when);
+        previous = group;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s: group %0d not running within 3 ms", when, wanted));
+        return;
+      end
+    end
+  endtask
+
+  // Check the next group ends, in rotation order
+  task automatic follow_ends(int count, string when);
+    int monitor, running, group, previous;
+    realtime change = $realtime;
+    read_mode(monitor, running, previous);
+    while (count > 0) begin
+      #4000;
+      read_mode(monitor, running, group);
+      if (group != previous) begin
+        if (group != (previous + 1) % group_count())
+          fail($sformatf("%s: group %0d followed group %0d", when, group, previous));
+        #2000;
+        stopped_group_end(previous, when);
+        previous = group;
+        change = $realtime;
+        count--;
+      end
+      if ($realtime - change > 1000000.0) begin
+        fail($sformatf("%s: rotation stopped at group %0d (dwell running %0d)", when, group, running));
+        return;
+      end
+    end
+  endtask
+
+  // Clear CTRL.ENABLE while a group runs and wait until it has reported, so that the next dwell starts at a
+  // known write and the counters stand still around it
+  task automatic stop_after(int group, string when);
+    int monitor, running, current;
+    realtime limit;
+    axi_write(16'h0004, 32'h0);
+    limit = $realtime + 1000000.0;
+    forever begin
+      #2000;
+      read_mode(monitor, running, current);
+      if (!running && current == (group + 1) % group_count())
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: group %0d did not report and stop after CTRL.ENABLE was cleared", when, group));
+        return;
+      end
+    end
+    #2000;
+    stopped_group_end(group, when);
+  endtask
+
+  task automatic read_counters(output logic [31:0] cycles, output logic [31:0] samples);
+    axi_read(16'h0088, cycles);
+    axi_read(16'h0084, samples);
+  endtask
+
+  // The first limit from the other side. The rotation stands before the group, and the dwell starts between
+  // the two ends of the CTRL.ENABLE write. The channel of one lane is held, then sent so that its first sample
+  // is taken 16 slots or more, and by the bench's timing at most about 30, ahead of DWELL_LINES * 1836 slots.
+  // An entry is written at the next rising edge of smp_clk, seen through three synchronizer stages (at most
+  // 4 det_clk cycles) and taken at the lane's next slot (at most 3 cycles), so it is taken within
+  // SMP/2 + 7 cycles of being driven. The lane must not stop, and must take all of its samples.
+  task automatic first_sample_trial(int group, int lane);
+    int c = group_channel(group, lane);
+    int monitor, running, current;
+    longint length = longint'(registers.dwell_lines()) * 1728;
+    longint slot_limit = longint'(registers.dwell_lines()) * 1836;
+    longint phase = $urandom_range(0, FORMAT_LINE[source[c].code] - 1);
+    longint cycles, latest, measured;
+    real slot = 3.0 * pll_period;
+    realtime issued, answered, due, sent, limit;
+    logic [31:0] cycles_before, cycles_after, samples_before, samples_after;
+
+    note($sformatf("first sample late: ch%0d in lane %0d of group %0d held from the dwell start", c, lane, group));
+    channel_hold[c] = 1;
+    #2000;
+    read_counters(cycles_before, samples_before);
+
+    // start the dwell, and let the rotation stop again after it
+    issued = $realtime;
+    axi_write(16'h0004, 32'h1);
+    answered = $realtime;
+    axi_write(16'h0004, 32'h0);
+
+    // send the first sample at a falling edge of smp_clk no later than due
+    due = issued + (slot_limit - 16) * slot - smp_period / 2 - 7 * pll_period;
+    if (due - 2 * smp_period > $realtime)
+      #(due - 2 * smp_period - $realtime);
+    @(negedge smp_clk);
+    #1;
+    source_index[c] = phase;
+    channel_hold[c] = 0;
+    @(negedge smp_clk);
+    sent = $realtime;
+    latest = longint'($floor((sent + smp_period / 2 + 7 * pll_period - issued) / slot));
+    note($sformatf("ch%0d sends its first sample %0.1f ns after the dwell start write, so it is taken by slot %0d, the limit is %0d",
+                   c, sent - issued, latest, slot_limit));
+
+    limit = $realtime + 1000000.0;
+    forever begin
+      #2000;
+      read_mode(monitor, running, current);
+      if (!running && current == (group + 1) % group_count())
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("group %0d still running 1 ms after its late lane began", group));
+        return;
+      end
+    end
+    read_counters(cycles_after, samples_after);
+    cycles = cycles_after - cycles_before;
+    measured = cycles / 3 - length;
+    note($sformatf("late lane dwell: DWELL_CYCLES rose by %0d, so the first sample came at slot %0d (%0d ahead of the limit), LANE_SAMPLES by %0d",
+                   cycles, measured, slot_limit - measured, samples_after - samples_before));
+
+    // the late lane took all of its samples, after the first limit had passed
+    if (samples_after - samples_before != 32'(LANES * length))
+      fail($sformatf("LANE_SAMPLES rose by %0d over the dwell with a late first sample, expected %0d: the late lane stopped",
+                     samples_after - samples_before, LANES * length));
+    if (cycles <= 3 * slot_limit)
+      fail($sformatf("the dwell with a late first sample ran %0d cycles, not past the limit of %0d slots", cycles,
+                     slot_limit));
+    if (cycles > 3 * (latest + length + 1) + 3)
+      fail($sformatf("the dwell with a late first sample ran %0d cycles, at most %0d once the lane had its samples",
+                     cycles, 3 * (latest + length + 1) + 3));
+    if (measured < slot_limit - 48)
+      fail($sformatf("the first sample came %0d slots ahead of the limit, not shortly before it", slot_limit - measured));
+
+    given_channel = c;
+    given_result = run_dwell_with(source[c], phase, registers);
+    stopped_group_end(group, "first sample late");
+  endtask
+
+  // The gap limit. The channel of one lane carries 720p30 lines and is sent into the dwell, so that a sample
+  // waits at the lane's first slot and the lane takes one sample a slot. It stops about 2.5 lines into the
+  // dwell. The lane's part of the dwell must end 131,072 slots after its last sample, and the rotation must go
+  // on by itself. LANE_SAMPLES gives the samples that the lane took, which the bench's timing bounds.
+  task automatic gap_trial(int group, int lane);
+    int c = group_channel(group, lane);
+    int monitor, running, current;
+    longint length = longint'(registers.dwell_lines()) * 1728;
+    longint slot_limit = longint'(registers.dwell_lines()) * 1836;
+    longint last, taken, fewest, most, cycles, low, high;
+    real slot = 3.0 * pll_period;
+    realtime issued, answered, stopped, earliest, latest, running_seen, stopped_seen, start, limit;
+    logic [31:0] cycles_before, cycles_after, samples_before, samples_after;
+    video_source saved[8];
+
+    source[c] = new(1, -2, 0);
+    source_index[c] = $urandom_range(0, 5000);
+    note($sformatf("input stops: ch%0d in lane %0d of group %0d carries AHD 720p30 lines into the dwell", c, lane,
+                   group));
+    #2000;
+    read_counters(cycles_before, samples_before);
+    issued = $realtime;
+    axi_write(16'h0004, 32'h1);
+    answered = $realtime;
+
+    // drive the last sample at a falling edge of smp_clk
+    #(3000 * smp_period);
+    @(negedge smp_clk);
+    #1;
+    channel_hold[c] = 1;
+    last = source_index[c] - 1;
+    stopped = $realtime - 1;
+
+    // The last sample is taken SMP/2 + 2 to 7 cycles after it is driven. The lane stops 131,072 slots later,
+    // within that slot, and the dwell leaves MODE.running within 2 cycles.
+    earliest = stopped + smp_period / 2 + 2 * pll_period + GAP_SLOTS * slot;
+    latest = stopped + smp_period / 2 + 12 * pll_period + GAP_SLOTS * slot;
+    note($sformatf("ch%0d sent its last sample %0.1f ns after the dwell start write; its lane must stop from %0.1f to %0.1f ns",
+                   c, stopped - issued, earliest, latest));
+
+    // Quiet the other inputs once the other lanes have their samples, which shortens the run. No other lane is
+    // bound then, so the stopping lane waits the same.
+    #((length - 3000) * smp_period + 20000);
+    saved = source;
+    for (int x = 0; x < 8; x++)
+      source[x] = null;
+    #((slot_limit - length) * slot + 50000);
+    read_mode(monitor, running, current);
+    if (!running || current != group)
+      fail($sformatf("group %0d ended at the first limit, although ch%0d had sent samples", group, c));
+    #(earliest - 20000 - $realtime);
+    source = saved;
+    running_seen = $realtime;
+    read_mode(monitor, running, current);
+    if (!running || current != group)
+      fail($sformatf("group %0d ended more than 20 us before ch%0d's lane was due to stop", group, c));
+
+    // poll MODE back to back: the dwell ends after the start of the last read that sees it running, and before
+    // the end of the first that does not
+    forever begin
+      start = $realtime;
+      read_mode(monitor, running, current);
+      if (!running || current != group)
+        break;
+      running_seen = start;
+      if ($realtime > latest + 20000) begin
+        fail($sformatf("group %0d still running 20 us after ch%0d's lane was due to stop", group, c));
+        return;
+      end
+    end
+    stopped_seen = $realtime;
+
+    // The scans start 32 cycles after the dwell ends and take 256 bins, so the counters stand still long enough
+    // for these reads. MODE then shows whether the next dwell had begun.
+    read_counters(cycles_after, samples_after);
+    read_mode(monitor, running, current);
+    if (running && current != group)
+      fail("the next dwell began before the counters of the stopped dwell were read");
+    note($sformatf("group %0d ended from %0.1f to %0.1f ns, %0.1f to %0.1f ns after ch%0d's last sample (131,072 slots are %0.1f ns)",
+                   group, running_seen, stopped_seen, running_seen - stopped, stopped_seen - stopped, c, GAP_SLOTS * slot));
+    if (stopped_seen < earliest || running_seen > latest)
+      fail($sformatf("ch%0d's lane stopped from %0.1f to %0.1f ns after its last sample, expected %0.1f to %0.1f ns",
+                     c, running_seen - stopped, stopped_seen - stopped, earliest - stopped, latest - stopped));
+
+    // The lane took its samples in slots 0 to N - 1 (one slot later at most, since a slot of 3 pll_clk cycles
+    // is 54 ppm shorter than a sample) and stopped 131,072 slots after its last one.
+    taken = (samples_after - samples_before) - (LANES - 1) * length;
+    fewest = longint'($floor((stopped - answered - 2 * slot) / smp_period)) + 1;
+    most = longint'($floor((stopped - issued + smp_period / 2 + 5 * pll_period) / smp_period)) + 1;
+    cycles = cycles_after - cycles_before;
+    low = 3 * (taken + GAP_SLOTS) - 3;
+    high = 3 * (taken + GAP_SLOTS + 1) + 3;
+    note($sformatf("ch%0d's lane took %0d samples (the bench's timing gives %0d to %0d), DWELL_CYCLES rose by %0d (%0d to %0d)",
+                   c, taken, fewest, most, cycles, low, high));
+    if (taken < fewest || taken > most || taken >= length)
+      fail($sformatf("LANE_SAMPLES gives %0d samples to ch%0d's lane, expected %0d to %0d", taken, c, fewest, most));
+    if (cycles < low || cycles > high)
+      fail($sformatf("the dwell with a stopped input ran %0d cycles, expected %0d to %0d for %0d samples and %0d slots",
+                     cycles, low, high, taken, GAP_SLOTS));
+
+    // the rotation goes on, and the lane reports the samples it took
+    limit = $realtime + 100000.0;
+    while (!running || current != (group + 1) % group_count()) begin
+      #1000;
+      read_mode(monitor, running, current);
+      if ($realtime > limit) begin
+        fail($sformatf("group %0d did not start within 100 us of the stopped dwell's end", (group + 1) % group_count()));
+        break;
+      end
+    end
+    given_channel = c;
+    given_result = run_stopped_dwell(source[c], last - taken + 1, taken, registers);
+    stopped_group_end(group, "input stopped in mid-dwell");
+    source[c] = new(HD_SET[c], -2, 0);
+    channel_hold[c] = 0;
+  endtask
+
+  task automatic test_stopped_input();
+    int groups = group_count();
+    int group = $urandom_range(0, groups - 1);
+    int late = $urandom_range(0, LANES - 1);
+    int stopping = $urandom_range(0, LANES - 1);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(HD_SET[c], -2, 0);
+      source_index[c] = $urandom_range(0, 5000);
+      script[c].delete();
+    end
+    channel_hold = '{default: 0};
+    power_on(2, 1, 16'h0200);
+    axi_write(16'h000C, 32'h0000_0300);
+    take_first_settings();
+
+    // stand the rotation before the group, then run the two trials in its dwell and the next
+    follow_until((group + groups - 1) % groups, "before the trials");
+    stop_after((group + groups - 1) % groups, "before the trials");
+    first_sample_trial(group, late);
+    gap_trial((group + 1) % groups, stopping);
+
+    // one more round, and every channel detected
+    follow_ends(groups, "after the stopped input");
+    for (int c = 0; c < 8; c++)
+      if (dec_format[4 * c +: 4] !== 4'(HD_SET[c]) || dec_locked[c] !== 1'b1)
+        fail($sformatf("ch%0d after the round: dec_format %0d, locked %b, expected %0d locked", c,
+                       dec_format[4 * c +: 4], dec_locked[c], HD_SET[c]));
+  endtask
+
+  // AXI requests around a det_rst_n assertion
+
+  bit bus_watch = 0;
+  bit handshake_seen;
+  bit response_seen;
+  realtime handshake_time;
+  realtime response_time;
+  realtime assert_time;
+  realtime release_time;
+
+  // A ready or valid seen at a falling edge was raised at the rising edge half a cycle before it, and a
+  // handshake seen there completes at the rising edge after it.
+  always @(negedge axi_clk)
+    if (bus_watch) begin
+      if (det_rst_n === 1'b0 && $realtime - AXI_PERIOD / 2 > assert_time + 3 * AXI_PERIOD + 0.001
+          && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
+        fail($sformatf("ready high %0.1f ns after the det_rst_n assertion, with det_rst_n still low",
+                       $realtime - AXI_PERIOD / 2 - assert_time));
+      if (!handshake_seen && ((s_axi_arvalid && s_axi_arready === 1'b1)
+                              || (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1))) begin
+        handshake_seen = 1;
+        handshake_time = $realtime + AXI_PERIOD / 2;
+      end else if (handshake_seen && !response_seen && (s_axi_rvalid === 1'b1 || s_axi_bvalid === 1'b1)) begin
+        response_seen = 1;
+        response_time = $realtime - AXI_PERIOD / 2;
+      end
+    end
+
+  task automatic test_det_reset_axi();
+    int trials = 40;
+    int accepted_low = 0;
+    int okay_count = 0;
+    int error_count = 0;
+    int after_release = 0;
+    real latest = -1.0e9;
+    real latest_okay = -1.0e9;
+    real low_limit = 474.0;
+    power_on(16, 2, 16'h1000, 0);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = null;
+      script[c].delete();
+    end
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int kind = $urandom_range(0, 2);
+      int candidate = $urandom_range(0, 5);
+      bit write = kind == 2;
+      logic [15:0] address = kind == 0 ? 16'h0000 : kind == 1 ? 16'h0008 : 16'h0020 + 16'(4 * candidate);
+      logic [31:0] value = write ? 32'($urandom_range(0, 16'hFFFF)) : 32'h0;
+      real offset = $urandom_range(0, 6000) / 1000.0;
+      real length = $urandom_range(0, 1) ? DET_RESET_NS
+                    : DET_RESET_NS + $urandom_range(0, int'((low_limit - DET_RESET_NS) * 1000.0)) / 1000.0;
+      logic [31:0] old_value;
+      axi_result result;
+      real since, answered;
+      string side;
+      string answer;
+      string access = "read";
+
+      if (write)
+        access = "write";
+
+      // Set DWELL away from its reset value, so that a read of it shows which side of the reset served it
+      check_latency = 1;
+      axi_write(16'h0008, 32'h0000_0105);
+      old_value = registers.read(address);
+      repeat (4) @(negedge axi_clk);
+
+      // present the request 3 cycles after an edge, and assert det_rst_n 0 to 6 cycles after the same edge
+      check_latency = 0;
+      handshake_seen = 0;
+      response_seen = 0;
+      assert_time = 1.0e12;
+      release_time = 1.0e12;
+      bus_watch = 1;
+      @(negedge axi_clk);
+      fork
+        begin
+          #(offset * AXI_PERIOD);
+          det_rst_n = 0;
+          assert_time = $realtime;
+          #(length);
+          det_rst_n = 1;
+          release_time = $realtime;
+        end
+        begin
+          repeat (3) @(negedge axi_clk);
+          axi_transfer(write, address, value, 4'hF, 1, result);
+        end
+      join
+      repeat (2) @(negedge axi_clk);
+      bus_watch = 0;
+      reset_model();
+
+      // judge the answer by the side of the reset on which the request was accepted
+      since = (handshake_time - assert_time) / AXI_PERIOD;
+      answered = (response_time - assert_time) / AXI_PERIOD;
+      if (!handshake_seen || !response_seen || result.aborted) begin
+        fail($sformatf("request %0d: handshake %0d, response %0d, aborted %0d", trial, handshake_seen, response_seen,
+                       result.aborted));
+        continue;
+      end
+      if (handshake_time < assert_time) begin
+        side = "before the assertion";
+        if (result.response === OKAY && answered > 3.0 + 0.001)
+          fail($sformatf("request %0d: OKAY answer %0.2f cycles after the assertion", trial, answered));
+        if (answered < 0.0 && result.response !== OKAY)
+          fail($sformatf("request %0d: answered %b before the assertion", trial, result.response));
+        if (result.response === OKAY && !write && result.data !== old_value)
+          fail($sformatf("request %0d: OKAY read of 0x%04h gave 0x%08h, expected 0x%08h", trial, address, result.data,
+                         old_value));
+      end else if (handshake_time <= release_time) begin
+        side = "with det_rst_n low";
+        accepted_low++;
+        if (since > latest)
+          latest = since;
+        if (since > 3.0 + 0.001)
+          fail($sformatf("request %0d accepted %0.2f cycles after the assertion", trial, since));
+        if (result.response !== SLVERR)
+          fail($sformatf("request %0d accepted with det_rst_n low, answered %b", trial, result.response));
+      end else begin
+        side = "after the release";
+        after_release++;
+        if (result.response !== OKAY)
+          fail($sformatf("request %0d accepted after the release, answered %b", trial, result.response));
+        if (result.response === OKAY && !write && result.data !== registers.read(address))
+          fail($sformatf("request %0d: read of 0x%04h gave 0x%08h after the reset, expected 0x%08h", trial, address,
+                         result.data, registers.read(address)));
+        if (write)
+          registers.write(address, value, 4'hF);
+      end
+      if (result.response === SLVERR && !write && result.data !== 0)
+        fail($sformatf("request %0d: SLVERR read with data 0x%08h", trial, result.data));
+      if (result.response === OKAY) begin
+        okay_count++;
+        if (handshake_time < assert_time && answered > latest_okay)
+          latest_okay = answered;
+      end else begin
+        error_count++;
+      end
+      answer = "SLVERR";
+      if (result.response === OKAY)
+        answer = "OKAY";
+      note($sformatf("request %0d: %s 0x%04h, det_rst_n low for %0.1f ns, accepted %s at %0.2f cycles (%0.1f ns), %s at %0.2f cycles",
+                     trial, access, address, length, side, since, handshake_time - assert_time,
+                     answer, answered));
+
+      // registers after the reset
+      #2000;
+      expect_read(16'h0008, RESET_DWELL, '1, "DWELL after det_rst_n");
+      if (write)
+        expect_read(address, registers.read(address), '1, "NCO_INC after a write across det_rst_n");
+    end
+    check_latency = 1;
+    note($sformatf("%0d requests across det_rst_n: %0d accepted with det_rst_n low, the latest %0.2f axi_clk cycles (%0.1f ns) after the assertion",
+                   trials, accepted_low, latest, latest * AXI_PERIOD));
+    note($sformatf("%0d OKAY, %0d SLVERR, %0d accepted after the release", okay_count, error_count, after_release));
+    if (latest_okay > -1.0e8)
+      note($sformatf("latest OKAY answer to a request accepted before the assertion: %0.2f cycles after it", latest_okay));
+    else
+      note("no request accepted before the assertion got an OKAY answer");
+  endtask
+
   // Test selection
 
   // A run names one test or a list separated by commas, and runs them in that order
@@ -1633,6 +2564,7 @@ module afd_tb;
 
   initial begin
     int start;
+    int lanes;
     #1;
     note($sformatf("test %s seed %0d pll_clk %0.3f ns", test_name, seed, pll_period));
     start = 0;
@@ -1644,11 +2576,40 @@ module afd_tb;
     foreach (tests[i])
       if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
                              "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
-                             "monitor_power", "shift_power"})) begin
+                             "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi"})
+          && broadcast_code(tests[i]) == 0 && long_dwell_code(tests[i]) == 0) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
       end
+
+    // A run for another lane count must not run on this build
+    if ($value$plusargs("ch_par=%d", lanes) && lanes != LANES) begin
+      fail($sformatf("+ch_par=%0d on a bench built with CH_PAR %0d", lanes, LANES));
+      finish_bench();
+    end
   end
+
+  function automatic int broadcast_code(string name);
+    case (name)
+      "broadcast_ahd720": return 1;
+      "broadcast_ahd1080": return 2;
+      "broadcast_tvi720": return 3;
+      "broadcast_tvi1080": return 4;
+      "broadcast_cvi720": return 5;
+      "broadcast_cvi1080": return 6;
+      "broadcast_ntsc": return 7;
+      "broadcast_pal": return 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int long_dwell_code(string name);
+    case (name)
+      "long_dwell_hd": return 4;
+      "long_dwell_pal": return 8;
+      default: return 0;
+    endcase
+  endfunction
 
   // Wait for the turn of a test; returns 0 when the run does not name it
   task automatic take_turn(string name, output bit mine);
@@ -1817,6 +2778,51 @@ module afd_tb;
       test_shift_power();
       end_turn();
     end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("idle_input", mine);
+    if (mine) begin
+      test_idle_input();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("stopped_input", mine);
+    if (mine) begin
+      test_stopped_input();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("det_reset_axi", mine);
+    if (mine) begin
+      test_det_reset_axi();
+      end_turn();
+    end
+  end
+
+  // Each broadcast and long-dwell test names its format
+  initial begin
+    #2;
+    foreach (tests[i])
+      if (broadcast_code(tests[i]) != 0 || long_dwell_code(tests[i]) != 0) begin
+        while (turn != i)
+          @(turn_changed);
+        if (broadcast_code(tests[i]) != 0)
+          test_broadcast(broadcast_code(tests[i]));
+        else
+          test_long_dwell(long_dwell_code(tests[i]));
+        end_turn();
+      end
   end
 
 endmodule
