@@ -405,8 +405,8 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETLIST := $(BUILD)/final/afd.v
 SCAN_CHAINS := $(BUILD)/scan/chains.txt
 SIGNOFF_CHECKS := xprop-rtl xprop-netlist xprop-self-test sram-ports sram-self-test scan-shift scan-self-test clock-tree clock-self-test clock-leg-self-test \
-  floorplan floorplan-self-test switch-rtl switch-netlist switch-netlist-timed switch-timed-self-test views-compare views-self-test power-modes gating gating-faults \
-  signoff
+  floorplan floorplan-self-test bench-long switch-rtl switch-netlist switch-netlist-timed switch-timed-self-test views-compare views-self-test \
+  power-modes gating gating-faults signoff
 .PHONY: $(foreach check,$(SIGNOFF_CHECKS),check-$(check))
 
 signoff: final views
@@ -520,6 +520,10 @@ check-floorplan:
 
 check-floorplan-self-test: $(BUILD)/place/afd.odb
 	tests/check_floorplan_faults.sh $(BUILD)/place/afd.def $(CHECK_DIR)/floorplan-faults
+
+# Run the bench runs that are too long for the sign-off set
+check-bench-long:
+	AFD_BUILD=$(CHECK_DIR)/bench-long scripts/run_bench.sh --long
 
 # Switch the clock source at random phases, on the RTL and on the final netlist
 # The netlist run measures det_clk at the output net of the det_clk test mux,

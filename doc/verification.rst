@@ -297,6 +297,22 @@ decide.
 
 One RTL run with seed 3 took 7.3 s.
 
+On the final netlist the bench runs twice more with the routed delays, once
+with the late delays of ss and once with the early delays of ff
+(``make check-switch-netlist-timed``). A layout session for each corner
+writes the delay file from the final database and that corner's parasitics
+(``scripts/write_sdf.tcl``), and ``scripts/check_switch_timed.sh`` runs the
+bench with the kit's timed cell models and judges it. The run fails on a
+phase under 6.1 ns, a bench error, a cell without delays other than fill,
+tap, decap, diode and tie cells, a clamped delay on an output that drives a
+net, or a timing-check violation outside the first stages of the
+synchronizers and the scheduler registers that take the FIFO head, whose
+captures are used only once the synchronized pointer has passed them. The
+SRAM models are timed at their pins from the typical views, the same at both
+corners. ``make check-switch-timed-self-test`` gives the PLL leg's enable a
+9 ns clock-to-output in a copy of the ss delay file and sees the run fail.
+Each corner takes about ten minutes.
+
 Project checks
 --------------
 
