@@ -249,14 +249,25 @@ module hyp_arbiter #(
     new_burst = new_locked && (5'(new_count) >= 5'(hyst) + 5'd1);
   end
 
-  // Keep each channel's state behind its own clock gate, opened in reset so
-  // that a simulator that starts with the reset already low clears it.
+  // Keep each channel's state behind clock gates of its own, opened in reset
+  // so that a simulator that starts with the reset already low clears it. The
+  // decision has a gate apart from the measurements, since a dwell that gives
+  // no hypothesis leaves it as it stands and updates only the measurements.
   for (genvar n = 0; n < CHANNELS; n++) begin : g_channel
+    logic decision_gclk;
+
     clk_gate u_gate (
       .clk         (clk),
       .enable      ((h_valid && h_channel == 3'(n)) || !rst_n),
       .test_enable (scan_en),
       .gclk        (channel_gclk[n])
+    );
+
+    clk_gate u_decision_gate (
+      .clk         (clk),
+      .enable      ((h_valid && h_channel == 3'(n) && !h_no_decision) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (decision_gclk)
     );
 
     logic [3:0] format_q;
@@ -268,27 +279,28 @@ module hyp_arbiter #(
     logic [2:0] run_q;
     logic [2:0] best_q;
 
-    always_ff @(posedge channel_gclk[n] or negedge rst_n) begin
+    always_ff @(posedge decision_gclk or negedge rst_n) begin
       if (!rst_n) begin
         format_q <= '0;
         candidate_q <= '0;
         count_q <= '0;
         locked_q <= 1'b0;
         burst_q <= 1'b0;
+      end else begin
+        format_q <= new_format;
+        candidate_q <= new_candidate;
+        count_q <= new_count;
+        locked_q <= new_locked;
+        burst_q <= new_burst;
+      end
+    end
+
+    always_ff @(posedge channel_gclk[n] or negedge rst_n) begin
+      if (!rst_n) begin
         peak_bin_q <= '0;
         run_q <= '0;
         best_q <= '0;
       end else begin
-        // A dwell on the half-line pulses of a vertical interval, or one that
-        // began inside it, leaves the decision as it stands and reports only
-        // its measurements.
-        if (!h_no_decision) begin
-          format_q <= new_format;
-          candidate_q <= new_candidate;
-          count_q <= new_count;
-          locked_q <= new_locked;
-          burst_q <= new_burst;
-        end
         peak_bin_q <= h_peak_bin;
         if (!h_mon) begin
           run_q <= h_run;
