@@ -206,7 +206,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
   global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire tree_hub_gate
-  global tree_spare_gates tree_trunk_gate
+  global tree_spare_gates tree_trunk_gate tree_gate_split_sinks tree_gate_split_spread
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -250,6 +250,44 @@ proc build_det_clk_tree {root_pin} {
       lappend ::tree_sram_gates [list [$gate getName] "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
     }
   }
+
+  # Split each large gate whose registers lie far apart between it and a copy with the same enable
+  # One gate over a wide spread needs a buffer and two levels of leaves below it and ends late, as a correlator
+  # gate's 946 registers did in two clusters 200 um apart, so each half along the longer side gets a gate of its own.
+  set split_gates {}
+  foreach gate $register_gates {
+    lappend split_gates $gate
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set gated {}
+    foreach iterm [$gate_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend gated [list $iterm {*}[tree_point $iterm]]
+      }
+    }
+    lassign [tree_extent $gated] xmin ymin xmax ymax
+    set spread [expr {($xmax - $xmin + $ymax - $ymin) / double($dbu)}]
+    if {[llength $gated] < $tree_gate_split_sinks || $spread < $tree_gate_split_spread} {
+      continue
+    }
+    set halves [tree_split $gated [expr {int(ceil([llength $gated] / 2.0))}] 1e9]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+    foreach term {CLK GATE SCE} {
+      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$gate_net getName]_split]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach item [lindex $halves 1] {
+      tree_move [lindex $item 0] $clone_net
+    }
+    lassign [tree_legal_point [tree_centroid [lindex $halves 1]]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    $clone setDoNotTouch [$gate isDoNotTouch]
+    lappend split_gates $clone
+    puts [format "tree: %s split, %d of its %d sinks over %.0f um moved to %s" [$gate getName] \
+      [llength [lindex $halves 1]] [llength $gated] $spread [$clone getName]]
+  }
+  set register_gates $split_gates
 
   # Put leaf buffers on the ungated sinks
   set leaves [tree_leaves det_tree_root $sinks $root_net $tree_leaf_master $tree_leaf_count $tree_leaf_span]

@@ -103,6 +103,9 @@ set tree_spare_gates spare_*_gate
 set tree_region_count 24
 set tree_region_span 1000
 set tree_trunk_gate_sinks 100
+# Gates with at least this many registers over a spread wider than this (um, width plus height) are split in two
+set tree_gate_split_sinks 500
+set tree_gate_split_spread 1500
 set tree_trunk_gate_wire 1000
 set tree_main_roots 3
 set tree_gate_region_count 8
