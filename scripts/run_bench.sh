@@ -34,6 +34,7 @@ long_runs=(
   "+test=long_dwell_pal +seed=30"
   "+test=long_dwell_hd +seed=31"
   "+test=idle_input +seed=32 +ch_par=3"
+  "+test=stopped_input +seed=35 +ch_par=3"
   "+test=broadcast_ahd1080 +seed=33 +dark +timeout_us=90000"
   "+test=broadcast_tvi720 +seed=34 +dark +timeout_us=90000"
 )

@@ -534,6 +534,25 @@
     return cached_h[key];
   endfunction
 
+  // Hypothesis of a monitor dwell on a channel's source, which must not depend on the dwell's start
+  function automatic int monitor_h(int channel, register_model settings);
+    int h = 0;
+    video_source s = source[channel];
+    longint step;
+    if (s == null)
+      return 0;
+    step = (s.broadcast ? longint'(s.field_length) : longint'(s.line) * s.field_lines()) / 4 + 37;
+    for (int j = 0; j < 4; j++) begin
+      int other = monitor_hypothesis(run_dwell_with(s, j * step, settings), settings.dwell_lines(),
+                                     state[channel].format);
+      if (j == 0)
+        h = other;
+      else if (other != h)
+        fail($sformatf("monitor dwell on ch%0d gives H %0d from one start and %0d from another", channel, h, other));
+    end
+    return h;
+  endfunction
+
   // Lines that an aligned dwell needs: up to 140 samples ahead of the sync before a field, the field,
   // and the burst gate after the next normal sync
   function automatic int aligned_lines(video_source s);

@@ -663,6 +663,19 @@ package afd_model;
     endcase
   endfunction
 
+  // A monitor dwell measures no run. A low peak count gives 0 and a half-line peak NO_HYPOTHESIS, as in
+  // acquisition, and otherwise the current format stands where the peak bin's class is that of its
+  // resolution and family.
+  function automatic int monitor_hypothesis(dwell_result result, int dwell_lines, int format);
+    int cls;
+    if (result.peak_count < dwell_lines / 2)
+      return 0;
+    if (half_line_bin(result.peak_bin))
+      return NO_HYPOTHESIS;
+    cls = line_class(result, dwell_lines);
+    return cls != CLASS_NONE && cls == format_class(format) ? format : 0;
+  endfunction
+
   // Run a dwell with every lane setting taken from a register copy. Where skip_index is given, that sample
   // is skipped by the FIFO and the one after it arrives marked SKIPPED.
   function automatic dwell_result run_dwell_with(video_source source, longint phase, register_model settings,

@@ -682,7 +682,7 @@ module afd_tb;
       end
     end
     #5000;
-    state[monitored].update(state[monitored].format, hyst);
+    state[monitored].update(monitor_h(monitored, registers), hyst);
     axi_read(16'h0040 + 16'(4 * monitored), data);
     state[monitored].peak_bin = data[23:16];
     state[monitored].run_length = data[26:24];
@@ -1036,7 +1036,7 @@ module afd_tb;
       end
       #10000;
     end
-    state[channel].update(state[channel].format, registers.hysteresis());
+    state[channel].update(monitor_h(channel, registers), registers.hysteresis());
     state[channel].peak_bin = data[23:16];
     check_status(channel, when);
   endtask
@@ -1459,7 +1459,7 @@ module afd_tb;
       end
       #10000;
     end
-    state[channel].update(state[channel].format, registers.hysteresis());
+    state[channel].update(monitor_h(channel, registers), registers.hysteresis());
     state[channel].peak_bin = data[23:16];
     state[channel].run_length = data[26:24];
     state[channel].best = data[29:27];
@@ -2164,17 +2164,37 @@ module afd_tb;
     stopped_group_end(group, when);
   endtask
 
+  // Periods of pll_clk and smp_clk as the simulator runs them. Each half period is rounded to the time
+  // precision, which over 131,072 slots moves the end of a dwell by hundreds of nanoseconds.
+  real run_cycle;
+  real run_sample;
+
+  task automatic clock_period(bit sample_clock, int edges, output real period);
+    realtime first;
+    if (sample_clock)
+      @(posedge smp_clk);
+    else
+      @(posedge pll_clk);
+    first = $realtime;
+    repeat (edges)
+      if (sample_clock)
+        @(posedge smp_clk);
+      else
+        @(posedge pll_clk);
+    period = ($realtime - first) / edges;
+  endtask
+
   task automatic read_counters(output logic [31:0] cycles, output logic [31:0] samples);
     axi_read(16'h0088, cycles);
     axi_read(16'h0084, samples);
   endtask
 
-  // The first limit from the other side. The rotation stands before the group, and the dwell starts between
-  // the two ends of the CTRL.ENABLE write. The channel of one lane is held, then sent so that its first sample
-  // is taken 16 slots or more, and by the bench's timing at most about 30, ahead of DWELL_LINES * 1836 slots.
-  // An entry is written at the next rising edge of smp_clk, seen through three synchronizer stages (at most
-  // 4 det_clk cycles) and taken at the lane's next slot (at most 3 cycles), so it is taken within
-  // SMP/2 + 7 cycles of being driven. The lane must not stop, and must take all of its samples.
+  // A first sample shortly before the no-sample limit. The rotation stands before the group, so the dwell
+  // starts between the two ends of the CTRL.ENABLE write. One channel is held and then sent so that its first
+  // sample is taken 16 to about 30 slots ahead of DWELL_LINES * 1836 slots. An entry is written at the next
+  // rising edge of smp_clk, seen through three synchronizer stages (at most 4 det_clk cycles) and taken at the
+  // lane's next slot (at most 3 cycles), so an empty FIFO's first sample is taken within half a sample period
+  // and 7 cycles of being driven. The lane must go on and take all of its samples.
   task automatic first_sample_trial(int group, int lane);
     int c = group_channel(group, lane);
     int monitor, running, current;
@@ -2182,7 +2202,7 @@ module afd_tb;
     longint slot_limit = longint'(registers.dwell_lines()) * 1836;
     longint phase = $urandom_range(0, FORMAT_LINE[source[c].code] - 1);
     longint cycles, latest, measured;
-    real slot = 3.0 * pll_period;
+    real slot = 3.0 * run_cycle;
     realtime issued, answered, due, sent, limit;
     logic [31:0] cycles_before, cycles_after, samples_before, samples_after;
 
@@ -2198,16 +2218,16 @@ module afd_tb;
     axi_write(16'h0004, 32'h0);
 
     // send the first sample at a falling edge of smp_clk no later than due
-    due = issued + (slot_limit - 16) * slot - smp_period / 2 - 7 * pll_period;
-    if (due - 2 * smp_period > $realtime)
-      #(due - 2 * smp_period - $realtime);
+    due = issued + (slot_limit - 16) * slot - run_sample / 2 - 7 * run_cycle;
+    if (due - 2 * run_sample > $realtime)
+      #(due - 2 * run_sample - $realtime);
     @(negedge smp_clk);
     #1;
     source_index[c] = phase;
     channel_hold[c] = 0;
     @(negedge smp_clk);
     sent = $realtime;
-    latest = longint'($floor((sent + smp_period / 2 + 7 * pll_period - issued) / slot));
+    latest = longint'($floor((sent + run_sample / 2 + 7 * run_cycle - issued) / slot));
     note($sformatf("ch%0d sends its first sample %0.1f ns after the dwell start write, so it is taken by slot %0d, the limit is %0d",
                    c, sent - issued, latest, slot_limit));
 
@@ -2246,17 +2266,20 @@ module afd_tb;
     stopped_group_end(group, "first sample late");
   endtask
 
-  // The gap limit. The channel of one lane carries 720p30 lines and is sent into the dwell, so that a sample
-  // waits at the lane's first slot and the lane takes one sample a slot. It stops about 2.5 lines into the
-  // dwell. The lane's part of the dwell must end 131,072 slots after its last sample, and the rotation must go
-  // on by itself. LANE_SAMPLES gives the samples that the lane took, which the bench's timing bounds.
+  // An input that stops about 2.5 lines into the dwell. It carries 720p30 lines into the dwell, so a sample
+  // waits at the lane's first slot and the lane takes one a slot. Its part of the dwell must end 131,072 slots
+  // after its last sample, and the rotation must go on by itself. LANE_SAMPLES gives the samples that the lane
+  // took, within the bounds of the bench's own timing. The entries that arrive while the dwell is set up (2 at
+  // most, since the set-up takes under two slots) stay queued, because the lane takes them at the rate they
+  // arrive. So the last sample is taken from half a sample period and 2 cycles to half a sample period,
+  // 7 cycles and 2 slots after it is driven.
   task automatic gap_trial(int group, int lane);
     int c = group_channel(group, lane);
     int monitor, running, current;
     longint length = longint'(registers.dwell_lines()) * 1728;
     longint slot_limit = longint'(registers.dwell_lines()) * 1836;
     longint last, taken, fewest, most, cycles, low, high;
-    real slot = 3.0 * pll_period;
+    real slot = 3.0 * run_cycle;
     realtime issued, answered, stopped, earliest, latest, running_seen, stopped_seen, start, limit;
     logic [31:0] cycles_before, cycles_after, samples_before, samples_after;
     video_source saved[8];
@@ -2272,23 +2295,22 @@ module afd_tb;
     answered = $realtime;
 
     // drive the last sample at a falling edge of smp_clk
-    #(3000 * smp_period);
+    #(3000 * run_sample);
     @(negedge smp_clk);
     #1;
     channel_hold[c] = 1;
     last = source_index[c] - 1;
     stopped = $realtime - 1;
 
-    // The last sample is taken SMP/2 + 2 to 7 cycles after it is driven. The lane stops 131,072 slots later,
-    // within that slot, and the dwell leaves MODE.running within 2 cycles.
-    earliest = stopped + smp_period / 2 + 2 * pll_period + GAP_SLOTS * slot;
-    latest = stopped + smp_period / 2 + 12 * pll_period + GAP_SLOTS * slot;
+    // stop 131,072 slots after the slot of the last sample, and leave MODE.running within 2 cycles
+    earliest = stopped + run_sample / 2 + 2 * run_cycle + GAP_SLOTS * slot;
+    latest = stopped + run_sample / 2 + 12 * run_cycle + 2 * slot + GAP_SLOTS * slot;
     note($sformatf("ch%0d sent its last sample %0.1f ns after the dwell start write; its lane must stop from %0.1f to %0.1f ns",
                    c, stopped - issued, earliest, latest));
 
-    // Quiet the other inputs once the other lanes have their samples, which shortens the run. No other lane is
-    // bound then, so the stopping lane waits the same.
-    #((length - 3000) * smp_period + 20000);
+    // Quiet the other inputs once the other lanes have their samples, to shorten the run. No other lane is
+    // bound then.
+    #((length - 3000) * run_sample + 20000);
     saved = source;
     for (int x = 0; x < 8; x++)
       source[x] = null;
@@ -2330,11 +2352,10 @@ module afd_tb;
       fail($sformatf("ch%0d's lane stopped from %0.1f to %0.1f ns after its last sample, expected %0.1f to %0.1f ns",
                      c, running_seen - stopped, stopped_seen - stopped, earliest - stopped, latest - stopped));
 
-    // The lane took its samples in slots 0 to N - 1 (one slot later at most, since a slot of 3 pll_clk cycles
-    // is 54 ppm shorter than a sample) and stopped 131,072 slots after its last one.
+    // take samples in slots 0 to N - 1 (one later where the FIFO ran empty once), then wait 131,072 slots
     taken = (samples_after - samples_before) - (LANES - 1) * length;
-    fewest = longint'($floor((stopped - answered - 2 * slot) / smp_period)) + 1;
-    most = longint'($floor((stopped - issued + smp_period / 2 + 5 * pll_period) / smp_period)) + 1;
+    fewest = longint'($floor((stopped - answered - 2 * slot) / run_sample)) + 1;
+    most = longint'($floor((stopped - issued + run_sample / 2 + 5 * run_cycle) / run_sample)) + 1;
     cycles = cycles_after - cycles_before;
     low = 3 * (taken + GAP_SLOTS) - 3;
     high = 3 * (taken + GAP_SLOTS + 1) + 3;
@@ -2374,6 +2395,17 @@ module afd_tb;
       script[c].delete();
     end
     channel_hold = '{default: 0};
+
+    // Time the clocks. Three pll_clk cycles and a sample period must agree to well within a slot over a
+    // dwell, so that a lane that keeps pace with its input misses one slot at most.
+    fork
+      clock_period(0, 1200, run_cycle);
+      clock_period(1, 400, run_sample);
+    join
+    note($sformatf("pll_clk runs at %0.6f ns and smp_clk at %0.6f ns", run_cycle, run_sample));
+    if (3 * run_cycle > run_sample * 1.0001 || 3 * run_cycle < run_sample * 0.9999)
+      fail($sformatf("three pll_clk cycles of %0.6f ns differ from the sample period %0.6f ns by more than 100 ppm",
+                     run_cycle, run_sample));
     power_on(2, 1, 16'h0200);
     axi_write(16'h000C, 32'h0000_0300);
     take_first_settings();
