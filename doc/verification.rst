@@ -46,12 +46,10 @@ Runs
 Every run starts from a power-on reset of all three domains and issues its
 first AXI request in the first ``axi_clk`` cycle after the resets end. Every
 AXI response is checked against the 48-cycle latency limit outside clock
-switches and resets. The twelve runs must stay under 40 s together, because
-the gate-level and mutant checks repeat them. Wall times are from one run of
-``scripts/run_bench.sh`` on this revision's RTL on the shared build machine
-(12 runs, 30.4 s in all, with other jobs on the machine at a load average of
-about 6). At heavier loads within the hour before, the runs took up to 45.6 s
-(42.5 s for the previous revision's runs), so expect that spread.
+switches and resets. The gate-level and mutant checks repeat the twelve runs,
+so they are kept short. Wall times are from one run of
+``scripts/run_bench.sh`` on the RTL of the release 1.4 candidate on the
+build machine (12 runs, 83.9 s in all, with a layout run beside it).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +66,7 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        write goes first), responses held off by the master for 1 to 9 cycles.
        Then the directed test: a ``SKIPPED`` entry inside an open gate of
        lane 1, and a register write in the cycle of a dwell start (see below).
-     - 0.8
+     - 1.4
    * - workload
      - 2
      - One rotation of 1080p sources on all channels with exact STATUS and
@@ -76,7 +74,7 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        ``DWELL_CYCLES`` give ``FIGURE lane_samples_per_kcycle``, which must be
        at least 333. A round trip to the crystal with no dwell running must
        still show in ``MODE``. This run gives the activity for power.
-     - 2.5
+     - 3.8
    * - formats_hd
      - 3
      - The six HD formats on every channel, each dwell predicted exactly from
@@ -89,13 +87,15 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        burst rides 96 codes above blanking. Over the whole cycles of a gate
        the offset cancels only if every table entry has its exact sign, so a
        wrong sign raises the scores of the wrong candidates.
-     - 5.5
+     - 12.3
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
-       must give no decision (no burst, wrong burst resolution, run of 4 or
-       6, flat, burst below ``BURST_MIN``) and two that must
-     - 4.2
+       must give no decision (no burst, wrong burst resolution, flat, burst
+       below ``BURST_MIN`` or a run of 6 on PAL, each giving format 0, and a
+       run of 4 on HD or of 5 on NTSC, which gives no hypothesis and keeps
+       the format) and two that must
+     - 9.8
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -105,14 +105,20 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 1.7
-   * - monitor
+     - 5.7
+   * - monitor,idle_input,stopped_input
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
        no counts, AXI reads of the monitored level histogram meet the
        latency limit, a monitor dwell keeps the format and writes no slicer
-       event, and the rotation restarts with the aborted group
-     - 1.8
+       event, and the rotation restarts with the aborted group. Then one
+       channel without samples, in lane 0 and in lane 1: the rotation goes
+       on, the other channels lock, and the idle dwell ends at
+       ``DWELL_LINES * 1836`` slots and gives no format. Then a channel
+       whose samples stop in mid-dwell: its lane stops 131,072 slots after
+       the last sample, and a lane whose first sample comes shortly before
+       the first limit does not stop.
+     - 21.4
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -120,18 +126,18 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 3.5
+     - 7.7
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
        (the switching run has every group at that offset), then 1.2 ms on the
        crystal, which must give ``SKIPPED`` entries and no ``LOST`` entry
-     - 1.7
+     - 3.5
    * - ppm_slow
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 2.4
+     - 4.0
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -139,14 +145,19 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 3.2
-   * - reset_sweep
+     - 8.0
+   * - reset_sweep,det_reset_axi
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
        a lost request), and ``smp_rst_n`` and ``det_rst_n`` at ten offsets
-       across a FIFO pointer transfer (no stale sample counted)
-     - 0.5
+       across a FIFO pointer transfer (no stale sample counted). Then 40
+       requests from 3 ``axi_clk`` cycles before to 3 after ``det_rst_n``
+       asserts, at its minimum length or up to 474 ns: a request accepted in
+       reset gets SLVERR (data 0), none is accepted more than 3 cycles after
+       the assertion, and the run prints how many were accepted in reset and
+       the latest acceptance.
+     - 1.1
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of line
@@ -156,9 +167,56 @@ about 6). At heavier loads within the hour before, the runs took up to 45.6 s
        value of ``MON_CH``), one-line monitor dwells until the count ``N``
        stands at 15, the move to ``pll_clk``, two groups, and a second entry
        to monitor on channel 3
-     - 2.6
+     - 5.2
 
 The design review lists the run that covers each of its findings.
+
+Long runs
+---------
+
+``scripts/run_bench.sh --long`` runs the tests that take about a minute each
+and so stand outside the twelve sign-off runs; ``make check-bench-long`` runs
+them in ``make signoff``. A run with ``+ch_par=3`` uses a bench built at
+``CH_PAR`` 3 from a copy of the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Run
+     - Seed
+     - What it checks
+   * - broadcast_pal, broadcast_ntsc, broadcast_ahd720, broadcast_ahd1080,
+       broadcast_tvi720, broadcast_tvi1080, broadcast_cvi720,
+       broadcast_cvi1080
+     - 21 to 28
+     - Broadcast field timing of the format on all eight channels, each
+       free-running from its own phase, at the reset settings. PAL and NTSC
+       carry their equalizing and broad pulses every half line, and the HD
+       formats five broad pulses at line rate in a frame of 750 or 1,125
+       lines. Every channel must be locked by the end of its third dwell and
+       burst-locked by the end of its fourth, and must keep its format, lock
+       and enables through four more dwells, watched every cycle. Each dwell
+       is checked against the arbiter's rules.
+   * - broadcast_ntsc at ``CH_PAR`` 3
+     - 29
+     - The same with three lanes.
+   * - broadcast_ahd1080, broadcast_tvi720 with ``+dark``
+     - 33, 34
+     - The same with the active picture at the blanking level, where a dwell
+       that starts in the burst sees one broad pulse.
+   * - long_dwell_pal, long_dwell_hd
+     - 30, 31
+     - A channel locked with ``HYST`` 1 keeps its lock and both enables
+       through a 255-line dwell that holds no vertical interval (PAL, and
+       TVI 1080p25).
+   * - idle_input, stopped_input at ``CH_PAR`` 3
+     - 32, 35
+     - The idle and stopped inputs of the monitor run, in each of the three
+       lane positions.
+
+Each broadcast run takes about 70 s in Verilator, and the set about 15
+minutes.
 
 The directed test checks two single events that the other runs meet only by
 chance, each against the model:
