@@ -212,8 +212,8 @@ them in ``make signoff``. A run with ``+ch_par=3`` uses a bench built at
        TVI 1080p25).
    * - idle_input, stopped_input at ``CH_PAR`` 3
      - 32, 35
-     - The idle and stopped inputs of the monitor run, in each of the three
-       lane positions.
+     - The idle input of the monitor run in each of the three lane
+       positions, and the stopped input in one lane that the seed picks.
 
 Each broadcast run takes about 70 s in Verilator, and the set about 15
 minutes.
