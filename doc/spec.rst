@@ -477,6 +477,8 @@ Unit (gate)                  Registers                                 Enable
 ============================ ========================================= ==========================================
 scheduler (slip)             slip counters of the eight channels       a marked entry popped, or reset
 scheduler (count, per lane)  remaining samples and done flag           dwell load or a lane sample, or reset
+arbiter (measured, per ch.)  peak bin, run length and best candidate   a result of the channel, or reset
+arbiter (decision, per ch.)  format, candidate, count and flags        a result that gives a hypothesis, or reset
 register interface           request and answer holds                  request; answer pending
 AXI slave (four gates)       request and response holds, both sides    handshake or transfer in flight
 sample FIFO (16 per FIFO)    one entry each                            its write slot
@@ -649,7 +651,7 @@ det_clk tree
 ``det_clk`` must reach every register and SRAM clock pin 3.0 to 3.6 ns after
 ``pll_clk`` or ``xtal_clk`` at the slow corner, with no more than 0.6 ns
 between the earliest and the latest of them. These are about 7,600 clock
-pins, 16 of them on the SRAMs. 30 clock gates stand in front of registers,
+pins, 16 of them on the SRAMs. 38 clock gates stand in front of registers,
 and 16 in front of the SRAM clock pins, one at each pin. The two correlator gates clock 946 registers each. A gate's own input
 is reached 0.6 to 1.5 ns before its registers, since the gate and its buffers
 stand between them, so the window is held at the registers. The farthest registers are the north line-histogram
@@ -681,7 +683,12 @@ from a region driver), so each gate with 100 registers or more gets a trunk of
 its own, and so does a smaller gate whose registers lie far enough apart to
 need two levels, or one level over more than 1,000 um of leaf wire. Those
 gates are ``sdlclkp_4`` cells, since the lane 0 correlator's registers,
-behind an ``sdlclkp_2``, routed 7 ps over the window (run s24). The other
+behind an ``sdlclkp_2``, routed 7 ps over the window (run s24). A gate with
+500 registers or more whose registers spread over more than 1,500 um (width
+plus height) is first split: a copy with the same enable and test enable
+takes the half along the longer side, and each half gets its own trunk. The
+lane 1 correlator's registers were placed in two clusters 200 um apart
+(trial t31), and behind one gate they routed 0.18 ns over the window. The other
 small gates share one trunk to the middle of the die, where short chains end
 directly on their inputs, in regions of up to eight gates within 600 um.
 These gates drive their leaves straight, so they are ``sdlclkp_4`` cells.
