@@ -112,6 +112,9 @@ for {set round 0} {$round < 3 && [llength $logic_points] + [llength $flop_points
 if {[llength $logic_points] + [llength $flop_points] > 0} {
   error "place: spares leave registers out of reach"
 }
+lassign [spare_prune $registers [llength $spare_logic_cells] $spare_logic_reach $spare_flop_reach $spare_prune_margin] \
+  pruned pruned_cells
+puts "place: $pruned spare groups ($pruned_cells cells) removed, since other groups reach all their registers"
 foreach net [$block getNets] {
   if {[regexp {^spare_.*_tie_(lo|hi)$} [$net getName]]} {
     $net setDoNotTouch 1

@@ -434,3 +434,144 @@ proc spare_uncovered {registers logic_count logic_reach flop_reach} {
   }
   return [list $logic_missing $flop_missing]
 }
+
+# Remove the spare groups that other groups make redundant
+# A later round adds whole groups for a few registers, and the greedy cover can leave a group whose registers all
+# reach another one. A group goes when every register that reaches it also reaches another group that stays (two
+# flops of its clock for a flop group), within the reach less a margin, since legalizing can still move the cells.
+# Groups with the fewest registers are tried first.
+proc spare_prune {registers logic_count logic_reach flop_reach margin} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set members [dict create]
+  set logic_points [dict create]
+  set flop_points [dict create]
+  set flop_domain [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set point [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
+    if {[regexp {^(spare_logic[0-9]+)_([0-9]+|tie)$} [$inst getName] -> group index]} {
+      dict lappend members $group $inst
+      if {$index ne "tie"} {
+        dict lappend logic_points $group $point
+      }
+    } elseif {[regexp {^(spare_([a-z]+_clk)[0-9]+)_(flop[0-9]+|gate|tie)$} [$inst getName] -> group domain part]} {
+      dict lappend members $group $inst
+      dict set flop_domain $group $domain
+      if {[string match flop* $part]} {
+        dict lappend flop_points $group $point
+      }
+    }
+  }
+
+  # Find for every register the groups within reach and within the reach less the margin
+  set reach_of [dict create]
+  set depend [dict create]
+  set index 0
+  foreach register $registers {
+    lassign $register x y domain
+    set near {}
+    set firm {}
+    dict for {group points} $logic_points {
+      if {[llength $points] < $logic_count} {
+        continue
+      }
+      set far 0.0
+      foreach point $points {
+        lassign $point px py
+        set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+        if {$far > $logic_reach} {
+          break
+        }
+      }
+      if {$far <= $logic_reach} {
+        lappend near $group
+        dict lappend depend $group $index
+      }
+      if {$far <= $logic_reach - $margin} {
+        lappend firm $group
+      }
+    }
+    dict for {group points} $flop_points {
+      if {[dict get $flop_domain $group] ne $domain} {
+        continue
+      }
+      set count 0
+      set firm_count 0
+      foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance <= $flop_reach} {
+          incr count
+        }
+        if {$distance <= $flop_reach - $margin} {
+          incr firm_count
+        }
+      }
+      if {$count > 0} {
+        lappend near $group
+        dict lappend depend $group $index
+      }
+      if {$firm_count > 0} {
+        lappend firm [list $group $firm_count]
+      }
+    }
+    dict set reach_of $index $firm
+    incr index
+  }
+
+  # Try the groups, fewest registers first
+  set order {}
+  dict for {group insts} $members {
+    set count [expr {[dict exists $depend $group] ? [llength [dict get $depend $group]] : 0}]
+    lappend order [list $group $count]
+  }
+  set removed [dict create]
+  foreach item [lsort -integer -index 1 [lsort -dictionary -index 0 $order]] {
+    set group [lindex $item 0]
+    set flop_group [dict exists $flop_domain $group]
+    set keep 0
+    if {[dict exists $depend $group]} {
+      foreach index [dict get $depend $group] {
+        set others 0
+        foreach entry [dict get $reach_of $index] {
+          lassign $entry other count
+          if {$other eq $group || [dict exists $removed $other] || [dict exists $flop_domain $other] != $flop_group} {
+            continue
+          }
+          incr others [expr {$flop_group ? $count : 1}]
+        }
+        if {$others < ($flop_group ? 2 : 1)} {
+          set keep 1
+          break
+        }
+      }
+    }
+    if {!$keep} {
+      dict set removed $group 1
+    }
+  }
+
+  # Destroy the removed groups with their nets
+  set cells 0
+  dict for {group flag} $removed {
+    foreach inst [dict get $members $group] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [regexp {^spare_} [$net getName]]} {
+          set nets([$net getName]) $net
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr cells
+    }
+  }
+  foreach name [array names nets] {
+    if {[llength [$nets($name) getITerms]] == 0} {
+      $nets($name) setDoNotTouch 0
+      odb::dbNet_destroy $nets($name)
+    }
+  }
+  return [list [dict size $removed] $cells]
+}

@@ -24,6 +24,8 @@ set spare_flop_reach 200.0
 set spare_plan_margin 15.0
 set spare_spot_pitch 15.0
 set spare_spot_margin 2.0
+# Reach that a register must keep, less this (um), to another group when a redundant group is removed
+set spare_prune_margin 5.0
 
 # Clock domains by their muxes; spare gates hang on the first one's output
 set spare_clock_roots {
