@@ -68,6 +68,26 @@ proc tree_split {items count span} {
     [tree_split [lrange $sorted $left end] $count $span]]
 }
 
+# Split items in two at the widest gap along the longer side of their spread, with a fifth of them or more on
+# each side; returns {low high}
+proc tree_split_at_gap {items} {
+  lassign [tree_extent $items] xmin ymin xmax ymax
+  set axis [expr {($xmax - $xmin) >= ($ymax - $ymin) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set total [llength $sorted]
+  set first [expr {max(1, $total / 5)}]
+  set best $first
+  set best_gap -1
+  for {set index $first} {$index <= $total - $first} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best $index
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$best - 1}]] [lrange $sorted $best end]]
+}
+
 # Move a load pin onto a net
 proc tree_move {iterm net} {
   set inst [$iterm getInst]
@@ -253,7 +273,8 @@ proc build_det_clk_tree {root_pin} {
 
   # Split each large gate whose registers lie far apart between it and a copy with the same enable
   # One gate over a wide spread needs a buffer and two levels of leaves below it and ends late, as a correlator
-  # gate's 946 registers did in two clusters 200 um apart, so each half along the longer side gets a gate of its own.
+  # gate's 946 registers did in two clusters 200 um apart, so each side of the widest gap along the longer side of
+  # the spread gets a gate of its own. A split at the middle left one half across both clusters.
   set split_gates {}
   foreach gate $register_gates {
     lappend split_gates $gate
@@ -269,7 +290,7 @@ proc build_det_clk_tree {root_pin} {
     if {[llength $gated] < $tree_gate_split_sinks || $spread < $tree_gate_split_spread} {
       continue
     }
-    set halves [tree_split $gated [expr {int(ceil([llength $gated] / 2.0))}] 1e9]
+    set halves [tree_split_at_gap $gated]
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
     foreach term {CLK GATE SCE} {
       [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
