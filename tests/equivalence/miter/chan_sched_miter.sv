@@ -113,7 +113,9 @@ module chan_sched_miter #(
   // compare every register with its twin, the lane counts by lane
   for (genvar k = 0; k < CH_PAR; k++) begin : g_count
     assign count_equal[k] = reference.lane_done[k] == gated.g_count[k].done
-                         && reference.remaining[k] == gated.g_count[k].left;
+                         && reference.remaining[k] == gated.g_count[k].left
+                         && reference.g_wait[k].left == gated.g_wait[k].left
+                         && reference.starved[k] == gated.starved[k];
   end
 
   assign registers_equal = count_equal == '1

@@ -88,7 +88,8 @@ module hyp_arbiter_miter #(
                         && reference.h_candidate == gated.h_candidate
                         && reference.h_old_candidate == gated.h_old_candidate
                         && reference.h_old_count == gated.h_old_count
-                        && reference.h_old_format == gated.h_old_format;
+                        && reference.h_old_format == gated.h_old_format
+                        && reference.h_no_decision == gated.h_no_decision;
 
   // start both sides in one state with the clock low
   always_comb begin

@@ -60,6 +60,9 @@ module chan_sched_ref #(
   // every lane event of the dwell has reached its controller.
   localparam int DRAIN_CYCLES = 32;
 
+  // slots that a lane waits for its next sample (4.85 ms at 27 MSPS)
+  localparam int GAP_SLOTS = 131072;
+
   typedef enum logic [3:0] {
     CLEAR,
     IDLE,
@@ -95,6 +98,9 @@ module chan_sched_ref #(
   logic [7:0]             lines_q;
   logic [12:0]            target_lines;
   logic [18:0]            target;
+  logic [18:0]            slot_limit;
+  logic                   slot;
+  logic [CH_PAR-1:0]      starved;
   logic [2:0]             next_base;
   logic                   hist_idle;
   logic                   all_done;
@@ -117,7 +123,7 @@ module chan_sched_ref #(
   logic                   cycle_counted;
 
   assign hist_idle = (hist_busy == '0);
-  assign all_done = &lane_done;
+  assign all_done = &(lane_done | starved);
   assign running = (state == START) || (state == PREP) || (state == SIZE) || (state == LOAD) || (state == RUN);
 
   // Stop draining the group's FIFOs from the dwell start, so that a sample
@@ -288,7 +294,7 @@ module chan_sched_ref #(
     channel_take = '0;
     channel_bound = '0;
     for (int k = 0; k < CH_PAR; k++) begin
-      lane_bound[k] = lane_used[k] && (binding || (state == RUN && !lane_done[k]));
+      lane_bound[k] = lane_used[k] && (binding || (state == RUN && !lane_done[k] && !starved[k]));
       lane_take[k] = (state == RUN) && lane_bound[k] && !finishing[k] && (dwell_mon || phase == 2'(k));
       lane_head[k] = fifo_data[lane_channel[k]];
       lane_head_mark[k] = fifo_mark[lane_channel[k]];
@@ -341,6 +347,33 @@ module chan_sched_ref #(
   end
 
   assign target = {target_lines, 6'd0};
+
+  // Stop a lane that waits too long for a sample, so that an input that
+  // delivers none cannot hold the rotation. A lane without any sample of its
+  // dwell stops after 1836 slots a line (1728 + 1728 / 16), and one whose
+  // samples stop after GAP_SLOTS. A slot is a cadence round in acquisition
+  // and a cycle in monitor.
+  assign slot_limit = target + {4'd0, target[18:4]};
+  assign slot = (state == RUN) && (dwell_mon || phase == 2'd2);
+
+  for (genvar k = 0; k < CH_PAR; k++) begin : g_wait
+    logic [18:0] left;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        left <= '0;
+        starved[k] <= 1'b0;
+      end else if (state == LOAD) begin
+        left <= slot_limit;
+        starved[k] <= 1'b0;
+      end else if (lane_sample_valid[k]) begin
+        left <= 19'(GAP_SLOTS);
+      end else if (slot && !starved[k] && !lane_done[k]) begin
+        left <= left - 19'd1;
+        starved[k] <= (left == 19'd1);
+      end
+    end
+  end
 
   // Count each sample from its register, one cycle after the pop, and stop
   // popping as soon as that sample completes the dwell.

@@ -1,6 +1,6 @@
 // Hypothesis arbiter, without clock gates
-// Reference for the gating proof: rtl/hyp_arbiter.sv of release 1.0.1 (commit 30212f6). The unit has had its
-// channel gates since it was written, so each gate is replaced here by a load enable equal to its enable.
+// Reference for the gating proof: rtl/hyp_arbiter.sv of release 1.4, with each of the channel gates replaced by a
+// load enable equal to its enable.
 
 module hyp_arbiter_ref #(
   parameter int CH_PAR = 2
@@ -42,6 +42,10 @@ module hyp_arbiter_ref #(
   localparam logic [7:0] BIN_NTSC = 8'd249;
   localparam logic [7:0] BIN_PAL = 8'd252;
 
+  // half-line pulses of an SD vertical interval (NTSC bin 34, PAL bin 36)
+  localparam logic [7:0] BIN_HALF_LINE_LOW = 8'd33;
+  localparam logic [7:0] BIN_HALF_LINE_HIGH = 8'd37;
+
   // held lane results
   logic [CH_PAR-1:0]       held;
   logic [CH_PAR-1:0][7:0]  held_peak_bin;
@@ -66,6 +70,11 @@ module hyp_arbiter_ref #(
   logic                    class_1080;
   logic                    class_ntsc;
   logic                    class_pal;
+  logic                    half_line;
+  logic [2:0]              template_run;
+  logic                    run_long;
+  logic                    run_short;
+  logic                    no_decision;
   logic                    burst_ok;
   logic [3:0]              current_format;
   logic [3:0]              hypothesis;
@@ -75,6 +84,7 @@ module hyp_arbiter_ref #(
   logic [2:0]              h_channel;
   logic [3:0]              h_value;
   logic                    h_mon;
+  logic                    h_no_decision;
   logic [7:0]              h_peak_bin;
   logic [2:0]              h_run;
   logic [2:0]              h_candidate;
@@ -153,8 +163,19 @@ module hyp_arbiter_ref #(
                                || (pick_peak_bin >= BIN_720P25 - 8'd1 && pick_peak_bin <= BIN_720P25 + 8'd1));
   assign class_ntsc = peak_ok && pick_peak_bin >= BIN_NTSC - 8'd1 && pick_peak_bin <= BIN_NTSC + 8'd1;
   assign class_pal = peak_ok && pick_peak_bin >= BIN_PAL - 8'd1 && pick_peak_bin <= BIN_PAL + 8'd1;
+  assign half_line = peak_ok && pick_peak_bin >= BIN_HALF_LINE_LOW && pick_peak_bin <= BIN_HALF_LINE_HIGH;
   assign burst_ok = pick_score >= 24'(burst_min);
   assign current_format = state_format[pick_channel];
+
+  // Compare a complete vertical run with the template of the class. A dwell
+  // without one, as most dwells on broadcast video are, has run 0. A shorter
+  // run comes from a dwell that started inside the vertical interval. A run of
+  // one counts as none, because a dwell that starts in the burst of a dark HD
+  // line slices the rest of that line as one broad pulse.
+  assign template_run = class_ntsc ? 3'd6 : 3'd5;
+  assign run_long = (pick_run > template_run);
+  assign run_short = (pick_run > 3'd1) && (pick_run < template_run);
+  assign no_decision = half_line || (!dwell_mon && run_short && (class_720 || class_1080 || class_ntsc || class_pal));
 
   // form the hypothesis
   always_comb begin
@@ -166,18 +187,16 @@ module hyp_arbiter_ref #(
           || (class_pal && current_format == FMT_PAL)) begin
         hypothesis = current_format;
       end
+    end else if (run_long) begin
+      hypothesis = FMT_NONE;
     end else if (class_720 || class_1080) begin
-      if (burst_ok && pick_run == 3'd5 && pick_candidate <= 3'd5 && pick_candidate[0] == class_1080) begin
+      if (burst_ok && pick_candidate <= 3'd5 && pick_candidate[0] == class_1080) begin
         hypothesis = 4'(pick_candidate) + 4'd1;
       end
     end else if (class_ntsc) begin
-      if (pick_run == 3'd6) begin
-        hypothesis = FMT_NTSC;
-      end
+      hypothesis = FMT_NTSC;
     end else if (class_pal) begin
-      if (pick_run == 3'd5) begin
-        hypothesis = FMT_PAL;
-      end
+      hypothesis = FMT_PAL;
     end
   end
 
@@ -190,6 +209,7 @@ module hyp_arbiter_ref #(
       h_channel <= '0;
       h_value <= '0;
       h_mon <= 1'b0;
+      h_no_decision <= 1'b0;
       h_peak_bin <= '0;
       h_run <= '0;
       h_candidate <= '0;
@@ -201,6 +221,7 @@ module hyp_arbiter_ref #(
       h_channel <= pick_channel;
       h_value <= hypothesis;
       h_mon <= dwell_mon;
+      h_no_decision <= no_decision;
       h_peak_bin <= pick_peak_bin;
       h_run <= pick_run;
       h_candidate <= pick_candidate;
@@ -246,15 +267,21 @@ module hyp_arbiter_ref #(
         count_q <= '0;
         locked_q <= 1'b0;
         burst_q <= 1'b0;
-        peak_bin_q <= '0;
-        run_q <= '0;
-        best_q <= '0;
-      end else if (h_valid && h_channel == 3'(n)) begin
+      end else if (h_valid && h_channel == 3'(n) && !h_no_decision) begin
         format_q <= new_format;
         candidate_q <= new_candidate;
         count_q <= new_count;
         locked_q <= new_locked;
         burst_q <= new_burst;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        peak_bin_q <= '0;
+        run_q <= '0;
+        best_q <= '0;
+      end else if (h_valid && h_channel == 3'(n)) begin
         peak_bin_q <= h_peak_bin;
         if (!h_mon) begin
           run_q <= h_run;
