@@ -1,6 +1,7 @@
 // Channel scheduler, without clock gates
 // Reference for the gating proof: rtl/chan_sched.sv of release 1.0.1 (commit 30212f6),
-// before release 1.1 gated its registers, with only the module renamed.
+// before release 1.1 gated its registers, with the module renamed and the lanes' stop
+// counters of commit 4e6eb27 added.
 
 module chan_sched_ref #(
   parameter int CH_PAR = 2

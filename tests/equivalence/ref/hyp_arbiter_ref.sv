@@ -1,5 +1,5 @@
 // Hypothesis arbiter, without clock gates
-// Reference for the gating proof: rtl/hyp_arbiter.sv of release 1.4, with each of the channel gates replaced by a
+// Reference for the gating proof: rtl/hyp_arbiter.sv of commit 64e2c82, with each of the channel gates replaced by a
 // load enable equal to its enable.
 
 module hyp_arbiter_ref #(
