@@ -91,3 +91,13 @@ s26,signoff,not read,not read,not read,not read,not read,as s24,not read,not mea
 s27,eco,not read,not read,not read,not read,not read,"181 tracks on 161 gcell edges, 0 edges short of tracks",not run,not measured,not measured,"clean checkout of 58edd43 (register gates on trunks of their own made sdlclkp_4): tree stage 3.074-3.410 ns, skew 0.336 ns; stopped in the ECO's second pass, whose diode for a DEF antenna violation on an SRAM address pin took a name the first pass had used"
 d03,final,as s28,as s28,as s28,as s28,as s28,as s28,not run,as s28,43511,"second clean build of b54848c to the final stage at the pinned threads, in another folder: final DEF sha256 21c1825b...3497772c and GDS ef72a7a7...97b96, the same as run s28's"
 s28,signoff,1.297,2.767,2.860,0.000,0.104,"181 tracks on 161 gcell edges (met1 24, met2 145, met3 9, met4 3), 0 edges short of tracks",0,537560,43511,"clean checkout of b54848c by make signoff --record: every project check passed (19 of 19; det_clk 3.110-3.500 ns acq, 3.106-3.496 mon, skew 0.390/0.227/0.161 ns; power 81.0/55.0/69.3 mW); SIGNOFF FAIL afd, 28 passed, antenna failed on _00681_ at u_hist_line1's addr0[0] (met4 side-area ratio 724.67 against 400) despite six ECO diodes; 1,234 spares; record not committed; a second build (d03) gave the same DEF and GDS"
+d04,signoff-subset,1.285,not read,not read,0.000,0.100,"485 tracks on 402 gcell edges, 0 edges short of tracks",not run,not measured,not measured,"working-tree build of the first new RTL (arbiter rule, a shared slot limit): tree stage 3.074-3.636 ns; the sign-off command's antenna, slack, clocks and electrical checks passed, and antenna found nothing under the pending row of run s28"
+s29,checks,not read,not read,not read,not read,not read,"417 tracks on 345 gcell edges, 0 edges short of tracks",0,not measured,41828,"clean checkout of 609fc90 by make signoff --record, stopped after the timed switching run: clock tree check failed at 3.106-3.797 ns acq (skew 0.691 ns) behind 20 gate trunks; bench-long 14 of 14, switching RTL and netlist passed, timed ss 6.168/6.178 ns"
+t31,final,not read,not read,not read,not read,not read,"1,626 tracks on 977 gcell edges",0,not measured,not measured,"two gates a channel in the arbiter: tree stage 3.071-3.655 ns, routed 3.098-3.718 ns (skew 0.620 ns), lane 1 correlator in two clusters"
+t32,final,not read,not read,not read,not read,not read,"1,488 tracks on 972 gcell edges",0,not measured,41824,"t31 with the large spread gate split at the middle: tree stage 3.068-3.448 ns, routed 3.110-3.502 ns (skew 0.392 ns); final DEF sha256 1c033690...e07031c6 and GDS f2915928...e46c53bb3"
+s30,checks,not read,not read,not read,not read,not read,"1,488 tracks on 972 gcell edges",0,not measured,41824,"clean checkout of 375d777 by make signoff --record, stopped in bench-long: the same DEF and GDS as t32, clock tree check passed, floorplan check failed (1,322 spares, 3.06% of the placed instances)"
+t33,final,not read,not read,not read,not read,not read,"1,551 tracks on 1,039 gcell edges",0,not measured,41824,"spare groups made redundant removed (9 groups, 63 cells; 1,259 spares, 2.92%): routed 3.103-3.554 ns, the flow of run s31"
+t34,final,not read,not read,not read,not read,not read,as t33,not run,not measured,41824,"t33 with the split halves fed to the hub ceiling: tree stage 3.069-3.524 ns, routed 3.103-3.640 ns; taken back"
+t35,final,not read,not read,not read,not read,not read,as t33,not run,not measured,41824,"t33 with late leaves split in the ECO above 3.50 ns: second pass found them at 3.56-3.58 ns, routed 3.102-3.680 ns; taken back"
+t36,final,not read,not read,not read,not read,not read,as t33,not run,not measured,41824,"t33 with the split at the widest gap (596 and 350 registers): tree stage 3.068-3.405 ns, routed 3.111-3.478 ns acq and 3.114-3.480 ns mon (skew 0.367/0.212/0.163 ns), clock tree check passed; commit 63a323b"
+s31,signoff,1.334,2.710,4.104,0.000,0.101,"1,551 tracks on 1,039 gcell edges, 0 edges short of tracks",0,546210,44150,"clean checkout of 23e4d96 by make signoff --record, stopped in its sign-off command; the sign-off command beside it without --record: SIGNOFF FAIL afd, 29 passed, failed only record (against release 1.2's record); project checks failed: clock tree (3.103-3.554 ns), timed switching at ff (3 interconnect entries not applied), its self-test, and gating (references of the old function, mended in d0e474e); power 81.2/55.0/69.9 mW; mutants 26 of 30, 19 of 20; record not written"
