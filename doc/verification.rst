@@ -362,13 +362,17 @@ writes the delay file from the final database and that corner's parasitics
 (``scripts/write_sdf.tcl``), and ``scripts/check_switch_timed.sh`` runs the
 bench with the kit's timed cell models and judges it. The run fails on a
 phase under 6.1 ns, a bench error, a cell without delays other than fill,
-tap, decap, diode and tie cells, a clamped delay on an output that drives a
+tap, decap, diode and tie cells, a delay file entry that the simulator did
+not apply, other than a wire to an output port whose delay rounds to 0 at
+the simulation's 1 ps precision, a clamped delay on an output that drives a
 net, or a timing-check violation outside the first stages of the
 synchronizers and the scheduler registers that take the FIFO head, whose
 captures are used only once the synchronized pointer has passed them. The
 SRAM models are timed at their pins from the typical views, the same at both
-corners. ``make check-switch-timed-self-test`` gives the PLL leg's enable a
-9 ns clock-to-output in a copy of the ss delay file and sees the run fail.
+corners. ``make check-switch-timed-self-test`` gives the PLL leg's enable flop a
+6 ns clock-to-output in a copy of the ss delay file, which moves the enable
+change into the next high phase, and sees the run fail on a short phase.
+``--judge-only`` judges a simulation log again without simulating.
 Each corner takes about ten minutes.
 
 Project checks

@@ -39,9 +39,11 @@ def netlist_instances(path):
 
 
 def sdf_instances(path, pick):
-    """Return {instance: cell type} of every CELL below the top, and the delay rows with negative picked values."""
+    """Return {instance: cell type} of every CELL below the top, the delay rows with negative picked values, and
+    {output port: [[picked values] of each row]} of the wires that end on a port of the top."""
     instances = {}
     negative = []
+    port_wires = collections.defaultdict(list)
     cell_type = None
     instance = ""
     section = None
@@ -61,10 +63,14 @@ def sdf_instances(path, pick):
             if match:
                 section = match.group(1)
                 continue
+            match = re.match(r"\s*\(INTERCONNECT\s+\S+\s+([^\s.]+?)(\[\d+\])?\s+(\(.*)$", line)
+            if section == "DELAY" and match:
+                port_wires[match.group(1)].append([float(pair[pick]) for pair in
+                                                   re.findall(r"\((-?[\d.]+)::(-?[\d.]+)\)", match.group(3))])
             if section == "DELAY" and re.search(r"[(:]-\d", line):
                 values = sum(float(pair[pick]) < 0 for pair in re.findall(r"\((-?[\d.]+)::(-?[\d.]+)\)", line))
                 negative.append((instance, cell_type, line.strip(), values))
-    return instances, negative
+    return instances, negative, port_wires
 
 
 def timed_cells(paths):
@@ -90,10 +96,11 @@ parser.add_argument("--sdf", required=True)
 parser.add_argument("--models", nargs="+", required=True, help="cell models with their specify blocks")
 parser.add_argument("--macros", nargs="*", default=[], help="cells timed at their pins, with no specify block")
 parser.add_argument("--delays", choices=["min", "max"], required=True, help="the delay of each value that is simulated")
+parser.add_argument("--resolution", type=float, default=0.001, help="the simulation's time precision in ns")
 arguments = parser.parse_args()
 
 netlist = netlist_instances(arguments.netlist)
-annotated, negative = sdf_instances(arguments.sdf, 0 if arguments.delays == "min" else 1)
+annotated, negative, port_wires = sdf_instances(arguments.sdf, 0 if arguments.delays == "min" else 1)
 timed = timed_cells(arguments.models) | set(arguments.macros)
 print(f"check_sdf_coverage: {len(netlist)} instances in {arguments.netlist}, {len(annotated)} in {arguments.sdf}")
 if not netlist or not annotated:
@@ -127,6 +134,16 @@ for name, cell, row, values in negative:
     where = f"drives {net}" if net else "drives no net"
     print(f"check_sdf_coverage: negative delay on {name} ({cell}), {row}, {where}")
 print(f"check_sdf_coverage: negative delay values {sum(values for _, _, _, values in negative)}")
+
+# A wire that ends on an output port delays the whole port, so it has nothing to apply when every picked value of
+# every bit rounds to zero at the simulation's precision
+zero_ports = sorted(port for port, rows in port_wires.items()
+                    if all(row and all(abs(value) < arguments.resolution / 2 for value in row) for row in rows))
+for port in zero_ports:
+    print(f"check_sdf_coverage: wire to port {port} rounds to 0 at {arguments.resolution * 1000:g} ps, "
+          f"{len(port_wires[port])} rows")
+zero_rows = sum(len(port_wires[port]) for port in zero_ports)
+print(f"check_sdf_coverage: port wire rows without delay {zero_rows}")
 
 if strangers or mismatched or unexplained or harmful:
     fail(f"{len(strangers)} unknown and {len(mismatched)} mismatched delay file cells, "

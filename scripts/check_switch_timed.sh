@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Clock source switching on the timed final netlist
 #   scripts/check_switch_timed.sh --netlist FILE --sdf FILE --corner NAME --delays min|max --out DIR
-#     [--seed N] [--switches N] [--timeout SECONDS]
+#     [--seed N] [--switches N] [--timeout SECONDS] [--judge-only]
+# --judge-only judges the run.log and timing_checks.tsv that a simulation left in DIR, without simulating.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,6 +14,7 @@ out=""
 seed=1
 switches=""
 limit=3600
+judge_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
@@ -23,6 +25,7 @@ while [ $# -gt 0 ]; do
     --seed) seed=$2; shift 2 ;;
     --switches) switches=$2; shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
+    --judge-only) judge_only=1; shift ;;
     *) echo "check_switch_timed: unknown option $1"; echo "SWITCH TIMED FAIL"; exit 1 ;;
   esac
 done
@@ -85,15 +88,20 @@ tail -1 "$out/coverage.log" | grep -q '^SDF COVERAGE PASS$' || fail "delay file 
 plusargs=("+seed=$seed")
 [ -z "$switches" ] || plusargs+=("+switches=$switches")
 log=$out/run.log
-echo "check_switch_timed: simulating $corner, seed $seed, log $log"
-start=$(date +%s)
-timeout "$limit" tools/sim.sh timed "$list" afd_switch_tb "$scope" "$sdf" "$delays" "$out/timing_checks.tsv" "$seed" \
-  "${plusargs[@]}" > "$log" 2>&1
-status=$?
-seconds=$(($(date +%s) - start))
-echo "check_switch_timed: $corner simulation took $seconds s"
-[ $status -ne 124 ] || stop "time-out after $limit s"
-[ $status -eq 0 ] || fail "simulator exit $status"
+if [ $judge_only = 1 ]; then
+  [ -s "$log" ] && [ -f "$out/timing_checks.tsv" ] || stop "no run.log and timing_checks.tsv in $out to judge"
+  echo "check_switch_timed: judging the simulation of $corner in $log, not simulating"
+else
+  echo "check_switch_timed: simulating $corner, seed $seed, log $log"
+  start=$(date +%s)
+  timeout "$limit" tools/sim.sh timed "$list" afd_switch_tb "$scope" "$sdf" "$delays" "$out/timing_checks.tsv" "$seed" \
+    "${plusargs[@]}" > "$log" 2>&1
+  status=$?
+  seconds=$(($(date +%s) - start))
+  echo "check_switch_timed: $corner simulation took $seconds s"
+  [ $status -ne 124 ] || stop "time-out after $limit s"
+  [ $status -eq 0 ] || fail "simulator exit $status"
+fi
 grep -E "ERROR|BENCH" "$log" | head -20
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
 [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log" || fail "bench verdict '${verdict:-none}'"
@@ -138,7 +146,14 @@ expect_zero() {
 }
 expect_equal cells_matched cells
 expect_equal iopaths_applied iopaths
-expect_equal interconnects_applied interconnects
+# A wire to an output port whose delay rounds to zero at the simulation's 1 ps precision has nothing to apply
+zero_wires=$(sed -n 's/^check_sdf_coverage: port wire rows without delay \([0-9]*\)$/\1/p' "$out/coverage.log")
+if [ -z "$zero_wires" ]; then
+  fail "no count of port wires without delay in $out/coverage.log"
+elif [ "$(figure interconnects_applied)" != "$(($(figure interconnects) - zero_wires))" ]; then
+  fail "interconnects_applied $(figure interconnects_applied) against interconnects $(figure interconnects) less" \
+    "$zero_wires port wires without delay"
+fi
 expect_equal checks_applied checks
 expect_equal macros_matched macros
 expect_zero cells_not_found cells_type_mismatch interconnects_unresolved constructs_skipped parse_errors
@@ -148,7 +163,8 @@ negative=$(sed -n 's/^check_sdf_coverage: negative delay values \([0-9]*\)$/\1/p
 sram_count=$(grep -cE '^ *sky130_sram_' "$netlist")
 [ "$(figure macros)" = "$sram_count" ] || fail "$(figure macros) SRAMs timed at their pins, $sram_count in the netlist"
 echo "check_switch_timed: $corner annotation: cells $(figure cells_matched) of $(figure cells), IOPATH $(figure iopaths_applied)" \
-  "of $(figure iopaths), INTERCONNECT $(figure interconnects_applied) of $(figure interconnects)," \
+  "of $(figure iopaths), INTERCONNECT $(figure interconnects_applied) of $(figure interconnects)" \
+  "(${zero_wires:-unknown} port wires without delay)," \
   "TIMINGCHECK $(figure checks_applied) of $(figure checks), SRAMs at their pins $(figure macros_matched) of $(figure macros)," \
   "parse errors $(figure parse_errors), skipped $(figure constructs_skipped)," \
   "negative delays clamped to zero $(figure negative_delays_clamped)"

@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Timed switching check on a slowed clock mux leg
 #   tests/switch/slow_mux_leg.sh NETLIST SDF [OUT_DIR]
-# Gives the PLL leg's gate enable flop a 9 ns clock-to-output in a copy of the slow corner's delay file. The enable
-# then changes after the leg's 6.17 ns low phase has ended, inside the next high phase, so switching cuts a det_clk
-# phase short. The timed check must fail on that phase.
+# Gives the PLL leg's gate enable flop a 6 ns clock-to-output in a copy of the slow corner's delay file. The clock
+# tree clocks that flop on the leg's falling edge through delay cells, about 3.1 ns at ss (0.2 ns ahead of the det_clk
+# tree's target), so its enable then changes about 9.1 ns after the falling edge at the leg gate, inside the next high
+# phase (6.17 to 12.35 ns), and switching cuts a det_clk phase to about 3 ns. The timed check must fail on that phase.
+# A clock-to-output of 9 ns would move the change to the next falling edge, where it cuts a phase by only tens of
+# picoseconds.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,10 +17,10 @@ mkdir -p "$out"
 instance='u_clocks\.u_det_mux\.pll_en_q\[1\]\$_DFF_NN0_'
 
 # Slow the enable flop
-echo "slow_mux_leg: giving ${instance//\\/} a 9 ns clock-to-output"
+echo "slow_mux_leg: giving ${instance//\\/} a 6 ns clock-to-output"
 INSTANCE="(INSTANCE $instance)" awk '
   index($0, ENVIRON["INSTANCE"]) { inside = 1 }
-  inside && /^ *\(IOPATH CLK_N Q / { sub(/\(IOPATH CLK_N Q .*/, "(IOPATH CLK_N Q (9.0000::9.0000) (9.0000::9.0000))"); inside = 0 }
+  inside && /^ *\(IOPATH CLK_N Q / { sub(/\(IOPATH CLK_N Q .*/, "(IOPATH CLK_N Q (6.0000::6.0000) (6.0000::6.0000))"); inside = 0 }
   /^ *\(CELL *$/ { inside = 0 }
   { print }' "$sdf" > "$out/slow.sdf"
 changed=$(diff "$sdf" "$out/slow.sdf" | grep -c '^>')
