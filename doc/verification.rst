@@ -364,15 +364,20 @@ bench with the kit's timed cell models and judges it. The run fails on a
 phase under 6.1 ns, a bench error, a cell without delays other than fill,
 tap, decap, diode and tie cells, a delay file entry that the simulator did
 not apply, other than a wire to an output port whose delay rounds to 0 at
-the simulation's 1 ps precision, a clamped delay on an output that drives a
-net, or a timing-check violation outside the first stages of the
+the simulation's 1 ps precision, a negative delay that the simulator clamps
+to zero on a cell in the fan-in of the ``det_clk`` root (through the clock
+pins of registers), or one of more than 25 ps on any cell that drives a net,
+or a timing-check violation outside the first stages of the
 synchronizers and the scheduler registers that take the FIFO head, whose
 captures are used only once the synchronized pointer has passed them. The
 SRAM models are timed at their pins from the typical views, the same at both
 corners. ``make check-switch-timed-self-test`` gives the PLL leg's enable flop a
 6 ns clock-to-output in a copy of the ss delay file, which moves the enable
 change into the next high phase, and sees the run fail on a short phase.
-``--judge-only`` judges a simulation log again without simulating.
+``--judge-only`` judges a simulation log again without simulating. A clamped
+delay makes its cell that much later than the delay file, so each one is
+listed in the run's ``coverage.log``; outside the root's fan-in it moves no
+measured edge.
 Each corner takes about ten minutes.
 
 Project checks

@@ -139,6 +139,31 @@ every cell annotated (45,281 of 45,281) and 14,360 timing-check violations,
 all on the 81 synchronizer first stages, and one on a FIFO head register.
 Run s31's figures are in the table below.
 
+In run s31 the ff run failed its annotation count: the simulator applied
+125,019 of the 125,022 INTERCONNECT entries and named none of the other
+three. A top that holds only the final netlist annotates the delay file in
+2 s, and bisecting the file's INTERCONNECT rows on it found them: the wires
+to the scalar outputs ``s_axi_awready``, ``s_axi_bvalid`` and
+``s_axi_wready``, 0.4 ps each at ff (0.5 ps at ss). A wire to an output port
+delays the whole port, and 0.4 ps rounds to 0 at the simulation's 1 ps
+precision, so it has nothing to apply. The same row at 0.5 ps or 10 ps was
+applied, and a bus bit of 0.4 ps was applied as long as another bit of its
+port had a delay. The coverage script now counts the port wires whose every
+value rounds to 0, and the check expects exactly those entries to go
+unapplied. Judged again (``--judge-only``) on s31's ff log, the check passes
+with 3 such wires, and against the count of the ss delay file (0) it fails
+on the 3 entries.
+
+The self-test's 9 ns clock-to-output on the PLL leg's enable flop gave no
+short phase in s31 (6.110 ns). The clock tree clocks both leg enable flops
+through delay cells at 3.1 ns at ss, 0.2 ns ahead of the ``det_clk``
+target, so the enable changed 12.1 ns after the falling edge at the leg
+gate, next to the following falling edge, where it shortened a phase by
+63 ps (on the layout of commit 7f668dd, 0.25 ns). A 6 ns clock-to-output
+moves the change to about 9.1 ns, inside the high phase. On s31's layout the
+spoiled run then failed on high phases of 3.026 to 3.110 ns, and the
+self-test passed.
+
 Run s31
 -------
 

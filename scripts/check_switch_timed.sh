@@ -80,7 +80,7 @@ done < "$list"
 
 # Check that every timed netlist instance has delays
 python3 scripts/check_sdf_coverage.py --netlist "$netlist" --sdf "$sdf" --models "$kit/sky130_fd_sc_hd.v" \
-  --macros "${memories[@]}" --delays "$delays" > "$out/coverage.log" 2>&1
+  --macros "${memories[@]}" --delays "$delays" --root "$root" > "$out/coverage.log" 2>&1
 grep '^check_sdf_coverage: ' "$out/coverage.log" | head -30
 tail -1 "$out/coverage.log" | grep -q '^SDF COVERAGE PASS$' || fail "delay file coverage, see $out/coverage.log"
 
@@ -157,9 +157,9 @@ fi
 expect_equal checks_applied checks
 expect_equal macros_matched macros
 expect_zero cells_not_found cells_type_mismatch interconnects_unresolved constructs_skipped parse_errors
-negative=$(sed -n 's/^check_sdf_coverage: negative delay values \([0-9]*\)$/\1/p' "$out/coverage.log")
+negative=$(sed -n 's/^check_sdf_coverage: negative delay values clamped \([0-9]*\)$/\1/p' "$out/coverage.log")
 [ "$(figure negative_delays_clamped)" = "${negative:-unknown}" ] || \
-  fail "$(figure negative_delays_clamped) negative delays clamped, ${negative:-unknown} on outputs that drive no net"
+  fail "$(figure negative_delays_clamped) negative delays clamped, ${negative:-unknown} in the delay file that round to a step"
 sram_count=$(grep -cE '^ *sky130_sram_' "$netlist")
 [ "$(figure macros)" = "$sram_count" ] || fail "$(figure macros) SRAMs timed at their pins, $sram_count in the netlist"
 echo "check_switch_timed: $corner annotation: cells $(figure cells_matched) of $(figure cells), IOPATH $(figure iopaths_applied)" \
