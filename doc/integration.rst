@@ -5,22 +5,26 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s28 is a ``make signoff`` of commit b54848c
-from a clean checkout, and its views are the candidate hand-off set of
-release 1.3. That release is not signed off: s28 failed the sign-off
-command's antenna check on one SRAM address net. The signed-off hand-off set
-is still that of release 1.2 (commit 737d8b5, run s21), whose notes are in
-that commit.
+names the run that made it. Run s34 is a ``make signoff`` of commit 24bedd3
+from a clean checkout, and its views are the hand-off set of release 1.4.
 
 Release 1.1 gates every SRAM clock pin and some register groups, which
 changes what the SRAMs do in scan (see Resets and Scan shift model below) and
 the power per mode. Release 1.2 changes no port, mode or function, and takes
-2,172 cells out of synthesis. Release 1.3 changes no port, mode or function
-either. It adds 1,234 spare cells to the base layers (see Spare cells
-below), so that a later fix can be made in metal alone, and its synthesis
-builds paths 15% long, which gives acquisition more than 1 ns of setup margin
-at ss. Its ``det_clk`` tree reaches every clock pin, the spare flip-flops'
-included, at 3.106 to 3.500 ns at ss in both functional modes.
+2,172 cells out of synthesis. Release 1.3 was built and not released, and
+release 1.4 carries its changes: spare cells in the base layers (1,259 in
+release 1.4, see Spare cells below), so that a later fix can be made in
+metal alone, and a synthesis that builds paths 15% long, which gives
+acquisition more than 1 ns of setup margin at ss. Release 1.4 changes no
+port or mode, and mends two functions. A dwell is now decided on its line
+class (and its burst, for HD), so broadcast video locks with the reset
+settings, by the end of a channel's third dwell, and keeps its lock through
+dwells that hold no vertical interval. An input that delivers no samples no
+longer stops the rotation: its lane ends the dwell after ``DWELL_LINES *
+1836`` slots without a sample, or 131,072 slots after its last one. The
+Sardine-AFD interface description, sections Ports and Samples, gives
+both. Its ``det_clk`` tree reaches every clock pin, the spare flip-flops'
+included, at 3.111 to 3.480 ns at ss in both functional modes.
 
 Block and power
 ---------------
@@ -45,7 +49,7 @@ two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is at most 0.93 mV (0.051% of
+The static IR drop inside the block is at most 0.97 mV (0.054% of
 1.8 V), in acquisition. Each mode was measured on a workload of its own, with
 5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
 Your drop up to the straps adds to the block's, and both together must stay
@@ -54,13 +58,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   81.0       0.051% (0.93 mV)   test=workload, seed 2
-Monitor       55.0       0.049% (0.88 mV)   test=monitor_power, seed 13
-Scan shift    69.3       0.041% (0.73 mV)   test=shift_power, seed 14
+Acquisition   81.4       0.054% (0.97 mV)   test=workload, seed 2
+Monitor       55.1       0.049% (0.88 mV)   test=monitor_power, seed 13
+Scan shift    69.9       0.041% (0.73 mV)   test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s28. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s34. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -83,9 +87,9 @@ delays, so glitch power is not counted.
 ============= ========= ========= ======= ===== ========== ============= =====
 Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
 ============= ========= ========= ======= ===== ========== ============= =====
-Acquisition   28.8      12.1      0.1     19.0  18.1       1.5           42.3
-Monitor       10.6      4.2       0.1     7.0   6.5        0.4           41.2
-Scan shift    16.8      12.4      0.1     8.1   12.7       8.4           40.1
+Acquisition   29.7      11.6      0.1     18.9  18.3       1.8           42.3
+Monitor       10.9      4.0       0.1     7.0   6.5        0.4           41.2
+Scan shift    17.2      12.6      0.1     8.2   12.9       8.7           40.1
 ============= ========= ========= ======= ===== ========== ============= =====
 
 All figures are in mW. The last four columns add up to the mode's power. The
@@ -145,9 +149,9 @@ of your own between these clocks.
 The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers, the SRAM clock pins and the spare flip-flops, and
-the clock-gate inputs (93, 47 of them spare gates), which stand ahead of
+the clock-gate inputs (102, 47 of them spare gates), which stand ahead of
 their registers, are listed apart. The figures come from ``make views`` on
-the final layout of run s28, with every spare gate timed as enabled. The
+the final layout of run s34, with every spare gate timed as enabled. The
 SRAM clock pins rest on a typical view at every corner, so the ss and ff
 figures are estimates there.
 
@@ -155,12 +159,12 @@ figures are estimates there.
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.110 to 3.500       0.390     1.863 to 3.019       1.863 to 3.500
-acq   tt_025C_1v80   1.702 to 1.929       0.227     1.030 to 1.690       1.030 to 1.929
-acq   ff_n40C_1v95   1.136 to 1.298       0.161     0.696 to 1.146       0.696 to 1.298
-mon   ss_100C_1v60   3.106 to 3.496       0.390     1.859 to 3.015       1.859 to 3.496
-mon   tt_025C_1v80   1.704 to 1.931       0.227     1.032 to 1.692       1.032 to 1.931
-mon   ff_n40C_1v95   1.140 to 1.301       0.161     0.700 to 1.150       0.700 to 1.301
+acq   ss_100C_1v60   3.111 to 3.478       0.367     1.808 to 3.051       1.808 to 3.478
+acq   tt_025C_1v80   1.695 to 1.907       0.212     0.999 to 1.707       0.999 to 1.907
+acq   ff_n40C_1v95   1.129 to 1.292       0.163     0.675 to 1.155       0.675 to 1.292
+mon   ss_100C_1v60   3.114 to 3.480       0.367     1.811 to 3.053       1.811 to 3.480
+mon   tt_025C_1v80   1.701 to 1.913       0.212     1.005 to 1.712       1.005 to 1.913
+mon   ff_n40C_1v95   1.134 to 1.297       0.163     0.681 to 1.161       0.681 to 1.297
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -273,20 +277,20 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s28):
+(``make views`` on the final layout of run s34):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   1.166             0.514
-mon   2.660             0.514
-shift 2.777             0.514
+acq   1.738             0.384
+mon   2.611             0.384
+shift 3.282             0.514
 ===== ================= ================
 
-The sign-off command's own timing of run s28 gives a worst setup slack at
-ss_100C_1v60 of +1.297 ns in acq, +2.767 ns in mon and +2.860 ns in shift, and no scan lockup
+The sign-off command's own timing of run s34 gives a worst setup slack at
+ss_100C_1v60 of +1.783 ns in acq, +2.664 ns in mon and +3.336 ns in shift, and no scan lockup
 latch borrows time in any mode. Hold at ff_n40C_1v95 is the tighter figure,
-0.104 ns in run s28. Every timing
+0.102 ns in run s34. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -390,20 +394,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s28:
+on the safe side there. The worst difference, model less flat, in run s34:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0023  -0.0019  +0.0090  -0.0048
-acq   tt_025C_1v80   +0.0015  -0.0013  +0.0040  -0.0022
-acq   ff_n40C_1v95   +0.0005  +0.0003  +0.0021  -0.0010
-mon   ss_100C_1v60   +0.0023  -0.0019  +0.0091  -0.0049
-mon   tt_025C_1v80   +0.0015  -0.0013  +0.0040  -0.0022
-mon   ff_n40C_1v95   +0.0005  +0.0003  +0.0021  -0.0010
-shift ss_100C_1v60   +0.0015  +0.0016  +0.0099  -0.0046
-shift tt_025C_1v80   +0.0013  -0.0011  +0.0039  -0.0015
-shift ff_n40C_1v95   -0.0004  +0.0005  +0.0025  -0.0010
+acq   ss_100C_1v60   +0.0018  -0.0014  +0.0099  -0.0051
+acq   tt_025C_1v80   +0.0008  +0.0006  +0.0047  -0.0021
+acq   ff_n40C_1v95   +0.0005  -0.0005  +0.0020  -0.0014
+mon   ss_100C_1v60   +0.0018  -0.0014  +0.0099  -0.0052
+mon   tt_025C_1v80   +0.0008  +0.0006  +0.0048  -0.0021
+mon   ff_n40C_1v95   +0.0005  -0.0005  +0.0021  -0.0014
+shift ss_100C_1v60   -0.0013  +0.0015  +0.0104  -0.0048
+shift tt_025C_1v80   -0.0006  +0.0007  +0.0045  -0.0014
+shift ff_n40C_1v95   -0.0004  +0.0005  +0.0025  -0.0012
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also

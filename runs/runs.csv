@@ -101,3 +101,6 @@ t34,final,not read,not read,not read,not read,not read,as t33,not run,not measur
 t35,final,not read,not read,not read,not read,not read,as t33,not run,not measured,41824,"t33 with late leaves split in the ECO above 3.50 ns: second pass found them at 3.56-3.58 ns, routed 3.102-3.680 ns; taken back"
 t36,final,not read,not read,not read,not read,not read,as t33,not run,not measured,41824,"t33 with the split at the widest gap (596 and 350 registers): tree stage 3.068-3.405 ns, routed 3.111-3.478 ns acq and 3.114-3.480 ns mon (skew 0.367/0.212/0.163 ns), clock tree check passed; commit 63a323b"
 s31,signoff,1.334,2.710,4.104,0.000,0.101,"1,551 tracks on 1,039 gcell edges, 0 edges short of tracks",0,546210,44150,"clean checkout of 23e4d96 by make signoff --record, stopped in its sign-off command; the sign-off command beside it without --record: SIGNOFF FAIL afd, 29 passed, failed only record (against release 1.2's record); project checks failed: clock tree (3.103-3.554 ns), timed switching at ff (3 interconnect entries not applied), its self-test, and gating (references of the old function, mended in d0e474e); power 81.2/55.0/69.9 mW; mutants 26 of 30, 19 of 20; record not written"
+s32,final,not read,not read,not read,not read,not read,"1,413 tracks on 929 gcell edges, 0 edges short of tracks",0,not measured,not measured,"clean checkout of 2c3967a to the final stage (the widest-gap split of commit 63a323b): det_clk 3.111-3.478 ns acq, 3.114-3.480 mon, skew 0.367/0.212/0.163 ns, clock tree check passed; timed switching ss 6.168/6.178 ns passed, ff 6.162/6.184 ns failed coverage on negative fall delays of 14 repair inverters on driven nets, 13 of them clamped (mended in 24bedd3); final DEF sha256 bdb4ac40...dc1369106 and GDS 16d5e36e...65912a75e7"
+s33,checks,not read,not read,not read,not read,not read,as s32,not run,not measured,not measured,"clean checkout of 9fdf3eb by make signoff --record, stopped in bench-long once run s32 had shown the ff coverage miss; every check before it passed"
+s34,signoff,1.783,2.664,3.336,0.000,0.102,"1,413 tracks on 929 gcell edges, 0 edges short of tracks",0,548012,44485,"clean checkout of 24bedd3 by make signoff --record: every project check passed (23 of 23; det_clk 3.111-3.478 ns acq, 3.114-3.480 mon, skew 0.367/0.212/0.163 ns; timed switching ss 6.168/6.178 ns, ff 6.162/6.184 ns; self-test 2.922 ns); SIGNOFF PASS afd, 29 passed, record written; power 81.4/55.1/69.9 mW; mutants 26 of 30, 19 of 20; placed count 44,485 over the release target of 44,412; final DEF and GDS those of s32"
