@@ -295,6 +295,49 @@ registers, whose captures the scheduler uses only once the synchronized
 pointer has passed them. The surviving mutants are those of run s31: 6, 20,
 22 and 23 (all logic) and 103 in the scheduler (control).
 
+The release bars ran once, as ``signoff run signoff/afd.toml -j 8
+--release`` on s34's build in its checkout, brought to commit 0715f7b (the
+record of s34 committed), from 06:25 to 07:10 UTC. The sign-off command's
+lines (run r14):
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  crossings    13 of 13 items passed, 127 s
+    PASS  grid         7 of 7 items passed, 133 s
+    PASS  placement    4 of 4 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  antenna      1 of 1 items passed, 232 s
+    PASS  bench        19 of 19 items passed, 324 s
+    PASS  parasitics   3 of 3 items passed, 360 s
+    PASS  electrical   28 of 28 items passed, 363 s
+    PASS  slack        84 of 84 items passed, 369 s
+    PASS  corners      15 of 15 items passed, 398 s
+    PASS  rtl          6 of 6 items passed, 400 s
+    PASS  routing      6 of 6 items passed, 445 s
+    PASS  coverage     3 of 3 items passed, 491 s
+    PASS  clocks       27 of 27 items passed, 713 s
+    PASS  exceptions   3 of 3 items passed, 713 s
+    PASS  constrained  26 of 26 items passed, 714 s
+    PASS  sdc          33 of 33 items passed, 714 s
+    PASS  lvs          12 of 12 items passed, 1070 s
+    PASS  power        6 of 6 items passed, 1118 s
+    PASS  ir           2 of 2 items passed, 1282 s
+    PASS  macros       15 of 15 items passed, 1465 s
+    PASS  drc          3 of 3 items passed, 1783 s
+    PASS  gatesim      24 of 24 items passed, 2450 s
+    PASS  mutants      2 of 2 items passed, 2693 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS afd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The placed count, 44,485, misses the release target of 44,412 by 73, where
 run s31 placed 44,150 from the same placement. The widest-gap split came with
 more repair after the tree and at global route: 800 slew buffers against

@@ -104,3 +104,4 @@ s31,signoff,1.334,2.710,4.104,0.000,0.101,"1,551 tracks on 1,039 gcell edges, 0 
 s32,final,not read,not read,not read,not read,not read,"1,413 tracks on 929 gcell edges, 0 edges short of tracks",0,not measured,not measured,"clean checkout of 2c3967a to the final stage (the widest-gap split of commit 63a323b): det_clk 3.111-3.478 ns acq, 3.114-3.480 mon, skew 0.367/0.212/0.163 ns, clock tree check passed; timed switching ss 6.168/6.178 ns passed, ff 6.162/6.184 ns failed coverage on negative fall delays of 14 repair inverters on driven nets, 13 of them clamped (mended in 24bedd3); final DEF sha256 bdb4ac40...dc1369106 and GDS 16d5e36e...65912a75e7"
 s33,checks,not read,not read,not read,not read,not read,as s32,not run,not measured,not measured,"clean checkout of 9fdf3eb by make signoff --record, stopped in bench-long once run s32 had shown the ff coverage miss; every check before it passed"
 s34,signoff,1.783,2.664,3.336,0.000,0.102,"1,413 tracks on 929 gcell edges, 0 edges short of tracks",0,548012,44485,"clean checkout of 24bedd3 by make signoff --record: every project check passed (23 of 23; det_clk 3.111-3.478 ns acq, 3.114-3.480 mon, skew 0.367/0.212/0.163 ns; timed switching ss 6.168/6.178 ns, ff 6.162/6.184 ns; self-test 2.922 ns); SIGNOFF PASS afd, 29 passed, record written; power 81.4/55.1/69.9 mW; mutants 26 of 30, 19 of 20; placed count 44,485 over the release target of 44,412; final DEF and GDS those of s32"
+r14,release,1.783,2.664,3.336,0.000,0.102,"1,413 tracks on 929 gcell edges, 0 edges short of tracks",0,548012,44485,"signoff run --release on the build of s34 in its checkout at commit 0715f7b (s34's record committed); SIGNOFF PASS afd, 30 passed, lock and record included"
