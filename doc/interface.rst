@@ -96,16 +96,32 @@ Decisions follow the hypothesis arbiter of the specification. With broadcast
 video of a listed format and the reset settings, at ``CH_PAR`` 2 or 3, a
 channel is locked by the end of its third acquisition dwell and
 ``dec_burst_lock_en`` rises by the end of its fourth. The channel then stays
-locked, with both enables, while the input stays valid, through dwells with
-and without a vertical interval. A dwell whose peak bin lies from 33 to 37
-(the half-line pulses of an SD vertical interval), or whose complete vertical
-run of 2 or more pulses is shorter than the template of its line class (a
-dwell that starts inside the vertical interval), leaves the format, the lock
-and the enables as they are, and updates only the measurements in ``STATUS``. Any other dwell
+locked, with both enables, while the input stays valid, through dwells that
+start anywhere in the signal, with and without a vertical interval. A dwell
+whose peak bin lies from 33 to 37 (the half-line pulses of an SD vertical
+interval), whose complete vertical run of 2 or more pulses is shorter than the
+template of its line class (a dwell that starts inside the vertical interval),
+or that has an HD line class, accepted a broad pulse and failed the burst test
+(the broad lines carry no burst), leaves the format, the lock and the enables
+as they are, and updates only the measurements in ``STATUS``. Any other dwell
 that gives no format (a peak count below ``DWELL_LINES / 2`` rounded down, a
 peak bin of no line class, a failed burst test, or a complete vertical run
 longer than the template) clears the lock and both enables at once, whatever
 ``HYST`` is.
+
+The sync separator takes the blanking level again from the next pulse when a
+sample falls more than 64 codes below the sync-tip level that went with the
+last blanking sample. A dwell that starts in the last cycle of a burst, and so
+first takes the picture for the blanking level, is therefore measured
+correctly from the next sync pulse on.
+
+A shorter dwell than the reset's 16 lines holds the lock from every start only
+where every dwell without a vertical interval measures enough. SD needs
+``DWELL_LINES`` of at least 5. HD needs ``(ceil(DWELL_LINES * 1728 / L) - 2) *
+15.8 * A`` to reach ``BURST_MIN``, for lines of ``L`` samples and a burst of
+amplitude ``A`` codes. With the reset ``BURST_MIN`` and ``A`` of 64 that is
+``DWELL_LINES`` 5 for 720p30, 6 for 720p25, 3 for 1080p30 and 4 for 1080p25.
+``DWELL_LINES`` 1 holds no lock.
 
 Samples
 -------

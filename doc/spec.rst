@@ -108,7 +108,16 @@ Level tracking:
 * Blanking level ``B`` is unknown after a restart. The first sample taken 8
   samples after an accepted trailing edge sets it, and each later such sample
   ``x`` moves it by ``(x - B) >>> 3`` (arithmetic shift, truncating toward
-  minus infinity).
+  minus infinity). Each such sample also sets the tip reference ``R`` to the
+  ``T`` that it is sliced with.
+* A sample below ``R - 64`` while ``B`` is known makes ``B`` unknown again and
+  cancels a blanking sample still due, so the next accepted pulse sets ``B``
+  afresh. Such a sample also voids the line intervals before and after the
+  pulse that it falls in, as a ``LOST`` entry in that pulse and at its leading
+  edge would. A dwell that starts in the last cycle of a burst has ``T`` at a
+  shallow burst trough, slices the blanking after the burst as a pulse and
+  takes ``B`` from the picture. The next sync tip lies far below that trough,
+  and this rule then takes ``B`` from the blanking after it.
 * The slice level ``S`` is ``T + 96`` while ``B`` is unknown, and
   ``T + ((B - T) >> 1)`` once it is known, with ``B - T`` taken as 0 when
   negative.
@@ -251,8 +260,10 @@ for the channel:
 5. For an HD class, the best candidate must have a score of at least
    ``BURST_MIN`` and the resolution of the class (candidates 0, 2, 4 are 720p
    and 1, 3, 5 are 1080p). ``H`` is then the candidate's format code
-   (candidate *k* gives code *k* + 1), and 0 otherwise. For NTSC ``H`` is 7,
-   and for PAL it is 8.
+   (candidate *k* gives code *k* + 1), and 0 otherwise. A dwell whose best
+   score is below ``BURST_MIN`` but that accepted a broad pulse gives no
+   hypothesis, as in step 2, because the broad lines of an HD vertical
+   interval open no burst gate. For NTSC ``H`` is 7, and for PAL it is 8.
 
 At the end of a monitor dwell on channel ``MON_CH``, which measures no run,
 steps 1 and 2 apply as above. Otherwise ``H`` is the current format if the peak bin's class agrees
@@ -274,9 +285,26 @@ a dwell that gives ``H`` updates them:
 A channel that no dwell visits keeps its outputs.
 
 Lock time. Broadcast video of a listed format gives ``H`` equal to its format
-in every dwell except those on the half-line pulses and those that start
-inside the vertical interval, which give none. With the
-reset settings (``DWELL_LINES`` 16, ``HYST`` 2) and ``CH_PAR`` 2 or 3, the
+in every dwell, wherever it starts, except dwells on the half-line pulses,
+dwells that start inside the vertical interval and HD dwells that hold broad
+pulses and fail the burst test, which give none. This holds with the reset
+settings. A shorter dwell holds it only while every dwell without a vertical
+interval measures enough:
+
+* An SD dwell needs ``DWELL_LINES`` of at least 5. A dwell of
+  ``DWELL_LINES * 1728`` samples can lose up to three of its line intervals to
+  its start and end, since the first pulse after a start in the picture begins
+  at the front porch, and the peak count must reach ``DWELL_LINES / 2``.
+* An HD dwell on lines of ``L`` samples closes at least
+  ``ceil(DWELL_LINES * 1728 / L) - 2`` burst gates. For a burst of amplitude
+  ``A`` codes, each gate adds at least ``15.8 * A`` to the score of its
+  candidate (``64 * 127 * A / 2``, shifted right by 8, at the least favourable
+  phase). That product must reach ``BURST_MIN``. With the reset ``BURST_MIN``
+  and ``A`` of 64, it takes ``DWELL_LINES`` of at least 5 for 720p30, 6 for
+  720p25, 3 for 1080p30 and 4 for 1080p25.
+* ``DWELL_LINES`` 1 holds no lock.
+
+With the reset settings (``DWELL_LINES`` 16, ``HYST`` 2) and ``CH_PAR`` 2 or 3, the
 rotation returns to a channel within 64 lines, so four successive dwells of
 one channel lie within 208 lines. That is less than a field (262.5 or 312.5
 lines) less its vertical interval, so at most one of them holds an SD vertical

@@ -146,7 +146,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
      - 8.0
-   * - reset_sweep,det_reset_axi
+   * - reset_sweep,det_reset_axi,burst_end,short_vertical
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
@@ -156,7 +156,16 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        asserts, at its minimum length or up to 474 ns: a request accepted in
        reset gets SLVERR (data 0), none is accepted more than 3 cycles after
        the assertion, and the run prints how many were accepted in reset and
-       the latest acceptance.
+       the latest acceptance. Then burst_end: 720p30 with a bright picture and
+       a burst of amplitude 120 on every channel at the reset settings, with
+       every dwell predicted exactly from its planned start. The channels of
+       group 0 lock from three dwells in the picture, and their fourth dwells
+       start 247 and 234 samples into line 732, in the last burst cycle,
+       and run into the broad pulses. The other groups take one-line dwells.
+       The locked channels must keep their format, lock and both enables,
+       watched every cycle. Then short_vertical: the same at ``DWELL_LINES``
+       5 with 720p30 on channel 0 and 1080p30 on channel 1, whose later
+       dwells hold all five broad-pulse lines or start inside them.
      - 1.1
    * - crystal_start
      - 12
@@ -214,6 +223,17 @@ them in ``make signoff``. A run with ``+ch_par=3`` uses a bench built at
      - 32, 35
      - The idle input of the monitor run in each of the three lane
        positions, and the stopped input in one lane that the seed picks.
+   * - burst_end_sweep, and at ``CH_PAR`` 3
+     - 36, 37
+     - burst_end on all eight channels, each locked from three dwells in the
+       picture. The next four dwells of each channel start at every sample
+       from 234 to 259 of line 732 (the last two burst cycles and the
+       blanking before the picture), channel 0 first at sample 247.
+   * - short_vertical_sweep
+     - 38
+     - short_vertical on all eight channels (720p30 on the even ones, 1080p30
+       on the odd ones). Three dwells of each channel start at 24 points
+       that hold the whole vertical interval, and the fourth inside it.
 
 Each broadcast run takes about 70 s in Verilator, and the set about 15
 minutes.

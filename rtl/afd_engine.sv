@@ -84,6 +84,7 @@ module afd_engine #(
   logic [CH_PAR-1:0][2:0]  result_candidate;
   logic [CH_PAR-1:0][23:0] result_score;
   logic [CH_PAR-1:0][2:0]  result_run;
+  logic [CH_PAR-1:0]       result_broad;
 
   // histogram controller requests
   logic [3:0]        line_request;
@@ -243,7 +244,8 @@ module afd_engine #(
       .result_peak_count (result_peak_count[k]),
       .result_candidate  (result_candidate[k]),
       .result_score      (result_score[k]),
-      .result_run        (result_run[k])
+      .result_run        (result_run[k]),
+      .result_broad      (result_broad[k])
     );
 
     // feed each lane the scan of its own line histogram
@@ -265,6 +267,7 @@ module afd_engine #(
     .result_candidate  (result_candidate),
     .result_score      (result_score),
     .result_run        (result_run),
+    .result_broad      (result_broad),
     .lane_channel      (lane_channel),
     .dwell_mon         (lane_mon),
     .dwell_lines       (dwell_lines),

@@ -42,7 +42,8 @@ module afd_lane (
   output logic [15:0] result_peak_count,   // saturating
   output logic [2:0]  result_candidate,
   output logic [23:0] result_score,
-  output logic [2:0]  result_run
+  output logic [2:0]  result_run,
+  output logic        result_broad
 );
 
   // Sync separator
@@ -149,6 +150,7 @@ module afd_lane (
   // Vertical-sync matcher
 
   logic [2:0] run_length;
+  logic       broad_seen;
 
   vsync_match u_vsync_match (
     .clk            (clk),
@@ -165,7 +167,8 @@ module afd_lane (
     .event_valid    (event_valid),
     .event_index    (event_index),
     .event_byte     (event_byte),
-    .run_length     (run_length)
+    .run_length     (run_length),
+    .broad_seen     (broad_seen)
   );
 
   // Dwell result
@@ -184,6 +187,7 @@ module afd_lane (
       result_candidate <= 3'd0;
       result_score <= 24'd0;
       result_run <= 3'd0;
+      result_broad <= 1'b0;
     end else begin
       result_valid <= 1'b0;
       if (dwell_end) begin
@@ -197,6 +201,7 @@ module afd_lane (
         result_candidate <= result_mon ? 3'd0 : best_candidate;
         result_score <= result_mon ? 24'd0 : best_score;
         result_run <= result_mon ? 3'd0 : run_length;
+        result_broad <= ~result_mon & broad_seen;
       end
     end
   end

@@ -78,6 +78,7 @@ module sync_sep (
   logic [23:0] count;
   logic [9:0]  tip;
   logic [9:0]  blank;
+  logic [9:0]  blank_tip;
   logic        blank_known;
   logic        blank_armed;
   logic [3:0]  blank_wait;
@@ -162,6 +163,16 @@ module sync_sep (
   assign blank_step = blank_error >>> 3;
   assign blank_next = base_known ? 10'(blank_step + $signed({1'b0, blank})) : in_sample;
 
+  // Forget the blanking level when a sample falls more than 64 below the tip level that went with its
+  // last update. The level then came from a pulse that was not a sync pulse (a dwell that starts in the
+  // last cycles of a burst slices the blanking after it as one), and it is taken again from the next pulse.
+  // The intervals on both sides of the pulse that holds such a sample are void, as its edges may be wrong.
+  logic tip_drop;
+  logic void_now;
+
+  assign tip_drop = base_known & (({1'b0, in_sample} + 11'd64) < {1'b0, blank_tip});
+  assign void_now = lost_now | tip_drop;
+
   // Count the low samples of a pulse, saturating
   logic [12:0] width_sum;
   logic [11:0] width_next;
@@ -190,9 +201,11 @@ module sync_sep (
       have_previous <= 1'b1;
       previous_low <= low;
 
-      blank_known <= base_known | blank_due;
+      blank_known <= (base_known | blank_due) & ~tip_drop;
 
-      if (accepted) begin
+      if (tip_drop) begin
+        blank_armed <= 1'b0;
+      end else if (accepted) begin
         blank_armed <= 1'b1;
         blank_wait <= 4'd8;
       end else if (blank_due) begin
@@ -215,16 +228,17 @@ module sync_sep (
       end
 
       if (leading) begin
-        pulse_lost <= base_lost | lost_now;
-        pulse_lost_after <= lost_now;
+        pulse_lost <= base_lost | void_now;
+        pulse_lost_after <= void_now;
       end else if (base_in_pulse) begin
-        pulse_lost_after <= pulse_lost_after | lost_now;
+        pulse_lost <= pulse_lost | tip_drop;
+        pulse_lost_after <= pulse_lost_after | void_now;
       end
 
       if (accepted) begin
         lost_since_accepted <= pulse_lost_after | lost_now;
       end else begin
-        lost_since_accepted <= base_lost | lost_now;
+        lost_since_accepted <= base_lost | void_now;
       end
     end else if (in_restart) begin
       count <= 24'hFF_FFFF;
@@ -242,6 +256,7 @@ module sync_sep (
       previous_sample <= in_sample;
       if (blank_due) begin
         blank <= blank_next;
+        blank_tip <= base_tip;
       end
       if (leading) begin
         lead_count <= sample_count;

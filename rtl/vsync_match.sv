@@ -20,8 +20,9 @@ module vsync_match (
   output logic [7:0]  event_index,
   output logic [7:0]  event_byte,
 
-  // length of the last complete run of the dwell
-  output logic [2:0]  run_length
+  // length of the last complete run of the dwell, and whether the dwell held a broad pulse
+  output logic [2:0]  run_length,
+  output logic        broad_seen
 );
 
   logic dwell_mon;
@@ -55,6 +56,7 @@ module vsync_match (
   logic       in_run;
   logic [2:0] run_count;
   logic [2:0] last_run;
+  logic       any_broad;
   logic [8:0] index_used;
   logic [6:0] width_code;
 
@@ -70,6 +72,7 @@ module vsync_match (
       in_run <= 1'b0;
       run_count <= 3'd0;
       last_run <= 3'd0;
+      any_broad <= 1'b0;
     end else begin
       if (!index_used[8]) begin
         index <= index_used + 9'd1;
@@ -80,6 +83,7 @@ module vsync_match (
       event_byte <= {broad, width_code};
 
       if (broad) begin
+        any_broad <= 1'b1;
         in_run <= 1'b1;
         if (!in_run) begin
           run_count <= 3'd1;
@@ -106,8 +110,10 @@ module vsync_match (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_length <= 3'd0;
+      broad_seen <= 1'b0;
     end else if (stream_end) begin
       run_length <= last_run;
+      broad_seen <= any_broad;
     end
   end
 

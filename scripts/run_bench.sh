@@ -35,6 +35,9 @@ long_runs=(
   "+test=long_dwell_hd +seed=31"
   "+test=idle_input +seed=32 +ch_par=3"
   "+test=stopped_input +seed=35 +ch_par=3"
+  "+test=burst_end_sweep +seed=36 +timeout_us=90000"
+  "+test=burst_end_sweep +seed=37 +ch_par=3 +timeout_us=90000"
+  "+test=short_vertical_sweep +seed=38"
   "+test=broadcast_ahd1080 +seed=33 +dark +timeout_us=90000"
   "+test=broadcast_tvi720 +seed=34 +dark +timeout_us=90000"
 )

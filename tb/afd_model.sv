@@ -214,6 +214,14 @@ package afd_model;
     int active;
     int flat;
 
+    // sync edges, burst window and phase, and active picture, in samples from the leading edge
+    int sync_edge;
+    int burst_first;
+    int burst_last;
+    real burst_phase;
+    int active_first;
+    int active_end;
+
     // broadcast field timing
     bit broadcast;
     int field_length;
@@ -235,6 +243,12 @@ package afd_model;
       tip = 64;
       blank = 256;
       active = 256;
+      sync_edge = 0;
+      burst_first = 120;
+      burst_last = 300;
+      burst_phase = 0.0;
+      active_first = 360;
+      active_end = line - 24;
       if (burst_candidate != -2)
         candidate = burst_candidate;
       else if (format_code >= 1 && format_code <= 6)
@@ -270,6 +284,49 @@ package afd_model;
       end
     endfunction
 
+    // Switch to HD broadcast timing with a bright picture and a large burst that ends shortly before it.
+    // The sync tip lasts 24 samples between edges of 2, the burst runs from 140 to 250 samples after the
+    // leading edge as 120 * sin(2 pi f n + 0.3), and the picture from 260 to 20 samples before the next line.
+    function void use_bright_picture();
+      use_broadcast();
+      sync_width = 24;
+      sync_edge = 2;
+      broad_width = 400;
+      amplitude = 120;
+      burst_first = 140;
+      burst_last = 250;
+      burst_phase = 0.3 - 3.14159265358979 / 2.0;
+      active = 700;
+      active_first = 260;
+      active_end = line - 20;
+    endfunction
+
+    // Give a pulse of a given width at the tip level, with the sync edges as straight ramps
+    function int pulse_sample(int offset, int width);
+      if (offset < sync_edge)
+        return blank - (blank - tip) * (offset + 1) / (sync_edge + 1);
+      if (offset < sync_edge + width)
+        return tip;
+      if (offset < 2 * sync_edge + width)
+        return tip + (blank - tip) * (offset - sync_edge - width + 1) / (sync_edge + 1);
+      return blank;
+    endfunction
+
+    // Give a line's samples from its leading edge
+    function int line_sample(int offset);
+      if (offset < 2 * sync_edge + sync_width)
+        return pulse_sample(offset, sync_width);
+      if (candidate >= 0 && offset >= burst_first && offset < burst_last)
+        return blank + burst_offset
+               + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * offset / 64.0
+                                             + burst_phase));
+      if (offset < active_first)
+        return blank;
+      if (offset < active_end)
+        return active;
+      return blank;
+    endfunction
+
     function int broadcast_sample(longint index);
       int position = int'(index % field_length);
       int offset;
@@ -280,21 +337,12 @@ package afd_model;
           offset = position % half_line;
           return offset < (pulse / pulse_count == 1 ? broad_width : equalizing_width) ? tip : blank;
         end
-        return position % line < broad_width ? tip : blank;
+        return pulse_sample(position % line, broad_width);
       end
 
       // The last NTSC line of a field is a half line, so the field ends 858 samples after its sync.
       offset = (position - vertical_length) % line;
-      if (offset < sync_width)
-        return tip;
-      if (candidate >= 0 && offset >= 120 && offset < 300)
-        return blank + burst_offset
-               + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * offset / 64.0));
-      if (offset < 360)
-        return blank;
-      if (offset < line - 24)
-        return active;
-      return blank;
+      return line_sample(offset);
     endfunction
 
     function int sample(longint index);
@@ -312,16 +360,7 @@ package afd_model;
       broad = line_index < run;
       if (broad)
         return position < broad_width ? tip : blank;
-      if (position < sync_width)
-        return tip;
-      if (candidate >= 0 && position >= 120 && position < 300)
-        return blank + burst_offset
-               + round_real(amplitude * $cos(2.0 * 3.14159265358979 * (8 + 2 * candidate) * position / 64.0));
-      if (position < 360)
-        return blank;
-      if (position < line - 24)
-        return active;
-      return blank;
+      return line_sample(position);
     endfunction
   endclass
 
@@ -334,14 +373,17 @@ package afd_model;
     int best;
     longint best_score;
     int first_gate;
+    int gates;
+    bit broad_seen;
 
     function bit same(dwell_result other);
-      return peak_bin == other.peak_bin && run_length == other.run_length && best == other.best;
+      return peak_bin == other.peak_bin && run_length == other.run_length && best == other.best
+             && broad_seen == other.broad_seen;
     endfunction
 
     function string text();
-      return $sformatf("peak bin %0d count %0d run %0d best %0d score %0d",
-                       peak_bin, peak_count, run_length, best, best_score);
+      return $sformatf("peak bin %0d count %0d run %0d best %0d score %0d gates %0d%s",
+                       peak_bin, peak_count, run_length, best, best_score, gates, broad_seen ? " broad" : "");
     endfunction
   endclass
 
@@ -365,6 +407,7 @@ package afd_model;
     int lead_count;
     bit lost_before;
     bit lost_in_pulse;
+    int blank_tip;
     bit pulse_lost;
     bit first_pulse;
     longint previous_lead;
@@ -377,10 +420,12 @@ package afd_model;
     longint gate_i[6];
     longint gate_q[6];
     longint score[6];
+    int gates;
 
     bit in_run;
     int run_count;
     int last_run;
+    bit broad_seen;
 
     int line_hist[256];
     int level_hist[64];
@@ -418,9 +463,12 @@ package afd_model;
       gate_starts.delete();
       foreach (score[k])
         score[k] = 0;
+      gates = 0;
       in_run = 0;
       run_count = 0;
       last_run = 0;
+      broad_seen = 0;
+      blank_tip = 0;
       foreach (line_hist[b])
         line_hist[b] = 0;
       foreach (level_hist[b])
@@ -464,6 +512,7 @@ package afd_model;
 
       // follow broad runs
       if (broad) begin
+        broad_seen = 1;
         if (!in_run) begin
           in_run = 1;
           run_count = 0;
@@ -505,6 +554,7 @@ package afd_model;
       longint v;
       bit lost_now = mark == 2;
       bit accepted = 0;
+      bit tip_drop;
       if (mark == 1)
         count++;
       n = count;
@@ -516,6 +566,7 @@ package afd_model;
 
       slice = slice_level();
       low = x < slice;
+      tip_drop = blank_known && x + 64 < blank_tip;
 
       // level event
       level_hist[x >> 4]++;
@@ -529,12 +580,13 @@ package afd_model;
         in_pulse = 1;
         width = 0;
         gate_armed = 0;
-        pulse_lost = lost_before | lost_now;
+        pulse_lost = lost_before | lost_now | tip_drop;
         lost_in_pulse = 0;
       end
       if (in_pulse && low) begin
         width++;
-        lost_in_pulse |= lost_now;
+        lost_in_pulse |= lost_now | tip_drop;
+        pulse_lost |= tip_drop;
       end
       if (have_previous && !low && previous_low && in_pulse) begin
         in_pulse = 0;
@@ -549,17 +601,25 @@ package afd_model;
       if (accepted)
         lost_before = lost_in_pulse | lost_now;
       else
-        lost_before |= lost_now;
+        lost_before |= lost_now | tip_drop;
 
       // blanking level
       if (blank_due >= 0 && n >= blank_due) begin
         blank_due = -1;
+        blank_tip = tip_level;
         if (!blank_known) begin
           blank_level = x;
           blank_known = 1;
         end else begin
           blank_level = blank_level + ((x - blank_level) >>> 3);
         end
+      end
+
+      // A tip far below the one that went with the blanking sample shows that the blanking level came from
+      // a pulse that was no sync pulse, so it is taken again from the next one
+      if (tip_drop) begin
+        blank_known = 0;
+        blank_due = -1;
       end
 
       // Correlate the burst. Each phase follows the sample count, so it steps twice over a SKIPPED entry,
@@ -575,6 +635,7 @@ package afd_model;
         end
         if (n >= gate_start + 63) begin
           gate_armed = 0;
+          gates++;
           foreach (score[k]) begin
             score[k] += ((gate_i[k] < 0 ? -gate_i[k] : gate_i[k]) + (gate_q[k] < 0 ? -gate_q[k] : gate_q[k])) >> 8;
             if (score[k] > 24'hFF_FFFF)
@@ -613,6 +674,8 @@ package afd_model;
         end
       result.run_length = last_run;
       result.first_gate = gate_starts.size() > 0 ? gate_starts[0] : -1;
+      result.broad_seen = broad_seen;
+      result.gates = gates;
       return result;
     endfunction
   endclass
@@ -653,7 +716,7 @@ package afd_model;
     case (cls)
       CLASS_720, CLASS_1080: begin
         if (result.best_score < burst_min)
-          return 0;
+          return result.broad_seen ? NO_HYPOTHESIS : 0;
         if ((result.best % 2 == 1) != (cls == CLASS_1080))
           return 0;
         return result.best + 1;

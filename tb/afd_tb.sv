@@ -310,6 +310,7 @@ module afd_tb;
     int round_of_group[4] = '{default: 0};
     int finished;
     int decided[8][9];
+    int previous_candidate[2];
 
     // hold every channel until its group's dwell has started
     channel_hold = '{default: 1};
@@ -326,13 +327,16 @@ module afd_tb;
       end
       hold_group(g);
       start_group((g + 1) % 4, rounds, round_of_group, set);
+      for (int k = 0; k < 2; k++)
+        previous_candidate[k] = state[2 * g + k].candidate;
       check_group(g);
       for (int k = 0; k < 2; k++) begin
         int c = 2 * g + k;
+        // An aligned dwell holds broad pulses, so a failed burst test leaves C as it stands
         if (above_scores[g]) begin
-          if (state[c].candidate != 0)
-            fail($sformatf("ch%0d: format %0d gave H %0d with BURST_MIN above its score", c, source[c].code,
-                           state[c].candidate));
+          if (state[c].candidate != previous_candidate[k])
+            fail($sformatf("ch%0d: format %0d moved C from %0d to %0d with BURST_MIN above its score", c,
+                           source[c].code, previous_candidate[k], state[c].candidate));
         end else if (round_of_group[g] < 2 || set == "hd") begin
           if (state[c].candidate != source[c].code)
             fail($sformatf("ch%0d: format %0d gave H %0d, so the stimulus decides nothing",
@@ -1915,6 +1919,154 @@ module afd_tb;
       fail($sformatf("ch0 did not keep %s with both enables through the long dwell", format_name(code)));
   endtask
 
+  // Dwells from planned starts on a bright HD picture
+
+  // Start of each channel's dwells, by the number of dwells the channel has had since power-on, and the
+  // dwell length of each group (0 leaves DWELL as it stands)
+  longint plan[8][8];
+  int group_lines[8];
+
+  // Run groups in rotation until every channel has had a given number of dwells. Every channel is held
+  // until its group runs and is then sent from its planned start, so the model predicts each dwell
+  // exactly. The next group's length is written while a group runs, since a group takes it at its start.
+  task automatic run_planned(int wanted, ref int dwells[8], ref int group);
+    int finished;
+    int next;
+    bit short;
+    forever begin
+      short = 0;
+      foreach (dwells[c])
+        short |= dwells[c] < wanted;
+      if (!short)
+        return;
+      wait_group_running(group, 20000);
+      for (int k = 0; k < LANES; k++) begin
+        int c = group_channel(group, k);
+        planned_phase[c] = plan[dwells[c]][c];
+        note($sformatf("ch%0d dwell %0d of %0d lines from line %0d, sample %0d", c, dwells[c] + 1,
+                       started[group].dwell_lines(), (plan[dwells[c]][c] % source[c].field_length) / source[c].line,
+                       plan[dwells[c]][c] % source[c].line));
+      end
+      release_group(group);
+      next = (group + 1) % group_count();
+      if (group_lines[next] != 0 && group_lines[next] != registers.dwell_lines())
+        axi_write(16'h0008, 32'(group_lines[next] | (registers.hysteresis() << 8)));
+      wait_group_end(finished, 20000);
+      if (finished != group) begin
+        fail($sformatf("group %0d ended, expected group %0d", finished, group));
+        return;
+      end
+      hold_group(group);
+      check_group(group);
+      for (int k = 0; k < LANES; k++)
+        dwells[group_channel(group, k)]++;
+      group = next;
+    end
+  endtask
+
+  // Check that the model has each chosen channel locked to its format with both enables, and watch its
+  // outputs in every cycle
+  task automatic watch_locks(bit [7:0] channels, string when);
+    for (int c = 0; c < 8; c++)
+      if (channels[c]) begin
+        if (!state[c].locked() || !state[c].burst_lock() || state[c].format != source[c].code)
+          fail($sformatf("%s: the model has ch%0d at 0x%08h, not locked to %s with both enables", when, c,
+                         state[c].status(), format_name(source[c].code)));
+        watch_format[c] = source[c].code;
+        lock_watch[c] = 1'b1;
+      end
+    note($sformatf("%s: channels 0x%02h locked with both enables, now watched in every cycle", when, channels));
+  endtask
+
+  // Give every channel a start between lines 100 and 350 for each dwell
+  task automatic plan_picture_starts();
+    for (int d = 0; d < 8; d++)
+      for (int c = 0; c < 8; c++)
+        plan[d][c] = longint'($urandom_range(100, 350)) * source[c].line + $urandom_range(0, source[c].line - 1);
+  endtask
+
+  // Pick the channels under test. The short form tests the channels of group 0 and gives the other groups
+  // one-line dwells, so that the run stays short. The sweep tests every channel.
+  function automatic bit [7:0] tested_channels(bit sweep, int lines);
+    bit [7:0] channels = '0;
+    for (int g = 0; g < 8; g++)
+      group_lines[g] = sweep || g == 0 ? lines : 1;
+    for (int k = 0; k < LANES; k++)
+      channels[group_channel(0, k)] = 1'b1;
+    return sweep ? 8'hFF : channels;
+  endfunction
+
+  // With the reset settings, every channel locks on 720p30 from three dwells in the picture. Its later
+  // dwells start 234 to 259 samples into line 732, in the last two burst cycles and the blanking after
+  // them, and run into the next frame's broad pulses. Channel 0 starts first at sample 247, where T is
+  // set by a burst trough of 244 and the blanking after the burst is sliced as a pulse.
+  task automatic test_burst_end(bit sweep);
+    int dwells[8] = '{default: 0};
+    int group = 0;
+    int slot = 0;
+    bit [7:0] channels = tested_channels(sweep, 16);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(1);
+      source[c].use_bright_picture();
+      script[c].delete();
+    end
+    channel_hold = '{default: 1};
+    plan_picture_starts();
+    for (int d = 3; d < 7; d++)
+      for (int c = 0; c < 8; c++)
+        if (channels[c]) begin
+          plan[d][c] = 732 * 1200 + (slot == 0 ? 247 : 234 + (slot - 1) % 26);
+          slot++;
+        end
+    note("AHD 720p30 with a bright picture on every channel, the reset settings");
+    power_on(16, 2, 16'h1000, 0);
+    run_planned(3, dwells, group);
+    watch_locks(channels, "after three dwells in the picture");
+    run_planned(sweep ? 7 : 4, dwells, group);
+    #20000;
+    lock_watch = '0;
+    watch_locks(channels, "after the dwells from the end of a burst");
+    lock_watch = '0;
+  endtask
+
+  // With DWELL_LINES 5, 720p30 on channels 0, 2, 4, 6 and 1080p30 on channels 1, 3, 5, 7 lock from three
+  // dwells in the picture. Each later dwell holds the five broad-pulse lines of a frame or starts inside
+  // them, so that it closes few burst gates.
+  task automatic test_short_vertical(bit sweep);
+    int dwells[8] = '{default: 0};
+    int group = 0;
+    bit [7:0] channels = tested_channels(sweep, 5);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(c % 2 == 0 ? 1 : 2);
+      source[c].use_bright_picture();
+      script[c].delete();
+    end
+    channel_hold = '{default: 1};
+    plan_picture_starts();
+    for (int d = 3; d < 7; d++)
+      for (int c = 0; c < 8; c++)
+        if (channels[c]) begin
+          longint frame = source[c].field_length;
+          longint spare = 5 * 1728 - source[c].vertical_length;
+          int step = (d - 3) * 8 + c;
+          // the first three of each channel (one in the short form) hold the whole vertical interval, and
+          // the next starts inside it
+          if (d < 6 && (sweep || d == 3))
+            plan[d][c] = 2 * frame - spare + spare * step / 24;
+          else
+            plan[d][c] = 2 * frame + 300 + source[c].line * (c % 4);
+        end
+    note("AHD 720p30 on even and AHD 1080p30 on odd channels, bright pictures, DWELL_LINES 5");
+    power_on(5, 2, 16'h1000);
+    run_planned(3, dwells, group);
+    watch_locks(channels, "after three dwells in the picture");
+    run_planned(sweep ? 7 : 5, dwells, group);
+    #20000;
+    lock_watch = '0;
+    watch_locks(channels, "after the dwells on the vertical interval");
+    lock_watch = '0;
+  endtask
+
   // An input without samples
 
   // The idle channel's dwell ends at the slot limit, and the rotation goes on. Every other channel carries
@@ -2608,7 +2760,8 @@ module afd_tb;
     foreach (tests[i])
       if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
                              "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
-                             "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi"})
+                             "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi",
+                             "burst_end", "burst_end_sweep", "short_vertical", "short_vertical_sweep"})
           && broadcast_code(tests[i]) == 0 && long_dwell_code(tests[i]) == 0) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
@@ -2838,6 +2991,46 @@ module afd_tb;
     take_turn("det_reset_axi", mine);
     if (mine) begin
       test_det_reset_axi();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("burst_end", mine);
+    if (mine) begin
+      test_burst_end(0);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("burst_end_sweep", mine);
+    if (mine) begin
+      test_burst_end(1);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("short_vertical", mine);
+    if (mine) begin
+      test_short_vertical(0);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("short_vertical_sweep", mine);
+    if (mine) begin
+      test_short_vertical(1);
       end_turn();
     end
   end
