@@ -11,6 +11,7 @@ module hyp_arbiter_miter #(
   input  logic [CH_PAR-1:0][2:0]  result_candidate,
   input  logic [CH_PAR-1:0][23:0] result_score,
   input  logic [CH_PAR-1:0][2:0]  result_run,
+  input  logic [CH_PAR-1:0]       result_broad,
   input  logic [CH_PAR-1:0][2:0]  lane_channel,
   input  logic                    dwell_mon,
   input  logic [7:0]              dwell_lines,
@@ -79,6 +80,7 @@ module hyp_arbiter_miter #(
                         && reference.held_candidate == gated.held_candidate
                         && reference.held_score == gated.held_score
                         && reference.held_run == gated.held_run
+                        && reference.held_broad == gated.held_broad
                         && reference.h_valid == gated.h_valid
                         && reference.h_channel == gated.h_channel
                         && reference.h_value == gated.h_value

@@ -26,7 +26,8 @@ module vsync_match_miter (
     .event_valid (),
     .event_index (),
     .event_byte  (),
-    .run_length  ()
+    .run_length  (),
+    .broad_seen  ()
   );
 
   vsync_match gated (
@@ -35,14 +36,16 @@ module vsync_match_miter (
     .event_valid (),
     .event_index (),
     .event_byte  (),
-    .run_length  ()
+    .run_length  (),
+    .broad_seen  ()
   );
 
   // compare the outputs
   assign outputs_equal = reference.event_valid == gated.event_valid
                       && reference.event_index == gated.event_index
                       && reference.event_byte == gated.event_byte
-                      && reference.run_length == gated.run_length;
+                      && reference.run_length == gated.run_length
+                      && reference.broad_seen == gated.broad_seen;
 
   // compare every register with its twin
   assign registers_equal = reference.dwell_mon == gated.dwell_mon
@@ -50,10 +53,12 @@ module vsync_match_miter (
                         && reference.in_run == gated.in_run
                         && reference.run_count == gated.run_count
                         && reference.last_run == gated.last_run
+                        && reference.any_broad == gated.any_broad
                         && reference.event_index == gated.event_index
                         && reference.event_byte == gated.event_byte
                         && reference.event_valid == gated.event_valid
-                        && reference.run_length == gated.run_length;
+                        && reference.run_length == gated.run_length
+                        && reference.broad_seen == gated.broad_seen;
 
   // start both sides in one state with the clock low
   always_comb begin

@@ -1,5 +1,5 @@
 // Hypothesis arbiter, without clock gates
-// Reference for the gating proof: rtl/hyp_arbiter.sv of commit 64e2c82, with each of the channel gates replaced by a
+// Reference for the gating proof: rtl/hyp_arbiter.sv of commit 63ce9d3, with each of the channel gates replaced by a
 // load enable equal to its enable.
 
 module hyp_arbiter_ref #(
@@ -15,6 +15,7 @@ module hyp_arbiter_ref #(
   input  logic [CH_PAR-1:0][2:0]  result_candidate,
   input  logic [CH_PAR-1:0][23:0] result_score,
   input  logic [CH_PAR-1:0][2:0]  result_run,
+  input  logic [CH_PAR-1:0]       result_broad,
   input  logic [CH_PAR-1:0][2:0]  lane_channel,
   input  logic                    dwell_mon,
 
@@ -53,6 +54,7 @@ module hyp_arbiter_ref #(
   logic [CH_PAR-1:0][2:0]  held_candidate;
   logic [CH_PAR-1:0][23:0] held_score;
   logic [CH_PAR-1:0][2:0]  held_run;
+  logic [CH_PAR-1:0]       held_broad;
 
   // selected result
   logic                    pick_valid;
@@ -62,6 +64,7 @@ module hyp_arbiter_ref #(
   logic [2:0]              pick_candidate;
   logic [23:0]             pick_score;
   logic [2:0]              pick_run;
+  logic                    pick_broad;
   logic [2:0]              pick_channel;
 
   // line class of the selected result
@@ -74,6 +77,7 @@ module hyp_arbiter_ref #(
   logic [2:0]              template_run;
   logic                    run_long;
   logic                    run_short;
+  logic                    burst_unseen;
   logic                    no_decision;
   logic                    burst_ok;
   logic [3:0]              current_format;
@@ -121,6 +125,7 @@ module hyp_arbiter_ref #(
       held_candidate <= '0;
       held_score <= '0;
       held_run <= '0;
+      held_broad <= '0;
     end else begin
       for (int k = 0; k < CH_PAR; k++) begin
         if (result_take[k]) begin
@@ -130,6 +135,7 @@ module hyp_arbiter_ref #(
           held_candidate[k] <= result_candidate[k];
           held_score[k] <= result_score[k];
           held_run[k] <= result_run[k];
+          held_broad[k] <= result_broad[k];
         end else if (pick_valid && pick == 2'(k)) begin
           held[k] <= 1'b0;
         end
@@ -152,6 +158,7 @@ module hyp_arbiter_ref #(
     pick_candidate = held_candidate[pick];
     pick_score = held_score[pick];
     pick_run = held_run[pick];
+    pick_broad = held_broad[pick];
     pick_channel = lane_channel[pick];
   end
 
@@ -175,7 +182,12 @@ module hyp_arbiter_ref #(
   assign template_run = class_ntsc ? 3'd6 : 3'd5;
   assign run_long = (pick_run > template_run);
   assign run_short = (pick_run > 3'd1) && (pick_run < template_run);
-  assign no_decision = half_line || (!dwell_mon && run_short && (class_720 || class_1080 || class_ntsc || class_pal));
+  assign no_decision = half_line || (!dwell_mon && run_short && (class_720 || class_1080 || class_ntsc || class_pal))
+                       || burst_unseen;
+
+  // Leave the decision as it stands when an HD dwell fails the burst test after a broad pulse, because the
+  // broad lines of the vertical interval carry no burst and a short dwell then closes too few gates.
+  assign burst_unseen = !dwell_mon && pick_broad && !run_long && (class_720 || class_1080) && !burst_ok;
 
   // form the hypothesis
   always_comb begin

@@ -1,7 +1,7 @@
 // Vertical-sync matcher, without clock gates
-// Reference for the gating proof: rtl/vsync_match.sv of release 1.0.1 (commit 30212f6). The unit has had its
-// matcher gate since it was written. Here the counters run on the unit's clock, and the clear and pulse
-// conditions that make up the gate's enable are their load enable.
+// Reference for the gating proof: rtl/vsync_match.sv of commit 63ce9d3. The unit has had its matcher
+// gate since it was written. Here the counters run on the unit's clock, and the clear and pulse conditions
+// that make up the gate's enable are their load enable.
 
 module vsync_match_ref (
   input  logic        clk,
@@ -22,8 +22,9 @@ module vsync_match_ref (
   output logic [7:0]  event_index,
   output logic [7:0]  event_byte,
 
-  // length of the last complete run of the dwell
-  output logic [2:0]  run_length
+  // length of the last complete run of the dwell, and whether the dwell held a broad pulse
+  output logic [2:0]  run_length,
+  output logic        broad_seen
 );
 
   logic dwell_mon;
@@ -48,6 +49,7 @@ module vsync_match_ref (
   logic       in_run;
   logic [2:0] run_count;
   logic [2:0] last_run;
+  logic       any_broad;
   logic [8:0] index_used;
   logic [6:0] width_code;
 
@@ -62,6 +64,7 @@ module vsync_match_ref (
       in_run <= 1'b0;
       run_count <= 3'd0;
       last_run <= 3'd0;
+      any_broad <= 1'b0;
     end else if (pulse) begin
       if (!index_used[8]) begin
         index <= index_used + 9'd1;
@@ -72,6 +75,7 @@ module vsync_match_ref (
       event_byte <= {broad, width_code};
 
       if (broad) begin
+        any_broad <= 1'b1;
         in_run <= 1'b1;
         if (!in_run) begin
           run_count <= 3'd1;
@@ -98,8 +102,10 @@ module vsync_match_ref (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_length <= 3'd0;
+      broad_seen <= 1'b0;
     end else if (stream_end) begin
       run_length <= last_run;
+      broad_seen <= any_broad;
     end
   end
 
