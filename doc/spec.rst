@@ -707,16 +707,31 @@ Total                                       3.52
 
 A large clock gate adds itself, a buffer beside it and a mid-level buffer to
 its branch (about 1.5 ns from the gate input to its registers, against 0.9 ns
-from a region driver), so each gate with 100 registers or more gets a trunk of
+from a region driver), so each gate with 50 registers or more gets a trunk of
 its own, and so does a smaller gate whose registers lie far enough apart to
-need two levels, or one level over more than 1,000 um of leaf wire. Those
-gates are ``sdlclkp_4`` cells, since the lane 0 correlator's registers,
-behind an ``sdlclkp_2``, routed 7 ps over the window (run s24). A gate with
-500 registers or more whose registers spread over more than 1,500 um (width
-plus height) is first split: a copy with the same enable and test enable
-takes the half along the longer side, and each half gets its own trunk. The
-lane 1 correlator's registers were placed in two clusters 200 um apart
-(trial t31), and behind one gate they routed 0.18 ns over the window. The other
+need two levels. A one-level gate with 50 registers sits 0.9 to 1.0 ns above
+them, about 0.2 ns more than the other gates of the shared trunk, and the
+trunk's feeds could not make that up within their reach. A smaller one-level
+gate over more than 1,000 um of leaf wire gets a trunk that hangs on the
+buffer behind the root buffer, with the far SRAM gates' trunks, because every
+trunk on the root buffer delays every sink: the eight arbiter decision gates,
+whose 14 registers each spread over 1,000 to 1,200 um in the layout of release
+1.5, put 20 trunks on the root buffer, and the correlator gates came 0.3 ns
+late. The gates with trunks are ``sdlclkp_4`` cells, since the lane 0
+correlator's registers, behind an ``sdlclkp_2``, routed 7 ps over the window
+(run s24). A gate with 500 registers or more whose registers spread over more
+than 1,000 um (width plus height) is first split: a copy with the same enable
+and test enable takes the part beyond the widest gap along the longer side,
+and each part gets its own trunk. A part with 50 registers or more is split
+again where its widest gap exceeds 150 um. The lane 1 correlator's registers
+were placed in two clusters 200 um apart (trial t31), and behind one gate they
+routed 0.18 ns over the window. In release 1.5 they lay in three clusters, and
+the upper part of the first split, across a 547 um gap, spanned 0.27 ns at
+the tree stage. The lane 0 correlator's registers, 1,090 um across, routed up
+to 0.043 ns over the window behind one gate in that layout. A gate on a trunk of its own is never fed from beside the
+trunk's root buffer, since that feed would drive the whole trunk wire: the
+lane 0 correlator gate, fed so, took a 0.31 ns slew at its input and came
+0.14 ns later than through its two chain inverters. The other
 small gates share one trunk to the middle of the die, where short chains end
 directly on their inputs, in regions of up to eight gates within 600 um.
 These gates drive their leaves straight, so they are ``sdlclkp_4`` cells.

@@ -69,7 +69,7 @@ proc tree_split {items count span} {
 }
 
 # Split items in two at the widest gap along the longer side of their spread, with a fifth of them or more on
-# each side; returns {low high}
+# each side; returns {low high gap}, the gap in database units
 proc tree_split_at_gap {items} {
   lassign [tree_extent $items] xmin ymin xmax ymax
   set axis [expr {($xmax - $xmin) >= ($ymax - $ymin) ? 1 : 2}]
@@ -85,7 +85,7 @@ proc tree_split_at_gap {items} {
       set best $index
     }
   }
-  return [list [lrange $sorted 0 [expr {$best - 1}]] [lrange $sorted $best end]]
+  return [list [lrange $sorted 0 [expr {$best - 1}]] [lrange $sorted $best end] $best_gap]
 }
 
 # Move a load pin onto a net
@@ -226,7 +226,7 @@ proc build_det_clk_tree {root_pin} {
   global tree_gate_grow_count tree_gate_grow_wire tree_gate_grow_fanout
   global tree_region_count tree_region_span tree_gate_region_count tree_gate_region_span tree_trunk_gate_sinks
   global tree_main_roots tree_gate_wire tree_sram_gate_reach tree_sram_far_gate tree_trunk_gate_wire tree_hub_gate
-  global tree_spare_gates tree_trunk_gate tree_gate_split_sinks tree_gate_split_spread
+  global tree_spare_gates tree_trunk_gate tree_gate_split_sinks tree_gate_split_spread tree_gate_split_gap
   set block [ord::get_db_block]
   set dbu [tree_dbu]
   lassign [split $root_pin /] root_name root_term
@@ -275,8 +275,14 @@ proc build_det_clk_tree {root_pin} {
   # One gate over a wide spread needs a buffer and two levels of leaves below it and ends late, as a correlator
   # gate's 946 registers did in two clusters 200 um apart, so each side of the widest gap along the longer side of
   # the spread gets a gate of its own. A split at the middle left one half across both clusters.
+  # A half is split again at a gap wider than tree_gate_split_gap: the lane 1 correlator's registers lay in three
+  # clusters in the layout of the burst-end change, and the upper half, across a 547 um gap, came out 0.27 ns wide.
   set split_gates {}
-  foreach gate $register_gates {
+  set resplits 0
+  set queue [lmap gate $register_gates {list $gate 0}]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] gate half
+    set queue [lrange $queue 1 end]
     lappend split_gates $gate
     set gate_net [[$gate findITerm GCLK] getNet]
     set gated {}
@@ -287,15 +293,25 @@ proc build_det_clk_tree {root_pin} {
     }
     lassign [tree_extent $gated] xmin ymin xmax ymax
     set spread [expr {($xmax - $xmin + $ymax - $ymin) / double($dbu)}]
-    if {[llength $gated] < $tree_gate_split_sinks || $spread < $tree_gate_split_spread} {
+    if {$half} {
+      if {[llength $gated] < $tree_trunk_gate_sinks} {
+        continue
+      }
+      set halves [tree_split_at_gap $gated]
+      if {[lindex $halves 2] / double($dbu) <= $tree_gate_split_gap} {
+        continue
+      }
+    } elseif {[llength $gated] < $tree_gate_split_sinks || $spread < $tree_gate_split_spread} {
       continue
+    } else {
+      set halves [tree_split_at_gap $gated]
     }
-    set halves [tree_split_at_gap $gated]
-    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+    set suffix [expr {$half ? "_split[incr resplits]" : "_split"}]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
     foreach term {CLK GATE SCE} {
       [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
     }
-    set clone_net [odb::dbNet_create $block [$gate_net getName]_split]
+    set clone_net [odb::dbNet_create $block [$gate_net getName]$suffix]
     [$clone findITerm GCLK] connect $clone_net
     foreach item [lindex $halves 1] {
       tree_move [lindex $item 0] $clone_net
@@ -304,9 +320,10 @@ proc build_det_clk_tree {root_pin} {
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     $clone setDoNotTouch [$gate isDoNotTouch]
-    lappend split_gates $clone
-    puts [format "tree: %s split, %d of its %d sinks over %.0f um moved to %s" [$gate getName] \
-      [llength [lindex $halves 1]] [llength $gated] $spread [$clone getName]]
+    set split_gates [lrange $split_gates 0 end-1]
+    lappend queue [list $gate 1] [list $clone 1]
+    puts [format "tree: %s split, %d of its %d sinks over %.0f um moved to %s (gap %.0f um)" [$gate getName] \
+      [llength [lindex $halves 1]] [llength $gated] $spread [$clone getName] [expr {[lindex $halves 2] / double($dbu)}]]
   }
   set register_gates $split_gates
 
@@ -351,8 +368,10 @@ proc build_det_clk_tree {root_pin} {
     set master [$gate getMaster]
     lassign $point x y
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2 - 3 * $dbu}]
-    lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated] \
-      [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2 || ($levels >= 1 && $wire > $tree_trunk_gate_wire)}]]
+    # A small gate with one level over a long spread takes a trunk on the late root buffer (kind 3)
+    set kind [expr {[llength $gated] >= $tree_trunk_gate_sinks || $levels >= 2 ? 1
+                    : $levels >= 1 && $wire > $tree_trunk_gate_wire ? 3 : 0}]
+    lappend gate_items [list [$gate findITerm CLK] $x $y [llength $gated] $kind]
     puts [format "tree: %s clocks %d sinks through %d leaves (%.0f um away) and %d levels" [$gate getName] \
       [llength $gated] [llength $gate_leaves] $wire $levels]
     incr index
@@ -435,7 +454,7 @@ proc build_det_clk_tree {root_pin} {
     # Make the register gates on trunks of their own strong ones
     # The lane 0 correlator gate's registers routed 0.085 ns later than the tree stage gave, 7 ps over the window
     # (run s24), and feeding that gate from higher up its trunk made it later (run s25).
-    if {[lindex $item 4] == 1} {
+    if {[lindex $item 4] == 1 || [lindex $item 4] == 3} {
       set gate [[lindex $item 0] getInst]
       set kept [$gate isDoNotTouch]
       $gate setDoNotTouch 0
@@ -443,10 +462,12 @@ proc build_det_clk_tree {root_pin} {
       $gate setDoNotTouch $kept
     }
 
-    # Hang the trunks of the far SRAM gates on one buffer of their own
-    # Every trunk buffer on the root buffer delays every sink, and these gates end before the latest sinks.
+    # Hang the trunks of the far SRAM gates and of the small one-level gates on one buffer of their own
+    # Every trunk buffer on the root buffer delays every sink, and these gates end before the latest sinks. The
+    # eight arbiter decision gates, whose 14 registers each spread over 1,000 to 1,200 um in the layout of the
+    # burst-end change, put 20 trunks on the root buffer, and the correlator gates then came 0.3 ns late.
     set source_net $root_net
-    if {[lindex $item 4] == 2} {
+    if {[lindex $item 4] >= 2} {
       if {$late_root_net eq ""} {
         lassign [tree_buffer det_tree_root_late $tree_trunk_master [list $root_x $root_y] $root_net] \
           late_root late_root_net
@@ -1071,6 +1092,14 @@ proc tree_feed_taps {taps ceiling master rounds {reach 1e9}} {
       if {[llength $pair] != 2} {
         puts [format "tree: tap %s at %.3f ns (own delay %.3f ns) has no inverter pair above it" \
           [$inst getName] $middle [expr {$middle - $input}]]
+        continue
+      }
+      # Leave a gate on a trunk of its own whose pair starts that trunk, since a feed there drives the trunk's whole
+      # wire. The lane 0 correlator gate, fed beside its trunk's root buffer, took a 0.31 ns slew at its input and
+      # came 0.14 ns later than through its two inverters (layout of the burst-end change).
+      set source [$above getFirstOutput]
+      if {$source ne "NULL" && [string match {det_tree_root_[0-9]*} [[$source getInst] getName]]} {
+        puts [format "tree: tap %s at %.3f ns stays, the pair above it starts its own trunk" [$inst getName] $middle]
         continue
       }
       set net $above

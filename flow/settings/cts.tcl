@@ -102,10 +102,13 @@ set tree_trunk_gate sky130_fd_sc_hd__sdlclkp_4
 set tree_spare_gates spare_*_gate
 set tree_region_count 24
 set tree_region_span 1000
-set tree_trunk_gate_sinks 100
+# A one-level gate of 50 registers sits 0.9 to 1.0 ns above them, 0.2 ns more than the shared trunk's other gates
+set tree_trunk_gate_sinks 50
 # Gates with at least this many registers over a spread wider than this (um, width plus height) are split in two
 set tree_gate_split_sinks 500
-set tree_gate_split_spread 1500
+set tree_gate_split_spread 1000
+# Each half with 50 registers or more is split again at a gap wider than this (um)
+set tree_gate_split_gap 150
 set tree_trunk_gate_wire 1000
 set tree_main_roots 3
 set tree_gate_region_count 8
