@@ -50,8 +50,8 @@ Trial Change                                                      det_clk acq ss
 d01   none (routed)                                               3.109 to 3.968 ns
 d02   one-level gates up to 1,500 um on the shared trunk          3.077 to 3.668 ns
 d03   small one-level gates on the late root buffer instead       3.065 to 3.619 ns
-d04   no feed beside any trunk root buffer                        3.076 to 3.533 ns
-d05   split parts split again at gaps over 150 um                 (with d04)
+d04   no feed beside any trunk root buffer                        latest tap 3.545 ns
+d05   d04, split parts split again at gaps over 150 um            3.076 to 3.533 ns
 d06   d05, feeds kept for the shared trunk                        3.076 to 3.572 ns
 d07   one-level gates of 50 registers get a trunk                 3.072 to 3.503 ns
 d08   those trunks on the late root buffer instead                3.068 to 3.529 ns
