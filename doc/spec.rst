@@ -666,7 +666,9 @@ The placement stage places the spares after global placement and
 legalization. It finds the registers and their clocks by query, covers them
 with the fewest spots that bring each register within reach (planned 15 um
 short of the reach, and 30 um short for registers that a crowded group
-leaves out), and puts each cell on the free sites nearest its spot. Spares
+leaves out), and puts each cell on the free sites nearest its spot. The
+spots come from a greedy cover; then any two spots are replaced by one
+wherever one spot reaches every register that only those two reached. Spares
 stay out of the macro halos, the placement blockages (the channel mouths
 included) and a 40 um band along the middle of each channel between macros,
 where the clock tree's trunks run. The spare logic and the tie cells are

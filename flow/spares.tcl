@@ -61,7 +61,8 @@ proc spare_inside {x y boxes margin} {
 }
 
 # Choose spots that bring every point within reach, fewest first
-# Greedy set cover over a grid of legal spots. Returns the chosen spots as {x y}.
+# Greedy set cover over a grid of legal spots, then pairs of chosen spots replaced by one spot wherever one reaches
+# every point that only the pair reached. Returns the chosen spots as {x y}.
 proc spare_cover {points spots reach} {
   set count [llength $spots]
   set covers [lrepeat $count {}]
@@ -122,7 +123,7 @@ proc spare_cover {points spots reach} {
     if {$best < 0} {
       break
     }
-    lappend chosen [lindex $spots $best]
+    lappend chosen $best
     foreach point_index [lindex $covers $best] {
       if {![lindex $open $point_index]} {
         continue
@@ -134,7 +135,90 @@ proc spare_cover {points spots reach} {
       }
     }
   }
-  return $chosen
+
+  # The greedy order leaves pairs of spots whose own points one spot can reach: replace each such pair, nearest
+  # pairs first, until none is left
+  set held [lrepeat [llength $points] 0]
+  foreach spot_index $chosen {
+    foreach point_index [lindex $covers $spot_index] {
+      lset held $point_index [expr {[lindex $held $point_index] + 1}]
+    }
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set pairs {}
+    set count [llength $chosen]
+    for {set a 0} {$a < $count} {incr a} {
+      lassign [lindex $spots [lindex $chosen $a]] ax ay
+      for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+        lassign [lindex $spots [lindex $chosen $b]] bx by
+        set distance [expr {abs($ax - $bx) + abs($ay - $by)}]
+        if {$distance <= 2 * $reach} {
+          lappend pairs [list $distance [lindex $chosen $a] [lindex $chosen $b]]
+        }
+      }
+    }
+    foreach pair [lsort -real -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $pairs]]] {
+      lassign $pair distance first second
+      # Points that no chosen spot but the pair reaches
+      set own [dict create]
+      foreach spot_index [list $first $second] {
+        foreach point_index [lindex $covers $spot_index] {
+          dict incr own $point_index
+        }
+      }
+      set need {}
+      dict for {point_index times} $own {
+        if {[lindex $held $point_index] == $times} {
+          lappend need $point_index
+        }
+      }
+      set found -1
+      if {[llength $need] > 0} {
+        foreach spot_index [lindex $reached_by [lindex $need 0]] {
+          lassign [lindex $spots $spot_index] sx sy
+          set all 1
+          foreach point_index $need {
+            lassign [lindex $points $point_index] x y
+            if {abs($x - $sx) + abs($y - $sy) > $reach} {
+              set all 0
+              break
+            }
+          }
+          if {$all} {
+            set found $spot_index
+            break
+          }
+        }
+        if {$found < 0} {
+          continue
+        }
+      }
+      # Replace the pair (a pair that reaches no point of its own just goes)
+      set kept {}
+      foreach spot_index $chosen {
+        if {$spot_index != $first && $spot_index != $second} {
+          lappend kept $spot_index
+        }
+      }
+      foreach spot_index [list $first $second] {
+        foreach point_index [lindex $covers $spot_index] {
+          lset held $point_index [expr {[lindex $held $point_index] - 1}]
+        }
+      }
+      if {$found >= 0} {
+        lappend kept $found
+        foreach point_index [lindex $covers $found] {
+          lset held $point_index [expr {[lindex $held $point_index] + 1}]
+        }
+      }
+      set chosen $kept
+      set merged 1
+      break
+    }
+  }
+  return [lmap spot_index $chosen {lindex $spots $spot_index}]
 }
 
 # Build the free intervals of every row, in sites, from the placed cells and the kept-out boxes
