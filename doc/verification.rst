@@ -48,8 +48,8 @@ first AXI request in the first ``axi_clk`` cycle after the resets end. Every
 AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The gate-level and mutant checks repeat the twelve runs,
 so they are kept short. Wall times are from one run of
-``scripts/run_bench.sh`` on the RTL of the release 1.4 candidate on the
-build machine (12 runs, 83.9 s in all, with a layout run beside it).
+``scripts/run_bench.sh`` on the RTL of the release 1.5 candidate on the
+build machine (12 runs, 100.0 s in all, with a layout run beside it).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        write goes first), responses held off by the master for 1 to 9 cycles.
        Then the directed test: a ``SKIPPED`` entry inside an open gate of
        lane 1, and a register write in the cycle of a dwell start (see below).
-     - 1.4
+     - 1.2
    * - workload
      - 2
      - One rotation of 1080p sources on all channels with exact STATUS and
@@ -87,7 +87,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        burst rides 96 codes above blanking. Over the whole cycles of a gate
        the offset cancels only if every table entry has its exact sign, so a
        wrong sign raises the scores of the wrong candidates.
-     - 12.3
+     - 11.1
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
@@ -95,7 +95,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        below ``BURST_MIN`` or a run of 6 on PAL, each giving format 0, and a
        run of 4 on HD or of 5 on NTSC, which gives no hypothesis and keeps
        the format) and two that must
-     - 9.8
+     - 8.8
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -105,7 +105,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 5.7
+     - 3.7
    * - monitor,idle_input,stopped_input
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
@@ -118,7 +118,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        whose samples stop in mid-dwell: its lane stops 131,072 slots after
        the last sample, and a lane whose first sample comes shortly before
        the first limit does not stop.
-     - 21.4
+     - 20.2
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -126,18 +126,18 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 7.7
+     - 8.8
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
        (the switching run has every group at that offset), then 1.2 ms on the
        crystal, which must give ``SKIPPED`` entries and no ``LOST`` entry
-     - 3.5
+     - 5.0
    * - ppm_slow
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 4.0
+     - 4.3
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -145,7 +145,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 8.0
+     - 7.4
    * - reset_sweep,det_reset_axi,burst_end,short_vertical
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
@@ -166,7 +166,7 @@ build machine (12 runs, 83.9 s in all, with a layout run beside it).
        watched every cycle. Then short_vertical: the same at ``DWELL_LINES``
        5 with 720p30 on channel 0 and 1080p30 on channel 1, whose later
        dwells hold all five broad-pulse lines or start inside them.
-     - 1.1
+     - 20.5
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of line
