@@ -698,7 +698,7 @@ small pins.
 Part                                        Time (ns)  Cells
 =========================================== ========== ==============================
 Source pin through the three NAND pairs     0.74       test mux, clock mux, test mux
-Root buffer beside the mux                  0.30       one clkbuf_16
+Root buffer beside the mux                  0.30       one of two clkbuf_16
 Trunk root buffer                           0.43       one clkbuf_16 per trunk
 Inverter chain, about 2,600 um              1.18       five clkinv_16
 Region driver                               0.15       clkinv_16 or clkbuf_16
@@ -707,13 +707,21 @@ Leaf buffer, up to 30 sinks                 0.39       clkbuf_16
 Total                                       3.52
 =========================================== ========== ==============================
 
-A large clock gate adds itself, a buffer beside it and a mid-level buffer to
-its branch (about 1.5 ns from the gate input to its registers, against 0.9 ns
-from a region driver), so each gate with 50 registers or more gets a trunk of
-its own, and so does a smaller gate whose registers lie far enough apart to
-need two levels. A one-level gate with 50 registers sits 0.9 to 1.0 ns above
+A clock gate with more than three leaves, or with leaf wire over 300 um,
+drives one buffer beside it for every six leaves, and each buffer drives its
+six leaves straight, or through a mid level only where their wire exceeds
+2,000 um. With one buffer for every 30 leaves and a mid level under each, the
+lane 0 correlator's registers routed up to 0.07 ns over the window in the
+layout of release 1.5; one level fewer brought its taps 0.2 ns earlier at the
+tree stage. A large gate still adds itself and a buffer to its branch, so
+each gate with 50 registers or more gets a trunk of its own, and so does a
+smaller gate whose registers lie far enough apart to need two levels. A one-level gate with 50 registers sits 0.9 to 1.0 ns above
 them, about 0.2 ns more than the other gates of the shared trunk, and the
-trunk's feeds could not make that up within their reach. A smaller one-level
+trunk's feeds could not make that up within their reach. The trunks of the gates with 50
+registers or more hang on a root buffer of their own beside the first, which
+drives the other trunks: with all of them on one root buffer of 14 loads, the
+gates' trunks and the shared trunk's gates routed up to 0.07 ns over the
+window in the layout of release 1.5. A smaller one-level
 gate over more than 1,000 um of leaf wire gets a trunk that hangs on the
 buffer behind the root buffer, with the far SRAM gates' trunks, because every
 trunk on the root buffer delays every sink: the eight arbiter decision gates,
@@ -763,15 +771,15 @@ The tree is built to the middle of the window, 3.30 ns at ss. The release
 aims inside the specification's window, at 3.06 to 3.54 ns. A tap (a region
 driver, a large gate on its trunk, a far SRAM gate or a gate at the end of the
 gates' trunk) has its own delay from its input to its sinks: about 0.7 to
-0.9 ns for a region driver with its branches and leaves, 0.9 to 1.4 ns for a
-gate with its buffer and mid-level, and 1.5 to 1.6 ns for a correlator gate.
+0.9 ns for a region driver with its branches and leaves, and about 0.9 to
+1.3 ns for a gate with its buffers.
 That delay sets where the tap's branch must leave the tree. The stage first
 repairs slew and load, since the repair buffers long tree wires and moves
 their sinks by up to 0.1 ns. It then brings every tap's sinks into a band of
 0.17 ns either side of the middle, judged over all of them. The band of the
-gates at the end of the gates' trunk ends 0.10 ns lower, at 3.37 ns, because
+gates at the end of the gates' trunk ends 0.20 ns lower, at 3.27 ns, because
 their sinks routed 0.07 to 0.14 ns later than the estimate (run s21 and the
-trials of release 1.3). A tap whose latest
+trials of release 1.3), and up to 0.25 ns later in the layout of release 1.5. A tap whose latest
 sink comes after the band is moved up its own branch: a buffer beside the
 first inverter of the pair above it feeds it from the pair's input, in place
 of the two inverters (about 0.2 ns), for up to four rounds, as long as the

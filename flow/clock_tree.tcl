@@ -352,7 +352,9 @@ proc build_det_clk_tree {root_pin} {
     }
     set wire [expr {$wire / double($dbu)}]
     if {[llength $gate_leaves] > $tree_gate_leaves || $wire > $tree_gate_wire} {
-      set outs [expr {int(ceil(double([llength $gate_leaves]) / ($tree_gate_grow_count * $tree_gate_grow_fanout)))}]
+      # One buffer beside the gate for every group of leaves that a buffer drives straight: with a mid level under
+      # each, the lane 0 correlator routed up to 0.07 ns over the window (layout of the burst-end change)
+      set outs [expr {int(ceil(double([llength $gate_leaves]) / $tree_gate_grow_count))}]
       set out_index 0
       foreach group [tree_split $gate_leaves [expr {int(ceil(double([llength $gate_leaves]) / $outs))}] 1e9] {
         set out_point [list [lindex $point 0] [expr {[lindex $point 1] + $out_index * 3 * $dbu}]]
@@ -416,12 +418,17 @@ proc build_det_clk_tree {root_pin} {
       [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] [[$macro_pin getMTerm] getName] $region]
   }
 
-  # Put one buffer on the root, which drives a root buffer for each trunk beside it
-  # The mux NAND is a small cell, and a root buffer of its own keeps its load to one input.
+  # Put two buffers on the root: one drives the root buffers of the large gates' trunks, the other the rest
+  # The mux NAND is a small cell, and buffers of their own keep its load to two inputs. With every trunk on one
+  # buffer of 14 loads, the large gates and the shared trunk's gates routed up to 0.07 ns over the window (layout
+  # of the burst-end change).
   set root_point [tree_point [$root_inst findITerm $root_term]]
   lassign $root_point root_x root_y
+  set mux_net $root_net
   lassign [tree_buffer det_tree_root $tree_trunk_master [list $root_x [expr {$root_y + 4 * $dbu}]] $root_net] \
     root_buffer root_net
+  lassign [tree_buffer det_tree_root_trunks $tree_trunk_master [list $root_x [expr {$root_y + 8 * $dbu}]] $mux_net] \
+    trunks_root trunks_root_net
   set root_y [expr {$root_y + 8 * $dbu}]
 
   # Give each large gate a trunk of its own from the root
@@ -466,7 +473,7 @@ proc build_det_clk_tree {root_pin} {
     # Every trunk buffer on the root buffer delays every sink, and these gates end before the latest sinks. The
     # eight arbiter decision gates, whose 14 registers each spread over 1,000 to 1,200 um in the layout of the
     # burst-end change, put 20 trunks on the root buffer, and the correlator gates then came 0.3 ns late.
-    set source_net $root_net
+    set source_net $trunks_root_net
     if {[lindex $item 4] >= 2} {
       if {$late_root_net eq ""} {
         lassign [tree_buffer det_tree_root_late $tree_trunk_master [list $root_x $root_y] $root_net] \

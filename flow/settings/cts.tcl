@@ -30,9 +30,10 @@ set det_clk_delay_limit 8
 # Band round the middle of the window for every tap's sinks at the tree stage
 # Routing moves most leaves by a few tens of ps either way, and the ECO pads the ones that fall below its floor.
 # The sinks of the gates on the gates' shared trunk routed 0.07 to 0.14 ns later than the tree stage gave (runs
-# s21 and the spare-cell trials), so their band ends this much lower.
+# s21 and the spare-cell trials), and up to 0.25 ns later in the layout of the burst-end change, so their band ends
+# this much lower.
 set det_clk_band 0.17
-set det_clk_hub_margin 0.10
+set det_clk_hub_margin 0.20
 
 # Leaves whose earliest sink lies less than this above the window's bottom get a pad driver at the tree stage
 set det_clk_leaf_margin 0.04
