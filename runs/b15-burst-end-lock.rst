@@ -59,13 +59,58 @@ d09   d07, routed                                                 3.109 to 3.583
 d10   d07, correlator split from 1,000 um                         3.072 to 3.454 ns
 ===== =========================================================== ====================
 
-d02 and d08 were set aside. d10 is commit 2330ddc. Its routed window is not
-measured.
+d02 and d08 were set aside. d10 is commit 2330ddc. It was not routed.
 
-Not run
--------
+Spare cells and the routed tree
+-------------------------------
 
-The layout of 2330ddc was not routed, and ``make signoff`` with the
-sign-off command, the mutants, coverage and the gate-level runs did not run
-on the new RTL. The placed-instance count, the power and the overflow of the
-new layout are not measured.
+On the placement of the new RTL the spare cover planned 84 logic groups and
+62 flop groups and kept 1,295 spare cells, 3.00% of 43,097 placed
+instances, so the floorplan check failed its 3% bound (the project's CI
+stopped there). Commit 470b866 replaces any two planned spots by one where one
+spot reaches every register that only those two reached: 69 logic groups and
+54 flop groups, 1,088 spare cells, 2.54% of 42,890, every register still
+covered. The placement changed with it, and the trials below ran on that
+placement (routed unless marked):
+
+===== =========================================================== ====================
+Trial Change                                                      det_clk acq ss
+===== =========================================================== ====================
+d11   470b866 as it stands                                        3.108 to 3.609 ns
+d12   chain length rounded to the nearest count (tree stage)      3.079 to 3.650 ns
+d13   long det_clk nets at triple spacing                         3.113 to 3.611 ns
+d14   d13, correlator split from 1,500 um                         mon 3.101 to 3.787 ns
+d15   trunk inverters at a third and two thirds of the way        3.108 to 3.644 ns
+d16   trunk buffers in place of inverter pairs (tree stage)       3.072 to 3.697 ns
+d17   a chain stage on a macro moved to the edge toward the root  3.113 to 3.593 ns
+d18   one buffer beside a gate for every six leaves               3.108 to 3.607 ns
+d19   d18, shared-trunk band 0.20 ns below the top                3.110 to 3.575 ns
+d20   d19, a second root buffer for the large gates' trunks       3.107 to 3.464 ns
+===== =========================================================== ====================
+
+In d11 the lane 0 correlator's split part routed latest. Its trunk's
+inverter drove 0.295 pF routed against 0.202 pF estimated, 0.116 pF of it
+coupling, and its root buffer drove a wire of 1,250 um: the two came 0.126 ns
+later than the tree stage gave. The shared trunk's gates and the arbiter's
+decision gates routed 0.06 to 0.14 ns late too, within 10 ps of 3.54 ns.
+
+- d12: the chain code divides whole database units, so a chain gets the
+  whole number of pitches below the distance, not the nearest count, and
+  the 2,200 um trunks get two inverters. Four made the trunks slower. The
+  code was left as it stands.
+- d13: the coupling of that net fell to 0.058 pF, but its wire took a longer
+  way and its ground capacitance rose from 0.143 to 0.196 pF.
+- d15, d16 and d17 moved the chain stages or swapped them for buffers; none
+  brought the late taps in.
+- d18 took the mid level out of the correlator gates: their taps came to
+  3.09 to 3.25 ns at the tree stage, and the shared trunk's gates, whose feeds
+  stand as high as their 1,700 um reach allows, became the latest (3.607 ns).
+- d19 and d20: a lower band for those gates and a root buffer of their own for
+  the large gates' trunks (the other root buffer had 14 loads) brought the
+  window to 3.107 to 3.464 ns, skew 0.357 ns. d20 is commit 503deb4.
+
+Run s35, a clean checkout of 607994c (before 503deb4) with ``make signoff
+SIGNOFF_ARGS=--record``, gave the same routed window as d11 (clock tree check
+failed), and passed the X-propagation, SRAM port, scan, clock self-test,
+floorplan, long-run (18 of 18) and RTL and netlist switching checks. It was
+stopped in the timed switching check, once 503deb4 was ready.
