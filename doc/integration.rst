@@ -5,15 +5,15 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s34 is a ``make signoff`` of commit 24bedd3
-from a clean checkout, and its views are the hand-off set of release 1.4.
+names the run that made it. Run s36 is a ``make signoff`` of commit 503deb4
+from a clean checkout, and its views are the hand-off set of release 1.5.
 
 Release 1.1 gates every SRAM clock pin and some register groups, which
 changes what the SRAMs do in scan (see Resets and Scan shift model below) and
 the power per mode. Release 1.2 changes no port, mode or function, and takes
 2,172 cells out of synthesis. Release 1.3 was built and not released, and
-release 1.4 carries its changes: spare cells in the base layers (1,259 in
-release 1.4, see Spare cells below), so that a later fix can be made in
+release 1.4 carries its changes: spare cells in the base layers (1,088 in
+release 1.5, see Spare cells below), so that a later fix can be made in
 metal alone, and a synthesis that builds paths 15% long, which gives
 acquisition more than 1 ns of setup margin at ss. Release 1.4 changes no
 port or mode, and mends two functions. A dwell is now decided on its line
@@ -23,8 +23,17 @@ dwells that hold no vertical interval. An input that delivers no samples no
 longer stops the rotation: its lane ends the dwell after ``DWELL_LINES *
 1836`` slots without a sample, or 131,072 slots after its last one. The
 Sardine-AFD interface description, sections Ports and Samples, gives
-both. Its ``det_clk`` tree reaches every clock pin, the spare flip-flops'
-included, at 3.111 to 3.480 ns at ss in both functional modes.
+both. Release 1.5 changes no port or mode, and mends one function. A locked
+HD channel keeps its lock and both enables through a dwell that starts in the
+last cycle of a burst, or a short dwell over the broad pulses of the vertical
+interval. The sync separator now takes the blanking level again after a sync
+tip far below the one that it was taken with, and an HD dwell that fails the
+burst test over broad pulses leaves the decision as it stands. The
+Sardine-AFD specification, sections Sync separator and Hypothesis arbiter,
+and the Sardine-AFD interface description, section Ports, give the rules and
+the limits for dwells shorter than the reset's 16 lines. The ``det_clk`` tree
+of release 1.5 reaches every clock pin, the spare flip-flops' included, at
+3.098 to 3.464 ns at ss in both functional modes.
 
 Block and power
 ---------------
@@ -42,14 +51,14 @@ sky130_sram_1kbyte_1rw1r_8x1024_8   2     slicer events
 
 There is one power domain, ``VPWR`` and ``VGND`` at 1.8 V nominal, with the
 SRAM supplies joined to it inside the block. The supply pins are the block's
-met5 straps: 52 horizontal straps for each net, 1.6 um wide at a pitch of
+met5 straps: 51 horizontal straps for each net, 1.6 um wide at a pitch of
 55.2 um, running from x = 5.06 um to 1,880.94 um. The first ``VGND`` strap
 lies at y = 18.44 um and the first ``VPWR`` strap at y = 46.04 um, and the
 two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is at most 0.97 mV (0.054% of
+The static IR drop inside the block is at most 0.925 mV (0.051% of
 1.8 V), in acquisition. Each mode was measured on a workload of its own, with
 5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
 Your drop up to the straps adds to the block's, and both together must stay
@@ -58,13 +67,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   81.4       0.054% (0.97 mV)   test=workload, seed 2
-Monitor       55.1       0.049% (0.88 mV)   test=monitor_power, seed 13
-Scan shift    69.9       0.041% (0.73 mV)   test=shift_power, seed 14
+Acquisition   82.1       0.051% (0.925 mV)  test=workload, seed 2
+Monitor       55.4       0.049% (0.878 mV)  test=monitor_power, seed 13
+Scan shift    69.8       0.041% (0.732 mV)  test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s34. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s36. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -87,9 +96,9 @@ delays, so glitch power is not counted.
 ============= ========= ========= ======= ===== ========== ============= =====
 Mode          Internal  Switching Leakage Clock Sequential Combinational SRAM
 ============= ========= ========= ======= ===== ========== ============= =====
-Acquisition   29.7      11.6      0.1     18.9  18.3       1.8           42.3
-Monitor       10.9      4.0       0.1     7.0   6.5        0.4           41.2
-Scan shift    17.2      12.6      0.1     8.2   12.9       8.7           40.1
+Acquisition   29.2      12.8      0.1     19.8  18.4       1.6           42.3
+Monitor       10.8      4.5       0.1     7.2   6.5        0.4           41.2
+Scan shift    17.1      12.6      0.1     8.5   12.8       8.3           40.1
 ============= ========= ========= ======= ===== ========== ============= =====
 
 All figures are in mW. The last four columns add up to the mode's power. The
@@ -108,7 +117,7 @@ and east edges. Spans are the centres of the first and last pin on the edge.
 ======= ===== ==================== =================================================
 Side    Layer Span (um)            Ports
 ======= ===== ==================== =================================================
-West    met3  y 1,353.5 to 1,688.1 ``smp_data[79:0]``, ``smp_valid[7:0]``
+West    met3  y 1,380.7 to 1,723.5 ``smp_data[79:0]``, ``smp_valid[7:0]``
 East    met3  y 1,446.0 to 1,520.8 ``dec_format[31:0]``, ``dec_locked[7:0]``,
                                    ``dec_line_lock_en[7:0]``,
                                    ``dec_burst_lock_en[7:0]``
@@ -149,9 +158,9 @@ of your own between these clocks.
 The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers, the SRAM clock pins and the spare flip-flops, and
-the clock-gate inputs (102, 47 of them spare gates), which stand ahead of
+the clock-gate inputs (98, 41 of them spare gates), which stand ahead of
 their registers, are listed apart. The figures come from ``make views`` on
-the final layout of run s34, with every spare gate timed as enabled. The
+the final layout of run s36, with every spare gate timed as enabled. The
 SRAM clock pins rest on a typical view at every corner, so the ss and ff
 figures are estimates there.
 
@@ -159,12 +168,12 @@ figures are estimates there.
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.111 to 3.478       0.367     1.808 to 3.051       1.808 to 3.478
-acq   tt_025C_1v80   1.695 to 1.907       0.212     0.999 to 1.707       0.999 to 1.907
-acq   ff_n40C_1v95   1.129 to 1.292       0.163     0.675 to 1.155       0.675 to 1.292
-mon   ss_100C_1v60   3.114 to 3.480       0.367     1.811 to 3.053       1.811 to 3.480
-mon   tt_025C_1v80   1.701 to 1.913       0.212     1.005 to 1.712       1.005 to 1.913
-mon   ff_n40C_1v95   1.134 to 1.297       0.163     0.681 to 1.161       0.681 to 1.297
+acq   ss_100C_1v60   3.107 to 3.464       0.357     2.037 to 3.130       2.037 to 3.464
+acq   tt_025C_1v80   1.690 to 1.929       0.239     1.119 to 1.747       1.119 to 1.929
+acq   ff_n40C_1v95   1.126 to 1.308       0.182     0.745 to 1.181       0.745 to 1.308
+mon   ss_100C_1v60   3.098 to 3.456       0.357     2.028 to 3.121       2.028 to 3.456
+mon   tt_025C_1v80   1.690 to 1.930       0.239     1.119 to 1.747       1.119 to 1.930
+mon   ff_n40C_1v95   1.128 to 1.310       0.182     0.747 to 1.183       0.747 to 1.310
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -173,8 +182,8 @@ decoders, and for at most 0.6 ns of skew. Both are met at the registers and
 SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
 clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
 because the gate and the buffers behind it stand between them. The midpoint
-of the registers at ss is about 3.30 ns in both modes. The ECO
-pads every ``det_clk`` leaf whose routed sinks reach below 3.06 ns, so the
+of the registers at ss is about 3.28 ns in both modes. The ECO
+pads every ``det_clk`` leaf whose routed sinks reach below 3.10 ns, so the
 early end of the window is set by design and not by where the placement puts
 the smallest leaves.
 
@@ -277,20 +286,20 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s34):
+(``make views`` on the final layout of run s36):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   1.738             0.384
-mon   2.611             0.384
-shift 3.282             0.514
+acq   1.177             0.468
+mon   2.552             0.468
+shift 3.254             0.521
 ===== ================= ================
 
-The sign-off command's own timing of run s34 gives a worst setup slack at
-ss_100C_1v60 of +1.783 ns in acq, +2.664 ns in mon and +3.336 ns in shift, and no scan lockup
+The sign-off command's own timing of run s36 gives a worst setup slack at
+ss_100C_1v60 of +1.453 ns in acq, +2.672 ns in mon and +3.295 ns in shift, and no scan lockup
 latch borrows time in any mode. Hold at ff_n40C_1v95 is the tighter figure,
-0.102 ns in run s34. Every timing
+0.096 ns in run s36. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -394,20 +403,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s34:
+on the safe side there. The worst difference, model less flat, in run s36:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0018  -0.0014  +0.0099  -0.0051
-acq   tt_025C_1v80   +0.0008  +0.0006  +0.0047  -0.0021
-acq   ff_n40C_1v95   +0.0005  -0.0005  +0.0020  -0.0014
-mon   ss_100C_1v60   +0.0018  -0.0014  +0.0099  -0.0052
-mon   tt_025C_1v80   +0.0008  +0.0006  +0.0048  -0.0021
-mon   ff_n40C_1v95   +0.0005  -0.0005  +0.0021  -0.0014
-shift ss_100C_1v60   -0.0013  +0.0015  +0.0104  -0.0048
-shift tt_025C_1v80   -0.0006  +0.0007  +0.0045  -0.0014
-shift ff_n40C_1v95   -0.0004  +0.0005  +0.0025  -0.0012
+acq   ss_100C_1v60   +0.0019  -0.0016  +0.0089  -0.0049
+acq   tt_025C_1v80   +0.0007  -0.0005  +0.0042  -0.0022
+acq   ff_n40C_1v95   +0.0005  -0.0004  +0.0019  -0.0012
+mon   ss_100C_1v60   +0.0019  -0.0016  +0.0089  -0.0049
+mon   tt_025C_1v80   +0.0007  -0.0005  +0.0042  -0.0023
+mon   ff_n40C_1v95   +0.0005  -0.0004  +0.0019  -0.0012
+shift ss_100C_1v60   -0.0014  +0.0016  +0.0099  -0.0048
+shift tt_025C_1v80   -0.0007  +0.0008  +0.0042  -0.0017
+shift ff_n40C_1v95   -0.0005  +0.0005  +0.0023  -0.0013
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also

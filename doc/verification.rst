@@ -551,11 +551,10 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all twelve runs
-and draws mutants of the RTL. The figures below are from run s21 (``make
-signoff`` of commit 65d3c6c, the release run of 1.2), whose mutant list with
+and draws mutants of the RTL. The figures below are from run s36 (``make
+signoff`` of commit 503deb4, the release run of 1.5), whose mutant list with
 each change and verdict is ``build/signoff/afd/mutants/mutants.csv`` of that
-run. The draw follows the RTL, so the area changes of commit 77c2099 drew a
-new set; runs s15, s20 and s21 have the same RTL and drew the same mutants.
+run. The draw follows the RTL, so the RTL of release 1.5 drew a new set.
 
 .. list-table::
    :header-rows: 1
@@ -565,16 +564,16 @@ new set; runs s15, s20 and s21 have the same RTL and drew the same mutants.
      - Result
      - Bar
    * - Lines
-     - 99.6%
+     - 99.7%
      - 90%
    * - Branches
-     - 98.3%
+     - 98.4%
      - 90%
    * - Mutants, all logic
      - 26 of 30 (86.7%)
      - 85%
    * - Mutants, control logic
-     - 17 of 20 (85%), one more proved equivalent and one set aside
+     - 18 of 20 (90%), two more proved equivalent and one set aside
      - 70%
 
 The branches left are the test-mode reset bypass (``reset_sync``,
@@ -583,9 +582,8 @@ The branches left are the test-mode reset bypass (``reset_sync``,
 that increments never meet it), and the score and peak count saturations.
 The clock-gated idle arm of the vertical-sync matcher is gone with its hold.
 
-The all-logic figure stands one mutant above its bar. The testbench is held
-at its release 1.0.1 state in this release, so no test was added for the
-survivors of the new draw, which are listed here as they are:
+The all-logic figure stands one mutant above its bar. No test has been added
+for the survivors of this draw yet, and they are listed here as they are:
 
 .. list-table::
    :header-rows: 1
@@ -617,14 +615,12 @@ survivors of the new draw, which are listed here as they are:
      - Port 0 clock gate of line macro 2 enabled on every cycle
      - Not analysed. The gate then passes every edge, which costs power and
        changes no access, because the macro acts only on a selected edge.
-   * - 101
-     - The scheduler never sees a change of ``MODE`` monitor
+   * - 104
+     - The scheduler never sees a change of ``MODE`` monitor (``mode_mon !=
+       mon_q`` stuck at 0)
      - Not analysed.
-   * - 110
+   * - 112
      - Low half of the lane sample counter has no reset
-     - Not analysed.
-   * - 111
-     - Lane 1's best candidate taken whenever the score sequence is idle
      - Not analysed.
 
 What is not covered

@@ -114,3 +114,52 @@ SIGNOFF_ARGS=--record``, gave the same routed window as d11 (clock tree check
 failed), and passed the X-propagation, SRAM port, scan, clock self-test,
 floorplan, long-run (18 of 18) and RTL and netlist switching checks. It was
 stopped in the timed switching check, once 503deb4 was ready.
+
+Run s36
+-------
+
+Run s36 is a clean checkout of commit 503deb4 with ``make signoff
+SIGNOFF_ARGS=--record``, from 18:10 to 20:33 UTC. Its routed tree is that of
+trial d20. Every project check passed, and the sign-off command ended with
+``SIGNOFF PASS afd: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`` and wrote the record, which is committed as
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  xprop-rtl, xprop-netlist, xprop-self-test, sram-ports, sram-self-test,
+          scan-shift, scan-self-test, clock-tree, clock-self-test,
+          clock-leg-self-test, floorplan (50 of 50), floorplan-self-test,
+          bench-long (18 of 18), switch-rtl, switch-netlist,
+          switch-netlist-timed (ss and ff), switch-timed-self-test,
+          views-compare, views-self-test, power-modes, gating, gating-faults,
+          signoff
+
+.. code-block:: text
+
+    Figure                                   1.4 release (s34)        1.5 (s36)
+    Synthesized cells (sign-off's count)     34,305                   34,285
+    Placed instances without spares          44,485                   44,477
+    Spare cells                              1,259 (2.92% at place)   1,088 (2.54% at place)
+    det_clk, acq / mon                       3.111-3.478 / 3.114-3.480 3.107-3.464 / 3.098-3.456 ns
+    det_clk skew, ss / tt / ff               0.367 / 0.212 / 0.163    0.357 / 0.239 / 0.182 ns
+    Setup, acq / mon / shift                 +1.783 / +2.664 / +3.336 +1.453 / +2.672 / +3.295 ns
+    Hold (ff)                                0.102 ns                 0.096 ns
+    Global route, tracks / edges             1,413 / 929              342 / 295
+    Power at tt, acq / mon / shift           81.4 / 55.1 / 69.9 mW    82.1 / 55.4 / 69.8 mW
+    Coverage, lines / branches               99.6 / 98.4%            99.7 / 98.4%
+    Mutants caught, all / control            26 of 30 / 19 of 20      26 of 30 / 18 of 20
+    Timed switching, ss                      6.168 / 6.178 ns         6.168 / 6.178 ns
+    Timed switching, ff                      6.162 / 6.184 ns         6.150 / 6.196 ns
+
+The placed count, 44,477, still misses the release target of 44,412, by 65.
+The new draw of mutants left control survivors 104 and 112, which no test
+catches yet (``doc/verification.rst``, Coverage and mutants). The sign-off
+command noted that the bench runs took 77 s in all, over the 40 s that keep
+its gate-level and mutant runs short.
+
+Not run
+-------
+
+The timing of the arbiter's and the matcher's gates at their latch is left to
+static timing, as before. The long bench runs ran on the RTL only.
