@@ -163,3 +163,17 @@ Not run
 
 The timing of the arbiter's and the matcher's gates at their latch is left to
 static timing, as before. The long bench runs ran on the RTL only.
+
+Release bars
+------------
+
+``signoff run signoff/afd.toml -j 8 --release`` on the build of run s36, in
+its checkout at commit 5895a19 with s36's record committed, from 20:33 to
+21:23 UTC:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS afd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.5 is commit 31afb80.
