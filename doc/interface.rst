@@ -113,7 +113,12 @@ The sync separator takes the blanking level again from the next pulse when a
 sample falls more than 64 codes below the sync-tip level that went with the
 last blanking sample. A dwell that starts in the last cycle of a burst, and so
 first takes the picture for the blanking level, is therefore measured
-correctly from the next sync pulse on.
+correctly from the next sync pulse on. It also ignores a pulse that holds a
+sample more than 64 codes below the sync-tip level that its leading edge was
+sliced with, and voids the line interval across it. A dwell that starts in a
+burst or in the picture therefore takes no pulse before the sync tip that
+follows, which with a dark picture would be as wide as a broad pulse, and
+measures correctly from the next sync pulse on.
 
 A shorter dwell than the reset's 16 lines holds the lock from every start only
 where every dwell without a vertical interval measures enough. SD needs

@@ -136,7 +136,15 @@ and ``b``, and a pulse's width is undefined by one count when a ``SKIPPED``
 entry is its first or last sample. A sample is sliced with the levels as they stood before it
 updates them. The first sample after a restart cannot make an edge, so a pulse
 already running at a restart is never accepted. A pulse narrower than 8
-samples is ignored. A pulse is accepted at its trailing edge, and the sync
+samples is ignored. A pulse is also ignored, whatever its width, when one of
+its low samples lies more than 64 below the ``T`` that its leading edge was
+sliced with, and the line interval from the accepted pulse before it to the
+next accepted pulse is then void. Such a pulse began against a ``T`` that no
+sync tip had set: a dwell that starts in a burst or in the picture has ``T``
+at a burst trough or a picture sample, and the low stretch that follows runs
+into the next sync tip. With a dark picture it holds the rest of the line and
+that sync tip, as wide as a broad pulse. The sync tip sets ``T``, and the
+next sync pulse is the first one accepted. A pulse is accepted at its trailing edge, and the sync
 separator then reports its leading-edge time, its width (saturating at 4095)
 and whether a ``LOST`` entry or a restart lies between this pulse and the
 previous accepted one.
@@ -254,9 +262,8 @@ for the channel:
    that starts inside the vertical interval sees, gives no hypothesis, as in
    step 2. A dwell without a complete run, which is most dwells on broadcast
    video, is decided on its line class alone, and so is a dwell whose run is a
-   single pulse. A dwell that starts in the burst of an HD line with a dark
-   picture (active video near the blanking level) slices the rest of that line
-   as one broad pulse, before the sync tip has set ``T``.
+   single pulse, which a dwell that starts between the last two broad pulses
+   of a vertical interval sees.
 5. For an HD class, the best candidate must have a score of at least
    ``BURST_MIN`` and the resolution of the class (candidates 0, 2, 4 are 720p
    and 1, 3, 5 are 1080p). ``H`` is then the candidate's format code
@@ -293,8 +300,9 @@ interval measures enough:
 
 * An SD dwell needs ``DWELL_LINES`` of at least 5. A dwell of
   ``DWELL_LINES * 1728`` samples can lose up to three of its line intervals to
-  its start and end, since the first pulse after a start in the picture begins
-  at the front porch, and the peak count must reach ``DWELL_LINES / 2``.
+  its start and end, since the first sync pulse after a start outside a sync
+  pulse is missed or ignored, and the peak count must reach
+  ``DWELL_LINES / 2``.
 * An HD dwell on lines of ``L`` samples closes at least
   ``ceil(DWELL_LINES * 1728 / L) - 2`` burst gates. For a burst of amplitude
   ``A`` codes, each gate adds at least ``15.8 * A`` to the score of its

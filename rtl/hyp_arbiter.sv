@@ -177,8 +177,7 @@ module hyp_arbiter #(
   // Compare a complete vertical run with the template of the class. A dwell
   // without one, as most dwells on broadcast video are, has run 0. A shorter
   // run comes from a dwell that started inside the vertical interval. A run of
-  // one counts as none, because a dwell that starts in the burst of a dark HD
-  // line slices the rest of that line as one broad pulse.
+  // one counts as none, and the lines after it decide.
   assign template_run = class_ntsc ? 3'd6 : 3'd5;
   assign run_long = (pick_run > template_run);
   assign run_short = (pick_run > 3'd1) && (pick_run < template_run);

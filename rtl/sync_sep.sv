@@ -91,6 +91,8 @@ module sync_sep (
   logic        lost_since_accepted;
   logic        pulse_lost;
   logic        pulse_lost_after;
+  logic [9:0]  lead_tip;
+  logic        pulse_void;
 
   // Take the restart ahead of a sample in the same cycle. The count restarts at all ones, so the first
   // sample of a dwell is counted as 0.
@@ -137,7 +139,7 @@ module sync_sep (
   assign low = ({1'b0, in_sample} < slice);
   assign leading = base_have_previous & low & ~previous_low;
   assign trailing = base_have_previous & ~low & previous_low & base_in_pulse;
-  assign accepted = trailing & (width >= 12'd8);
+  assign accepted = trailing & (width >= 12'd8) & ~pulse_void;
 
   // Track the sync tip
   logic [9:0] tip_next;
@@ -171,7 +173,17 @@ module sync_sep (
   logic void_now;
 
   assign tip_drop = base_known & (({1'b0, in_sample} + 11'd64) < {1'b0, blank_tip});
-  assign void_now = lost_now | tip_drop;
+
+  // Ignore a pulse that holds a low sample more than 64 below the tip level that its leading edge was
+  // sliced with. Its leading edge was then sliced against a level that no sync tip had set (a dwell that
+  // starts in a burst or in the picture), and with a dark picture the pulse runs on through the next sync
+  // tip, as wide as a broad pulse. The interval across it is void.
+  logic [9:0] edge_tip;
+  logic       lead_drop;
+
+  assign edge_tip = leading ? base_tip : lead_tip;
+  assign lead_drop = (leading | (base_in_pulse & low)) & (({1'b0, in_sample} + 11'd64) < {1'b0, edge_tip});
+  assign void_now = lost_now | tip_drop | lead_drop;
 
   // Count the low samples of a pulse, saturating
   logic [12:0] width_sum;
@@ -195,6 +207,7 @@ module sync_sep (
       lost_since_accepted <= 1'b1;
       pulse_lost <= 1'b1;
       pulse_lost_after <= 1'b0;
+      pulse_void <= 1'b0;
     end else if (in_valid) begin
       count <= sample_count;
       tip <= tip_next;
@@ -213,6 +226,12 @@ module sync_sep (
       end else begin
         blank_armed <= base_armed;
         blank_wait <= blank_wait - (skipped ? 4'd2 : 4'd1);
+      end
+
+      if (leading) begin
+        pulse_void <= lead_drop;
+      end else if (base_in_pulse) begin
+        pulse_void <= pulse_void | lead_drop;
       end
 
       if (leading) begin
@@ -260,6 +279,7 @@ module sync_sep (
       end
       if (leading) begin
         lead_count <= sample_count;
+        lead_tip <= base_tip;
       end
     end
   end
