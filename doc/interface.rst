@@ -101,9 +101,10 @@ start anywhere in the signal, with and without a vertical interval. A dwell
 whose peak bin lies from 33 to 37 (the half-line pulses of an SD vertical
 interval), whose complete vertical run of 2 or more pulses is shorter than the
 template of its line class (a dwell that starts inside the vertical interval),
-or that has an HD line class, accepted a broad pulse and failed the burst test
-(the broad lines carry no burst), leaves the format, the lock and the enables
-as they are, and updates only the measurements in ``STATUS``. Any other dwell
+or that has an HD line class, accepted a broad pulse and whose best burst score
+is below ``BURST_MIN`` (the broad lines carry no burst), leaves the format, the
+lock and the enables as they are, and updates only the measurements in
+``STATUS``. Any other dwell
 that gives no format (a peak count below ``DWELL_LINES / 2`` rounded down, a
 peak bin of no line class, a failed burst test, or a complete vertical run
 longer than the template) clears the lock and both enables at once, whatever
@@ -120,7 +121,7 @@ burst or in the picture therefore takes no pulse before the sync tip that
 follows, which with a dark picture would be as wide as a broad pulse, and
 measures correctly from the next sync pulse on.
 
-A shorter dwell than the reset's 16 lines holds the lock from every start only
+A shorter dwell than the reset's 16 lines holds the lock from every start
 where every dwell without a vertical interval measures enough. SD needs
 ``DWELL_LINES`` of at least 5. HD needs ``(ceil(DWELL_LINES * 1728 / L) - 2) *
 15.8 * A`` to reach ``BURST_MIN``, for lines of ``L`` samples and a burst of

@@ -114,7 +114,8 @@ Level tracking:
   cancels a blanking sample still due, so the next accepted pulse sets ``B``
   afresh. Such a sample also voids the line intervals before and after the
   pulse that it falls in, as a ``LOST`` entry in that pulse and at its leading
-  edge would. A dwell that starts in the last cycle of a burst has ``T`` at a
+  edge would. Which intervals such a sample voids when it falls in no pulse
+  is undefined. A dwell that starts in the last cycle of a burst has ``T`` at a
   shallow burst trough, slices the blanking after the burst as a pulse and
   takes ``B`` from the picture. The next sync tip lies far below that trough,
   and this rule then takes ``B`` from the blanking after it.
@@ -294,8 +295,8 @@ A channel that no dwell visits keeps its outputs.
 Lock time. Broadcast video of a listed format gives ``H`` equal to its format
 in every dwell, wherever it starts, except dwells on the half-line pulses,
 dwells that start inside the vertical interval and HD dwells that hold broad
-pulses and fail the burst test, which give none. This holds with the reset
-settings. A shorter dwell holds it only while every dwell without a vertical
+pulses and score below ``BURST_MIN``, which give none. This holds with the
+reset settings. A shorter dwell holds it while every dwell without a vertical
 interval measures enough:
 
 * An SD dwell needs ``DWELL_LINES`` of at least 5. A dwell of
