@@ -753,7 +753,15 @@ lane 0 correlator gate, fed so, took a 0.31 ns slew at its input and came
 0.14 ns later than through its two chain inverters. The other
 small gates share one trunk to the middle of the die, where short chains end
 directly on their inputs, in regions of up to eight gates within 600 um.
-These gates drive their leaves straight, so they are ``sdlclkp_4`` cells.
+These gates drive their leaves straight, so they are ``sdlclkp_4`` cells. A
+gate of the shared trunk that is still late where the next feed would stand
+more than 1,700 um from it takes a trunk of its own on the buffer behind the
+root buffer, and is then padded into the band like an early tap. Such a trunk
+can be fed beside its root buffer in a later round. In the layout of release
+1.6 the arbiter's decision registers lay together, so the eight decision
+gates joined the shared trunk (31 gates), its feeds put 25 loads on its root
+buffer, and four CSR register gates and the AXI answer gate came 0.06 to
+0.12 ns over the window.
 
 An SRAM gate drives its pin alone and takes about 0.3 ns at ss. It is placed
 just outside the macro halo on the nearest macro edge with a legal spot, and

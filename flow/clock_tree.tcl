@@ -1115,8 +1115,14 @@ proc tree_feed_taps {taps ceiling master rounds {reach 1e9}} {
       lassign [tree_point $pin] tap_x tap_y
       set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
       if {$distance > $reach} {
-        puts [format "tree: tap %s at %.3f ns stays, a feed above %s would stand %.0f um from it" [$inst getName] \
-          $middle [[lindex $pair 1] getName] $distance]
+        if {[tree_trunk_tap $pin]} {
+          puts [format "tree: tap %s at %.3f ns takes a trunk of its own, a feed above %s would stand %.0f um from it" \
+            [$inst getName] $middle [[lindex $pair 1] getName] $distance]
+          incr late
+        } else {
+          puts [format "tree: tap %s at %.3f ns stays, a feed above %s would stand %.0f um from it" [$inst getName] \
+            $middle [[lindex $pair 1] getName] $distance]
+        }
         continue
       }
       if {$feed eq ""} {
@@ -1146,6 +1152,34 @@ proc tree_feed_taps {taps ceiling master rounds {reach 1e9}} {
     estimate_parasitics -placement
   }
   return $moved
+}
+
+# Give a late tap a trunk of its own from the late root buffer, once
+# A tap on the gates' shared trunk that no feed can reach stays late when that trunk carries many gates: with the
+# eight arbiter decision gates on it (layout of the dark-burst change), 31 gates and 63 feeds put four register
+# gates of the CSR bank and the AXI answer gate 0.06 to 0.12 ns over the window. A trunk of its own reaches such a
+# tap early, and the tap is then padded up into the band. Returns 1 if the trunk was built.
+proc tree_trunk_tap {pin} {
+  global tree_trunk_master
+  set dbu [tree_dbu]
+  set block [ord::get_db_block]
+  if {![info exists ::tree_trunked]} {
+    set ::tree_trunked {}
+  }
+  set late_root [$block findInst det_tree_root_late]
+  if {$late_root eq "NULL" || [lsearch -exact $::tree_trunked [$pin getInst]] >= 0} {
+    return 0
+  }
+  lappend ::tree_trunked [$pin getInst]
+  lassign [tree_point [$late_root findITerm X]] root_x root_y
+  set index [llength $::tree_trunked]
+  set start [list [expr {$root_x - $index * 6 * $dbu}] $root_y]
+  lassign [tree_buffer det_tree_root_tap$index $tree_trunk_master $start [[$late_root findITerm X] getNet]] \
+    trunk_buffer trunk_net
+  lassign [tree_chain $trunk_net $start 0 [tree_point $pin] 0] end_net
+  tree_move $pin $end_net
+  tree_remove_idle
+  return 1
 }
 
 # Return the nets of the tree below a driver pin, through clock buffers, inverters and gates, whose pins span at
