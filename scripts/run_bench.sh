@@ -40,6 +40,12 @@ long_runs=(
   "+test=short_vertical_sweep +seed=38"
   "+test=broadcast_ahd1080 +seed=33 +dark +timeout_us=90000"
   "+test=broadcast_tvi720 +seed=34 +dark +timeout_us=90000"
+  "+test=dark_burst +seed=39 +ch_par=3"
+  "+test=dark_burst_sweep +seed=40 +format=1 +amplitude=64 +timeout_us=200000"
+  "+test=dark_burst_sweep +seed=41 +format=1 +amplitude=120 +timeout_us=200000"
+  "+test=dark_burst_sweep +seed=42 +format=2 +amplitude=64 +timeout_us=200000"
+  "+test=dark_burst_sweep +seed=43 +format=2 +amplitude=120 +timeout_us=200000"
+  "+test=dark_short +seed=44"
 )
 if [ $long -eq 1 ]; then
   [ $fourstate -eq 0 ] && [ -z "$netlist" ] || { echo "run_bench.sh: --long runs on the RTL in Verilator only" >&2; exit 2; }

@@ -475,6 +475,10 @@
   // Sample of such a dwell that the FIFO skips, so the one after it arrives SKIPPED
   longint skip_index[8];
 
+  // Whether the model ignored a pulse that fell more than 64 below the T of its leading edge, for each such
+  // dwell of a channel since a test cleared the list
+  bit deep_dwell[8][$];
+
   initial
     foreach (state[c]) begin
       state[c] = new();
@@ -629,6 +633,7 @@
           h = hypothesis(result, settings.dwell_lines(), settings.burst_min());
           first_lost[c] = 0;
           skip_index[c] = -1;
+          deep_dwell[c].push_back(result.deep_pulses > 0);
         end else begin
           h = expected_h(source[c], settings, result);
         end

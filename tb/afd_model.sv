@@ -301,6 +301,19 @@ package afd_model;
       active_end = line - 20;
     endfunction
 
+    // Switch to HD broadcast timing with the picture 5 codes above blanking. The 1080p formats get a sync tip
+    // of 20 samples and broad pulses of 300, the 720p formats keep 24 and 400. A dwell that starts in the burst
+    // then takes T from a burst trough, and the picture lies below T + 96.
+    function void use_dark_picture(int burst_amplitude);
+      use_bright_picture();
+      if (format_class(code) == CLASS_1080) begin
+        sync_width = 20;
+        broad_width = 300;
+      end
+      amplitude = burst_amplitude;
+      active = 305;
+    endfunction
+
     // Give a pulse of a given width at the tip level, with the sync edges as straight ramps
     function int pulse_sample(int offset, int width);
       if (offset < sync_edge)
@@ -375,6 +388,7 @@ package afd_model;
     int first_gate;
     int gates;
     bit broad_seen;
+    int deep_pulses;
 
     function bit same(dwell_result other);
       return peak_bin == other.peak_bin && run_length == other.run_length && best == other.best
@@ -409,6 +423,9 @@ package afd_model;
     bit lost_in_pulse;
     int blank_tip;
     bit pulse_lost;
+    int edge_tip;
+    bit deep_pulse;
+    int deep_pulses;
     bit first_pulse;
     longint previous_lead;
     int blank_due;
@@ -456,6 +473,9 @@ package afd_model;
       lost_before = 0;
       lost_in_pulse = 0;
       pulse_lost = 0;
+      edge_tip = 1023;
+      deep_pulse = 0;
+      deep_pulses = 0;
       first_pulse = 1;
       previous_lead = 0;
       blank_due = -1;
@@ -582,15 +602,24 @@ package afd_model;
         gate_armed = 0;
         pulse_lost = lost_before | lost_now | tip_drop;
         lost_in_pulse = 0;
+        edge_tip = tip_level;
+        deep_pulse = 0;
       end
       if (in_pulse && low) begin
         width++;
         lost_in_pulse |= lost_now | tip_drop;
         pulse_lost |= tip_drop;
+        deep_pulse |= x + 64 < edge_tip;
       end
+
+      // A pulse that reaches more than 64 below the T of its leading edge began against a T that no sync tip
+      // set. It is ignored whatever its width, and the interval across it is void.
       if (have_previous && !low && previous_low && in_pulse) begin
         in_pulse = 0;
-        if (width >= 8) begin
+        if (deep_pulse) begin
+          lost_before = 1;
+          deep_pulses++;
+        end else if (width >= 8) begin
           accept_pulse();
           blank_due = n + 8;
           accepted = 1;
@@ -676,6 +705,7 @@ package afd_model;
       result.first_gate = gate_starts.size() > 0 ? gate_starts[0] : -1;
       result.broad_seen = broad_seen;
       result.gates = gates;
+      result.deep_pulses = deep_pulses;
       return result;
     endfunction
   endclass

@@ -1923,7 +1923,7 @@ module afd_tb;
 
   // Start of each channel's dwells, by the number of dwells the channel has had since power-on, and the
   // dwell length of each group (0 leaves DWELL as it stands)
-  longint plan[8][8];
+  longint plan[40][8];
   int group_lines[8];
 
   // Run groups in rotation until every channel has had a given number of dwells. Every channel is held
@@ -1978,21 +1978,25 @@ module afd_tb;
     note($sformatf("%s: channels 0x%02h locked with both enables, now watched in every cycle", when, channels));
   endtask
 
-  // Give every channel a start between lines 100 and 350 for each dwell
-  task automatic plan_picture_starts();
-    for (int d = 0; d < 8; d++)
+  // Give every channel a start between lines 100 and 350 for each of the first rows of dwells
+  task automatic plan_picture_starts(int rows = 8);
+    for (int d = 0; d < rows; d++)
       for (int c = 0; c < 8; c++)
         plan[d][c] = longint'($urandom_range(100, 350)) * source[c].line + $urandom_range(0, source[c].line - 1);
   endtask
 
-  // Pick the channels under test. The short form tests the channels of group 0 and gives the other groups
-  // one-line dwells, so that the run stays short. The sweep tests every channel.
+  // Pick the channels under test. The short form tests the channels of group 0 and gives the groups without
+  // them one-line dwells, so that the run stays short. The sweep tests every channel.
   function automatic bit [7:0] tested_channels(bit sweep, int lines);
     bit [7:0] channels = '0;
-    for (int g = 0; g < 8; g++)
-      group_lines[g] = sweep || g == 0 ? lines : 1;
     for (int k = 0; k < LANES; k++)
       channels[group_channel(0, k)] = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      bit tested = sweep;
+      for (int k = 0; k < LANES; k++)
+        tested |= channels[group_channel(g, k)];
+      group_lines[g] = tested ? lines : 1;
+    end
     return sweep ? 8'hFF : channels;
   endfunction
 
@@ -2065,6 +2069,140 @@ module afd_tb;
     lock_watch = '0;
     watch_locks(channels, "after the dwells on the vertical interval");
     lock_watch = '0;
+  endtask
+
+  // Count the planned dwells from the fourth on in which the model ignored a pulse sliced against a T that no
+  // sync tip set, and name the starts of the others. A dwell that is low from its first sample up to the sync
+  // tip has no leading edge there, so only the chosen starts of a short form must all meet the rule.
+  task automatic check_deep_dwells(bit [7:0] channels, int planned, bit every, string when);
+    int total = 0;
+    int deep = 0;
+    string others = "";
+    for (int c = 0; c < 8; c++)
+      if (channels[c])
+        for (int i = 0; i < planned - 3; i++) begin
+          total++;
+          if (i < deep_dwell[c].size() && deep_dwell[c][i])
+            deep++;
+          else
+            others = {others, $sformatf(" ch%0d:%0d", c, plan[3 + i][c] % source[c].line)};
+        end
+    note($sformatf("%s: the model ignored such a pulse in %0d of %0d planned dwells", when, deep, total));
+    if (others != "")
+      note($sformatf("%s: none in the dwells from channel:sample%s", when, others));
+    if (every && deep != total)
+      fail($sformatf("%s: %0d planned dwells do not meet the rule on a pulse sliced against a T that no sync tip set",
+                     when, total - deep));
+  endtask
+
+  // With the reset settings, every channel locks on a dark HD picture from three dwells in the picture. Its
+  // later dwells start in the second-to-last line of a frame, from the trailing edge of the sync to the end
+  // of the burst, and run into the next frame's broad pulses. T then comes from an edge sample or a burst
+  // trough, and the low stretch from the last trough on runs through the picture and the next sync tip. In
+  // the short form on 720p30, channel 0 starts at sample 100 of line 748, ahead of the burst, channel 1 with
+  // a burst of 120 at sample 247, and with three lanes channel 2 at sample 190. The sweep takes its format
+  // and burst amplitude from +format and +amplitude, and starts at every sample of that stretch.
+  task automatic test_dark_burst(bit sweep);
+    int dwells[8] = '{default: 0};
+    int group = 0;
+    int code = 1;
+    int amplitude = 64;
+    int first, starts, planned;
+    longint row;
+    bit [7:0] channels = tested_channels(sweep, 16);
+    if (sweep) begin
+      void'($value$plusargs("format=%d", code));
+      void'($value$plusargs("amplitude=%d", amplitude));
+      if (!(code inside {[1:6]})) begin
+        fail($sformatf("+format=%0d is no HD format code", code));
+        return;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(code);
+      source[c].use_dark_picture(!sweep && c == 1 ? 120 : amplitude);
+      script[c].delete();
+    end
+
+    // plan the starts from the sync's trailing edge to the last burst sample
+    row = longint'(FRAME_LINES[code] - 2) * source[0].line;
+    first = source[0].sync_edge + source[0].sync_width;
+    starts = source[0].burst_last - first;
+    planned = sweep ? 3 + (starts + 7) / 8 : 4;
+    channel_hold = '{default: 1};
+    plan_picture_starts($size(plan));
+    if (sweep) begin
+      for (int slot = 0; slot < 8 * (planned - 3); slot++)
+        plan[3 + slot / 8][slot % 8] = row + first + slot % starts;
+    end else begin
+      plan[3][0] = row + 100;
+      plan[3][1] = row + 247;
+      if (LANES > 2)
+        plan[3][2] = row + 190;
+    end
+    note($sformatf("%s with a dark picture on every channel, bursts of %0d, the reset settings", format_name(code),
+                   sweep ? amplitude : 64));
+    if (sweep)
+      note($sformatf("dwells from samples %0d to %0d of line %0d", first, first + starts - 1, FRAME_LINES[code] - 2));
+
+    power_on(16, 2, 16'h1000, 0);
+    run_planned(3, dwells, group);
+    watch_locks(channels, "after three dwells in the picture");
+    foreach (deep_dwell[c])
+      deep_dwell[c].delete();
+    run_planned(planned, dwells, group);
+    #20000;
+    lock_watch = '0;
+    watch_locks(channels, "after the dwells from the second-to-last line");
+    lock_watch = '0;
+    check_deep_dwells(channels, planned, !sweep, "after the dwells from the second-to-last line");
+  endtask
+
+  // The shortest dwells that hold the lock on a dark HD picture with a burst of 64: 720p30 at DWELL_LINES 5,
+  // 720p25 at 6, 1080p30 at 3 and 1080p25 at 4, on channels 0-1, 2-3, 4-5 and 6-7. Each group takes the
+  // longest length of its channels, which is their own with two lanes. Every channel locks from three
+  // dwells in the picture. Its fourth dwell starts in the second-to-last line of a frame, on the even
+  // channels in the blanking ahead of the burst and on the odd ones in the burst, and its fifth in the burst
+  // of the last line, so that it holds the vertical interval.
+  localparam int SHORT_CODE[4] = '{1, 3, 2, 4};
+  localparam int SHORT_LINES[4] = '{5, 6, 3, 4};
+
+  task automatic test_dark_short();
+    int dwells[8] = '{default: 0};
+    int group = 0;
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(SHORT_CODE[c / 2]);
+      source[c].use_dark_picture(64);
+      script[c].delete();
+    end
+    for (int g = 0; g < group_count(); g++) begin
+      group_lines[g] = 0;
+      for (int k = 0; k < LANES; k++)
+        if (SHORT_LINES[group_channel(g, k) / 2] > group_lines[g])
+          group_lines[g] = SHORT_LINES[group_channel(g, k) / 2];
+    end
+
+    // plan the dwells from the last two lines of a frame
+    channel_hold = '{default: 1};
+    plan_picture_starts($size(plan));
+    for (int c = 0; c < 8; c++) begin
+      longint row = longint'(FRAME_LINES[source[c].code] - 2) * source[c].line;
+      plan[3][c] = row + (c % 2 == 0 ? 40 + 30 * (c / 2) : 160 + 28 * (c / 2));
+      plan[4][c] = row + source[c].line + 150 + 12 * c;
+    end
+    note("dark pictures with bursts of 64: AHD 720p30, TVI 720p25, AHD 1080p30 and TVI 1080p25 on channel pairs");
+
+    power_on(group_lines[0], 2, 16'h1000);
+    run_planned(3, dwells, group);
+    watch_locks(8'hFF, "after three dwells in the picture");
+    foreach (deep_dwell[c])
+      deep_dwell[c].delete();
+    run_planned(5, dwells, group);
+    #20000;
+    lock_watch = '0;
+    watch_locks(8'hFF, "after the dwells from the last two lines");
+    lock_watch = '0;
+    check_deep_dwells(8'hFF, 5, 1, "after the dwells from the last two lines");
   endtask
 
   // An input without samples
@@ -2761,7 +2899,8 @@ module afd_tb;
       if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
                              "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
                              "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi",
-                             "burst_end", "burst_end_sweep", "short_vertical", "short_vertical_sweep"})
+                             "burst_end", "burst_end_sweep", "short_vertical", "short_vertical_sweep",
+                             "dark_burst", "dark_burst_sweep", "dark_short"})
           && broadcast_code(tests[i]) == 0 && long_dwell_code(tests[i]) == 0) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
@@ -3031,6 +3170,36 @@ module afd_tb;
     take_turn("short_vertical_sweep", mine);
     if (mine) begin
       test_short_vertical(1);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("dark_burst", mine);
+    if (mine) begin
+      test_dark_burst(0);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("dark_burst_sweep", mine);
+    if (mine) begin
+      test_dark_burst(1);
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("dark_short", mine);
+    if (mine) begin
+      test_dark_short();
       end_turn();
     end
   end
