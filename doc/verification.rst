@@ -48,8 +48,8 @@ first AXI request in the first ``axi_clk`` cycle after the resets end. Every
 AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The gate-level and mutant checks repeat the twelve runs,
 so they are kept short. Wall times are from one run of
-``scripts/run_bench.sh`` on the RTL of the release 1.5 candidate on the
-build machine (12 runs, 100.0 s in all, with a layout run beside it).
+``scripts/run_bench.sh`` with the bench of commit 264b1ed and the RTL of
+commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        write goes first), responses held off by the master for 1 to 9 cycles.
        Then the directed test: a ``SKIPPED`` entry inside an open gate of
        lane 1, and a register write in the cycle of a dwell start (see below).
-     - 1.2
+     - 1.9
    * - workload
      - 2
      - One rotation of 1080p sources on all channels with exact STATUS and
@@ -74,7 +74,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        ``DWELL_CYCLES`` give ``FIGURE lane_samples_per_kcycle``, which must be
        at least 333. A round trip to the crystal with no dwell running must
        still show in ``MODE``. This run gives the activity for power.
-     - 3.8
+     - 4.5
    * - formats_hd
      - 3
      - The six HD formats on every channel, each dwell predicted exactly from
@@ -87,7 +87,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        burst rides 96 codes above blanking. Over the whole cycles of a gate
        the offset cancels only if every table entry has its exact sign, so a
        wrong sign raises the scores of the wrong candidates.
-     - 11.1
+     - 11.8
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
@@ -95,7 +95,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        below ``BURST_MIN`` or a run of 6 on PAL, each giving format 0, and a
        run of 4 on HD or of 5 on NTSC, which gives no hypothesis and keeps
        the format) and two that must
-     - 8.8
+     - 10.8
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -105,7 +105,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 3.7
+     - 4.8
    * - monitor,idle_input,stopped_input
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
@@ -118,7 +118,7 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        whose samples stop in mid-dwell: its lane stops 131,072 slots after
        the last sample, and a lane whose first sample comes shortly before
        the first limit does not stop.
-     - 20.2
+     - 17.7
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -126,18 +126,18 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 8.8
+     - 6.9
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
        (the switching run has every group at that offset), then 1.2 ms on the
        crystal, which must give ``SKIPPED`` entries and no ``LOST`` entry
-     - 5.0
+     - 3.1
    * - ppm_slow
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 4.3
+     - 3.4
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -145,8 +145,8 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 7.4
-   * - reset_sweep,det_reset_axi,burst_end,short_vertical
+     - 5.6
+   * - reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
@@ -165,8 +165,16 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        The locked channels must keep their format, lock and both enables,
        watched every cycle. Then short_vertical: the same at ``DWELL_LINES``
        5 with 720p30 on channel 0 and 1080p30 on channel 1, whose later
-       dwells hold all five broad-pulse lines or start inside them.
-     - 20.5
+       dwells hold all five broad-pulse lines or start inside them. Then
+       dark_burst: the same as burst_end on 720p30 with a dark picture, 5
+       codes above blanking. The fourth dwells start in line 748, the
+       second-to-last of the frame, at sample 100 (40 samples ahead of a
+       burst of 64) on channel 0 and at sample 247 (the last burst cycle of
+       a burst of 120) on channel 1. Such a dwell takes ``T`` from a burst
+       trough, and its next low stretch runs through the picture and the
+       sync tip of line 749, so the model must ignore a pulse in each of
+       them.
+     - 25.3
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of line
@@ -176,17 +184,17 @@ build machine (12 runs, 100.0 s in all, with a layout run beside it).
        value of ``MON_CH``), one-line monitor dwells until the count ``N``
        stands at 15, the move to ``pll_clk``, two groups, and a second entry
        to monitor on channel 3
-     - 5.2
+     - 4.2
 
 The design review lists the run that covers each of its findings.
 
 Long runs
 ---------
 
-``scripts/run_bench.sh --long`` runs the tests that take about a minute each
-and so stand outside the twelve sign-off runs; ``make check-bench-long`` runs
-them in ``make signoff``. A run with ``+ch_par=3`` uses a bench built at
-``CH_PAR`` 3 from a copy of the top level.
+``scripts/run_bench.sh --long`` runs the tests that take from a few seconds
+to about five minutes each and so stand outside the twelve sign-off runs;
+``make check-bench-long`` runs them in ``make signoff``. A run with
+``+ch_par=3`` uses a bench built at ``CH_PAR`` 3 from a copy of the top level.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +242,39 @@ them in ``make signoff``. A run with ``+ch_par=3`` uses a bench built at
      - short_vertical on all eight channels (720p30 on the even ones, 1080p30
        on the odd ones). Three dwells of each channel start at 24 points
        that hold the whole vertical interval, and the fourth inside it.
+   * - dark_burst at ``CH_PAR`` 3
+     - 39
+     - dark_burst with three lanes. Channel 2 starts at sample 190 of line
+       748, inside the burst of 64.
+   * - dark_burst_sweep with ``+format=1`` or ``2`` and ``+amplitude=64`` or
+       ``120``
+     - 40 to 43
+     - dark_burst on all eight channels, on 720p30 (1,200-sample lines, a
+       24-sample sync tip and 400-sample broad pulses, line 748) or 1080p30
+       (800-sample lines, a 20-sample sync tip and 300-sample broad pulses,
+       line 1123), with a burst of 64 or 120. After three dwells in the
+       picture, the dwells of the eight channels start at every sample from
+       the first sample of the trailing sync edge (26 or 22) to the last of
+       the burst (249) of that line. The run prints how many of them had a
+       pulse ignored by the model and the starts of the others, which stay
+       low from their first sample up to the sync tip.
+   * - dark_short
+     - 44
+     - The shortest dwells of the specification's lock time on a dark
+       picture with a burst of 64: 720p30 at ``DWELL_LINES`` 5 on channels
+       0 and 1, TVI 720p25 at 6 on channels 2 and 3, 1080p30 at 3 on
+       channels 4 and 5, and TVI 1080p25 at 4 on channels 6 and 7. Every
+       channel locks from three dwells in the picture. Its fourth dwell
+       starts in the second-to-last line of the frame, on the even channels
+       in the blanking ahead of the burst and on the odd ones in the burst,
+       and its fifth in the burst of the last line, so that it holds the
+       vertical interval. The model must ignore a pulse in each of these
+       dwells.
 
-Each broadcast run takes about 70 s in Verilator, and the set about 15
-minutes.
+Each broadcast run takes about 70 s in Verilator. In one run of
+``scripts/run_bench.sh --long`` with the bench of commit 264b1ed, each
+dark_burst_sweep run took 239 to 278 s, dark_burst at ``CH_PAR`` 3 took 20 s
+and dark_short 10 s.
 
 The directed test checks two single events that the other runs meet only by
 chance, each against the model:
@@ -322,13 +360,19 @@ The model (``tb/afd_model.sv``) is a package of plain classes:
 * ``video_source`` makes a synthetic field: ``run`` broad lines, then one
   normal line with its sync, a burst at the candidate's frequency (centred on
   blanking, or ``burst_offset`` above it) and active video. The line length
-  sets the line class.
+  sets the line class. Broadcast timing gives SD fields and HD frames at
+  their real lengths, and an HD frame can carry a bright picture with a
+  burst of 120 or a dark picture, 5 codes above blanking, with a burst of
+  64 or 120.
 * ``lane_model`` takes one sample at a time and follows the sync separator,
   line-period unit, burst correlator and vertical-sync matcher of the
   specification, with its level, line and event memories. Each correlator
   phase is formed from the sample count, so it steps twice over a
   ``SKIPPED`` entry, and a gate whose last count was skipped closes at the
-  next sample. A dwell can be run with one sample skipped by the FIFO.
+  next sample. A dwell can be run with one sample skipped by the FIFO. The
+  model counts the pulses that it ignores because a low sample lies more
+  than 64 below the ``T`` of their leading edge, and the dark-picture tests
+  check that their chosen starts meet that rule.
 * ``hypothesis`` and ``channel_state`` give ``H``, the hysteresis and the lock
   flags.
 
@@ -651,7 +695,9 @@ What is not covered
   clear on the crystal. At a dwell-end scan the order is seen only through
   the 48-cycle latency limit, so a change there that keeps the limit is not
   detected.
-* Only ``CH_PAR`` = 2 is simulated.
+* The twelve sign-off runs simulate ``CH_PAR`` = 2 alone. Only the long runs
+  listed with ``CH_PAR`` 3 simulate three lanes, and ``CH_PAR`` 1 is not
+  simulated.
 * The gating check proves function with ``scan_en`` at 0. Whether the gate
   enables meet setup at the latch is left to static timing.
 * The SRAM port check drives the wrappers with traffic shaped like the
