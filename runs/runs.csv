@@ -108,3 +108,5 @@ r14,release,1.783,2.664,3.336,0.000,0.102,"1,413 tracks on 929 gcell edges, 0 ed
 s35,checks,not read,not read,not read,not read,not read,not read,not run,not measured,not measured,"clean checkout of 607994c (spare cover of 470b866, tree rules of 2330ddc) by make signoff --record, stopped in the timed switching check: clock tree check failed (det_clk 3.108-3.609 ns acq, as trial d11); xprop, SRAM port, scan, clock self-tests, floorplan (50 of 50), long runs (18 of 18) and RTL and netlist switching passed"
 s36,signoff,1.453,2.672,3.295,0.000,0.096,"342 tracks on 295 gcell edges, 0 edges short of tracks",0,542816,44477,"clean checkout of 503deb4 by make signoff --record: every project check passed (det_clk 3.107-3.464 ns acq, 3.098-3.456 mon, skew 0.357/0.239/0.182 ns; timed switching ss 6.168/6.178 ns, ff 6.150/6.196 ns; self-test 3.055 ns); SIGNOFF PASS afd, 29 passed, record written; power 82.1/55.4/69.8 mW; mutants 26 of 30, 18 of 20; coverage 99.7/98.4%; placed count 44,477 over the release target of 44,412; spares 1,088"
 r15,release,1.453,2.672,3.295,0.000,0.096,"342 tracks on 295 gcell edges, 0 edges short of tracks",0,542816,44477,"signoff run --release on the build of s36 in its checkout at commit 5895a19 (s36's record committed); SIGNOFF PASS afd, 30 passed, lock and record included"
+e01,final,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not measured,not measured,"first layout of 5c13d2b (pulse sliced against no sync tip ignored) in the working tree's build; det_clk 3.106-3.656 ns acq, 3.095-3.645 mon at ss, clock tree check failed; 31 gates on the shared trunk"
+e03,final,1.166,2.698,4.239,0.000,0.106,"240 tracks on 216 gcell edges, 0 edges short of tracks",0,549210,44827,"8eeddc7 (late shared-trunk tap gets a trunk of its own) in the working tree's build; det_clk 3.107-3.501 ns acq, 3.102-3.497 mon, skew 0.395 ns; tree stage 3.054-3.435 ns; sign-off --only logic, timing and layout checks passed; 1,093 spares (2.38%)"
