@@ -5,15 +5,15 @@ Integration notes
 one flat hard block (top module ``afd_top``) in sky130_fd_sc_hd. It runs the
 engine at 81 MHz from the video PLL and at 27 MHz from the crystal, and it
 holds eight SRAM macros, a glitch-free clock mux and full scan. Every figure
-names the run that made it. Run s36 is a ``make signoff`` of commit 503deb4
-from a clean checkout, and its views are the hand-off set of release 1.5.
+names the run that made it. Run s37 is a ``make signoff`` of commit 54e5a50
+from a clean checkout, and its views are the hand-off set of release 1.6.
 
 Release 1.1 gates every SRAM clock pin and some register groups, which
 changes what the SRAMs do in scan (see Resets and Scan shift model below) and
 the power per mode. Release 1.2 changes no port, mode or function, and takes
 2,172 cells out of synthesis. Release 1.3 was built and not released, and
-release 1.4 carries its changes: spare cells in the base layers (1,088 in
-release 1.5, see Spare cells below), so that a later fix can be made in
+release 1.4 carries its changes: spare cells in the base layers (1,093 in
+release 1.6, see Spare cells below), so that a later fix can be made in
 metal alone, and a synthesis that builds paths 15% long, which gives
 acquisition more than 1 ns of setup margin at ss. Release 1.4 changes no
 port or mode, and mends two functions. A dwell is now decided on its line
@@ -26,14 +26,21 @@ Sardine-AFD interface description, sections Ports and Samples, gives
 both. Release 1.5 changes no port or mode, and mends one function. A locked
 HD channel keeps its lock and both enables through a dwell that starts in the
 last cycle of a burst, or a short dwell over the broad pulses of the vertical
-interval. The sync separator now takes the blanking level again after a sync
-tip far below the one that it was taken with, and an HD dwell that fails the
-burst test over broad pulses leaves the decision as it stands. The
-Sardine-AFD specification, sections Sync separator and Hypothesis arbiter,
-and the Sardine-AFD interface description, section Ports, give the rules and
-the limits for dwells shorter than the reset's 16 lines. The ``det_clk`` tree
-of release 1.5 reaches every clock pin, the spare flip-flops' included, at
-3.098 to 3.464 ns at ss in both functional modes.
+interval. The sync separator takes the blanking level again after a sync
+tip far below the one that it was taken with, and an HD dwell whose best
+burst score is below ``BURST_MIN`` after a broad pulse leaves the decision as
+it stands. Release 1.6 changes no port or mode, and mends one function. A
+locked HD channel with a dark picture keeps its lock and both enables through
+a dwell that starts in the burst of the second-to-last line of a frame. The
+sync separator ignores a pulse that holds a sample more than 64 codes below
+the sync-tip level that its leading edge was sliced with, which with a dark
+picture would otherwise join the rest of the line and the next sync tip into
+one broad pulse. The Sardine-AFD specification, sections Sync separator and
+Hypothesis arbiter, and the Sardine-AFD interface description, section
+Ports, give the rules and the limits for dwells shorter than the reset's 16
+lines. The ``det_clk`` tree
+of release 1.6 reaches every clock pin, the spare flip-flops' included, at
+3.102 to 3.501 ns at ss in both functional modes.
 
 Block and power
 ---------------
@@ -58,8 +65,9 @@ two nets alternate. Join every strap on met5, either at its ends or with your
 own met5 straps laid in line with it. The abstract leaves met5 open between
 the straps and obstructs li1 to met4 over the whole block.
 
-The static IR drop inside the block is at most 0.925 mV (0.051% of
-1.8 V), in acquisition. Each mode was measured on a workload of its own, with
+The static IR drop inside the block is at most 1.24 mV (0.069% of
+1.8 V), in acquisition, on VPWR at a feed buffer of the ``det_clk`` tree
+(1.12 mV on VGND at its root buffer). Each mode was measured on a workload of its own, with
 5 mW for each SRAM and the grid fed at every met5 strap from ideal supplies.
 Your drop up to the straps adds to the block's, and both together must stay
 within the specification's 3% per rail.
@@ -67,13 +75,13 @@ within the specification's 3% per rail.
 ============= ========== ================== ============================
 Mode          Power (mW) Static IR drop     Workload
 ============= ========== ================== ============================
-Acquisition   82.1       0.051% (0.925 mV)  test=workload, seed 2
-Monitor       55.4       0.049% (0.878 mV)  test=monitor_power, seed 13
-Scan shift    69.8       0.041% (0.732 mV)  test=shift_power, seed 14
+Acquisition   83.83      0.069% (1.24 mV)   test=workload, seed 2
+Monitor       55.92      0.049% (0.878 mV)  test=monitor_power, seed 13
+Scan shift    69.96      0.041% (0.732 mV)  test=shift_power, seed 14
 ============= ========== ================== ============================
 
 Each figure is the sign-off command's power and ir checks on the final
-netlist with its extracted parasitics at tt_025C_1v80, in run s36. The
+netlist with its extracted parasitics at tt_025C_1v80, in run s37. The
 acquisition figure comes from ``signoff/afd.toml``, and the other two from
 ``make power-modes``, which runs ``signoff/afd-power-mon.toml`` and
 ``signoff/afd-power-shift.toml`` with the same settings and another
@@ -158,9 +166,9 @@ of your own between these clocks.
 The insertion delay below runs from the source pin through the mux to every
 ``det_clk`` sink, taken midway between early and late arrival. Skew is the
 spread over the registers, the SRAM clock pins and the spare flip-flops, and
-the clock-gate inputs (98, 41 of them spare gates), which stand ahead of
+the clock-gate inputs (97, 40 of them spare gates), which stand ahead of
 their registers, are listed apart. The figures come from ``make views`` on
-the final layout of run s36, with every spare gate timed as enabled. The
+the final layout of run s37, with every spare gate timed as enabled. The
 SRAM clock pins rest on a typical view at every corner, so the ss and ff
 figures are estimates there.
 
@@ -168,12 +176,12 @@ figures are estimates there.
 Mode  Corner         Registers and SRAMs  Skew (ns) Clock-gate inputs    Every sink (ns)
                      (ns)                           (ns)
 ===== ============== ==================== ========= ==================== ====================
-acq   ss_100C_1v60   3.107 to 3.464       0.357     2.037 to 3.130       2.037 to 3.464
-acq   tt_025C_1v80   1.690 to 1.929       0.239     1.119 to 1.747       1.119 to 1.929
-acq   ff_n40C_1v95   1.126 to 1.308       0.182     0.745 to 1.181       0.745 to 1.308
-mon   ss_100C_1v60   3.098 to 3.456       0.357     2.028 to 3.121       2.028 to 3.456
-mon   tt_025C_1v80   1.690 to 1.930       0.239     1.119 to 1.747       1.119 to 1.930
-mon   ff_n40C_1v95   1.128 to 1.310       0.182     0.747 to 1.183       0.747 to 1.310
+acq   ss_100C_1v60   3.107 to 3.501       0.395     1.899 to 3.061       1.899 to 3.501
+acq   tt_025C_1v80   1.687 to 1.923       0.236     1.053 to 1.721       1.053 to 1.923
+acq   ff_n40C_1v95   1.114 to 1.312       0.197     0.709 to 1.177       0.709 to 1.312
+mon   ss_100C_1v60   3.102 to 3.497       0.395     1.895 to 3.056       1.895 to 3.497
+mon   tt_025C_1v80   1.687 to 1.923       0.236     1.054 to 1.721       1.054 to 1.923
+mon   ff_n40C_1v95   1.116 to 1.313       0.197     0.711 to 1.179       0.711 to 1.313
 ===== ============== ==================== ========= ==================== ====================
 
 The specification asks for 3.0 to 3.6 ns at ss_100C_1v60 in both modes, to
@@ -182,7 +190,7 @@ decoders, and for at most 0.6 ns of skew. Both are met at the registers and
 SRAM clock pins, so the ``dec_*`` outputs arrive as their budget assumes. A
 clock gate's input is reached about 0.7 to 1.5 ns ahead of its registers,
 because the gate and the buffers behind it stand between them. The midpoint
-of the registers at ss is about 3.28 ns in both modes. The ECO
+of the registers at ss is about 3.30 ns in both modes. The ECO
 pads every ``det_clk`` leaf whose routed sinks reach below 3.10 ns, so the
 early end of the window is set by design and not by where the placement puts
 the smallest leaves.
@@ -286,20 +294,20 @@ its reason as a comment, and they source nothing. They name pins of the
 hand-off netlist, so they apply to ``afd.v`` and to no other netlist of the
 block. Read on ``afd.v`` alone with ``afd_ss.spef``, each gives the same worst
 slack at ss_100C_1v60 as the project's own constraints on the final database
-(``make views`` on the final layout of run s36):
+(``make views`` on the final layout of run s37):
 
 ===== ================= ================
 Mode  Worst setup (ns)  Worst hold (ns)
 ===== ================= ================
-acq   1.177             0.468
-mon   2.552             0.468
-shift 3.254             0.521
+acq   1.166             0.402
+mon   2.698             0.402
+shift 4.239             0.475
 ===== ================= ================
 
-The sign-off command's own timing of run s36 gives a worst setup slack at
-ss_100C_1v60 of +1.453 ns in acq, +2.672 ns in mon and +3.295 ns in shift, and no scan lockup
+The sign-off command's own timing of run s37 gives a worst setup slack at
+ss_100C_1v60 of +1.360 ns in acq, +2.788 ns in mon and +4.952 ns in shift, and no scan lockup
 latch borrows time in any mode. Hold at ff_n40C_1v95 is the tighter figure,
-0.096 ns in run s36. Every timing
+0.099 ns in run s37. Every timing
 figure rests in part on the typical-only SRAM views, which the constraints
 derate by 10%, so the SRAM paths are estimates.
 
@@ -403,20 +411,20 @@ tolerance                            5 ps               25 ps
 
 Even at its own index points a late output table stands up to 10.9 ps later,
 and an early one up to 5.1 ps earlier, than flat timing, which keeps the model
-on the safe side there. The worst difference, model less flat, in run s36:
+on the safe side there. The worst difference, model less flat, in run s37:
 
 ===== ============== ======== ======== ======== ========
 Mode  Corner         Setup    Hold     Out late Out early
 ===== ============== ======== ======== ======== ========
-acq   ss_100C_1v60   +0.0019  -0.0016  +0.0089  -0.0049
-acq   tt_025C_1v80   +0.0007  -0.0005  +0.0042  -0.0022
-acq   ff_n40C_1v95   +0.0005  -0.0004  +0.0019  -0.0012
-mon   ss_100C_1v60   +0.0019  -0.0016  +0.0089  -0.0049
-mon   tt_025C_1v80   +0.0007  -0.0005  +0.0042  -0.0023
-mon   ff_n40C_1v95   +0.0005  -0.0004  +0.0019  -0.0012
-shift ss_100C_1v60   -0.0014  +0.0016  +0.0099  -0.0048
-shift tt_025C_1v80   -0.0007  +0.0008  +0.0042  -0.0017
-shift ff_n40C_1v95   -0.0005  +0.0005  +0.0023  -0.0013
+acq   ss_100C_1v60   +0.0018  -0.0015  +0.0095  -0.0046
+acq   tt_025C_1v80   +0.0005  +0.0004  +0.0049  -0.0022
+acq   ff_n40C_1v95   +0.0009  +0.0003  +0.0029  -0.0013
+mon   ss_100C_1v60   +0.0018  -0.0015  +0.0095  -0.0045
+mon   tt_025C_1v80   +0.0005  +0.0004  +0.0049  -0.0022
+mon   ff_n40C_1v95   +0.0009  +0.0003  +0.0029  -0.0013
+shift ss_100C_1v60   -0.0013  +0.0015  +0.0103  -0.0043
+shift tt_025C_1v80   -0.0006  +0.0007  +0.0041  -0.0015
+shift ff_n40C_1v95   +0.0006  +0.0005  +0.0026  -0.0012
 ===== ============== ======== ======== ======== ========
 
 The comparison runs in the timer that wrote the models. Both sides were also

@@ -760,8 +760,8 @@ root buffer, and is then padded into the band like an early tap. Such a trunk
 can be fed beside its root buffer in a later round. In the layout of release
 1.6 the arbiter's decision registers lay together, so the eight decision
 gates joined the shared trunk (31 gates), its feeds put 25 loads on its root
-buffer, and four CSR register gates and the AXI answer gate came 0.06 to
-0.12 ns over the window.
+buffer, and without this rule four CSR register gates and the AXI answer
+gate routed 0.06 to 0.12 ns over the window.
 
 An SRAM gate drives its pin alone and takes about 0.3 ns at ss. It is placed
 just outside the macro halo on the nearest macro edge with a legal spot, and

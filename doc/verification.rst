@@ -595,10 +595,10 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage over all twelve runs
-and draws mutants of the RTL. The figures below are from run s36 (``make
-signoff`` of commit 503deb4, the release run of 1.5), whose mutant list with
+and draws mutants of the RTL. The figures below are from run s37 (``make
+signoff`` of commit 54e5a50, the release run of 1.6), whose mutant list with
 each change and verdict is ``build/signoff/afd/mutants/mutants.csv`` of that
-run. The draw follows the RTL, so the RTL of release 1.5 drew a new set.
+run. The draw follows the RTL, so the RTL of release 1.6 drew a new set.
 
 .. list-table::
    :header-rows: 1
@@ -608,22 +608,24 @@ run. The draw follows the RTL, so the RTL of release 1.5 drew a new set.
      - Result
      - Bar
    * - Lines
-     - 99.7%
+     - 99.7% (1,438 of 1,443)
      - 90%
    * - Branches
-     - 98.4%
+     - 98.4% (603 of 613)
      - 90%
    * - Mutants, all logic
      - 26 of 30 (86.7%)
      - 85%
    * - Mutants, control logic
-     - 18 of 20 (90%), two more proved equivalent and one set aside
+     - 18 of 20 (90%), two more proved equivalent (92 and 94)
      - 70%
 
 The branches left are the test-mode reset bypass (``reset_sync``,
 ``smp_fifo``), the unused state code of the scheduler, the table index above
 64, the held S0 stage of a single-port controller (the specification shows
-that increments never meet it), and the score and peak count saturations.
+that increments never meet it), the score and peak count saturations, and
+the empty last arms of two ``if``/``else if`` chains in the AXI slave and one
+in the CSR answer block, whose reason is not analysed.
 The clock-gated idle arm of the vertical-sync matcher is gone with its hold.
 
 The all-logic figure stands one mutant above its bar. No test has been added
@@ -663,8 +665,9 @@ for the survivors of this draw yet, and they are listed here as they are:
      - The scheduler never sees a change of ``MODE`` monitor (``mode_mon !=
        mon_q`` stuck at 0)
      - Not analysed.
-   * - 112
-     - Low half of the lane sample counter has no reset
+   * - 107
+     - Lane 1 burst correlator takes ``score`` on every cycle (``sum_valid``
+       stuck at 1)
      - Not analysed.
 
 What is not covered

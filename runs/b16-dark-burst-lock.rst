@@ -108,3 +108,64 @@ det_clk tree). e03 routed the mon window at 3.102 to 3.497 ns, skew 0.395 ns,
 with setup WNS +1.166 ns (acq ss), hold WNS +0.106 ns (ff) and no DRC or
 antenna violation. The sign-off command's logic, timing and layout checks
 passed on the build of e03 (``--only`` runs, not a whole run).
+
+Run s37
+-------
+
+Run s37 is a clean checkout of commit 54e5a50 with ``make signoff
+SIGNOFF_ARGS=--record``, from 00:43 to 04:03 UTC, with the build in a new,
+empty folder. Its figures match those of trial e03: synthesis (34,347
+cells), placement (43,025 instances, 1,093 spares), tree stage (3.054 to
+3.435 ns) and routed figures. Every project check passed:
+
+.. code-block:: text
+
+    PASS  clock-tree           CLOCK TREE CHECK PASS
+    PASS  floorplan            check_floorplan: 50 passed, 0 failed
+    PASS  bench-long           24 passed, 0 failed
+    PASS  switch-netlist-timed switch: timed netlist PASS at ss ff
+    PASS  views-compare        MODEL CHECK PASS
+    PASS  gating               GATING EQUIVALENCE PASS
+    PASS  signoff              SIGNOFF PASS afd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(6 of the 23 lines of ``build/afd/signoff_summary.txt``; the others are the
+x-propagation, SRAM port, scan, clock cut and leg, floorplan, switching,
+model, power-mode and gating-fault checks and self-tests, all PASS.)
+
+Figures:
+
+* ``det_clk`` at ss: 3.107 to 3.501 ns in acq, 3.102 to 3.497 ns in mon;
+  skew 0.395, 0.236 and 0.197 ns at ss, tt and ff; monitor against
+  acquisition at most -4.9 ps (ss); duty distortion 4 to 24 ps.
+* Sign-off timing at ss: setup +1.360 ns acq, +2.788 ns mon, +4.952 ns
+  shift; hold 0.099 ns at ff. The flow's own figures: setup +1.166, +2.698
+  and +4.239 ns, hold 0.106 ns.
+* Power at tt: 83.83 mW acq, 55.92 mW mon, 69.96 mW shift. Static IR drop
+  0.069% (1.24 mV) acq, at a feed buffer of the ``det_clk`` tree, 0.049%
+  mon, 0.041% shift.
+* Timed switching on the final netlist: shortest phases 6.166 ns high and
+  6.180 ns low at ss, 6.156 and 6.190 ns at ff; every timed cell annotated.
+  The self-test's slowed leg enable failed on a 2.734 ns phase.
+* Coverage 99.7% of lines and 98.4% of branches. Mutants 26 of 30 and 18 of
+  20 in control logic, survivors 6, 20, 22, 23, 104 and 107.
+* Placed instances 44,827 (7,250 rebuffered cells and 1,156 hold buffers),
+  spares 1,093 (2.38% at the final stage); global route 240 tracks on 216
+  edges, 203 of them vertical, 143 of those in the channel between
+  u_hist_level0 and u_event0; 0 DRC markers, LVS 12 of 12, no antenna
+  violation.
+
+The sign-off command wrote its record, which commit c3bd755 takes as
+``runs/signoff.csv``.
+
+Release bars
+------------
+
+``signoff run signoff/afd.toml -j 8 --release`` on the build of run s37, in
+its checkout at commit c3bd755 with s37's record committed, from 04:10 to
+05:11 UTC:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 3657 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS afd: 30 passed; not applicable: frozen, rebuilt, levels, faults
