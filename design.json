@@ -96,7 +96,7 @@
       "+test=ppm_fast +seed=8",
       "+test=ppm_slow +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst +seed=11",
+      "+test=reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst,single_broad +seed=11",
       "+test=crystal_start +seed=12"
     ]
   },

@@ -49,7 +49,10 @@ AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The gate-level and mutant checks repeat the twelve runs,
 so they are kept short. Wall times are from one run of
 ``scripts/run_bench.sh`` with the bench of commit 264b1ed and the RTL of
-commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
+commit 5c13d2b, on the build machine (12 runs, 99.9 s in all). Run 11 was
+timed again alone once single_broad had joined it, on the same machine at a
+load average of about 5. It took 51.7 s, and the same run without
+single_broad took 39.3 s just after it.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +149,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
      - 5.6
-   * - reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst
+   * - reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst,single_broad
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
        offset across an AXI read and write (SLVERR or a correct answer, never
@@ -173,8 +176,16 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        a burst of 120) on channel 1. Such a dwell takes ``T`` from a burst
        trough, and its next low stretch runs through the picture and the
        sync tip of line 749, so the model must ignore a pulse in each of
-       them.
-     - 25.3
+       them. Then single_broad: AHD 720p30 with a bright picture on channel
+       0 and NTSC on channel 1 lock with ``HYST`` 1 from two 5-line dwells in
+       the picture. Their third dwells start inside the second-to-last broad
+       pulse of a field, so the last broad pulse is a complete run of one.
+       Such a dwell is decided on its line class, and ``N`` must rise to 3.
+       The run fails if the model gives one of these dwells another run
+       length or no hypothesis. The dwells take 12 lines, the shortest length
+       at which the NTSC line intervals (8) outnumber the half-line intervals
+       after the broad pulses (7).
+     - 51.7
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of line
@@ -698,6 +709,8 @@ What is not covered
   clear on the crystal. At a dwell-end scan the order is seen only through
   the 48-cycle latency limit, so a change there that keeps the limit is not
   detected.
+* A dwell whose last complete run is a single broad pulse is simulated on
+  AHD 720p30 and NTSC only (single_broad), not on a 1080p format or PAL.
 * The twelve sign-off runs simulate ``CH_PAR`` = 2 alone. Only the long runs
   listed with ``CH_PAR`` 3 simulate three lanes, and ``CH_PAR`` 1 is not
   simulated.

@@ -479,6 +479,10 @@
   // dwell of a channel since a test cleared the list
   bit deep_dwell[8][$];
 
+  // Model result and hypothesis of each such dwell of a channel since a test cleared the lists
+  dwell_result planned_result[8][$];
+  int planned_hypothesis[8][$];
+
   initial
     foreach (state[c]) begin
       state[c] = new();
@@ -634,6 +638,8 @@
           first_lost[c] = 0;
           skip_index[c] = -1;
           deep_dwell[c].push_back(result.deep_pulses > 0);
+          planned_result[c].push_back(result);
+          planned_hypothesis[c].push_back(h);
         end else begin
           h = expected_h(source[c], settings, result);
         end

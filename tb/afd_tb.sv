@@ -2205,6 +2205,87 @@ module afd_tb;
     check_deep_dwells(8'hFF, 5, 1, "after the dwells from the last two lines");
   endtask
 
+  // A dwell whose last complete run is a single broad pulse
+
+  // AHD 720p30 with a bright picture on the even channels and NTSC on the odd ones. With HYST 1 the channels of
+  // group 0 lock with both enables from two 5-line dwells in the picture. Their third dwells start inside the
+  // second-to-last broad pulse of a field, so that the last broad pulse makes a run of one, and such a dwell is
+  // decided on its line class: N must rise to 3.
+  localparam int SINGLE_PICTURE_LINES = 5;
+  localparam int SINGLE_BROAD_LINES = 12;
+
+  // Give the leading edge of the second-to-last broad pulse, in samples from the start of a field
+  function automatic longint second_to_last_broad(video_source s);
+    if (s.code == 7 || s.code == 8)
+      return longint'(2 * s.pulse_count - 2) * s.half_line;
+    return longint'(s.run - 2) * s.line;
+  endfunction
+
+  task automatic test_single_broad();
+    int dwells[8] = '{default: 0};
+    int group = 0;
+    int count_before[8];
+    bit [7:0] channels = tested_channels(0, SINGLE_PICTURE_LINES);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new(c % 2 == 0 ? 1 : 7);
+      if (c % 2 == 0)
+        source[c].use_bright_picture();
+      else
+        source[c].use_broadcast();
+      script[c].delete();
+    end
+    channel_hold = '{default: 1};
+
+    // Start the picture dwells between lines 20 and 200, because an NTSC field is 262.5 lines long and a start
+    // from line 250 on holds the next vertical interval.
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 8; c++)
+        plan[d][c] = longint'($urandom_range(20, 200)) * source[c].line + $urandom_range(0, source[c].line - 1);
+
+    // start the third dwells at least 16 samples inside the tip of the second-to-last broad pulse
+    for (int c = 0; c < 8; c++)
+      plan[2][c] = source[c].field_length + second_to_last_broad(source[c]) + source[c].sync_edge
+                   + $urandom_range(16, source[c].broad_width - 16);
+    note("AHD 720p30 with a bright picture on even channels, NTSC on odd channels, HYST 1");
+    power_on(SINGLE_PICTURE_LINES, 1, 16'h1000);
+    run_planned(1, dwells, group);
+
+    // Give the third dwells of the tested channels 12 lines. The 7 half-line intervals after the NTSC broad
+    // pulses would win the peak over fewer line intervals, and then no dwell gives a hypothesis.
+    void'(tested_channels(0, SINGLE_BROAD_LINES));
+    run_planned(2, dwells, group);
+    watch_locks(channels, "after two dwells in the picture");
+    foreach (count_before[c])
+      count_before[c] = state[c].count;
+
+    // run group 0 alone, since the other groups' dwells test nothing here
+    foreach (dwells[c])
+      if (!channels[c])
+        dwells[c] = 3;
+    foreach (planned_result[c]) begin
+      planned_result[c].delete();
+      planned_hypothesis[c].delete();
+    end
+    run_planned(3, dwells, group);
+    lock_watch = '0;
+
+    // check that the stimulus is still the case under test
+    for (int c = 0; c < 8; c++)
+      if (channels[c]) begin
+        if (planned_result[c].size() != 1) begin
+          fail($sformatf("ch%0d: %0d planned dwells from the broad pulse, expected 1", c, planned_result[c].size()));
+          continue;
+        end
+        note($sformatf("model: ch%0d dwell 3 from sample %0d of the broad pulse gives H %0d (%s), N %0d to %0d", c,
+                       (plan[2][c] - source[c].field_length - second_to_last_broad(source[c])), planned_hypothesis[c][0],
+                       planned_result[c][0].text(), count_before[c], state[c].count));
+        if (planned_result[c][0].run_length != 1 || planned_hypothesis[c][0] != source[c].code
+            || state[c].count != count_before[c] + 1)
+          fail($sformatf("ch%0d: the dwell from the broad pulse is not the intended stimulus: H %0d, %s, N %0d to %0d",
+                         c, planned_hypothesis[c][0], planned_result[c][0].text(), count_before[c], state[c].count));
+      end
+  endtask
+
   // An input without samples
 
   // The idle channel's dwell ends at the slot limit, and the rotation goes on. Every other channel carries
@@ -2900,7 +2981,7 @@ module afd_tb;
                              "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
                              "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi",
                              "burst_end", "burst_end_sweep", "short_vertical", "short_vertical_sweep",
-                             "dark_burst", "dark_burst_sweep", "dark_short"})
+                             "dark_burst", "dark_burst_sweep", "dark_short", "single_broad"})
           && broadcast_code(tests[i]) == 0 && long_dwell_code(tests[i]) == 0) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
@@ -3200,6 +3281,16 @@ module afd_tb;
     take_turn("dark_short", mine);
     if (mine) begin
       test_dark_short();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("single_broad", mine);
+    if (mine) begin
+      test_single_broad();
       end_turn();
     end
   end
