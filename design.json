@@ -91,7 +91,7 @@
       "+test=formats_hd +seed=3",
       "+test=formats_sd +seed=4",
       "+test=histogram +seed=5",
-      "+test=monitor,idle_input,stopped_input +seed=6",
+      "+test=monitor,idle_input,stopped_input,monitor_sd +seed=6",
       "+test=switching +seed=7",
       "+test=ppm_fast +seed=8",
       "+test=ppm_slow +seed=9",

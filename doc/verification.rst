@@ -49,10 +49,7 @@ AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The gate-level and mutant checks repeat the twelve runs,
 so they are kept short. Wall times are from one run of
 ``scripts/run_bench.sh`` with the bench of commit 264b1ed and the RTL of
-commit 5c13d2b, on the build machine (12 runs, 99.9 s in all). Run 11 was
-timed again alone once single_broad had joined it, on the same machine at a
-load average of about 5. It took 51.7 s, and the same run without
-single_broad took 39.3 s just after it.
+commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +106,7 @@ single_broad took 39.3 s just after it.
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
      - 4.8
-   * - monitor,idle_input,stopped_input
+   * - monitor,idle_input,stopped_input,monitor_sd
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
        no counts, AXI reads of the monitored level histogram meet the
@@ -120,8 +117,19 @@ single_broad took 39.3 s just after it.
        ``DWELL_LINES * 1836`` slots and gives no format. Then a channel
        whose samples stop in mid-dwell: its lane stops 131,072 slots after
        the last sample, and a lane whose first sample comes shortly before
-       the first limit does not stop.
-     - 17.7
+       the first limit does not stop. Then monitor_sd: one 7-line
+       acquisition dwell at ``HYST`` 1 locks channel 0 to AHD 1080p and
+       channel 1 to NTSC lines without a vertical interval, which give the
+       same result from every start. In monitor on channel 0, a dwell on
+       its own source keeps the format. ``CTRL.ENABLE`` is cleared during
+       that dwell, so no dwell follows, and the source turns to NTSC. The
+       dwell that starts when ``CTRL.ENABLE`` is set again must give
+       ``H = 0`` and clear the format, the lock and both enables. A round
+       trip to acquisition then applies ``MON_CH`` 1, and the NTSC channel
+       must keep its format and lock through two monitor dwells, with the
+       burst lock rising at the first. Every result is checked against the
+       model with exact STATUS and outputs.
+     - 30.8
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -711,6 +719,10 @@ What is not covered
   detected.
 * A dwell whose last complete run is a single broad pulse is simulated on
   AHD 720p30 and NTSC only (single_broad), not on a 1080p format or PAL.
+* Monitor dwells are run on channels locked to 1080p and to NTSC only. No
+  run monitors a channel locked to 720p or PAL, and only NTSC lines are
+  sent to a monitored channel of another format, so the 720p and PAL terms
+  of the monitor hypothesis are not checked.
 * The twelve sign-off runs simulate ``CH_PAR`` = 2 alone. Only the long runs
   listed with ``CH_PAR`` 3 simulate three lanes, and ``CH_PAR`` 1 is not
   simulated.

@@ -1455,7 +1455,7 @@ module afd_tb;
     realtime limit = $realtime + 1500000.0;
     forever begin
       axi_read(16'h0040 + 16'(4 * channel), data);
-      if (data[11:8] != 4'(state[channel].count))
+      if (data[15:8] != {4'(state[channel].candidate), 4'(state[channel].count)})
         break;
       if ($realtime > limit) begin
         fail($sformatf("%s: no monitor dwell result on ch%0d within 1.5 ms", when, channel));
@@ -1542,6 +1542,103 @@ module afd_tb;
       if (slips_after[c][31:16] != slips_before[c][31:16])
         fail($sformatf("ch%0d LOST count moved from %0d to %0d in monitor", c, slips_before[c][31:16],
                        slips_after[c][31:16]));
+  endtask
+
+  // Monitor dwells on NTSC lines. Channel 0 is locked to AHD 1080p and turns to NTSC in monitor, so its next
+  // dwell must clear the lock. Channel 1 is locked to NTSC and must keep it. The NTSC sources carry no vertical
+  // interval, so a 7-line dwell gives the same result from every start.
+  task automatic test_monitor_sd();
+    int monitor, running, group;
+    int hd_peak, ntsc_peak;
+    logic [31:0] data;
+    power_on(7, 1);
+    use_hd_set();
+    source[1] = new(7, -2, 0);
+
+    // lock both channels of group 0 in acquisition
+    run_groups(1);
+    if (state[0].format != 2 || !state[0].locked() || state[1].format != 7 || !state[1].locked()) begin
+      fail($sformatf("ch0 format %0d and ch1 format %0d after their acquisition dwell, expected locked 2 and 7",
+                     state[0].format, state[1].format));
+      return;
+    end
+    hd_peak = state[0].peak_bin;
+    ntsc_peak = state[1].peak_bin;
+
+    // enter monitor on ch0 and clear CTRL.ENABLE once its first dwell runs, so no second dwell starts
+    note("entering monitor on ch0, format 2");
+    check_latency = 0;
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    check_latency = 1;
+    begin
+      realtime limit = $realtime + 100000.0;
+      do begin
+        read_mode(monitor, running, group);
+        if ($realtime > limit) begin
+          fail("no monitor dwell running within 100 us of the entry");
+          break;
+        end
+      end while (!running);
+    end
+    axi_write(16'h0004, 32'h0);
+    next_monitor_dwell(0, hd_peak, "monitor dwell on AHD 1080p");
+    #20000;
+    read_mode(monitor, running, group);
+    if (running)
+      fail("a monitor dwell is running with CTRL.ENABLE clear");
+
+    // turn ch0 to NTSC between dwells and start the next one
+    note("ch0 source turns to NTSC");
+    source[0] = new(7, -2, 0);
+    axi_write(16'h0004, 32'h1);
+    begin
+      realtime limit = $realtime + 1500000.0;
+      forever begin
+        axi_read(16'h0040, data);
+        if (data[15:8] != {4'(state[0].candidate), 4'(state[0].count)})
+          break;
+        if ($realtime > limit) begin
+          fail("no monitor dwell result on ch0 within 1.5 ms of CTRL.ENABLE");
+          break;
+        end
+        #10000;
+      end
+    end
+    state[0].update(monitor_h(0, registers), registers.hysteresis());
+    state[0].peak_bin = data[23:16];
+    check_status(0, "monitor dwell on NTSC lines with format 2");
+    for (int c = 1; c < 8; c++)
+      check_outputs(c, "monitor dwell on NTSC lines with format 2");
+    if (data[23:16] != 8'(ntsc_peak))
+      fail($sformatf("ch0 peak bin %0d on NTSC lines, ch1 gave %0d", data[23:16], ntsc_peak));
+    if (dec_locked[0] !== 1'b0 || dec_line_lock_en[0] !== 1'b0 || dec_burst_lock_en[0] !== 1'b0)
+      fail($sformatf("ch0 kept its lock on NTSC lines (locked %b, line lock %b, burst lock %b)", dec_locked[0],
+                     dec_line_lock_en[0], dec_burst_lock_en[0]));
+    note($sformatf("ch0 monitor dwell on NTSC lines: STATUS0 0x%08h", data));
+
+    // take MON_CH 1 through a round trip to acquisition
+    axi_write(16'h0004, 32'h1 | (1 << 4));
+    note("returning to acquisition");
+    check_latency = 0;
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    #20000;
+    note("entering monitor on ch1, format 7");
+    clk_sel = 0;
+    wait_monitor(1, 50);
+    check_latency = 1;
+
+    // follow ch1 through two dwells, where it keeps its format and the burst lock rises at the first
+    for (int d = 1; d <= 2; d++) begin
+      next_monitor_dwell(1, ntsc_peak, $sformatf("monitor dwell %0d on NTSC", d));
+      note($sformatf("ch1 monitor dwell %0d: format %0d, N %0d", d, state[1].format, state[1].count));
+    end
+    note("leaving monitor");
+    check_latency = 0;
+    clk_sel = 1;
+    wait_monitor(0, 50);
+    check_latency = 1;
   endtask
 
   // Period of constraints/shift.sdc, and the tester's timing of scan_in and scan_out within it
@@ -2979,9 +3076,9 @@ module afd_tb;
     foreach (tests[i])
       if (!(tests[i] inside {"regs", "workload", "formats_hd", "formats_sd", "histogram", "monitor", "switching",
                              "ppm_fast", "ppm_slow", "resets", "reset_sweep", "crystal_start", "directed",
-                             "monitor_power", "shift_power", "idle_input", "stopped_input", "det_reset_axi",
-                             "burst_end", "burst_end_sweep", "short_vertical", "short_vertical_sweep",
-                             "dark_burst", "dark_burst_sweep", "dark_short", "single_broad"})
+                             "monitor_power", "monitor_sd", "shift_power", "idle_input", "stopped_input",
+                             "det_reset_axi", "burst_end", "burst_end_sweep", "short_vertical",
+                             "short_vertical_sweep", "dark_burst", "dark_burst_sweep", "dark_short", "single_broad"})
           && broadcast_code(tests[i]) == 0 && long_dwell_code(tests[i]) == 0) begin
         fail({"unknown test ", tests[i]});
         finish_bench();
@@ -3171,6 +3268,16 @@ module afd_tb;
     take_turn("monitor_power", mine);
     if (mine) begin
       test_monitor_power();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #2;
+    take_turn("monitor_sd", mine);
+    if (mine) begin
+      test_monitor_sd();
       end_turn();
     end
   end
