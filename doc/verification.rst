@@ -48,8 +48,11 @@ first AXI request in the first ``axi_clk`` cycle after the resets end. Every
 AXI response is checked against the 48-cycle latency limit outside clock
 switches and resets. The gate-level and mutant checks repeat the twelve runs,
 so they are kept short. Wall times are from one run of
-``scripts/run_bench.sh`` with the bench of commit 264b1ed and the RTL of
-commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
+``scripts/run_bench.sh`` with the bench of commit 44d3e52 and the RTL of
+commit 5c13d2b, on the build machine with no other load (12 runs, 168.9 s in
+all). The runs that gained no test took about 1.5 times as long as in the
+timing of the bench of commit 264b1ed on the same RTL (99.9 s in all), so
+most of the rise comes from the machine, not from the new tests.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        write goes first), responses held off by the master for 1 to 9 cycles.
        Then the directed test: a ``SKIPPED`` entry inside an open gate of
        lane 1, and a register write in the cycle of a dwell start (see below).
-     - 1.9
+     - 2.4
    * - workload
      - 2
      - One rotation of 1080p sources on all channels with exact STATUS and
@@ -74,7 +77,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        ``DWELL_CYCLES`` give ``FIGURE lane_samples_per_kcycle``, which must be
        at least 333. A round trip to the crystal with no dwell running must
        still show in ``MODE``. This run gives the activity for power.
-     - 4.5
+     - 7.2
    * - formats_hd
      - 3
      - The six HD formats on every channel, each dwell predicted exactly from
@@ -87,7 +90,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        burst rides 96 codes above blanking. Over the whole cycles of a gate
        the offset cancels only if every table entry has its exact sign, so a
        wrong sign raises the scores of the wrong candidates.
-     - 11.8
+     - 17.2
    * - formats_sd
      - 4
      - NTSC and PAL decided once on every channel, then eight sources that
@@ -95,7 +98,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        below ``BURST_MIN`` or a run of 6 on PAL, each giving format 0, and a
        run of 4 on HD or of 5 on NTSC, which gives no hypothesis and keeps
        the format) and two that must
-     - 10.8
+     - 16.2
    * - histogram
      - 5
      - Exact level, line and event memories on channel 0, then on channels 4
@@ -105,7 +108,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        index past 255), nine broad pulses (run length saturates at 7) and a
        4,200-sample pulse (width saturates at 4,095). Channel 5 then gets a
        ``LOST`` entry from ``smp_rst_n`` at the start of a pulse.
-     - 4.8
+     - 6.8
    * - monitor,idle_input,stopped_input,monitor_sd
      - 6
      - Entry to monitor in mid-dwell: the aborted dwell leaves no result and
@@ -129,7 +132,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        must keep its format and lock through two monitor dwells, with the
        burst lock rising at the first. Every result is checked against the
        model with exact STATUS and outputs.
-     - 30.8
+     - 40.6
    * - switching
      - 7
      - ``smp_clk`` 200 ppm fast, 12 round trips to the crystal at random
@@ -137,18 +140,18 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        2 us stop of ``pll_clk`` then overflows every FIFO, which must count
        exactly one ``LOST`` entry per channel. Candidate 0 runs at
        ``NCO_INC`` 0x0100, so its gate reads every table entry.
-     - 6.9
+     - 9.3
    * - ppm_fast
      - 8
      - ``smp_clk`` 200 ppm fast: decisions of groups 0 and 1 in acquisition
        (the switching run has every group at that offset), then 1.2 ms on the
        crystal, which must give ``SKIPPED`` entries and no ``LOST`` entry
-     - 3.1
+     - 4.8
    * - ppm_slow
      - 9
      - ``smp_clk`` 200 ppm slow: decisions of every group and no ``SKIPPED``
        entry in acquisition, no ``LOST`` entry across a stay on the crystal
-     - 3.4
+     - 4.9
    * - resets
      - 10
      - ``smp_rst_n``, ``axi_rst_n``, ``det_rst_n`` and all three at their
@@ -156,7 +159,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        registers, one ``LOST`` entry per FIFO, and the first dwell after
        ``det_rst_n`` with the reset settings (16 lines, ``HYST`` 2,
        ``BURST_MIN`` 0x1000)
-     - 5.6
+     - 8.7
    * - reset_sweep,det_reset_axi,burst_end,short_vertical,dark_burst,single_broad
      - 11
      - ``det_rst_n`` and ``axi_rst_n`` at every ``det_clk`` or ``axi_clk``
@@ -193,7 +196,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        length or no hypothesis. The dwells take 12 lines, the shortest length
        at which the NTSC line intervals (8) outnumber the half-line intervals
        after the broad pulses (7).
-     - 51.7
+     - 44.0
    * - crystal_start
      - 12
      - Reset on the crystal with ``pll_clk`` stopped: window reads of line
@@ -203,7 +206,7 @@ commit 5c13d2b, on the build machine (12 runs, 99.9 s in all).
        value of ``MON_CH``), one-line monitor dwells until the count ``N``
        stands at 15, the move to ``pll_clk``, two groups, and a second entry
        to monitor on channel 3
-     - 4.2
+     - 6.8
 
 The design review lists the run that covers each of its findings.
 
@@ -618,6 +621,9 @@ and draws mutants of the RTL. The figures below are from run s37 (``make
 signoff`` of commit 54e5a50, the release run of 1.6), whose mutant list with
 each change and verdict is ``build/signoff/afd/mutants/mutants.csv`` of that
 run. The draw follows the RTL, so the RTL of release 1.6 drew a new set.
+Run t44 (``signoff run signoff/afd.toml --only
+lock,design,bench,coverage,mutants`` on commit 44d3e52, which adds
+single_broad and monitor_sd) gave the same figures and survivors.
 
 .. list-table::
    :header-rows: 1

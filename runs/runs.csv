@@ -112,3 +112,4 @@ e01,final,not recorded,not recorded,not recorded,not recorded,not recorded,not r
 e03,final,1.166,2.698,4.239,0.000,0.106,"240 tracks on 216 gcell edges, 0 edges short of tracks",0,549210,44827,"8eeddc7 (late shared-trunk tap gets a trunk of its own) in the working tree's build; det_clk 3.107-3.501 ns acq, 3.102-3.497 mon, skew 0.395 ns; tree stage 3.054-3.435 ns; sign-off --only logic, timing and layout checks passed; 1,093 spares (2.38%)"
 s37,signoff,1.360,2.788,4.952,0.000,0.099,"240 tracks on 216 gcell edges, 0 edges short of tracks",0,549212,44827,"clean checkout of 54e5a50 by make signoff --record: every project check passed, 23 of 23 (det_clk 3.107-3.501 ns acq, 3.102-3.497 mon, skew 0.395/0.236/0.197 ns; timed switching ss 6.166/6.180 ns, ff 6.156/6.190 ns; self-test 2.734 ns; long runs 24 of 24); SIGNOFF PASS afd, 29 passed, record written; power 83.83/55.92/69.96 mW; IR 0.069% acq; mutants 26 of 30, 18 of 20; coverage 99.7/98.4%; placed count 44,827 over the release target of 44,412; spares 1,093"
 r16,release,1.360,2.788,4.952,0.000,0.099,"240 tracks on 216 gcell edges, 0 edges short of tracks",0,549212,44827,"signoff run --release on the build of s37 in its checkout at commit c3bd755 (s37's record committed); SIGNOFF PASS afd, 30 passed, lock and record included"
+t44,bench,not run,not run,not run,not run,not run,not routed,not run,not run,not run,"signoff --only lock,design,bench,coverage,mutants on 44d3e52 (single_broad and monitor_sd added): SIGNOFF PARTIAL, 5 passed; coverage 1438/1443 lines, 603/613 branches; mutants 26 of 30, 18 of 20; bench 166 s"
